@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below is a case that broke the first plan, the fix that the
+plan and the specification now carry, and the bench run or flow report
+that covers it. Bench runs are named by their ``+test=`` plusarg. The
+second part lists the cases of a later review of the plan, with the result
+of the test that was added for each.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A mode, length or epsilon write lands between pass 1 and pass 2 of
+       row n while row n+1 is in pass 1. No live setting is right for both
+       rows.
+     - high
+     - The feeder latches the settings into a descriptor at each row's
+       first word, and the descriptor travels with the row.
+     - ``settings``
+   * - DR-2
+     - A coefficient reload under back-to-back rows changes the tile copy
+       while a row's pass 2 still needs the values of its pass 1.
+     - high
+     - A coefficient load drains the block first, then writes the store and
+       every tile copy.
+     - ``coef_reload``
+   * - DR-3
+     - One row register serves pass 2, which is never idle between
+       back-to-back rows, so the last words of row n meet the scale of row
+       n+1.
+     - high
+     - Each field of the row register is loaded when the new row's first
+       element reaches the tile stage that captures it.
+     - ``workload``
+   * - DR-4
+     - Layer-norm sums shifted by the softmax maximum lose all bits for
+       large inputs, and an x squared sum shifted by the plain rise is
+       wrong.
+     - high
+     - Layer norm tracks the largest exponent of x, shifts the x sum by the
+       rise and the x squared sum by twice the rise, and the reduction
+       aligns the same way.
+     - ``special``
+   * - DR-5
+     - Back-to-back rows of 64 elements wait for a row buffer, and a short
+       row behind a long one cannot leave within 64 cycles while output
+       stays in order.
+     - high
+     - Latency counts from the later of the row's last element in and the
+       previous row's last element out. The specification states the
+       element rate of short rows.
+     - ``short_rows``
+   * - DR-6
+     - With advance registered from the credit count and words sent while
+       the count is above zero, a word is lost or sent twice.
+     - high
+     - A word leaves only in a cycle with advance high, and advance is
+       registered from the next cycle's count.
+     - ``credits``
+   * - DR-7
+     - rst_n alone in mid-traffic clears the block's credits while the
+       neighbours keep theirs, and a row is framed from its middle.
+     - high
+     - rst_n is the reset of both stream links, rows are framed by
+       ``in_last``, and settings are copied before input credits return.
+     - ``reset_compute``, ``reset_both``
+   * - DR-8
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old
+       word and drives X while disabled.
+     - high
+     - The project has its own models of both macros, and read data is
+       captured in the cycle after the read.
+     - every bench run, ``credits`` for freezes during replay
+   * - DR-9
+     - Softmax rows after reset read gamma and beta stores that nothing has
+       written, or gamma of an earlier layer-norm row.
+     - medium
+     - Softmax rows use gamma 1 and beta 0.
+     - ``gamma_beta``
+   * - DR-10
+     - A gamma or beta write-back collides on the single-port store with the
+       next row's read.
+     - medium
+     - The write-back goes through the collector, and the next replay starts
+       only when no read meets a write on the same store.
+     - ``gamma_beta``
+   * - DR-11
+     - The first die estimate leaves too little room for the macro columns
+       and puts the top near 44% utilization.
+     - high
+     - The die follows from both utilizations and the measured cell areas,
+       the end regions from the macro columns, and tiles stand about 2 um
+       apart.
+     - top floorplan script and utilization report
+   * - DR-12
+     - A clock trunk along the spine reaches the eastmost tiles about 100 ps
+       after the westmost.
+     - medium
+     - The clock runs to the middle of the spine first, then an
+       equal-length tree feeds the eight tile clock pins.
+     - flat skew report (first routed run)
+   * - DR-13
+     - Eight top chains of 450 flops hold fewer flops than the top has.
+     - low
+     - The top has 10 chains, and the counts follow the first synthesis.
+     - scan chain report
+   * - DR-14
+     - Lane data for all eight tiles in a 12 um spine can exceed its
+       horizontal tracks.
+     - medium
+     - Pass 1 and pass 2 lanes enter the spine from the west, gamma, beta
+       and results use its east half, and the trial placement checks the
+       track budget.
+     - global route congestion report of the trial top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Layer norm with 2,047 elements of 128 and one of 129: forming the
+       variance from FP32 mean and mean square cancels to zero, and a model
+       written the same way agrees.
+     - high
+     - The variance is formed as N times the x squared sum less the square
+       of the x sum, exactly in fixed point from the aligned sums, and only
+       the difference is converted.
+     - ``special``
+   * - R2-2
+     - The downstream neighbour returns its first output credits while the
+       block's counter is still held in reset, so they are lost.
+     - high
+     - The specification gives the earliest cycle of the first
+       ``out_credit`` pulse after ``rst_n`` rises.
+     - ``reset_compute`` (first credit at exactly that cycle)
+   * - R2-3
+     - A settings write changes rows that were accepted before it and still
+       wait in the input FIFO.
+     - high
+     - Two settings banks, a bank bit stored with each FIFO word, and a
+       further write waits until the older bank is unused.
+     - ``settings``
+   * - R2-4
+     - A data row right behind gamma and beta rows waits for the whole
+       write-back and misses the 64-cycle bound.
+     - high
+     - Beta replays directly after gamma, the stores are read only when the
+       tile stage needs them, and the next data replay starts as soon as no
+       read meets a write.
+     - ``gamma_beta`` (latency printed)
+   * - R2-5
+     - After a gamma row alone, layer norm adds whatever the beta store
+       powered up with.
+     - medium
+     - Gamma and beta have separate valid flags, cleared by ``rst_n``.
+     - ``gamma_beta``

@@ -1,0 +1,405 @@
+Interface
+=========
+
+Cashel-SFU is seen from outside through two streams, a register port, two
+clocks with their resets, and the scan ports. This page gives everything
+that a user or a testbench can observe at those ports. The arithmetic
+behind the output values is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 8 12 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - Compute clock, 850 MHz (1.176 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Compute reset, active low, also the reset of both stream links
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - north
+     - Configuration clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - north
+     - Configuration reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - A word is transferred in this cycle
+   * - ``in_type``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - Row type, read at the first word of a row
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Last word of the row
+   * - ``in_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - Eight BF16 elements, element k in bits 16k+15:16k
+   * - ``in_credit``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - One input credit returned in this cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - A result word is transferred in this cycle
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last word of the result row
+   * - ``out_data``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - Eight BF16 results, element k in bits 16k+15:16k
+   * - ``out_credit``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - One output credit returned in this cycle
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk_cfg``
+     - north
+     - Register access request
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``clk_cfg``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``clk_cfg``
+     - north
+     - Byte address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - north
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk_cfg``
+     - north
+     - Access complete, for one cycle
+   * - ``cfg_error``
+     - out
+     - 1
+     - ``clk_cfg``
+     - north
+     - The access was refused, valid with ``cfg_ack``
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - north
+     - Read data, valid with ``cfg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 138
+     -
+     - north
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 138
+     -
+     - north
+     - Scan chain outputs
+
+Bits 16k+15:16k of ``scan_in`` and ``scan_out`` belong to the chains of
+tile k (k = 0 to 7), and bits 137:128 to the ten chains of the top.
+
+Input stream
+------------
+
+A word is transferred at every rising edge of ``clk`` at which
+``in_valid`` is high. You may send a word only while you hold a credit.
+You hold no credit after ``rst_n``. Each cycle in which ``in_credit`` is
+high returns one credit.
+
+After ``rst_n`` is released the block copies its current settings into the
+compute domain and then returns 8 credits in 8 consecutive cycles, one for
+each word of its input FIFO. From then on it returns one credit for each
+word that leaves the FIFO. A credit loop of up to 8 cycles therefore runs
+at one word per cycle.
+
+A row is a sequence of words that ends with the word carrying
+``in_last``. The row type is taken from ``in_type`` of its first word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_type``
+     - Row
+   * - 00
+     - Data row, normalized by the current mode
+   * - 01
+     - Gamma row, stored, no output
+   * - 10
+     - Beta row, stored, no output
+   * - 11
+     - Reserved, taken as a data row and flagged in ``STATUS.type_error``
+
+Element i of a row is element i mod 8 of word i div 8. With N the row
+length setting, the elements with i < N are valid. Invalid elements take
+no part in the row's maximum and sums, and their results are +0. A row may
+have at most 256 words. Words after the 256th are dropped without output,
+their credits are still returned, and ``STATUS.length_error`` is set. A
+data row whose word count is not ceil(N/8) also sets
+``STATUS.length_error`` and is computed from the elements it has.
+
+Output stream
+-------------
+
+A result word is transferred at every rising edge at which ``out_valid``
+is high. The block sends only while it holds an output credit, and it holds
+none after ``rst_n``. Each cycle in which ``out_credit`` is high returns one
+credit.
+
+The downstream neighbour must not return its first credit before the
+fourth rising edge of ``clk`` at which ``rst_n`` is sampled high, because
+the block's counter leaves reset through a synchronizer. A credit returned
+earlier is lost.
+
+A data row of W words produces exactly W result words, in the order of the
+input, the last with ``out_last``. Rows leave in the order in which they
+arrived. Gamma and beta rows produce no output.
+
+Throughput and latency
+----------------------
+
+Back-to-back data rows of 2,048 elements run at one row every 256 cycles
+while output credits allow.
+
+The latency of a row is counted from the edge at which its last word is
+accepted, or from the edge at which the previous row's last result word
+left if that is later, to the first cycle in which the row's first result
+word is on ``out_valid``. It is at most 64 cycles whenever output credits
+are available. With no stall it is 56 cycles.
+
+Short rows hold their row buffer and the scalar unit for longer than they
+take to arrive, so a stream of short rows runs at a lower element rate.
+The block starts at most one row every 16 cycles, and holds at most three
+rows between their first word in and their last result word out.
+
+Register port
+-------------
+
+The register port runs on ``clk_cfg``. You raise ``cfg_req`` with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and hold them until
+``cfg_ack`` is high. The block raises ``cfg_ack`` for exactly one cycle,
+with ``cfg_rdata`` and ``cfg_error`` valid in that cycle. You may keep
+``cfg_req`` high in the next cycle to start the next access, with its own
+address and data.
+
+Reads and writes of local registers are acknowledged in the second cycle
+after ``cfg_req`` rises. A write of ``MODE``, ``LENGTH`` or ``EPSILON`` is
+acknowledged once the compute domain holds the new settings. A write of
+``COEF_DATA_HI`` is acknowledged once the coefficient word is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 14 52
+
+   * - Address
+     - Register
+     - Access
+     - Reset value
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x53465531
+     - Block identifier
+   * - 0x04
+     - ``MODE``
+     - RW
+     - 0
+     - Bit 0: 0 softmax, 1 layer normalization
+   * - 0x08
+     - ``LENGTH``
+     - RW
+     - 2048
+     - Bits 11:0, the row length N, 1 to 2,048
+   * - 0x0C
+     - ``EPSILON``
+     - RW
+     - 0x3727C5AC
+     - FP32 epsilon of layer normalization (1e-5)
+   * - 0x10
+     - ``RECIP_N``
+     - RO
+     - 0x01000000
+     - Bits 24:0, the reciprocal of N formed at the ``LENGTH`` write
+   * - 0x14
+     - ``COEF_INDEX``
+     - RW
+     - 0
+     - Bits 6:0, the coefficient word that the next load writes
+   * - 0x18
+     - ``COEF_DATA_LO``
+     - RW
+     - 0
+     - Bits 31:0 of the next coefficient word
+   * - 0x1C
+     - ``COEF_DATA_HI``
+     - RW
+     - 0
+     - Bits 63:32; a write loads the word and then increments
+       ``COEF_INDEX`` (modulo 128)
+   * - 0x20
+     - ``STATUS``
+     - RO, write 1 to clear
+     - 0
+     - Bit 0 ``length_error``, bit 1 ``type_error``, bit 2 ``nan_row``
+       (a data row had a NaN or infinite input), all sticky
+
+An access is refused with ``cfg_error`` high, and writes nothing, when:
+
+- the address is not in the table, or ``cfg_addr[1:0]`` is not 0 (read
+  data is 0);
+- it writes ``ID`` or ``RECIP_N``;
+- it writes ``LENGTH`` with a value of 0 or above 2,048;
+- it writes ``EPSILON`` with a negative, infinite or NaN value;
+- it writes ``COEF_DATA_HI`` while the compute domain is in reset.
+
+Denormal epsilon values are accepted and taken as zero.
+
+Coefficient store
+-----------------
+
+The coefficient store holds 128 words of 64 bits. You load it through
+``COEF_INDEX``, ``COEF_DATA_LO`` and ``COEF_DATA_HI``: write the index
+once, then a low and a high half for each word. The store and the tiles'
+copies have no reset. They keep their contents through ``rst_n`` and
+``rst_cfg_n``, and you must load them after power-up before the first row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 31
+     - Exp2 segment s: bits 15:0 c0, bits 31:16 c1, bits 47:32 c2, bits
+       63:48 zero. Only segments below the segment count are used.
+   * - 32 to 63
+     - Reciprocal seed i = word - 32 in bits 15:0
+   * - 64 to 127
+     - Reciprocal square root seed j = word - 64 in bits 15:0, j below 32
+       for even exponents and from 32 for odd ones
+
+A load waits until every row in flight has left the block, then writes the
+store word and, for an exp2 segment, every tile's copy, and then lets rows
+start again. Rows that arrive during a load wait in the input FIFO.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Settings write and a row's first word
+     - A write acknowledged before the row's first word is accepted applies
+       to the row. A row whose first word was accepted before ``cfg_req``
+       rose uses the previous settings, even while it waits in the input
+       FIFO. Between the two the order is free.
+   * - Second settings write while rows of the older settings wait
+     - The second write is acknowledged only once no waiting row uses the
+       older settings.
+   * - Coefficient load and traffic
+     - The load waits until every row that started before it has left. No
+       row starts during the load. Every row computes with one table only.
+   * - Gamma or beta row and the data rows around it
+     - Data rows before the gamma or beta row use the old values, data rows
+       after it use the new ones.
+   * - Gamma and beta defaults
+     - Softmax rows always use gamma 1 and beta 0. A layer-norm row uses
+       gamma 1 until a gamma row has been stored since the last ``rst_n``,
+       and beta 0 until a beta row has been stored, each on its own.
+   * - ``rst_n`` alone in mid-traffic
+     - Rows in flight are lost, both credit counts return to 0, and the
+       neighbours of both streams must be reset with it. Register accesses
+       continue. The coefficient store, the tiles' copies and the register
+       settings are kept.
+   * - ``rst_cfg_n`` alone in mid-traffic
+     - Rows in flight complete with the settings they started with. The
+       register file returns to its reset values, which are then copied to
+       the compute domain like a write. An access in progress is dropped
+       without ``cfg_ack``.
+   * - First access after a reset
+     - The first ``clk_cfg`` cycle after ``rst_cfg_n`` is released may carry
+       a request. The first input word may be sent at the first returned
+       credit after ``rst_n``.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a
+synchronizer in their own clock domain. ``rst_n`` must stay low for at
+least 40 ns and ``rst_cfg_n`` for at least 40 ns, which covers four cycles
+of ``clk_cfg``, the slower clock, and every synchronizer and handshake that
+the reset must clear. While ``rst_n`` is low the block drives
+``in_credit`` and ``out_valid`` low. While ``rst_cfg_n`` is low it drives
+``cfg_ack`` low.
+
+Scan
+----
+
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
+tile has 16 chains and the top has 10. A chain holds at most 450 flops, and
+never leaves its tile or its clock domain.

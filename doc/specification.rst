@@ -1,0 +1,432 @@
+Cashel-SFU specification
+========================
+
+Cashel-SFU is the softmax and layer-normalization unit of a wafer-scale
+training engine. It takes rows of up to 2,048 BF16 elements on a 128-bit
+credit-based stream, eight elements a cycle, normalizes each row by softmax
+or by layer normalization, and sends the result on a matching stream. It
+runs at 850 MHz in ASAP7 and sustains one 2,048-element row every 256
+cycles. The ports, registers and protocols are in the interface document.
+This document fixes the arithmetic bit by bit, the pipeline, the resets,
+and the floorplan and clocking of the two hardened levels.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Planned cells
+   * - Lane tile, eight instances
+     - ``sfu_tile``
+     - One lane: pass 1 (scaling, running maximum, exp2, block-floating
+       sums), the exp2 coefficient copy, pass 2 (exp2 again, scale and
+       offset, gamma and beta, rounding)
+     - 28,000 each
+   * - Top
+     - ``cashel_sfu``
+     - Input FIFO, feeder, three row buffers, gamma and beta stores,
+       coefficient store, reduction, moments and Newton unit, row register,
+       replay, collector, register file
+     - 15,000 of its own
+
+Tile k takes element k of every word. Each row is read twice. Pass 1 runs
+as the row arrives: every tile tracks its lane's maximum and sums while the
+feeder writes the row into a row buffer. At the row's end the top reduces
+the eight lanes, forms the row's scale, offset and maximum, and then
+replays the row from its buffer through pass 2, which produces the results.
+Pass 1 of one row overlaps pass 2 of the row before it, and the third row
+buffer takes the next row while an earlier one still replays.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns
+     - the whole compute pipeline, the SRAMs, the tiles and both streams
+   * - ``clk_cfg``
+     - 10 ns
+     - the register file, asynchronous to ``clk``
+
+In functional mode (``func``) ``scan_en`` is low. In shift mode
+(``shift``) ``scan_en`` is high and both clocks run at 10 ns. Capture is
+timed in functional mode.
+
+Number formats
+--------------
+
+In the formulas below, ``>>`` on an unsigned value truncates and ``>>>`` on
+a signed value shifts arithmetically (rounds toward minus infinity). A
+shift by the full width or more gives 0, or -1 for ``>>>`` of a negative
+value. ``lz(v)`` is the index of the leading one of a positive integer v,
+and ``norm24(v)`` brings v to 24 bits with its leading one at bit 23::
+
+    norm24(v) = v >> (lz(v) - 23)   if lz(v) >= 23
+                v << (23 - lz(v))   otherwise
+
+Input elements are decoded as follows. A BF16 value ``{s, e[7:0], f[6:0]}``
+with e = 0 is zero, whatever f holds, so denormals are flushed. With
+e = 255 it is an infinity if f = 0 and a NaN otherwise. Any other value is
+normal, with the 8-bit significand m = 128 + f and the value
+(-1)^s * m * 2^(e - 134).
+
+Pass 1 in softmax
+-----------------
+
+Each element is scaled by log2(e) into a signed fixed-point value T with 10
+fractional bits, clamped to 26 bits. The constant is L = 47274 (0xB8AA),
+log2(e) in 16 bits::
+
+    P  = m * L                                   (24 bits)
+    Tm = P << (e - 139)  if e >= 139,  else P >> (139 - e)
+    Tm = min(Tm, 2^25 - 1)
+    T  = s ? -Tm : Tm
+
+Zero gives T = 0, and minus infinity gives T = -(2^25 - 1), so its
+exponential is zero. A NaN or plus infinity sets the row's NaN flag. The
+integer part is I = T >>> 10 (16 bits, signed) and the fraction is
+F = T & 1023.
+
+Two exp2 evaluators, one in each pass, compute 2^(F/1024) as a 16-bit
+value E2 with 15 fractional bits from the tile's coefficient copy. With
+G = log2(EXP2_SEGMENTS) and W = 10 - G::
+
+    idx = F >> W
+    dx  = F & (2^W - 1)
+    E2  = c0[idx] + ((c1[idx] * dx) >> (W + 1)) + ((c2[idx] * dx * dx) >> (2W + 1))
+    E2  = min(E2, 65535)
+
+The lane keeps its running integer maximum M and a 40-bit sum S, so that
+the lane's sum of 2^(t - M) is S * 2^-31. The accumulator takes one valid
+element per cycle, and its shift-and-add loop is one cycle::
+
+    first valid element:  M = I;  S = E2 << 16
+    every later one:      Mn = max(M, I)
+                          S  = (S >> (Mn - M)) + ((E2 << 16) >> (Mn - I))
+                          M  = Mn
+
+The largest element contributes at least 2^31, and 256 elements at most
+2^40, so S never overflows.
+
+Pass 1 in layer normalization
+-----------------------------
+
+The lane tracks the largest exponent E of its elements and keeps the sum
+of x (S1, 40 bits, signed) and of x squared (S2, 40 bits, unsigned),
+aligned to E. Each element contributes ``mag1 = m << 23`` and
+``mag2 = (m * m) << 16``. A zero has e = 0 and m = 0. An infinity or NaN
+sets the row's NaN flag and counts as zero. When E rises by r, S1 is
+shifted by r and S2 by 2r::
+
+    first valid element:  E = e;  S1 = s ? -mag1 : mag1;  S2 = mag2
+    every later one:      En = max(E, e);  r = En - E;  k = En - e
+                          S1 = (S1 >>> r) + (s ? -(mag1 >> k) : (mag1 >> k))
+                          S2 = (S2 >> 2r) + (mag2 >> 2k)
+                          E  = En
+
+The weight of the least significant bit is 2^(E - 157) in S1 and
+2^(2E - 284) in S2.
+
+At the row's end each tile reports its maximum (M, or E zero-extended),
+its sums (S or S1, and S2 or zero), the NaN flag, and whether it had no
+valid element at all.
+
+Reduction
+---------
+
+The top reduces the eight lanes in a fixed tree, (0,1), (2,3), (4,5) and
+(6,7) first, then (01,23) and (45,67), then the two halves. The order
+matters because each node truncates. A node of two lanes a and b passes
+the other one on if either is empty, and otherwise aligns both to the
+larger maximum::
+
+    X  = max(a.max, b.max);  ra = X - a.max;  rb = X - b.max
+    softmax:     S  = (a.S >> ra) + (b.S >> rb)
+    layer norm:  S1 = (a.S1 >>> ra) + (b.S1 >>> rb)
+                 S2 = (a.S2 >> 2ra) + (b.S2 >> 2rb)
+
+The NaN flags are ORed. Each level adds one bit, so the row's sums have 43
+bits.
+
+Reciprocal of the length
+------------------------
+
+When ``LENGTH`` is written, the register file forms, with pn = lz(N)::
+
+    recip_n = floor(2^(24 + pn) / N)                (25 bits)
+
+so that 1/N = recip_n * 2^(-24 - pn). The value is visible in ``RECIP_N``
+and is latched with the other settings into each row's descriptor.
+
+Softmax scale
+-------------
+
+The Newton unit forms the reciprocal of the row sum S. With ps = lz(S) and
+a = norm24(S), the seed comes from the reciprocal seeds of the coefficient
+store, and two iterations follow::
+
+    y = RSEED[(a >> 18) & 31] << 8
+    repeat twice:
+        p = (a * y) >> 23
+        e = (p >= 2^25) ? 0 : 2^25 - p
+        y = (y * e) >> 24
+        y = min(y, 2^25 - 1)
+
+The row's scale is ``scale_y = y`` with ``scale_exp = 31 - ps``, its
+maximum is M, and its offset is 0. A sum of zero, which only a broken
+table can give, yields ``scale_y = 2^25 - 1`` and ``scale_exp = 0``.
+
+Layer-normalization mean, variance and scale
+--------------------------------------------
+
+The mean is kept in the units of the tile's aligned x, 2^(E - 157), as a
+32-bit signed offset::
+
+    row_offset = floor(S1 * recip_n / 2^(24 + pn))
+
+The variance is formed exactly in fixed point before any rounding, so that
+rows whose spread is small against their mean keep it::
+
+    D = N * S2 * 2^30 - S1 * S1          (exact, weight 2^(2E - 314))
+    D = max(D, 0)
+
+For D > 0, with pd = lz(D) and md = norm24(D)::
+
+    q    = (md * recip_n) >> 24
+    q    = (q * recip_n) >> 24
+    mvar = norm24(q)
+    xvar = (pd - 23) + (2E - 314) - 2 pn + (lz(q) - 23)
+
+so that var = mvar * 2^xvar. Epsilon ``{0, ee, ef}`` is zero for ee = 0,
+and otherwise ``meps = 2^23 + ef`` with ``xeps = ee - 150``. The sum
+v = var + eps is formed by aligning the operand of smaller exponent to the
+other (on a tie var is the larger), adding, and taking one more bit into
+the exponent when the sum reaches 2^24. If both are zero, v is zero.
+
+With v = mv * 2^xv and w = xv + 23, the reciprocal square root is::
+
+    odd = w & 1;  a = odd ? (mv << 1) : mv;  wh = (w - odd) >>> 1
+    y = QSEED[32 odd + ((mv >> 18) & 31)] << 8
+    repeat twice:
+        y2 = (y * y) >> 24
+        p  = (a * y2) >> 23
+        e  = (p >= 3 * 2^24) ? 0 : 3 * 2^24 - p
+        y  = (y * e) >> 25
+        y  = min(y, 2^25 - 1)
+
+The row's scale is ``scale_y = y`` with ``scale_exp = (E - 157) - wh``,
+which folds the units of the offset into the scale, and its maximum is E.
+If v is zero the scale is ``scale_y = 2^25 - 1`` with ``scale_exp = 0``.
+
+Pass 2
+------
+
+Pass 2 replays the row. For every element the tile forms a value
+v = (-1)^sv * mv * 2^xv with a 24-bit mv, multiplies it by the row's scale,
+applies gamma and beta, and rounds once to BF16.
+
+In softmax the tile computes T, I, F and E2 again, exactly as in pass 1,
+and takes k = min(M - I, 255)::
+
+    sv = 0;  mv = E2 << 8;  xv = -23 - k
+
+An E2 of zero gives a zero result. In layer normalization the tile aligns
+x to the row's E and subtracts the offset::
+
+    X  = s ? -((m << 23) >> (E - e)) : ((m << 23) >> (E - e))      (0 for a zero)
+    d  = X - row_offset                                             (34 bits, signed)
+    sv = d < 0;  mv = norm24(|d|);  xv = lz(|d|) - 23
+
+A d of zero gives z = 0. Otherwise both modes scale the same way::
+
+    P  = mv * scale_y                     (49 bits)
+    mz = P >> (lz(P) - 23)
+    xz = (lz(P) - 23) + xv - 24 + scale_exp
+    z  = (-1)^sv * mz * 2^xz
+
+Then z is multiplied by gamma and beta is added, and the exact sum is
+rounded once to BF16, to nearest with ties to even::
+
+    product = (sv ^ gs) * (mz * mg) * 2^(xz + ge - 134)   (mg the 8-bit significand)
+    y       = round_bf16(product + beta)
+
+A result that is exactly zero is +0. A rounded result below 2^-126 is
+flushed to zero with its sign, and one of 2^128 or more becomes an
+infinity with its sign. A zero gamma gives a zero product, and then the
+result is beta (+0 for a beta of -0 or a denormal beta).
+
+Softmax rows use gamma 1.0 and beta 0. Layer-norm rows use the stored gamma
+once a gamma row has been stored since the last ``rst_n`` and 1.0 before,
+and the stored beta once a beta row has been stored and 0 before, each on
+its own.
+
+Special cases of pass 2 take precedence in this order:
+
+#. A gamma or beta row passes its elements through unchanged.
+#. An element with i >= N gives +0 (16'h0000).
+#. Every valid element of a row with the NaN flag gives 16'h7FC0.
+#. A gamma or beta that is infinite or NaN gives 16'h7FC0.
+
+Standard coefficient table
+--------------------------
+
+The model generates the standard table, which the testbench loads after
+reset. For segment s of h = 1/EXP2_SEGMENTS, c0, c1 and c2 are a
+least-squares quadratic q0 + q1 u + q2 u^2 of 2^(s h + u h) over u in
+[0, 1), stored as round(2^15 q0), round(2^16 q1) and round(2^16 q2). The
+seeds are::
+
+    RSEED[i] = round(2^16 / (1 + (i + 0.5)/32))
+    QSEED[j] = round(2^16 / sqrt(1 + (j + 0.5)/32))             j < 32
+    QSEED[j] = round(2^16 / sqrt(2 (1 + (j - 32 + 0.5)/32)))    j >= 32
+
+each capped at 65535.
+
+Pipeline and latency
+--------------------
+
+Every compute pipeline register is enabled by one registered signal,
+``advance``. The input FIFO, the register file, the credit counters and
+the capture of SRAM read data stay live. ``advance`` is registered from the
+next cycle's output credit count or from an empty output stage::
+
+    word_sent    = advance & V
+    C_next       = C - word_sent + out_credit
+    advance_next = (C_next != 0) | ~V_next
+
+where C is the output credit count and V the output stage's valid bit. A
+word leaves only in a cycle with ``advance`` high, so no word is lost or
+sent twice when the count reaches zero or credits return while a word
+waits.
+
+Every SRAM read is issued in a cycle with ``advance`` high, and its data is
+captured into a holding register at the next edge whatever ``advance``
+is. The next stage takes the macro output in the cycle after the read and
+the holding register afterwards, so a freeze never relies on the macro
+holding its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - West port register and input FIFO
+     - 2
+   * - Feeder to the tile through the spine
+     - 2
+   * - Tile pass 1, to the lane's result register
+     - 8
+   * - Reduction, three levels
+     - 4
+   * - Moments: normalization, mean, variance, epsilon
+     - 8
+   * - Newton unit, seed read and two iterations
+     - 16
+   * - Row register
+     - 1
+   * - Tile pass 2, from the element to the rounded result
+     - 12
+   * - Spine to the east port register
+     - 3
+   * - Total, against the bound of 64
+     - 56
+
+The tile's pass 2 captures each row field beside its element in the stage
+that uses it. The row register in the top loads each field separately,
+when the new row's first element reaches that stage, so back-to-back rows
+in pass 2 each see their own values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - At the tile, cycles after its element
+   * - ``row_max``
+     - 1
+   * - ``row_offset``
+     - 2
+   * - ``row_scale_y``, ``row_scale_exp``
+     - 6
+   * - gamma
+     - 8
+   * - beta
+     - 9
+
+A gamma or beta row replays through the tiles unchanged, and the collector
+writes it into its store. Beta replays directly after gamma, because they
+use different stores. The stores are read only when the tile stage needs
+the value, and a data row after a gamma or beta row starts its replay as
+soon as none of its reads meets a write of the same store in one cycle.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset is asserted asynchronously
+and released through a two-flop synchronizer in its own domain. Only the
+synchronizers have asynchronous flops. Control registers are reset
+synchronously and datapath registers are not reset.
+
+``rst_n`` resets the compute domain and is also the reset of both stream
+links, so the upstream and downstream neighbours clear their credit state
+with it. Rows in flight are lost. The coefficient store, the tiles'
+coefficient copies and the register file keep their contents. After the
+release the compute domain copies the register file's settings into both
+settings banks and then returns its 8 input credits. The gamma and beta
+valid flags are cleared.
+
+``rst_cfg_n`` resets the register file. Rows in flight complete with their
+own settings. An access in progress is dropped without ``cfg_ack``. After
+the release the register file's reset values are sent to the compute
+domain as an ordinary settings write.
+
+Both resets must be held low for at least 40 ns, four cycles of the slower
+clock, which clears every synchronizer, pipeline stage and handshake that
+they reach.
+
+Floorplan
+---------
+
+The die is a rectangle near 3:2 with its long side west to east. The
+input stream and ``clk`` enter at the west edge, the output stream leaves
+at the east edge, and the register port, ``clk_cfg``, the resets and scan
+use the north edge. The row buffers and the coefficient store stand in the
+west end region (orientation MY), the gamma and beta stores in the east
+(R0), with their pins turned towards the tiles. The tiles stand in two rows
+of four, the north row R0 and the south row MX, so one abstract serves all
+eight and every tile's pins face the spine, a plain channel of at most
+12 um between the rows. The reduction, the Newton unit and the row and
+``advance`` registers sit at the middle of the spine.
+
+Utilization is standard-cell area over core area: 60% inside a tile at
+the start, and for the top, its own cells plus the SRAM macros over the
+core less the tile outlines, 54%. The sizes follow from these figures and
+the measured cell areas, and are given in the floorplan report of the
+flow.
+
+Clock, power and test
+---------------------
+
+``clk`` runs from the west edge to the middle of the spine, and from there
+an equal-length tree feeds the tiles' clock pins at the middle of their
+spine edges. The top's registers and SRAMs are balanced to the tiles'
+insertion delay, so skew within ``clk`` stays under 100 ps across both
+levels.
+
+Tiles route signals on M1 to M6 and bring VDD and VSS out as M6 straps. The
+top routes signals on M1 to M7, adds M7 straps, and carries power alone on
+an M8 and M9 mesh fed from bumps on a 50 um pitch. The static IR-drop
+limit of 3% per rail is shared as 1% inside a tile and 2% at the top.
+
+Every register is on a scan chain of at most 450 flops. A chain never
+leaves its tile or its clock domain. Clock gates are ASAP7 ICG cells behind
+a wrapper with their test enable on ``scan_en``. SLVT cells are at most 28%
+of each level's cells, with LVT as the base.
