@@ -1,0 +1,26 @@
+# Cashel-SFU build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS := 4
+
+# Lane tile sources and constraints
+TILE := sfu_tile
+TILE_RTL := rtl/sfu_pkg.sv rtl/lib/sfu_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := constraints/sfu_tile.sdc
+
+include tools/tile.mk
+-include tools/top.mk
+
+.PHONY: help
+help:
+	@echo "make tile-synth       synthesize the lane tile"
+	@echo "make tile-eqcheck     prove the synthesized tile netlist equal to its RTL"
+	@echo "make tile-eqcheck-place  prove the placed and stitched tile netlist equal to its RTL"
+	@echo "make tile-place       lay the tile out through detailed placement"
+	@echo "make tile-STAGE       run up to one layout stage: $(subst _,-,$(TILE_STAGES))"
+	@echo "make tile-clean       remove the tile's build folder"
