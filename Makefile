@@ -19,8 +19,8 @@ include tools/tile.mk
 .PHONY: help
 help:
 	@echo "make tile-synth       synthesize the lane tile"
-	@echo "make tile-eqcheck     prove the synthesized tile netlist equal to its RTL"
-	@echo "make tile-eqcheck-place  prove the placed and stitched tile netlist equal to its RTL"
+	@echo "make tile-equiv     prove the synthesized tile netlist equal to its RTL"
+	@echo "make tile-equiv-place  prove the placed and stitched tile netlist equal to its RTL"
 	@echo "make tile-place       lay the tile out through detailed placement"
 	@echo "make tile-STAGE       run up to one layout stage: $(subst _,-,$(TILE_STAGES))"
 	@echo "make tile-clean       remove the tile's build folder"

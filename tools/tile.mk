@@ -15,7 +15,7 @@ GATESYN_VERSION = $(shell gatesyn --version | head -1)
 LAYPNR_VERSION = $(shell laypnr -version | head -1)
 EQCHECK_VERSION = $(shell eqcheck --version | head -1)
 
-.PHONY: tile-synth tile-place tile-eqcheck tile-eqcheck-place tile-clean FORCE
+.PHONY: tile-synth tile-place tile-equiv tile-equiv-place tile-clean FORCE
 FORCE:
 
 # Write a sum of the inputs and touch it only when their content changes,
@@ -112,7 +112,7 @@ $(TILE_EQCHECK)/synth/pass: $(TILE_EQCHECK)/eqcheck_synth.sum
 	$(call logged,$(@D)/eqcheck.log,cd $(@D) && eqcheck --config job.yaml)
 	@touch $@
 
-tile-eqcheck: $(TILE_EQCHECK)/synth/pass
+tile-equiv: $(TILE_EQCHECK)/synth/pass
 
 # Equivalence of the placed netlist and the RTL
 # The stitched chains give scan_out a function that the RTL lacks, so the
@@ -132,7 +132,7 @@ $(TILE_EQCHECK)/place/pass: $(TILE_EQCHECK)/eqcheck_place.sum
 	$(call logged,$(@D)/eqcheck.log,cd $(@D) && eqcheck --config job.yaml)
 	@touch $@
 
-tile-eqcheck-place: $(TILE_EQCHECK)/place/pass
+tile-equiv-place: $(TILE_EQCHECK)/place/pass
 
 tile-clean:
 	rm -rf $(TILE_OUT)

@@ -1,0 +1,92 @@
+# Top-level flow targets
+
+TOP_DESIGN ?= cashel_sfu
+TOP_BUILD ?= build/flow_top
+TOP_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB ?= $(ASAP7)/lib/NLDM
+
+# Sources and the tile's views
+TOP_RTL ?= rtl/sfu_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/cashel_sfu.sv,$(wildcard rtl/top/*.sv)) rtl/cashel_sfu.sv
+TOP_TILE_RTL ?= $(wildcard rtl/tile/*.sv)
+TILE_LEF ?= build/sfu_tile/sfu_tile.lef
+TILE_LIB ?= build/sfu_tile/sfu_tile_slow.lib
+
+# Slow corner libraries: LVT is the base, SLVT is allowed, RVT gives only the ports' driver
+TOP_VT_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+TOP_SRAM_LIBS = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+TOP_SRAM_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
+TOP_DONT_USE = *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Variables that the layout scripts read
+TOP_LAYOUT_ENV = \
+	DESIGN_NAME=$(TOP_DESIGN) \
+	PLACE_SITE=asap7sc7p5t \
+	TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	SC_LEF="$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	ADDITIONAL_LEFS="$(TOP_SRAM_LEFS) $(TILE_LEF)" \
+	LIB_FILES="$(TOP_VT_LIBS)" \
+	ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TILE_LIB)" \
+	SDC_FILE=constraints/$(TOP_DESIGN).func.sdc \
+	SET_RC_TCL=$(ASAP7)/setRC.tcl \
+	MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl \
+	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	RESULTS_DIR=$(TOP_BUILD) \
+	REPORTS_DIR=$(TOP_BUILD)/reports
+TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
+
+.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-flow
+
+top-flow: top-groute top-pictures
+
+# Synthesize the top with the tile as a black box
+top-synth: $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/synth.v: $(TOP_RTL) constraints/$(TOP_DESIGN).func.sdc tools/top.mk
+	@mkdir -p $(TOP_BUILD)/reports
+	@echo "top-synth: synthesizing $(TOP_DESIGN) with sfu_tile as a black box"
+	gatesyn --top $(TOP_DESIGN) --threads $(TOP_THREADS) \
+		$(foreach lib,$(TOP_VT_LIBS) $(TOP_SRAM_LIBS),--lib $(lib)) \
+		$(foreach cell,$(TOP_DONT_USE),--dont-use '$(cell)') \
+		--sdc constraints/$(TOP_DESIGN).func.sdc --sdc-dir /opt/signoff \
+		--blackbox sfu_tile --same-polarity --registers keep \
+		-o $@ $(TOP_RTL) $(TOP_TILE_RTL) > $(TOP_BUILD)/reports/synth.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/reports/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-046" $(TOP_BUILD)/reports/synth.log
+
+# Floorplan, macros, pins, taps and power grid
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TILE_LEF) $(TILE_LIB) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl
+	@mkdir -p $(TOP_BUILD)/reports
+	@echo "top-floorplan: building the floorplan and power grid"
+	$(TOP_LAYOUT_ENV) NETLIST=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/floorplan.log flow/top/floorplan.tcl
+	$(TOP_LAYOUT_ENV) INPUT_DB=$@ $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/supply_points.log flow/top/supply_points.tcl
+
+# Global placement
+top-place: $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl
+	@echo "top-place: global placement"
+	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/place.log flow/top/place.tcl
+
+# Global route trial
+top-groute: $(TOP_BUILD)/groute.odb
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/place.odb flow/top/groute.tcl
+	@echo "top-groute: global route trial"
+	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/groute.log flow/top/groute.tcl
+
+# Pictures of the floorplan and the placement
+top-pictures: $(TOP_BUILD)/place.odb
+	@echo "top-pictures: drawing the floorplan and the placement"
+	for stage in floorplan place; do \
+		QT_QPA_PLATFORM=offscreen STAGE=$$stage RESULTS_DIR=$(TOP_BUILD) \
+		TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+		SC_LEF="$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+		ADDITIONAL_LEFS="$(TOP_SRAM_LEFS) $(TILE_LEF)" \
+		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/reports/picture_$$stage.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/reports/picture_$$stage.log; exit 1; }; \
+	done
+	@ls -l $(TOP_BUILD)/*.png
