@@ -11,7 +11,6 @@ module sfu_tile_pass2 #(
   input  logic                   p2_valid,
   input  logic                   p2_lane_valid,
   input  logic                   p2_mode,
-  input  logic                   p2_pass,
   input  logic                   p2_nan,
   input  logic [15:0]            p2_x,
   input  logic [15:0]            row_max,
@@ -67,33 +66,22 @@ module sfu_tile_pass2 #(
   logic [15:0] x_s1;
   logic        lane_s1;
   logic        mode_s1;
-  logic        pass_s1;
   logic        nan_s1;
 
   always_ff @(posedge stage_clk[1]) begin
     x_s1 <= p2_x;
     lane_s1 <= p2_lane_valid;
     mode_s1 <= p2_mode;
-    pass_s1 <= p2_pass;
     nan_s1 <= p2_nan;
   end
 
   // Decide the forced results
-  // Pass-through rows, invalid lanes and NaN rows take no result from the arithmetic.
+  // Invalid lanes give +0 and NaN rows the quiet NaN, without the arithmetic.
   logic        forced;
-  logic [15:0] forced_value;
+  logic        forced_nan;
 
-  assign forced = pass_s1 | ~lane_s1 | nan_s1;
-
-  always_comb begin
-    if (pass_s1) begin
-      forced_value = x_s1;
-    end else if (!lane_s1) begin
-      forced_value = 16'h0000;
-    end else begin
-      forced_value = QUIET_NAN;
-    end
-  end
+  assign forced = ~lane_s1 | nan_s1;
+  assign forced_nan = lane_s1;
 
   // Scale the element by log2(e)
   logic        sign_s2;
@@ -105,15 +93,15 @@ module sfu_tile_pass2 #(
   // verilator lint_on UNUSEDSIGNAL
   logic [25:0] fixed_s2;
   logic        forced_s [2:11];
-  logic [15:0] forced_value_s [2:11];
+  logic        forced_nan_s [2:11];
 
   sfu_tile_scaler #(
-    .TAG_BITS(17)
+    .TAG_BITS(2)
   ) u_scaler (
     .stage_clk(stage_clk[2]),
     .x(x_s1),
-    .tag({forced, forced_value}),
-    .tag_s2({forced_s[2], forced_value_s[2]}),
+    .tag({forced, forced_nan}),
+    .tag_s2({forced_s[2], forced_nan_s[2]}),
     .sign(sign_s2),
     .exponent(exponent_s2),
     .fraction(fraction_s2),
@@ -204,33 +192,33 @@ module sfu_tile_pass2 #(
   // A gamma or beta that is infinite or NaN forces the quiet NaN on the way.
   for (genvar j = 3; j <= 11; j++) begin : g_forced
     logic        forced_in;
-    logic [15:0] forced_value_in;
+    logic        forced_nan_in;
     logic        forced_q;
-    logic [15:0] forced_value_q;
+    logic        forced_nan_q;
 
     if (j == 10) begin : g_gamma
       assign forced_in = forced_s[j-1] | gamma_special;
-      assign forced_value_in = forced_s[j-1] ? forced_value_s[j-1] : QUIET_NAN;
+      assign forced_nan_in = forced_s[j-1] ? forced_nan_s[j-1] : 1'b1;
     end else if (j == 11) begin : g_beta
       assign forced_in = forced_s[j-1] | beta_special;
-      assign forced_value_in = forced_s[j-1] ? forced_value_s[j-1] : QUIET_NAN;
+      assign forced_nan_in = forced_s[j-1] ? forced_nan_s[j-1] : 1'b1;
     end else begin : g_carry
       assign forced_in = forced_s[j-1];
-      assign forced_value_in = forced_value_s[j-1];
+      assign forced_nan_in = forced_nan_s[j-1];
     end
 
     always_ff @(posedge stage_clk[j]) begin
       forced_q <= forced_in;
-      forced_value_q <= forced_value_in;
+      forced_nan_q <= forced_nan_in;
     end
 
     assign forced_s[j] = forced_q;
-    assign forced_value_s[j] = forced_value_q;
+    assign forced_nan_s[j] = forced_nan_q;
   end
 
   // Register the result
   always_ff @(posedge stage_clk[12]) begin
-    y_data <= forced_s[11] ? forced_value_s[11] : result;
+    y_data <= forced_s[11] ? (forced_nan_s[11] ? QUIET_NAN : 16'h0000) : result;
   end
 
 endmodule
