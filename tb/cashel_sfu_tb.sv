@@ -1,0 +1,1862 @@
+// Cashel-SFU top-level testbench
+
+`timescale 1ns/1ps
+
+module cashel_sfu_tb;
+
+  localparam int EVENT_MAX = 65536;
+  localparam int OUTPUT_MAX = 65536;
+  localparam int WORD_MAX = 65536;
+  localparam int ROW_MAX = 8192;
+  localparam int QUEUE_MAX = 131072;
+  localparam int REQUEST_MAX = 4096;
+  localparam int FIFO_WORDS = 8;
+  localparam int ROW_WORDS_MAX = 256;
+  localparam int LATENCY_BOUND = 64;
+  localparam int ROW_CYCLES_BOUND = 256;
+  localparam int WATCHDOG_CYCLES = 6000;
+  localparam int ERROR_LIMIT = 8;
+  localparam real RESET_NS = 40.0;
+  localparam real CFG_PERIOD_NS = 10.0;
+
+  localparam logic [31:0] ID_VALUE = 32'h5346_5531;
+  localparam logic [31:0] MODE_DEFAULT = 32'h0000_0000;
+  localparam logic [31:0] LENGTH_DEFAULT = 32'd2048;
+  localparam logic [31:0] EPSILON_DEFAULT = 32'h3727_C5AC;
+  localparam logic [31:0] RECIP_N_DEFAULT = 32'h0100_0000;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_MODE = 8'h04;
+  localparam logic [7:0] ADDR_LENGTH = 8'h08;
+  localparam logic [7:0] ADDR_EPSILON = 8'h0C;
+  localparam logic [7:0] ADDR_RECIP_N = 8'h10;
+  localparam logic [7:0] ADDR_COEF_INDEX = 8'h14;
+  localparam logic [7:0] ADDR_COEF_LOW = 8'h18;
+  localparam logic [7:0] ADDR_COEF_HIGH = 8'h1C;
+  localparam logic [7:0] ADDR_STATUS = 8'h20;
+
+  localparam int RESET_NONE = 0;
+  localparam int RESET_COMPUTE = 1;
+  localparam int RESET_CONFIG = 2;
+  localparam int RESET_BOTH = 3;
+
+  localparam int KIND_DATA = 0;
+  localparam int KIND_GAMMA = 1;
+  localparam int KIND_BETA = 2;
+
+  localparam int RANDOM_SETUP = 0;
+  localparam int RANDOM_UPSTREAM = 1;
+  localparam int RANDOM_DOWNSTREAM = 2;
+  localparam int RANDOM_REGISTER = 3;
+  localparam int RANDOM_RESET = 4;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic clk_cfg;
+  logic rst_cfg_n;
+  logic in_valid;
+  logic [1:0] in_type;
+  logic in_last;
+  logic [127:0] in_data;
+  logic in_credit;
+  logic out_valid;
+  logic out_last;
+  logic [127:0] out_data;
+  logic out_credit;
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic cfg_error;
+  logic [31:0] cfg_rdata;
+  logic scan_en;
+  logic [sfu_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [sfu_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  cashel_sfu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .in_valid(in_valid),
+    .in_type(in_type),
+    .in_last(in_last),
+    .in_data(in_data),
+    .in_credit(in_credit),
+    .out_valid(out_valid),
+    .out_last(out_last),
+    .out_data(out_data),
+    .out_credit(out_credit),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_error(cfg_error),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_name;
+  string cases_dir;
+  int seed;
+  real period_ns;
+  real clk_half_ns;
+  real cfg_phase_ns;
+  int gap_percent;
+  int gap_length_max;
+  bit drive_junk;
+  bit credit_noise;
+  int noise_quarters;
+  int downstream_buffer;
+  int first_credit_delay;
+  bit single_first_credit;
+  int reset_kind;
+
+  // Random streams
+  int unsigned random_state [5];
+
+  function automatic int unsigned random_next(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random_next(stream) % limit);
+  endfunction
+
+  function automatic logic [127:0] random_word(int stream);
+    logic [127:0] value;
+    for (int k = 0; k < 4; k++) begin
+      value[32*k +: 32] = random_next(stream);
+    end
+    return value;
+  endfunction
+
+  // Errors
+  int error_count;
+  bit run_finished;
+
+  task automatic finish_fail(string reason);
+    $display("[%0.1f ns] %s", $realtime, reason);
+    $display("BENCH FAIL");
+    $fatal(1, "cashel_sfu_tb: %s", reason);
+  endtask
+
+  task automatic report_error(string message);
+    error_count++;
+    $display("[%0.1f ns] ERROR: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      finish_fail($sformatf("stopped after %0d errors", error_count));
+    end
+  endtask
+
+  // Case files
+  logic [143:0] events [EVENT_MAX];
+  logic [143:0] outputs [OUTPUT_MAX];
+  int event_count;
+  int output_count;
+
+  int event_word [EVENT_MAX];
+  int expected_after [EVENT_MAX];
+  logic [31:0] shadow_mode [EVENT_MAX];
+  logic [31:0] shadow_length [EVENT_MAX];
+  logic [31:0] shadow_epsilon [EVENT_MAX];
+  logic [6:0] shadow_coef_index [EVENT_MAX];
+  logic [31:0] shadow_coef_low [EVENT_MAX];
+
+  logic [127:0] word_data [WORD_MAX];
+  logic [1:0] word_type [WORD_MAX];
+  bit word_last [WORD_MAX];
+  bit word_first [WORD_MAX];
+  int word_row [WORD_MAX];
+  int word_count;
+
+  int row_first_event [ROW_MAX];
+  int row_last_event [ROW_MAX];
+  int row_words [ROW_MAX];
+  int row_kind [ROW_MAX];
+  bit row_closed [ROW_MAX];
+  int row_out_first [ROW_MAX];
+  int row_out_count [ROW_MAX];
+  int row_prev_data [ROW_MAX];
+  bit row_blocked_before [ROW_MAX];
+  int row_epoch [ROW_MAX];
+  int row_barrier [ROW_MAX];
+  int row_count;
+  int data_row_count;
+  int output_row [OUTPUT_MAX];
+  int output_position [OUTPUT_MAX];
+
+  function automatic string case_path(string suffix);
+    return {cases_dir, "/", case_name, suffix};
+  endfunction
+
+  task automatic require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      finish_fail($sformatf("case file %s is missing", path));
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    string events_path;
+    string outputs_path;
+    events_path = case_path(".events.hex");
+    outputs_path = case_path(".out.hex");
+    require_file(events_path);
+    require_file(outputs_path);
+
+    // Clear the tables, which a gate-level run may fill at random
+    for (int i = 0; i < EVENT_MAX; i++) begin
+      events[i] = '0;
+    end
+    for (int i = 0; i < OUTPUT_MAX; i++) begin
+      outputs[i] = '0;
+    end
+    $readmemh(events_path, events);
+    $readmemh(outputs_path, outputs);
+
+    event_count = -1;
+    for (int i = 0; i < EVENT_MAX; i++) begin
+      if ($isunknown(events[i][143:140])) begin
+        finish_fail($sformatf("%s: event %0d is unknown or the end marker is missing", events_path, i));
+      end
+      if (events[i][143:140] == 4'd0) begin
+        event_count = i;
+        break;
+      end
+    end
+    if (event_count < 0) begin
+      finish_fail($sformatf("%s: no end marker within %0d events", events_path, EVENT_MAX));
+    end
+
+    output_count = -1;
+    for (int i = 0; i < OUTPUT_MAX; i++) begin
+      if ($isunknown(outputs[i][143:140])) begin
+        finish_fail($sformatf("%s: word %0d is unknown or the end marker is missing", outputs_path, i));
+      end
+      if (outputs[i][143:140] == 4'd0) begin
+        output_count = i;
+        break;
+      end
+      if (outputs[i][143:140] != 4'd1) begin
+        finish_fail($sformatf("%s: word %0d has tag %0h", outputs_path, i, outputs[i][143:140]));
+      end
+    end
+    if (output_count < 0) begin
+      finish_fail($sformatf("%s: no end marker within %0d words", outputs_path, OUTPUT_MAX));
+    end
+    $display("case %s: %0d events, %0d output words", case_name, event_count, output_count);
+  endtask
+
+  // Split events into words and rows
+  task automatic parse_case();
+    bit in_row;
+    int row;
+    int outputs_so_far;
+    int last_data_row;
+    bit blocked;
+    bit compute_held;
+    bit config_held;
+    int epoch;
+    int barrier;
+    logic [31:0] mode;
+    logic [31:0] length;
+    logic [31:0] epsilon;
+    logic [6:0] coef_index;
+    logic [31:0] coef_low;
+    logic [143:0] event_value;
+    logic [3:0] opcode;
+    logic [7:0] address;
+
+    in_row = 0;
+    row = -1;
+    word_count = 0;
+    row_count = 0;
+    data_row_count = 0;
+    outputs_so_far = 0;
+    last_data_row = -1;
+    blocked = 1;
+    compute_held = 0;
+    config_held = 0;
+    epoch = 0;
+    barrier = -1;
+    mode = MODE_DEFAULT;
+    length = LENGTH_DEFAULT;
+    epsilon = EPSILON_DEFAULT;
+    coef_index = 7'd0;
+    coef_low = 32'd0;
+
+    for (int i = 0; i <= event_count; i++) begin
+      event_value = events[i];
+      opcode = event_value[143:140];
+      address = event_value[39:32];
+      shadow_mode[i] = mode;
+      shadow_length[i] = length;
+      shadow_epsilon[i] = epsilon;
+      shadow_coef_index[i] = coef_index;
+      shadow_coef_low[i] = coef_low;
+      event_word[i] = -1;
+
+      case (opcode)
+        4'd0: begin
+        end
+        4'd1: begin
+          if (word_count >= WORD_MAX) begin
+            finish_fail("case has too many stream words");
+          end
+          if (!in_row) begin
+            if (row_count >= ROW_MAX) begin
+              finish_fail("case has too many rows");
+            end
+            row = row_count;
+            row_count++;
+            in_row = 1;
+            row_first_event[row] = i;
+            row_words[row] = 0;
+            row_closed[row] = 0;
+            row_out_count[row] = 0;
+            row_out_first[row] = outputs_so_far;
+            row_blocked_before[row] = blocked;
+            row_epoch[row] = epoch;
+            row_barrier[row] = barrier;
+            case (event_value[129:128])
+              2'b01: row_kind[row] = KIND_GAMMA;
+              2'b10: row_kind[row] = KIND_BETA;
+              default: row_kind[row] = KIND_DATA;
+            endcase
+            row_prev_data[row] = last_data_row;
+            word_first[word_count] = 1;
+            blocked = 0;
+          end else begin
+            word_first[word_count] = 0;
+          end
+          word_data[word_count] = event_value[127:0];
+          word_type[word_count] = event_value[129:128];
+          word_last[word_count] = event_value[130];
+          word_row[word_count] = row;
+          event_word[i] = word_count;
+          word_count++;
+          row_words[row]++;
+          if (event_value[130]) begin
+            in_row = 0;
+            row_closed[row] = 1;
+            row_last_event[row] = i;
+            if (row_kind[row] == KIND_DATA) begin
+              row_out_count[row] = (row_words[row] > ROW_WORDS_MAX) ? ROW_WORDS_MAX : row_words[row];
+              for (int k = 0; k < row_out_count[row]; k++) begin
+                if (outputs_so_far + k < OUTPUT_MAX) begin
+                  output_row[outputs_so_far + k] = row;
+                  output_position[outputs_so_far + k] = k;
+                end
+              end
+              outputs_so_far += row_out_count[row];
+              last_data_row = row;
+              data_row_count++;
+            end
+          end
+        end
+        4'd2: begin
+          if (address == ADDR_COEF_HIGH || address == ADDR_STATUS) begin
+            blocked = 1;
+          end
+          if (!event_value[40]) begin
+            case (address)
+              ADDR_MODE: mode = event_value[31:0];
+              ADDR_LENGTH: length = event_value[31:0];
+              ADDR_EPSILON: epsilon = event_value[31:0];
+              ADDR_COEF_INDEX: coef_index = event_value[6:0];
+              ADDR_COEF_LOW: coef_low = event_value[31:0];
+              ADDR_COEF_HIGH: coef_index = coef_index + 7'd1;
+              default: begin
+              end
+            endcase
+          end
+        end
+        4'd3: begin
+          if (address == ADDR_STATUS) begin
+            blocked = 1;
+          end
+        end
+        4'd4, 4'd5: begin
+          blocked = 1;
+        end
+        4'd6: begin
+          blocked = 1;
+          barrier = i;
+          if (event_value[0] && !compute_held) begin
+            in_row = 0;
+            epoch++;
+          end
+          if (event_value[1] && !config_held) begin
+            mode = MODE_DEFAULT;
+            length = LENGTH_DEFAULT;
+            epsilon = EPSILON_DEFAULT;
+            coef_index = 7'd0;
+            coef_low = 32'd0;
+          end
+          compute_held = event_value[0];
+          config_held = event_value[1];
+        end
+        default: begin
+          finish_fail($sformatf("event %0d has unknown opcode %0h", i, opcode));
+        end
+      endcase
+      expected_after[i] = outputs_so_far;
+    end
+
+    // Match expected words to rows
+    if (outputs_so_far != output_count) begin
+      finish_fail($sformatf("case files disagree: the events give %0d output words, the output file holds %0d",
+                            outputs_so_far, output_count));
+    end
+    for (int i = 0; i < output_count; i++) begin
+      row = output_row[i];
+      if (outputs[i][128] != (output_position[i] == row_out_count[row] - 1)) begin
+        finish_fail($sformatf("case files disagree: output word %0d (row %0d, word %0d) has last = %0b",
+                              i, row, output_position[i], outputs[i][128]));
+      end
+    end
+    $display("case %s: %0d rows (%0d data rows), %0d stream words", case_name, row_count, data_row_count, word_count);
+  endtask
+
+  // Clocks, started once their periods are known
+  task automatic run_clk();
+    forever begin
+      #(clk_half_ns);
+      clk = 1'b1;
+      #(clk_half_ns);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_clk_cfg();
+    #(cfg_phase_ns);
+    forever begin
+      clk_cfg = 1'b1;
+      #(CFG_PERIOD_NS / 2.0);
+      clk_cfg = 1'b0;
+      #(CFG_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  function automatic real edge_distance(real time_ns, real first_edge, real period);
+    real offset;
+    offset = time_ns - first_edge;
+    offset = offset - period * $floor(offset / period);
+    return (offset < period - offset) ? offset : period - offset;
+  endfunction
+
+  // Place a reset clear of clock edges at both ends
+  function automatic real reset_start_time(real earliest);
+    real candidate;
+    candidate = earliest;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      candidate = earliest + 0.05 * attempt;
+      if (edge_distance(candidate, clk_half_ns, period_ns) > 0.1
+          && edge_distance(candidate + RESET_NS, clk_half_ns, period_ns) > 0.1
+          && edge_distance(candidate, cfg_phase_ns, CFG_PERIOD_NS) > 0.5) begin
+        return candidate;
+      end
+    end
+    return candidate;
+  endfunction
+
+  // Event sequencer state
+  int sequence_index;
+  bit sequence_holding;
+  int reset_row;
+  int reset_hold_event;
+  bit reset_finished;
+  bit reset_applied;
+  bit cfg_reset_applied;
+
+  // Clock-domain bookkeeping
+  longint cycle;
+  int reset_edges;
+  int release_edges;
+
+  // Upstream model
+  int send_queue [QUEUE_MAX];
+  int queue_tail;
+  int queue_head;
+  int queue_accepted;
+  int last_first_position;
+  int upstream_credits;
+  int credits_since_reset;
+  longint first_credit_cycle;
+  bit compute_ready;
+  bit hold_new_rows;
+  int gap_timer;
+  bit first_word_pending;
+  bit word_in_flight;
+  int word_in_flight_number;
+
+  // Downstream model
+  int block_credits;
+  int downstream_owed;
+  longint zero_credit_edges;
+  longint last_zero_credit_cycle;
+  int out_index;
+  int noise_mode;
+  int noise_timer;
+  int phase_timer;
+  bit noise_phase;
+  int trickle_gap;
+  int trickle_timer;
+  int credits_returned;
+  int accepted_outputs;
+  real traffic_start_ns;
+  real traffic_end_ns;
+  bit word_since_reset;
+  logic [127:0] port_data;
+  logic port_last;
+  bit port_seen;
+
+  // Row records
+  longint row_last_in [ROW_MAX];
+  longint row_first_out [ROW_MAX];
+  longint row_last_out [ROW_MAX];
+  longint row_first_in [ROW_MAX];
+  bit row_seen_first [ROW_MAX];
+  bit row_seen_last [ROW_MAX];
+  bit row_seen_out_first [ROW_MAX];
+  bit row_seen_out_last [ROW_MAX];
+  bit row_free [ROW_MAX];
+  int row_latency [ROW_MAX];
+  bit row_latency_valid [ROW_MAX];
+
+  int latency_worst;
+  int latency_rows;
+  longint pair_cycles_total;
+  int pair_count;
+  int pair_worst;
+  int rows_done;
+
+  task automatic clear_row_records(int from_row);
+    for (int r = from_row; r < row_count; r++) begin
+      row_seen_first[r] = 0;
+      row_seen_last[r] = 0;
+      row_seen_out_first[r] = 0;
+      row_seen_out_last[r] = 0;
+      row_free[r] = 0;
+      row_latency_valid[r] = 0;
+    end
+  endtask
+
+  // A stall holds back every row still queued behind it, so the window reaches back three rows
+  function automatic bit credits_were_free(int row);
+    longint window_start;
+    window_start = cycle - 800;
+    for (int q = (row >= 3) ? row - 3 : 0; q <= row; q++) begin
+      if (row_seen_first[q]) begin
+        if (row_first_in[q] < window_start) begin
+          window_start = row_first_in[q];
+        end
+        break;
+      end
+    end
+    return row_seen_first[row] && last_zero_credit_cycle < window_start;
+  endfunction
+
+  // Record first output and latency
+  task automatic note_first_output(int row);
+    longint start;
+    int previous;
+    row_first_out[row] = cycle;
+    row_seen_out_first[row] = 1;
+    row_free[row] = credits_were_free(row);
+    if (!row_seen_last[row]) begin
+      report_error($sformatf("row %0d: first output word before its last input word", row));
+      return;
+    end
+    start = row_last_in[row];
+    previous = row_prev_data[row];
+    if (previous >= 0 && row_seen_out_last[previous] && row_last_out[previous] > start) begin
+      start = row_last_out[previous];
+    end
+    row_latency[row] = int'(cycle - start);
+    row_latency_valid[row] = 1;
+    if (row_free[row]) begin
+      latency_rows++;
+      if (row_latency[row] > latency_worst) begin
+        latency_worst = row_latency[row];
+      end
+      if (row_latency[row] > LATENCY_BOUND) begin
+        report_error($sformatf("row %0d: latency %0d cycles with credits available, bound %0d",
+                               row, row_latency[row], LATENCY_BOUND));
+      end
+    end
+
+    // Row interval of a free back-to-back pair
+    if (row > 0 && previous == row - 1 && !row_blocked_before[row] && row_free[row] && row_free[previous]
+        && row_seen_out_first[previous] && row_words[row] == ROW_WORDS_MAX && row_words[previous] == ROW_WORDS_MAX) begin
+      pair_count++;
+      pair_cycles_total += cycle - row_first_out[previous];
+      if (int'(cycle - row_first_out[previous]) > pair_worst) begin
+        pair_worst = int'(cycle - row_first_out[previous]);
+      end
+    end
+  endtask
+
+  task automatic check_output_word();
+    int row;
+    int position;
+    logic [127:0] expected_data;
+    logic expected_last;
+    string lanes;
+    if (out_index >= output_count) begin
+      report_error($sformatf("unexpected output word %032h (last %0b) after all %0d expected words",
+                             out_data, out_last, output_count));
+      return;
+    end
+    row = output_row[out_index];
+    position = output_position[out_index];
+    expected_data = outputs[out_index][127:0];
+    expected_last = outputs[out_index][128];
+    if (out_data !== expected_data || out_last !== expected_last) begin
+      lanes = "";
+      for (int k = 0; k < 8; k++) begin
+        if (out_data[16*k +: 16] !== expected_data[16*k +: 16]) begin
+          lanes = {lanes, $sformatf(" lane %0d expected %04h got %04h;", k, expected_data[16*k +: 16], out_data[16*k +: 16])};
+        end
+      end
+      report_error($sformatf("output word %0d (row %0d, word %0d of %0d) differs:%s last expected %0b got %0b",
+                             out_index, row, position, row_out_count[row], lanes, expected_last, out_last));
+    end
+    if (position == 0) begin
+      note_first_output(row);
+    end
+    if (position == row_out_count[row] - 1) begin
+      row_last_out[row] = cycle;
+      row_seen_out_last[row] = 1;
+      rows_done++;
+      if (row_latency_valid[row] && row_free[row]) begin
+        $display("[%0.1f ns] row %0d done: %0d words, latency %0d", $realtime, row, row_out_count[row],
+                 row_latency[row]);
+      end else if (row_latency_valid[row]) begin
+        $display("[%0.1f ns] row %0d done: %0d words, latency %0d with credits withheld", $realtime, row,
+                 row_out_count[row], row_latency[row]);
+      end else begin
+        $display("[%0.1f ns] row %0d done: %0d words", $realtime, row, row_out_count[row]);
+      end
+    end
+    out_index++;
+  endtask
+
+  // Decide this cycle's output credit
+  function automatic bit credit_allowed();
+    if (!credit_noise) begin
+      return 1;
+    end
+    // Phases run only while result words are owed, so that idle stretches do not use them up
+    if (accepted_outputs <= out_index || out_index * 4 >= output_count * noise_quarters) begin
+      return 1;
+    end
+    if (phase_timer == 0) begin
+      noise_phase = !noise_phase;
+      phase_timer = noise_phase ? 200 + random_below(RANDOM_DOWNSTREAM, 300) : 100 + random_below(RANDOM_DOWNSTREAM, 300);
+      noise_timer = 0;
+    end
+    phase_timer--;
+    if (!noise_phase) begin
+      return 1;
+    end
+    if (noise_timer == 0) begin
+      noise_mode = random_below(RANDOM_DOWNSTREAM, 3);
+      case (noise_mode)
+        0: noise_timer = 10 + random_below(RANDOM_DOWNSTREAM, 200);
+        1: noise_timer = 20 + random_below(RANDOM_DOWNSTREAM, 100);
+        default: noise_timer = 5 + random_below(RANDOM_DOWNSTREAM, 40);
+      endcase
+      trickle_gap = 1 + random_below(RANDOM_DOWNSTREAM, 8);
+      trickle_timer = 0;
+    end
+    noise_timer--;
+    case (noise_mode)
+      0: return 0;
+      1: begin
+        if (trickle_timer == 0) begin
+          trickle_timer = trickle_gap;
+          return 1;
+        end
+        trickle_timer--;
+        return 0;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  // Stream ports
+  always @(posedge clk) begin
+    int number;
+    bit send;
+    bit allow;
+    cycle <= cycle + 1;
+    if (!reset_applied) begin
+      in_valid <= 1'b0;
+      out_credit <= 1'b0;
+    end else if (rst_n !== 1'b1) begin
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges >= 2 && rst_n === 1'b0) begin
+        if (out_valid !== 1'b0) begin
+          report_error($sformatf("out_valid is %b while rst_n is low", out_valid));
+        end
+        if (in_credit !== 1'b0) begin
+          report_error($sformatf("in_credit is %b while rst_n is low", in_credit));
+        end
+      end
+      in_valid <= 1'b0;
+      out_credit <= 1'b0;
+      upstream_credits = 0;
+      credits_since_reset = 0;
+      compute_ready = 0;
+      word_in_flight = 0;
+      gap_timer = 0;
+      first_word_pending = 1;
+      block_credits = 0;
+      downstream_owed = downstream_buffer;
+      credits_returned = 0;
+      word_since_reset = 0;
+      port_seen = 0;
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+      if (release_edges == 1) begin
+        $display("[%0.1f ns] rst_n released", $realtime);
+      end
+      if ($isunknown(out_valid) || $isunknown(in_credit)) begin
+        report_error($sformatf("unknown control output after reset: out_valid %b in_credit %b", out_valid, in_credit));
+      end
+
+      // Accept the word driven last cycle
+      if (word_in_flight) begin
+        number = word_in_flight_number;
+        queue_accepted++;
+        if (queue_accepted == 1) begin
+          traffic_start_ns = $realtime;
+        end
+        if (word_first[number]) begin
+          row_first_in[word_row[number]] = cycle;
+          row_seen_first[word_row[number]] = 1;
+        end
+        if (word_last[number]) begin
+          row_last_in[word_row[number]] = cycle;
+          row_seen_last[word_row[number]] = 1;
+          if (row_kind[word_row[number]] == KIND_DATA) begin
+            accepted_outputs += row_out_count[word_row[number]];
+          end
+        end
+        word_in_flight = 0;
+      end
+
+      // Count input credits
+      if (in_credit === 1'b1) begin
+        upstream_credits++;
+        credits_since_reset++;
+        if (credits_since_reset == 1) begin
+          first_credit_cycle = cycle;
+          $display("[%0.1f ns] first input credit, %0d cycles after rst_n", $realtime, release_edges);
+        end
+        if (credits_since_reset <= FIFO_WORDS && cycle != first_credit_cycle + longint'(credits_since_reset) - 1) begin
+          report_error($sformatf("initial input credit %0d came %0d cycles after the first, not in consecutive cycles",
+                                 credits_since_reset, cycle - first_credit_cycle));
+        end
+        if (credits_since_reset == FIFO_WORDS) begin
+          compute_ready = 1;
+        end
+        if (upstream_credits > FIFO_WORDS) begin
+          report_error($sformatf("input credits exceed the FIFO: the sender holds %0d", upstream_credits));
+        end
+      end
+
+      // The port register holds its word, so it may change only to the next word to send
+      if (port_seen && !$isunknown({out_data, out_last}) && (out_data !== port_data || out_last !== port_last)
+          && out_valid !== 1'b1) begin
+        if (out_index >= output_count) begin
+          report_error($sformatf("out_data changed to %032h with no word left to send", out_data));
+        end else if (out_data !== outputs[out_index][127:0] || out_last !== outputs[out_index][128]) begin
+          report_error($sformatf("out_data changed to %032h (last %b) while out_valid is low, not to the next word %032h",
+                                 out_data, out_last, outputs[out_index][127:0]));
+        end
+      end
+      port_data = out_data;
+      port_last = out_last;
+      port_seen = 1;
+
+      // Check the output word
+      if (out_valid === 1'b1) begin
+        if (block_credits == 0) begin
+          report_error("out_valid while the block holds no output credit");
+        end
+        check_output_word();
+        traffic_end_ns = $realtime;
+        downstream_owed++;
+        word_since_reset = 1;
+      end
+      if (block_credits == 0) begin
+        zero_credit_edges++;
+        last_zero_credit_cycle = cycle;
+      end
+      block_credits = block_credits + ((out_credit === 1'b1) ? 1 : 0) - ((out_valid === 1'b1) ? 1 : 0);
+
+      // Return output credits. A lone first credit hangs the run if the block loses it.
+      allow = credit_allowed();
+      if (single_first_credit && credits_returned >= 1 && !word_since_reset) begin
+        allow = 0;
+      end
+      if (release_edges >= first_credit_delay && downstream_owed > 0 && allow) begin
+        out_credit <= 1'b1;
+        downstream_owed--;
+        credits_returned++;
+      end else begin
+        out_credit <= 1'b0;
+      end
+
+      // Send the next word
+      send = 0;
+      if (gap_timer > 0) begin
+        gap_timer--;
+      end else if (gap_percent > 0 && !first_word_pending && random_below(RANDOM_UPSTREAM, 100) < gap_percent) begin
+        gap_timer = random_below(RANDOM_UPSTREAM, gap_length_max);
+      end else if (upstream_credits > 0 && queue_head < queue_tail) begin
+        number = send_queue[queue_head];
+        send = !(word_first[number] && hold_new_rows);
+      end
+      if (send) begin
+        in_valid <= 1'b1;
+        in_type <= word_type[number];
+        in_last <= word_last[number];
+        in_data <= word_data[number];
+        upstream_credits--;
+        queue_head++;
+        if (first_word_pending) begin
+          $display("[%0.1f ns] first word after rst_n sent %0d cycles after the first credit", $realtime,
+                   cycle - first_credit_cycle);
+        end
+        first_word_pending = 0;
+        word_in_flight = 1;
+        word_in_flight_number = number;
+      end else begin
+        in_valid <= 1'b0;
+        if (drive_junk) begin
+          in_type <= 2'(random_next(RANDOM_UPSTREAM));
+          in_last <= 1'(random_next(RANDOM_UPSTREAM));
+          in_data <= random_word(RANDOM_UPSTREAM);
+        end
+      end
+    end
+  end
+
+  // Register requests
+  int request_start_edge;
+  bit request_write [REQUEST_MAX];
+  logic [7:0] request_address [REQUEST_MAX];
+  logic [31:0] request_data [REQUEST_MAX];
+  logic [31:0] request_expect_data [REQUEST_MAX];
+  bit request_expect_error [REQUEST_MAX];
+  bit request_check [REQUEST_MAX];
+  int request_head;
+  int request_tail;
+  bit request_busy;
+  int request_wait;
+  int request_current;
+  int cfg_reset_edges;
+  int cfg_release_edges;
+  bit previous_ack;
+  int request_gap;
+  logic [2:0] status_may_be_set;
+  logic [2:0] status_may_be_clear;
+
+  task automatic push_request(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] expect_data,
+                              bit expect_error, bit check);
+    int slot;
+    slot = request_tail % REQUEST_MAX;
+    request_write[slot] = write;
+    request_address[slot] = address;
+    request_data[slot] = data;
+    request_expect_data[slot] = expect_data;
+    request_expect_error[slot] = expect_error;
+    request_check[slot] = check;
+    request_tail++;
+  endtask
+
+  // Find accesses acknowledged in the second cycle
+  function automatic bit local_access(bit write, logic [7:0] address);
+    if (!write) begin
+      return 1;
+    end
+    case (address)
+      ADDR_MODE, ADDR_LENGTH, ADDR_EPSILON, ADDR_COEF_HIGH: return 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic check_response(int slot);
+    logic [2:0] expected_status;
+    logic [2:0] got_status;
+    logic [2:0] differ;
+    if ($isunknown(cfg_error) || (!request_write[slot] && $isunknown(cfg_rdata))) begin
+      report_error($sformatf("register %s of %02h: unknown response rdata %h error %b",
+                             request_write[slot] ? "write" : "read", request_address[slot], cfg_rdata, cfg_error));
+      return;
+    end
+    if (!request_check[slot]) begin
+      return;
+    end
+    if (cfg_error !== request_expect_error[slot]) begin
+      report_error($sformatf("register %s of %02h (data %08h): cfg_error %b, expected %b",
+                             request_write[slot] ? "write" : "read", request_address[slot], request_data[slot],
+                             cfg_error, request_expect_error[slot]));
+    end
+    if (request_write[slot]) begin
+      if (request_address[slot] == ADDR_STATUS && !request_expect_error[slot]) begin
+        status_may_be_set = status_may_be_set & ~request_data[slot][2:0];
+        status_may_be_clear = status_may_be_clear & ~request_data[slot][2:0];
+      end
+      return;
+    end
+    if (request_address[slot] == ADDR_STATUS) begin
+      // After a reset the sticky bits may differ from the model's, only in the direction that reset explains
+      expected_status = request_expect_data[slot][2:0];
+      got_status = cfg_rdata[2:0];
+      differ = expected_status ^ got_status;
+      if (cfg_rdata[31:3] !== request_expect_data[slot][31:3]
+          || (differ & got_status & ~status_may_be_set) != 3'b000
+          || (differ & expected_status & ~status_may_be_clear) != 3'b000) begin
+        report_error($sformatf("register read of STATUS: %08h, expected %08h", cfg_rdata, request_expect_data[slot]));
+      end
+      return;
+    end
+    if (cfg_rdata !== request_expect_data[slot]) begin
+      report_error($sformatf("register read of %02h: %08h, expected %08h", request_address[slot], cfg_rdata,
+                             request_expect_data[slot]));
+    end
+  endtask
+
+  task automatic start_request();
+    int slot;
+    slot = request_head % REQUEST_MAX;
+    cfg_req <= 1'b1;
+    cfg_write <= request_write[slot];
+    cfg_addr <= request_address[slot];
+    cfg_wdata <= request_data[slot];
+    request_current = slot;
+    request_busy = 1;
+    request_wait = 0;
+  endtask
+
+  // Register port
+  always @(posedge clk_cfg) begin
+    bit ready;
+    if (!cfg_reset_applied) begin
+      cfg_req <= 1'b0;
+    end else if (rst_cfg_n !== 1'b1) begin
+      cfg_reset_edges++;
+      cfg_release_edges = 0;
+      request_gap = 0;
+      if (cfg_reset_edges >= 2 && rst_cfg_n === 1'b0 && cfg_ack !== 1'b0) begin
+        report_error($sformatf("cfg_ack is %b while rst_cfg_n is low", cfg_ack));
+      end
+      if (request_busy) begin
+        $display("[%0.1f ns] register access to %02h dropped by rst_cfg_n", $realtime, request_address[request_current]);
+        request_busy = 0;
+      end
+      cfg_req <= 1'b0;
+      previous_ack = 0;
+    end else begin
+      cfg_reset_edges = 0;
+      cfg_release_edges++;
+      if ($isunknown(cfg_ack)) begin
+        report_error("unknown cfg_ack after reset");
+      end
+      if (cfg_ack !== 1'b1 && (cfg_rdata !== 32'd0 || cfg_error !== 1'b0)) begin
+        report_error($sformatf("cfg_rdata %08h, cfg_error %b while cfg_ack is low", cfg_rdata, cfg_error));
+      end
+      if (cfg_ack === 1'b1 && request_busy && request_write[request_current] && cfg_rdata !== 32'd0) begin
+        report_error($sformatf("cfg_rdata %08h on a write acknowledge", cfg_rdata));
+      end
+      if (request_busy) begin
+        request_wait++;
+        if (cfg_ack === 1'b1) begin
+          if (previous_ack) begin
+            report_error("cfg_ack high for two cycles");
+          end
+          if (request_wait != 2 && request_wait_checked()) begin
+            report_error($sformatf("register %s of %02h acknowledged after %0d cycles, expected 2",
+                                   request_write[request_current] ? "write" : "read",
+                                   request_address[request_current], request_wait));
+          end
+          check_response(request_current);
+          request_busy = 0;
+          request_head++;
+        end else if (request_wait > 20000) begin
+          finish_fail($sformatf("register access to %02h never acknowledged", request_address[request_current]));
+        end
+      end else if (cfg_ack === 1'b1) begin
+        report_error("cfg_ack without a request");
+      end
+      previous_ack = (cfg_ack === 1'b1);
+
+      // Start the next access
+      if (!request_busy) begin
+        ready = request_head < request_tail;
+        // A coefficient load that must succeed waits until the compute domain is surely out of reset
+        if (ready && request_address[request_head % REQUEST_MAX] == ADDR_COEF_HIGH && request_write[request_head % REQUEST_MAX]
+            && !request_expect_error[request_head % REQUEST_MAX]) begin
+          ready = compute_ready;
+        end
+        if (ready && request_gap > 0) begin
+          request_gap--;
+          ready = 0;
+        end
+        if (ready) begin
+          start_request();
+          request_start_edge = cfg_release_edges;
+          request_gap = (random_below(RANDOM_REGISTER, 4) == 0) ? random_below(RANDOM_REGISTER, 4) : 0;
+        end else begin
+          cfg_req <= 1'b0;
+          if (drive_junk) begin
+            cfg_write <= 1'(random_next(RANDOM_REGISTER));
+            cfg_addr <= 8'(random_next(RANDOM_REGISTER));
+            cfg_wdata <= random_next(RANDOM_REGISTER);
+          end
+        end
+      end
+    end
+  end
+
+  // Check acknowledge time away from resets
+  function automatic bit request_wait_checked();
+    return local_access(request_write[request_current], request_address[request_current])
+           && request_start_edge > 4 && rst_n === 1'b1;
+  endfunction
+
+  // Watchdog
+  longint progress_cycle;
+  int watched_accepted;
+  int watched_outputs;
+  int watched_requests;
+  longint idle_until;
+
+  always @(posedge clk) begin
+    if (queue_accepted != watched_accepted || out_index != watched_outputs || request_head != watched_requests
+        || rst_n !== 1'b1 || cycle < idle_until || run_finished) begin
+      watched_accepted = queue_accepted;
+      watched_outputs = out_index;
+      watched_requests = request_head;
+      progress_cycle = cycle;
+    end else if (cycle - progress_cycle > longint'(WATCHDOG_CYCLES)) begin
+      finish_fail($sformatf("no progress for %0d cycles: event %0d, words released %0d sent %0d accepted %0d, input credits %0d, output %0d of %0d, output credits %0d, register requests %0d of %0d",
+                            WATCHDOG_CYCLES, sequence_index, queue_tail, queue_head, queue_accepted, upstream_credits,
+                            out_index, output_count, block_credits, request_head, request_tail));
+    end
+  end
+
+  // Event sequencer
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_words_accepted();
+    while (queue_accepted < queue_tail) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_outputs(int count);
+    while (out_index < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_requests_done();
+    while (request_head < request_tail || request_busy) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_fifo_empty();
+    while (upstream_credits < FIFO_WORDS || !compute_ready) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Run consecutive register accesses
+  task automatic run_register_batch();
+    int last;
+    bit coefficient_load;
+    bit status_access;
+    logic [143:0] event_value;
+    last = sequence_index;
+    coefficient_load = 0;
+    status_access = 0;
+    while (last < event_count && (events[last][143:140] == 4'd2 || events[last][143:140] == 4'd3)) begin
+      if (events[last][143:140] == 4'd2 && events[last][39:32] == ADDR_COEF_HIGH) begin
+        coefficient_load = 1;
+      end
+      if (events[last][39:32] == ADDR_STATUS) begin
+        status_access = 1;
+      end
+      last++;
+    end
+
+    // Settings writes may overlap the current row, because they apply from the next first word on
+    if (coefficient_load || status_access) begin
+      wait_words_accepted();
+    end else begin
+      while (queue_accepted <= last_first_position) begin
+        @(posedge clk);
+      end
+    end
+    if (status_access) begin
+      wait_outputs(expected_after[sequence_index]);
+      if (rst_n === 1'b1) begin
+        wait_fifo_empty();
+      end
+      wait_cycles(150);
+    end
+
+    for (int i = sequence_index; i < last; i++) begin
+      event_value = events[i];
+      push_request(event_value[143:140] == 4'd2, event_value[39:32], event_value[31:0], event_value[31:0],
+                   event_value[40], 1);
+    end
+    wait_requests_done();
+    if (last - sequence_index > 8) begin
+      $display("[%0.1f ns] %0d register accesses done", $realtime, last - sequence_index);
+    end
+    sequence_index = last;
+  endtask
+
+  // Find a time clear of clock edges
+  function automatic real clear_time(real earliest);
+    real candidate;
+    candidate = earliest;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      candidate = earliest + 0.05 * attempt;
+      if (edge_distance(candidate, clk_half_ns, period_ns) > 0.1
+          && edge_distance(candidate, cfg_phase_ns, CFG_PERIOD_NS) > 0.5) begin
+        return candidate;
+      end
+    end
+    return candidate;
+  endfunction
+
+  real compute_reset_start;
+  real config_reset_start;
+
+  // Drop what the upstream still holds, since the link resets with rst_n
+  task automatic drop_upstream();
+    queue_head = queue_tail;
+    queue_accepted = queue_tail;
+  endtask
+
+  // Apply reset levels from the case
+  task automatic run_reset_event();
+    bit compute;
+    bit config_domain;
+    bit assert_compute;
+    bit assert_config;
+    bit release_compute;
+    bit release_config;
+    real start;
+    real release_time;
+    compute = events[sequence_index][0];
+    config_domain = events[sequence_index][1];
+    assert_compute = compute && rst_n === 1'b1;
+    assert_config = config_domain && rst_cfg_n === 1'b1;
+    release_compute = !compute && rst_n !== 1'b1;
+    release_config = !config_domain && rst_cfg_n !== 1'b1;
+
+    // Let the rows before a compute reset finish, and leave the unfinished one in flight
+    if (assert_compute) begin
+      wait_words_accepted();
+      wait_outputs(expected_after[sequence_index]);
+      wait_cycles(random_below(RANDOM_RESET, 60));
+    end
+    if (assert_compute || assert_config) begin
+      wait_requests_done();
+      start = reset_start_time($realtime + 0.05);
+      #(start - $realtime);
+      if (assert_compute) begin
+        rst_n = 1'b0;
+        compute_reset_start = start;
+        drop_upstream();
+      end
+      if (assert_config) begin
+        rst_cfg_n = 1'b0;
+        config_reset_start = start;
+      end
+      $display("[%0.1f ns] case asserts %s", $realtime,
+               reset_names((assert_compute && assert_config) ? RESET_BOTH : assert_compute ? RESET_COMPUTE : RESET_CONFIG));
+    end
+
+    // Release no earlier than the minimum length
+    if (release_compute || release_config) begin
+      wait_requests_done();
+      release_time = $realtime;
+      if (release_compute && release_time < compute_reset_start + RESET_NS) begin
+        release_time = compute_reset_start + RESET_NS;
+      end
+      if (release_config && release_time < config_reset_start + RESET_NS) begin
+        release_time = config_reset_start + RESET_NS;
+      end
+      if (!(release_compute && release_config && compute_reset_start == config_reset_start
+            && release_time == compute_reset_start + RESET_NS)) begin
+        release_time = clear_time(release_time);
+      end
+      #(release_time - $realtime);
+      if (release_compute) begin
+        rst_n = 1'b1;
+      end
+      if (release_config) begin
+        rst_cfg_n = 1'b1;
+      end
+      $display("[%0.1f ns] case releases %s", $realtime,
+               reset_names((release_compute && release_config) ? RESET_BOTH : release_compute ? RESET_COMPUTE : RESET_CONFIG));
+      if (release_compute && rst_cfg_n === 1'b1) begin
+        push_read(ADDR_ID, ID_VALUE);
+      end
+    end
+    sequence_index++;
+  endtask
+
+  task automatic run_events();
+    logic [3:0] opcode;
+    int number;
+    forever begin
+      if (reset_kind != RESET_NONE && !reset_finished && sequence_index == reset_hold_event) begin
+        sequence_holding = 1;
+        wait (reset_finished);
+        sequence_holding = 0;
+        continue;
+      end
+      opcode = events[sequence_index][143:140];
+      case (opcode)
+        4'd0: begin
+          return;
+        end
+        4'd1: begin
+          number = event_word[sequence_index];
+          if (word_first[number]) begin
+            last_first_position = queue_tail;
+          end
+          send_queue[queue_tail] = number;
+          queue_tail++;
+          if (queue_tail >= QUEUE_MAX) begin
+            finish_fail("send queue overflow");
+          end
+          sequence_index++;
+        end
+        4'd2, 4'd3: begin
+          run_register_batch();
+        end
+        4'd4: begin
+          wait_words_accepted();
+          idle_until = cycle + longint'(events[sequence_index][31:0]) + 2;
+          wait_cycles(events[sequence_index][31:0]);
+          sequence_index++;
+        end
+        4'd5: begin
+          wait_words_accepted();
+          wait_outputs(expected_after[sequence_index]);
+          sequence_index++;
+        end
+        4'd6: begin
+          run_reset_event();
+        end
+        default: begin
+          finish_fail($sformatf("event %0d has unknown opcode %0h", sequence_index, opcode));
+        end
+      endcase
+    end
+  endtask
+
+  // Reset in mid-traffic. A compute reset loses the rows in flight, so they are sent again from the first
+  // unfinished one, after the settings and the last stored gamma and beta rows are restored.
+  function automatic int first_incomplete_row(int from_row);
+    int last_complete_data;
+    last_complete_data = -1;
+    for (int r = from_row; r < row_count; r++) begin
+      if (row_kind[r] == KIND_DATA && row_seen_out_last[r]) begin
+        last_complete_data = r;
+      end
+    end
+    for (int r = from_row; r < row_count; r++) begin
+      if (!row_closed[r]) begin
+        continue;
+      end
+      if (row_kind[r] == KIND_DATA && !row_seen_out_last[r]) begin
+        return r;
+      end
+      if (row_kind[r] != KIND_DATA && r > last_complete_data) begin
+        return r;
+      end
+    end
+    return row_count;
+  endfunction
+
+  task automatic queue_row(int row);
+    int first_word;
+    first_word = event_word[row_first_event[row]];
+    for (int k = 0; k < row_words[row]; k++) begin
+      if (word_first[first_word + k]) begin
+        last_first_position = queue_tail;
+      end
+      send_queue[queue_tail] = first_word + k;
+      queue_tail++;
+    end
+  endtask
+
+  task automatic push_setting(logic [7:0] address, logic [31:0] value);
+    push_request(1, address, value, 32'd0, 0, 1);
+  endtask
+
+  task automatic push_read(logic [7:0] address, logic [31:0] value);
+    push_request(0, address, 32'd0, value, 0, 1);
+  endtask
+
+  // Restore the register file to an event's state
+  task automatic restore_registers(int index, bit from_defaults, int from);
+    logic [31:0] mode;
+    logic [31:0] length;
+    logic [31:0] epsilon;
+    logic [6:0] coef_index;
+    logic [31:0] coef_low;
+    mode = from_defaults ? MODE_DEFAULT : shadow_mode[from];
+    length = from_defaults ? LENGTH_DEFAULT : shadow_length[from];
+    epsilon = from_defaults ? EPSILON_DEFAULT : shadow_epsilon[from];
+    coef_index = from_defaults ? 7'd0 : shadow_coef_index[from];
+    coef_low = from_defaults ? 32'd0 : shadow_coef_low[from];
+    if (shadow_mode[index] != mode) begin
+      push_setting(ADDR_MODE, shadow_mode[index]);
+    end
+    if (shadow_length[index] != length) begin
+      push_setting(ADDR_LENGTH, shadow_length[index]);
+    end
+    if (shadow_epsilon[index] != epsilon) begin
+      push_setting(ADDR_EPSILON, shadow_epsilon[index]);
+    end
+    if (shadow_coef_index[index] != coef_index) begin
+      push_setting(ADDR_COEF_INDEX, {25'd0, shadow_coef_index[index]});
+    end
+    if (shadow_coef_low[index] != coef_low) begin
+      push_setting(ADDR_COEF_LOW, shadow_coef_low[index]);
+    end
+  endtask
+
+  // Choose the bench reset point
+  task automatic choose_reset_point();
+    int candidates [ROW_MAX];
+    int candidate_count;
+    int last_row;
+    bit near_reset;
+    bit next_follows;
+    candidate_count = 0;
+    for (int pass = 0; pass < 3 && candidate_count == 0; pass++) begin
+      for (int r = 1; r < row_count; r++) begin
+        next_follows = (r + 1 < row_count && row_closed[r + 1] && row_first_event[r + 1] == row_last_event[r] + 1);
+        last_row = next_follows ? r + 1 : r;
+        near_reset = (events[row_last_event[last_row] + 1][143:140] == 4'd6);
+        if (row_kind[r] == KIND_DATA && row_closed[r] && !near_reset && (next_follows || pass == 2)
+            && (row_barrier[r] < 0 || row_first_event[r - 1] > row_barrier[r])
+            && (pass >= 1 || (r >= row_count / 4 && r <= (3 * row_count) / 4))) begin
+          candidates[candidate_count] = r;
+          candidate_count++;
+        end
+      end
+    end
+    if (candidate_count == 0) begin
+      finish_fail("the case has no data row to reset under");
+    end
+    reset_row = candidates[random_below(RANDOM_RESET, candidate_count)];
+    next_follows = (reset_row + 1 < row_count && row_closed[reset_row + 1]
+                    && row_first_event[reset_row + 1] == row_last_event[reset_row] + 1);
+    reset_hold_event = row_last_event[next_follows ? reset_row + 1 : reset_row] + 1;
+    $display("bench reset point: under row %0d, the sequence holds at event %0d", reset_row, reset_hold_event);
+  endtask
+
+  function automatic string reset_names(int kind);
+    case (kind)
+      RESET_COMPUTE: return "rst_n";
+      RESET_CONFIG: return "rst_cfg_n";
+      default: return "rst_n and rst_cfg_n";
+    endcase
+  endfunction
+
+  task automatic mid_traffic_reset();
+    int delay;
+    int first_row;
+    int resume_row;
+    int resume_event;
+    int gamma_row;
+    int beta_row;
+    int restore_end;
+    real start;
+    bit compute;
+    bit config_domain;
+
+    compute = (reset_kind == RESET_COMPUTE || reset_kind == RESET_BOTH);
+    config_domain = (reset_kind == RESET_CONFIG || reset_kind == RESET_BOTH);
+    resume_row = row_count;
+    resume_event = 0;
+
+    // Rows before the case's last reset must be out, since they cannot be sent again
+    first_row = 0;
+    if (row_barrier[reset_row] >= 0) begin
+      while (first_row < row_count && row_first_event[first_row] < row_barrier[reset_row]) begin
+        first_row++;
+      end
+    end
+
+    // Wait for the chosen row to enter, then up to its length and latency more
+    wait (row_seen_first[reset_row]);
+    delay = random_below(RANDOM_RESET, row_words[reset_row] + LATENCY_BOUND);
+    wait_cycles(delay);
+    wait (sequence_holding);
+    if (row_barrier[reset_row] >= 0) begin
+      wait_outputs(expected_after[row_barrier[reset_row]]);
+    end
+
+    // Hold new rows and choose the row to resume from. For rst_n alone, restore its settings before the
+    // reset, since only held rows can see them, and otherwise leave a write of the current value in flight.
+    hold_new_rows = 1;
+    if (compute) begin
+      resume_row = first_incomplete_row(first_row);
+      resume_event = (resume_row < row_count) ? row_first_event[resume_row] : sequence_index;
+    end
+    restore_end = request_tail;
+    if (compute && !config_domain) begin
+      restore_registers(resume_event, 0, sequence_index);
+    end
+    if (request_tail == restore_end) begin
+      push_setting(ADDR_MODE, shadow_mode[sequence_index]);
+    end
+    restore_end = request_tail;
+    wait_cycles(random_below(RANDOM_RESET, 40));
+
+    start = reset_start_time($realtime + 0.05);
+    #(start - $realtime);
+    $display("[%0.1f ns] bench asserts %s for %0.1f ns, %0d cycles after row %0d entered, at output word %0d of %0d",
+             $realtime, reset_names(reset_kind), RESET_NS, delay, reset_row, out_index, output_count);
+    if (compute) begin
+      rst_n = 1'b0;
+    end
+    if (config_domain) begin
+      rst_cfg_n = 1'b0;
+      request_head = request_tail;
+    end
+    if (compute) begin
+      drop_upstream();
+      $display("[%0.1f ns] rows from %0d on will be sent again", $realtime, resume_row);
+    end
+    #(start + RESET_NS - $realtime);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    $display("[%0.1f ns] bench releases %s", $realtime, reset_names(reset_kind));
+
+    if (config_domain) begin
+      // Read the reset values back, then load the state that the case expects
+      push_read(ADDR_MODE, MODE_DEFAULT);
+      push_read(ADDR_LENGTH, LENGTH_DEFAULT);
+      push_read(ADDR_EPSILON, EPSILON_DEFAULT);
+      push_read(ADDR_RECIP_N, RECIP_N_DEFAULT);
+      push_read(ADDR_COEF_INDEX, 32'd0);
+      push_read(ADDR_COEF_LOW, 32'd0);
+      push_read(ADDR_ID, ID_VALUE);
+      status_may_be_clear = 3'b111;
+      restore_registers(compute ? resume_event : sequence_index, 1, 0);
+      restore_end = request_tail;
+    end else begin
+      push_read(ADDR_ID, ID_VALUE);
+      push_read(ADDR_MODE, shadow_mode[resume_event]);
+    end
+
+    if (compute) begin
+      // Store the last gamma and beta rows again, since their valid flags were cleared
+      gamma_row = -1;
+      beta_row = -1;
+      for (int r = first_row; r < resume_row; r++) begin
+        if (row_epoch[r] == row_epoch[reset_row] && row_kind[r] == KIND_GAMMA && row_closed[r]) begin
+          gamma_row = r;
+        end
+        if (row_epoch[r] == row_epoch[reset_row] && row_kind[r] == KIND_BETA && row_closed[r]) begin
+          beta_row = r;
+        end
+      end
+      clear_row_records(resume_row);
+      if (gamma_row >= 0 && beta_row >= 0 && beta_row < gamma_row) begin
+        queue_row(beta_row);
+        queue_row(gamma_row);
+      end else begin
+        if (gamma_row >= 0) begin
+          queue_row(gamma_row);
+        end
+        if (beta_row >= 0) begin
+          queue_row(beta_row);
+        end
+      end
+      if (gamma_row >= 0 || beta_row >= 0) begin
+        $display("[%0.1f ns] gamma row %0d and beta row %0d sent again", $realtime, gamma_row, beta_row);
+      end
+      status_may_be_set = 3'b111;
+      out_index = (resume_row < row_count) ? row_out_first[resume_row] : output_count;
+      accepted_outputs = out_index;
+      sequence_index = resume_event;
+    end
+
+    // New rows wait for the restored settings, but not for the reads
+    while (request_head < restore_end) begin
+      @(posedge clk);
+    end
+    hold_new_rows = 0;
+    reset_finished = 1;
+    $display("[%0.1f ns] traffic resumes at event %0d", $realtime, sequence_index);
+  endtask
+
+  // Report the steady-state row rate
+  task automatic report_row_rate();
+    int second;
+    int last;
+    int seen;
+    bit full_rows;
+    real mean;
+    second = -1;
+    last = -1;
+    seen = 0;
+    full_rows = 1;
+    for (int r = 0; r < row_count; r++) begin
+      if (row_kind[r] == KIND_DATA && row_seen_out_first[r]) begin
+        seen++;
+        if (seen == 2) begin
+          second = r;
+        end
+        last = r;
+      end
+    end
+    if (seen < 3) begin
+      report_error("the workload needs at least three data rows to measure the row rate");
+      return;
+    end
+    for (int r = second; r <= last; r++) begin
+      if (row_words[r] != ROW_WORDS_MAX || (r > second && row_blocked_before[r])) begin
+        full_rows = 0;
+      end
+    end
+    mean = real'(row_first_out[last] - row_first_out[second]) / (last - second);
+    $display("FIGURE row_cycles %0.2f", mean);
+    $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
+    $display("FIGURE traffic_end_ns %0.1f", traffic_end_ns);
+    $display("row rate: %0.2f cycles per row from row %0d to row %0d", mean, second, last);
+    if (!full_rows) begin
+      $display("row rate: the span holds short rows, drains or loads, so the bound is not applied");
+    end else if (mean > ROW_CYCLES_BOUND) begin
+      report_error($sformatf("sustained rows ran at %0.2f cycles per row, bound %0d", mean, ROW_CYCLES_BOUND));
+    end
+  endtask
+
+  // Reset both domains between cases
+  task automatic reset_both_domains();
+    real start;
+    start = reset_start_time($realtime + 0.05);
+    #(start - $realtime);
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    reset_applied = 1;
+    cfg_reset_applied = 1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    $display("[%0.1f ns] both resets released after %0.1f ns", $realtime, RESET_NS);
+  endtask
+
+  task automatic run_case();
+    queue_tail = 0;
+    queue_head = 0;
+    queue_accepted = 0;
+    last_first_position = -1;
+    out_index = 0;
+    accepted_outputs = 0;
+    sequence_index = 0;
+    sequence_holding = 0;
+    reset_finished = 0;
+    load_case();
+    parse_case();
+    clear_row_records(0);
+    if (reset_kind != RESET_NONE) begin
+      choose_reset_point();
+    end
+    reset_both_domains();
+
+    fork
+      begin
+        if (reset_kind != RESET_NONE) begin
+          mid_traffic_reset();
+        end
+      end
+      begin
+        run_events();
+      end
+    join
+
+    // Drain and check the credits
+    wait_words_accepted();
+    wait_outputs(output_count);
+    wait_requests_done();
+    for (int i = 0; i < 2000 && upstream_credits < FIFO_WORDS; i++) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    if (out_index != output_count) begin
+      report_error($sformatf("%0d of %0d output words seen", out_index, output_count));
+    end
+    if (upstream_credits != FIFO_WORDS) begin
+      report_error($sformatf("the sender holds %0d input credits at the end, expected %0d", upstream_credits, FIFO_WORDS));
+    end
+    if (reset_kind != RESET_NONE && !reset_finished) begin
+      report_error("the bench reset point was never reached");
+    end
+    $display("[%0.1f ns] case %s done, %0d output words checked", $realtime, case_name, out_index);
+  endtask
+
+  // Run
+  initial begin
+    int plus_seed;
+    real plus_period;
+    string plus_cases;
+    string case_list [2];
+    int case_total;
+
+    clk = 1'b0;
+    clk_cfg = 1'b0;
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    in_valid = 1'b0;
+    in_type = 2'b00;
+    in_last = 1'b0;
+    in_data = '0;
+    out_credit = 1'b0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = 8'h00;
+    cfg_wdata = 32'h0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    cycle = 0;
+    reset_edges = 0;
+    release_edges = 0;
+    queue_tail = 0;
+    queue_head = 0;
+    queue_accepted = 0;
+    last_first_position = -1;
+    upstream_credits = 0;
+    credits_since_reset = 0;
+    first_credit_cycle = 0;
+    compute_ready = 0;
+    hold_new_rows = 0;
+    gap_timer = 0;
+    first_word_pending = 1;
+    word_in_flight = 0;
+    word_in_flight_number = 0;
+    block_credits = 0;
+    downstream_owed = 0;
+    zero_credit_edges = 0;
+    last_zero_credit_cycle = -1;
+    out_index = 0;
+    noise_mode = 0;
+    noise_timer = 0;
+    phase_timer = 0;
+    noise_phase = 0;
+    trickle_gap = 1;
+    trickle_timer = 0;
+    credits_returned = 0;
+    accepted_outputs = 0;
+    traffic_start_ns = 0.0;
+    traffic_end_ns = 0.0;
+    word_since_reset = 0;
+    port_data = '0;
+    port_last = 1'b0;
+    port_seen = 0;
+    single_first_credit = 0;
+    latency_worst = 0;
+    latency_rows = 0;
+    pair_cycles_total = 0;
+    pair_count = 0;
+    pair_worst = 0;
+    rows_done = 0;
+    request_head = 0;
+    request_tail = 0;
+    request_busy = 0;
+    request_wait = 0;
+    request_current = 0;
+    request_start_edge = 0;
+    request_gap = 0;
+    cfg_reset_edges = 0;
+    cfg_release_edges = 0;
+    previous_ack = 0;
+    status_may_be_set = 3'b000;
+    status_may_be_clear = 3'b000;
+    progress_cycle = 0;
+    watched_accepted = 0;
+    watched_outputs = 0;
+    watched_requests = 0;
+    idle_until = 0;
+    sequence_index = 0;
+    sequence_holding = 0;
+    reset_row = -1;
+    reset_hold_event = -1;
+    reset_finished = 0;
+    reset_applied = 0;
+    cfg_reset_applied = 0;
+    compute_reset_start = 0.0;
+    config_reset_start = 0.0;
+    error_count = 0;
+    run_finished = 0;
+
+    // Read plusargs
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    plus_seed = 1;
+    if ($value$plusargs("seed=%d", plus_seed)) begin
+    end
+    seed = plus_seed;
+    plus_period = 1.176;
+    if ($value$plusargs("period_ns=%f", plus_period)) begin
+    end
+    period_ns = plus_period;
+    plus_cases = "tests/cases";
+    if ($value$plusargs("cases=%s", plus_cases)) begin
+    end
+    cases_dir = plus_cases;
+
+    for (int s = 0; s < 5; s++) begin
+      random_state[s] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(s + 1) * 32'h85EB_CA6B);
+      if (random_state[s] == 0) begin
+        random_state[s] = 32'h1234_5678;
+      end
+      void'(random_next(s));
+    end
+
+    // Set clock periods
+    clk_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    if (clk_half_ns <= 0.0) begin
+      finish_fail($sformatf("bad period_ns %f", period_ns));
+    end
+    cfg_phase_ns = (1 + random_below(RANDOM_SETUP, 9999)) / 1000.0;
+    fork
+      run_clk();
+      run_clk_cfg();
+    join_none
+
+    // Choose the run
+    gap_percent = 8;
+    gap_length_max = 12;
+    drive_junk = 1;
+    credit_noise = 0;
+    downstream_buffer = 12;
+    first_credit_delay = 3 + random_below(RANDOM_SETUP, 4);
+    single_first_credit = 1;
+    reset_kind = RESET_NONE;
+    case_list[0] = test_name;
+    case_total = 1;
+    case (test_name)
+      "workload": begin
+        gap_percent = 0;
+        drive_junk = 0;
+        downstream_buffer = 16;
+        first_credit_delay = 3;
+        single_first_credit = 0;
+      end
+      "credits": begin
+        gap_percent = 0;
+        credit_noise = 1;
+        downstream_buffer = 8;
+        first_credit_delay = 3;
+        single_first_credit = 0;
+        case_list[1] = "workload";
+        case_total = 2;
+      end
+      "settings", "coef_reload", "gamma_beta", "short_rows", "special", "registers": begin
+      end
+      "reset_compute": begin
+        case_list[0] = "reset";
+        reset_kind = RESET_COMPUTE;
+      end
+      "reset_config": begin
+        case_list[0] = "reset";
+        reset_kind = RESET_CONFIG;
+      end
+      "reset_both": begin
+        case_list[0] = "reset";
+        reset_kind = RESET_BOTH;
+      end
+      default: begin
+        finish_fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    $display("test %s, seed %0d, clk period %0.3f ns, clk_cfg phase %0.3f ns", test_name, seed, 2.0 * clk_half_ns,
+             cfg_phase_ns);
+
+    #(2.0 + random_below(RANDOM_SETUP, 3000) / 1000.0);
+    // Withhold credits through the credits case, then over the first quarter of the workload, so that
+    // its later back-to-back rows run free
+    for (int c = 0; c < case_total; c++) begin
+      case_name = case_list[c];
+      noise_quarters = (c == 0) ? 4 : 1;
+      run_case();
+      if (test_name == "workload") begin
+        report_row_rate();
+      end
+    end
+    run_finished = 1;
+
+    // Print figures
+    $display("FIGURE cycles %0d", cycle);
+    if (latency_rows > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_worst);
+      $display("latency: worst %0d cycles over %0d rows with credits available", latency_worst, latency_rows);
+    end else begin
+      report_error("no row had its output credits available, so no latency was measured");
+    end
+    if (test_name == "credits") begin
+      if (pair_count == 0) begin
+        report_error("no back-to-back pair of full rows ran with credits available");
+      end else begin
+        $display("FIGURE row_cycles %0.2f", real'(pair_cycles_total) / pair_count);
+        $display("row interval: mean %0.2f, worst %0d cycles over %0d pairs with credits available",
+                 real'(pair_cycles_total) / pair_count, pair_worst, pair_count);
+        if (pair_cycles_total > longint'(ROW_CYCLES_BOUND) * pair_count) begin
+          report_error($sformatf("rows ran slower than one per %0d cycles with credits available", ROW_CYCLES_BOUND));
+        end
+      end
+    end
+
+    if (error_count > 0) begin
+      finish_fail($sformatf("%0d errors", error_count));
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
