@@ -89,9 +89,10 @@ module sfu_collector (
     .gated_clk(spine2_clk)
   );
 
+  // Open the port gate in reset too, so that out_last is known from reset on
   sfu_clock_gate u_port_gate (
     .clk(clk),
-    .enable(advance & spine2_valid),
+    .enable((advance & spine2_valid) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(port_clk)
   );
@@ -107,7 +108,14 @@ module sfu_collector (
   // East port register
   always_ff @(posedge port_clk) begin
     out_data <= spine2_data;
-    out_last <= spine2_last;
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else begin
+      out_last <= spine2_last;
+    end
   end
 
   // Drop out_valid as soon as the reset is asserted, ahead of the next edge.
