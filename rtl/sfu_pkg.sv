@@ -41,7 +41,7 @@ package sfu_pkg;
 
   // Top scalar path, in advancing cycles
   localparam int REDUCTION_LATENCY = 4;
-  localparam int SCALAR_LATENCY = 24;
+  localparam int SCALAR_LATENCY = 16;
   localparam int SCALAR_INTERVAL = 16;
 
   // Scan
