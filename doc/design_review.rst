@@ -113,7 +113,7 @@ First review
    * - DR-13
      - Eight top chains of 450 flops hold fewer flops than the top has.
      - low
-     - The top has 10 chains, and the counts follow the first synthesis.
+     - The counts follow the first synthesis: 16 chains of about 190 flops in each tile, and 14 in the top (13 for its 5,000 or so ``clk`` flops, one for ``clk_cfg``).
      - scan chain report
    * - DR-14
      - Lane data for all eight tiles in a 12 um spine can exceed its

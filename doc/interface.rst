@@ -147,19 +147,19 @@ Ports
      - Scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
-     - 138
+     - 142
      -
      - north
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 138
+     - 142
      -
      - north
      - Scan chain outputs
 
 Bits 16k+15:16k of ``scan_in`` and ``scan_out`` belong to the chains of
-tile k (k = 0 to 7), and bits 137:128 to the ten chains of the top.
+tile k (k = 0 to 7), and bits 141:128 to the 14 chains of the top (13 in the ``clk`` domain, one in ``clk_cfg``).
 
 Input stream
 ------------
@@ -401,5 +401,5 @@ Scan
 ----
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
-tile has 16 chains and the top has 10. A chain holds at most 450 flops, and
+tile has 16 chains and the top has 14. A chain holds at most 450 flops, and
 never leaves its tile or its clock domain.

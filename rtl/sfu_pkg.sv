@@ -46,7 +46,7 @@ package sfu_pkg;
 
   // Scan
   localparam int TILE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 14;
   localparam int SCAN_CHAINS = LANES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage
