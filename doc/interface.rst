@@ -223,16 +223,24 @@ Throughput and latency
 Back-to-back data rows of 2,048 elements run at one row every 256 cycles
 while output credits allow.
 
-The latency of a row is counted from the edge at which its last word is
-accepted, or from the edge at which the previous row's last result word
-left if that is later, to the first cycle in which the row's first result
-word is on ``out_valid``. It is at most 64 cycles whenever output credits
-are available. With no stall it is 56 cycles.
+The latency of a data row is counted to the first cycle in which its first
+result word is on ``out_valid``, from the latest of these edges:
+
+- the edge at which its last word is accepted;
+- the edge at which the previous data row's last result word left;
+- that edge plus the word count of the gamma and beta rows that stand
+  between the two data rows, the time their store writes may take.
+
+It is at most 64 cycles whenever output credits are available. With no
+stall it is 48 cycles.
 
 Short rows hold their row buffer and the scalar unit for longer than they
 take to arrive, so a stream of short rows runs at a lower element rate.
-The block starts at most one row every 16 cycles, and holds at most three
-rows between their first word in and their last result word out.
+The block starts at most one row every 16 cycles, lets data rows end at
+least 16 cycles apart, and holds at most three rows in its row buffers.
+
+``out_data`` and ``out_last`` change only to the next word to be sent, and
+``out_last`` is 0 after ``rst_n``.
 
 Register port
 -------------
@@ -245,7 +253,8 @@ with ``cfg_rdata`` and ``cfg_error`` valid in that cycle. You may keep
 address and data.
 
 Reads and writes of local registers are acknowledged in the second cycle
-after ``cfg_req`` rises. A write of ``MODE``, ``LENGTH`` or ``EPSILON`` is
+after ``cfg_req`` rises. ``cfg_rdata`` and ``cfg_error`` are 0 while
+``cfg_ack`` is low, and ``cfg_rdata`` is 0 when a write is acknowledged. A write of ``MODE``, ``LENGTH`` or ``EPSILON`` is
 acknowledged once the compute domain holds the new settings. A write of
 ``COEF_DATA_HI`` is acknowledged once the coefficient word is written.
 
@@ -312,10 +321,14 @@ An access is refused with ``cfg_error`` high, and writes nothing, when:
   data is 0);
 - it writes ``ID`` or ``RECIP_N``;
 - it writes ``LENGTH`` with a value of 0 or above 2,048;
-- it writes ``EPSILON`` with a negative, infinite or NaN value;
+- it writes ``EPSILON`` with its sign bit set (-0 too), or with an
+  infinite or NaN value;
 - it writes ``COEF_DATA_HI`` while the compute domain is in reset.
 
-Denormal epsilon values are accepted and taken as zero.
+Denormal epsilon values are accepted, read back as written, and taken as
+zero. ``MODE`` keeps bit 0 and ``COEF_INDEX`` bits 6:0 of a write, and a
+``STATUS`` write touches bits 2:0 only. ``COEF_DATA_LO`` and
+``COEF_DATA_HI`` read back the last values written.
 
 Coefficient store
 -----------------
@@ -364,9 +377,18 @@ Requests that meet
    * - Coefficient load and traffic
      - The load waits until every row that started before it has left. No
        row starts during the load. Every row computes with one table only.
+       A row whose first word is accepted after the load's ``cfg_ack``
+       uses the new word. A row whose last result word left before
+       ``cfg_req`` rose used the old one. For rows in between, the table is
+       either.
+   * - Two settings writes inside one row
+     - A second settings write waits until the row whose first word was
+       accepted under the first write has been fed completely, so you must
+       not hold back the rest of that row until the second ``cfg_ack``.
    * - Gamma or beta row and the data rows around it
      - Data rows before the gamma or beta row use the old values, data rows
-       after it use the new ones.
+       after it use the new ones. A gamma or beta row shorter than 256
+       words replaces only its own words of the store.
    * - Gamma and beta defaults
      - Softmax rows always use gamma 1 and beta 0. A layer-norm row uses
        gamma 1 until a gamma row has been stored since the last ``rst_n``,

@@ -92,7 +92,9 @@ log2(e) in 16 bits::
     T  = s ? -Tm : Tm
 
 Zero gives T = 0, and minus infinity gives T = -(2^25 - 1), so its
-exponential is zero. A NaN or plus infinity sets the row's NaN flag. The
+exponential is zero. Inputs of magnitude 22,713 or more saturate, so
+softmax treats them all as equal (softmax of 3e4 and 1e38 gives 0.5 and
+0.5). A NaN or plus infinity sets the row's NaN flag. The
 integer part is I = T >>> 10 (16 bits, signed) and the fraction is
 F = T & 1023.
 
@@ -162,10 +164,11 @@ Reciprocal of the length
 
 When ``LENGTH`` is written, the register file forms, with pn = lz(N)::
 
-    recip_n = floor(2^(24 + pn) / N)                (25 bits)
+    recip_mean = floor(2^(40 + pn) / N)             (41 bits)
+    recip_n    = recip_mean >> 16 = floor(2^(24 + pn) / N)   (25 bits)
 
-so that 1/N = recip_n * 2^(-24 - pn). The value is visible in ``RECIP_N``
-and is latched with the other settings into each row's descriptor.
+so that 1/N = recip_n * 2^(-24 - pn). ``RECIP_N`` shows recip_n, and
+recip_mean is latched with the other settings into each row's descriptor.
 
 Softmax scale
 -------------
@@ -189,9 +192,10 @@ Layer-normalization mean, variance and scale
 --------------------------------------------
 
 The mean is kept in the units of the tile's aligned x, 2^(E - 157), as a
-32-bit signed offset::
+32-bit signed offset. It needs a 41-bit reciprocal, because the offset is
+subtracted from elements close to it::
 
-    row_offset = floor(S1 * recip_n / 2^(24 + pn))
+    row_offset = floor(S1 * recip_mean / 2^(40 + pn))
 
 The variance is formed exactly in fixed point before any rounding, so that
 rows whose spread is small against their mean keep it::
@@ -248,8 +252,8 @@ x to the row's E and subtracts the offset::
 
 A d of zero gives z = 0. Otherwise both modes scale the same way::
 
-    P  = mv * scale_y                     (49 bits)
-    mz = P >> (lz(P) - 23)
+    P  = mv * scale_y                     (49 bits, z = 0 if P = 0)
+    mz = norm24(P)
     xz = (lz(P) - 23) + xv - 24 + scale_exp
     z  = (-1)^sv * mz * 2^xz
 
@@ -327,9 +331,7 @@ holding its output.
      - 8
    * - Reduction, three levels
      - 4
-   * - Moments: normalization, mean, variance, epsilon
-     - 8
-   * - Newton unit, seed read and two iterations
+   * - Scalar unit: moments, seed read, two Newton iterations
      - 16
    * - Row register
      - 1
@@ -338,7 +340,7 @@ holding its output.
    * - Spine to the east port register
      - 3
    * - Total, against the bound of 64
-     - 56
+     - 48
 
 The tile's pass 2 captures each row field beside its element in the stage
 that uses it. The row register in the top loads each field separately,
@@ -361,11 +363,24 @@ in pass 2 each see their own values.
    * - beta
      - 9
 
-A gamma or beta row replays through the tiles unchanged, and the collector
-writes it into its store. Beta replays directly after gamma, because they
-use different stores. The stores are read only when the tile stage needs
-the value, and a data row after a gamma or beta row starts its replay as
-soon as none of its reads meets a write of the same store in one cycle.
+A gamma or beta row is written into its store one word per cycle. When no
+earlier layer-norm row still has to read that store, the feeder writes the
+row straight into it as it arrives. Otherwise the row is kept in a row
+buffer and written during its replay slot, after the last earlier
+layer-norm row has read the store, so no store is read and written in one
+cycle and every data row sees the values that were stored before it. The
+stores are read only when the tile stage needs the value.
+
+The feeder starts at most one row every 16 cycles and lets data rows end
+at least 16 cycles apart, the initiation interval of the scalar unit. The
+three row buffers hold at most three rows between their first word in and
+their last word read in pass 2.
+
+Latency is counted from the latest of three events: the row's last word
+in, the previous data row's last word out, and, when gamma or beta rows
+stand between the two data rows, the previous data row's last word out
+plus the word count of those gamma and beta rows. The third term is the
+time that their store writes may take.
 
 Resets
 ------
