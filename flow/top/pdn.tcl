@@ -1,0 +1,50 @@
+# Top power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and local straps for the top's own cells
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.3
+
+# Straps on M7 over everything, feeding the tiles' M6 straps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# Supply mesh on M8 and M9
+# Each rail's M9 straps stand on a 50 um pitch, under the bump columns of that rail, and the rails alternate every
+# 25 um. The array is centred on the die and keeps 10 um inside the core.
+set bump_pitch 50.0
+set bump_columns [expr {int(floor(($core_width - $bump_pitch / 2 - 20.0) / $bump_pitch)) + 1}]
+set bump_left [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
+set mesh_width 1.6
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {12.5 - $mesh_width}] -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_left - $core_left - $mesh_width / 2}] -number_of_straps $bump_columns
+
+# Join the layers
+# M6 to M7 and M8 to M9 vias get a wider cut pitch, because the default arrays break the cut spacing rules there.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the SRAMs' M4 supply pins with M5 straps
+# The grid's halo stays inside the rows' 1 um keep-out, so that the rails next to a macro still meet a strap.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0 -number_of_straps 7
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Join the tiles' M6 straps from M7
+define_pdn_grid -name tile -macro -cells {sfu_tile} -voltage_domains CORE -halo 0.5
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

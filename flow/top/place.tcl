@@ -1,0 +1,61 @@
+# Top global placement
+
+source [file dirname [info script]]/read.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Place the top's cells around the fixed tiles and SRAMs
+set start [clock seconds]
+global_placement -timing_driven -density 0.65
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Report timing by placement wire estimates, before and after buffering the long wires
+estimate_parasitics -placement
+puts "place: before repair_design"
+report_worst_slack -max -digits 1
+repair_design
+estimate_parasitics -placement
+puts "place: after repair_design"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1 -fields {fanout cap}
+
+# Measure utilization as the floorplan defines it
+# Top cells and SRAMs over the core less the tile outlines; the figure with tiles and taps is given beside it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set tap_area 0.0
+set sram_area 0.0
+set tile_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq "sfu_tile"} {
+        set tile_area [expr {$tile_area + $area}]
+    } elseif {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "place: core %.1f um2, tiles %.1f um2, SRAMs %.1f um2, top cells %.1f um2, taps %.1f um2" \
+    $core_area $tile_area $sram_area $cell_area $tap_area]
+puts [format "place: top utilization %.1f%% (cells and SRAMs over the core less the tiles)" \
+    [expr {100 * ($cell_area + $sram_area) / ($core_area - $tile_area)}]]
+puts [format "place: core utilization %.1f%% (cells, taps, SRAMs and tiles over the core)" \
+    [expr {100 * ($cell_area + $tap_area + $sram_area + $tile_area) / $core_area}]]
+
+# Save the global placement for the route trial and the picture
+write_db $::env(RESULTS_DIR)/place.odb
+write_def $::env(RESULTS_DIR)/place.def
+
+# Legalize a copy to see that the floorplan holds the cells
+detailed_placement
+check_placement
+puts "place: detailed placement is legal"
+write_def $::env(RESULTS_DIR)/place_legal.def

@@ -1,0 +1,27 @@
+# Top design and libraries
+
+# Read the kit, the SRAMs and the tile abstract
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+    read_lef $lef
+}
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+
+# Read the timing views
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+
+# Read the stage's input
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN_NAME)
+}
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
