@@ -1,8 +1,8 @@
 # Top-level flow targets
 
 TOP_DESIGN ?= cashel_sfu
-TOP_BUILD ?= build/flow_top
-TOP_THREADS ?= 4
+TOP_BUILD ?= $(or $(BUILD),build)/$(TOP_DESIGN)
+TOP_THREADS ?= $(or $(THREADS),4)
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7 ?= $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB ?= $(ASAP7)/lib/NLDM
@@ -10,8 +10,9 @@ ASAP7_LIB ?= $(ASAP7)/lib/NLDM
 # Sources and the tile's views
 TOP_RTL ?= rtl/sfu_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/cashel_sfu.sv,$(wildcard rtl/top/*.sv)) rtl/cashel_sfu.sv
 TOP_TILE_RTL ?= $(wildcard rtl/tile/*.sv)
-TILE_LEF ?= build/sfu_tile/sfu_tile.lef
-TILE_LIB ?= build/sfu_tile/sfu_tile_slow.lib
+TILE_VIEWS ?= $(or $(BUILD),build)/sfu_tile
+TILE_LEF ?= $(TILE_VIEWS)/sfu_tile.lef
+TILE_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
 
 # Slow corner libraries: LVT is the base, SLVT is allowed, RVT gives only the ports' driver
 TOP_VT_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
