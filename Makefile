@@ -24,3 +24,8 @@ help:
 	@echo "make tile-place       lay the tile out through detailed placement"
 	@echo "make tile-STAGE       run up to one layout stage: $(subst _,-,$(TILE_STAGES))"
 	@echo "make tile-clean       remove the tile's build folder"
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+JOBS=4
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its verdict
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: step $name started"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: step $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Run signoff and accept PASS, OPEN or PARTIAL as its last line
+signoff_step() {
+  local log=$1
+  shift
+  mkdir -p "$(dirname "$log")"
+  signoff run "$@" -j $JOBS 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
+  [[ $status -eq 0 && $verdict =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+# Print a variable of the make flow
+make_var() {
+  make --no-print-directory -s -f Makefile -f - print-variable <<< "print-variable: ; @echo \$($1)"
+}
+
+model_tests() {
+  python3 -m pytest -v -p no:cacheprovider model/test_model.py
+}
+
+# Regenerate the case files apart and compare them with the committed ones
+cases_current() {
+  local fresh
+  fresh=$(mktemp -d)
+  python3 model/gen_cases.py --out "$fresh" || return 1
+  diff -r -q "$fresh" tests/cases
+  local status=$?
+  rm -rf "$fresh"
+  if [[ $status -ne 0 ]]; then
+    echo "ci: tests/cases differs from what model/gen_cases.py writes"
+  fi
+  return $status
+}
+
+own_check_tests() {
+  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py
+}
+
+top_bench() {
+  signoff_step build/ci/top_bench.log signoff/cashel_sfu.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+}
+
+tile_design() {
+  signoff_step build/ci/tile_design.log signoff/sfu_tile.toml --only lock,design --out build/signoff/ci_tile
+}
+
+# Lay the tile out through scan stitching and detailed placement, then read its logs
+tile_flow() {
+  make tile-place || return 1
+  python3 scripts/check_flow_logs.py "$TILE_OUT"/synth/synth.log || return 1
+  python3 scripts/check_flow_logs.py --done '^stage: saved' "$TILE_OUT"/logs/*.log
+}
+
+tile_equiv() {
+  make tile-equiv-place
+}
+
+tile_early() {
+  signoff_step build/ci/tile_early.log signoff/sfu_tile.toml --early "$TILE_OUT"/place_detail.def \
+    --out build/signoff/ci_tile_early
+}
+
+top_early() {
+  local netlist
+  netlist=$(make_var TOP_BUILD)/synth.v
+  make top-synth || return 1
+  signoff_step build/ci/top_early.log signoff/cashel_sfu.toml --early "$netlist" \
+    --out build/signoff/ci_top_early
+}
+
+tile_floorplan() {
+  python3 scripts/check_floorplan.py --level tile --def "$TILE_OUT"/place_detail.def \
+    --lef "$LEF_DIR"/asap7_tech_1x_201209.lef "$LEF_DIR"/asap7sc7p5t_28_L_1x_220121a.lef \
+    "$LEF_DIR"/asap7sc7p5t_28_SL_1x_220121a.lef "$LEF_DIR"/asap7sc7p5t_28_R_1x_220121a.lef \
+    --settings flow/common/*.tcl flow/tile/*.tcl --chains "$TILE_OUT"/scan_chains.txt \
+    --pending tb/pending
+}
+
+mkdir -p build/ci
+TILE_OUT=$(make_var TILE_OUT)
+step model model_tests
+step cases cases_current
+step own_checks own_check_tests
+step top_bench top_bench
+step tile_design tile_design
+step tile_flow tile_flow
+step tile_equiv tile_equiv
+step tile_early tile_early
+step top_early top_early
+step tile_floorplan tile_floorplan
+
+if [[ $failed -gt 0 ]]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -1,0 +1,3 @@
+# Small tile settings without routing layers
+
+set utilization 0.60

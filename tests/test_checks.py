@@ -1,0 +1,95 @@
+# Tests of the floorplan and flow log checks
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FAULTS = os.path.join(ROOT, "tests", "faults")
+
+
+def run(script, *arguments):
+    command = [sys.executable, os.path.join(ROOT, "scripts", script), *arguments]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
+    print(result.stdout)
+    return result
+
+
+def fault(name):
+    return os.path.join(FAULTS, name)
+
+
+def floorplan(level, layout, settings=None, chains=None, pending=None):
+    arguments = ["--level", level, "--def", fault(layout), "--lef", fault("tiny.lef"),
+                 "--settings", fault(settings or f"{level}_settings.tcl"),
+                 "--chains", fault(chains or f"{level}_chains.txt"), "--package", fault("tiny_pkg.sv")]
+    if pending:
+        arguments += ["--pending", pending]
+    return run("check_floorplan.py", *arguments)
+
+
+# Floorplan check
+@pytest.mark.parametrize("level", ["tile", "top"])
+def test_floorplan_passes_on_the_plan(level):
+    result = floorplan(level, f"{level}.def")
+    assert result.returncode == 0
+    assert "FAIL" not in result.stdout
+    assert " 0 failed" in result.stdout
+
+
+@pytest.mark.parametrize("level, layout, settings, chains, key", [
+    ("tile", "tile_pin_north.def", None, None, "tile/pins/south"),
+    ("tile", "tile.def", None, "tile_long_chain.txt", "tile/chains/length"),
+    ("tile", "tile.def", "tile_no_layers.tcl", None, "tile/layers/setting"),
+    ("top", "top_gamma_flipped.def", None, None, "top/macros/u_gamma"),
+    ("top", "top_wide_spine.def", None, None, "top/spine"),
+    ("top", "top_cell_in_halo.def", None, None, "top/keepouts/halo"),
+    ("top", "top_clk_north.def", None, None, "top/pins/sides"),
+])
+def test_floorplan_fails_on_a_fault(level, layout, settings, chains, key):
+    result = floorplan(level, layout, settings, chains)
+    assert result.returncode == 1
+    assert f"FAIL  floorplan/{key}:" in result.stdout
+
+
+def test_floorplan_fails_on_a_missing_layout():
+    result = floorplan("tile", "no_such.def")
+    assert result.returncode == 1
+    assert "FAIL  floorplan/tile/read:" in result.stdout
+
+
+def test_floorplan_fails_without_a_chain_record():
+    result = run("check_floorplan.py", "--level", "tile", "--def", fault("tile.def"), "--lef", fault("tiny.lef"),
+                 "--settings", fault("tile_settings.tcl"), "--package", fault("tiny_pkg.sv"))
+    assert result.returncode == 1
+    assert "FAIL  floorplan/tile/chains/record:" in result.stdout
+
+
+def test_floorplan_keeps_a_listed_miss_open(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan/tile/pins/south  dout waits for its place\n")
+    result = floorplan("tile", "tile_pin_north.def", pending=str(pending))
+    assert result.returncode == 0
+    assert "OPEN  floorplan/tile/pins/south:" in result.stdout
+
+
+# Flow log check
+def test_logs_pass_when_clean():
+    result = run("check_flow_logs.py", "--done", "^stage: saved", fault("flow_clean.txt"))
+    assert result.returncode == 0
+    assert "PASS" in result.stdout
+
+
+@pytest.mark.parametrize("log, finding", [
+    ("flow_unmatched.txt", "unmatched"),
+    ("flow_unconstrained.txt", "unconstrained"),
+    ("flow_supply.txt", "supply"),
+    ("flow_unfinished.txt", "unfinished"),
+    ("no_such.txt", "missing"),
+])
+def test_logs_fail_on_a_fault(log, finding):
+    result = run("check_flow_logs.py", "--done", "^stage: saved", fault(log))
+    assert result.returncode == 1
+    assert f"{finding}:" in result.stdout
