@@ -224,15 +224,19 @@ Back-to-back data rows of 2,048 elements run at one row every 256 cycles
 while output credits allow.
 
 The latency of a data row is counted to the first cycle in which its first
-result word is on ``out_valid``, from the latest of these edges:
+result word is on ``out_valid``, from the later of two edges: the edge at
+which its last word is accepted, and the end of the work that must come
+before it. That end is the edge at which the previous data row's last
+result word left, and, when gamma or beta rows stand between the two data
+rows, the end of their store writes. Each of these rows is written after
+the end before it and after its own last word has arrived, one word per
+cycle, so with E0 the previous data row's last word out::
 
-- the edge at which its last word is accepted;
-- the edge at which the previous data row's last result word left;
-- that edge plus the word count of the gamma and beta rows that stand
-  between the two data rows, the time their store writes may take.
+    Ei = max(E(i-1), last word in of parameter row i) + its word count
 
-It is at most 64 cycles whenever output credits are available. With no
-stall it is 48 cycles.
+The latency is at most 64 cycles whenever output credits are available.
+With no stall it is 48 cycles. A parameter row that no earlier row still
+reads is written as it arrives and adds nothing.
 
 Short rows hold their row buffer and the scalar unit for longer than they
 take to arrive, so a stream of short rows runs at a lower element rate.

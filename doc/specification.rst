@@ -376,11 +376,10 @@ at least 16 cycles apart, the initiation interval of the scalar unit. The
 three row buffers hold at most three rows between their first word in and
 their last word read in pass 2.
 
-Latency is counted from the latest of three events: the row's last word
-in, the previous data row's last word out, and, when gamma or beta rows
-stand between the two data rows, the previous data row's last word out
-plus the word count of those gamma and beta rows. The third term is the
-time that their store writes may take.
+A buffered gamma or beta row is written in its replay slot, which starts
+once the row has arrived completely and the previous replay has ended. The
+latency of a data row is therefore counted from the later of its last word
+in and the end of that work, as the interface document defines.
 
 Resets
 ------
