@@ -16,7 +16,7 @@ open_stage scan_swap
 set west_groups {
   {advance rst_n}
   {row_max row_offset row_scale_y row_scale_exp}
-  {p2_valid p2_lane_valid p2_mode p2_pass p2_nan p2_x}
+  {p2_valid p2_lane_valid p2_mode p2_nan p2_x}
   {p1_valid p1_lane_valid p1_first p1_last p1_mode p1_x}
   {coef_valid coef_index coef_data}
 }

@@ -73,20 +73,33 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: top cells %.1f um2, SRAMs %.1f um2" $cell_area $sram_area]
 
 # Stack the two tile rows around the spine
-# The core height is whole rows, so the spine takes what is left under its 12 um limit.
+# The stack is whole rows, so the spine takes what is left under its 12 um limit.
 set tile_gap 2.0
 set spine_limit 12.0
 set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
 set spine_rows [expr {int(floor(($spine_limit - 2 * ($tile_rows * $row_height - $tile_height)) / $row_height + 1e-6))}]
-set core_height [expr {(2 * $tile_rows + $spine_rows) * $row_height}]
-set spine_width [expr {$core_height - 2 * $tile_height}]
+set stack_rows [expr {2 * $tile_rows + $spine_rows}]
+set spine_width [expr {$stack_rows * $row_height - 2 * $tile_height}]
 set tiles_width [expr {4 * $tile_width + 3 * $tile_gap}]
 
 # Size the core from the top's utilization
 # Utilization is the top's cells and SRAMs over the core less the tile outlines.
 set utilization 0.54
 set core_area [expr {($cell_area + $sram_area) / $utilization + 8 * $tile_width * $tile_height}]
+
+# Set the core height for a 3:2 outline
+# The core is never lower than the tile stack or the west column of two SRAMs. Any height above the stack is
+# shared by a strip of the top's rows north of the north tile row and one south of the south row, so the spine
+# keeps its width.
+set aspect 1.5
+set column_rows [expr {int(ceil(2 * $ram_height / $row_height - 1e-6))}]
+set aspect_rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
+set strip_rows [expr {int(ceil((max($column_rows, $aspect_rows) - $stack_rows) / 2.0))}]
+set strip_rows [expr {max($strip_rows, 0)}]
+set core_height [expr {($stack_rows + 2 * $strip_rows) * $row_height}]
+set strip_height [expr {$strip_rows * $row_height}]
 set width_for_area [expr {$core_area / $core_height}]
+puts [format "floorplan: tile stack %d rows, strips of %d rows north and south" $stack_rows $strip_rows]
 
 # Size the end regions from the macro columns
 # The west region holds two columns (rowbuf0 and rowbuf1 against the edge, rowbuf2 and coef inside them) with a
@@ -145,9 +158,10 @@ dict for {lane tile} $tiles {
     set column [expr {$lane % 4}]
     set x [expr {$tiles_left + $column * ($tile_width + $tile_gap)}]
     if {$lane < 4} {
-        place_macro -macro_name [$tile getName] -orientation R0 -location [list $x [expr {$core_top - $tile_height}]]
+        place_macro -macro_name [$tile getName] -orientation R0 \
+            -location [list $x [expr {$core_top - $strip_height - $tile_height}]]
     } else {
-        place_macro -macro_name [$tile getName] -orientation MX -location [list $x $core_bottom]
+        place_macro -macro_name [$tile getName] -orientation MX -location [list $x [expr {$core_bottom + $strip_height}]]
     }
 }
 
