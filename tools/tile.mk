@@ -88,6 +88,27 @@ $(eval $(call tile_stage,place_detail,$(TILE_OUT)/scan_stitch.odb))
 tile-place: $(TILE_OUT)/place_detail.odb
 	@cat $(TILE_OUT)/reports/place_detail.summary
 
+# Abstract and timing views for the top, one corner a session
+TILE_VIEWS_OUT := $(TILE_OUT)/views
+TILE_VIEW_FILES := $(TILE_VIEWS_OUT)/$(TILE).lef $(foreach corner,slow typical fast,$(TILE_VIEWS_OUT)/$(TILE)_$(corner).lib)
+
+$(TILE_VIEWS_OUT)/views.sum: $(TILE_OUT)/place_detail.odb FORCE
+	$(call content_sum,flow/tile/abstract.tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $<,$(LAYPNR_VERSION))
+
+$(TILE_VIEWS_OUT)/$(TILE).lef: $(TILE_VIEWS_OUT)/views.sum
+	$(call logged,$(TILE_OUT)/logs/view_lef.log,FLOW_DESIGN=$(TILE) FLOW_OUT=$(TILE_OUT) FLOW_SDC=$(TILE_SDC) \
+	  VIEW=lef laypnr -threads $(THREADS) -exit flow/tile/abstract.tcl)
+	@test -s $@
+
+$(TILE_VIEWS_OUT)/$(TILE)_%.lib: $(TILE_VIEWS_OUT)/views.sum
+	$(call logged,$(TILE_OUT)/logs/view_$*.log,FLOW_DESIGN=$(TILE) FLOW_OUT=$(TILE_OUT) FLOW_SDC=$(TILE_SDC) \
+	  SDC_MODE=func VIEW=$* laypnr -threads $(THREADS) -exit flow/tile/abstract.tcl)
+	@test -s $@
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEW_FILES)
+	@ls -l $^
+
 # Equivalence of the synthesized netlist and the RTL
 # eqcheck refuses links and inputs in its own folder, so it runs in the
 # real folder with its inputs one folder below.

@@ -10,7 +10,7 @@ ASAP7_LIB ?= $(ASAP7)/lib/NLDM
 # Sources and the tile's views
 TOP_RTL ?= rtl/sfu_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/cashel_sfu.sv,$(wildcard rtl/top/*.sv)) rtl/cashel_sfu.sv
 TOP_TILE_RTL ?= $(wildcard rtl/tile/*.sv)
-TILE_VIEWS ?= $(or $(BUILD),build)/sfu_tile
+TILE_VIEWS ?= $(or $(BUILD),build)/sfu_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/sfu_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
 
@@ -46,22 +46,24 @@ TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
 top-flow: top-groute top-pictures
 
 # Synthesize the top with the tile as a black box
-top-synth: $(TOP_BUILD)/synth.v
-$(TOP_BUILD)/synth.v: $(TOP_RTL) constraints/$(TOP_DESIGN).func.sdc tools/top.mk
-	@mkdir -p $(TOP_BUILD)/reports
-	@echo "top-synth: synthesizing $(TOP_DESIGN) with sfu_tile as a black box"
-	gatesyn --top $(TOP_DESIGN) --threads $(TOP_THREADS) \
-		$(foreach lib,$(TOP_VT_LIBS) $(TOP_SRAM_LIBS),--lib $(lib)) \
-		$(foreach cell,$(TOP_DONT_USE),--dont-use '$(cell)') \
-		--sdc constraints/$(TOP_DESIGN).func.sdc --sdc-dir /opt/signoff \
-		--blackbox sfu_tile --same-polarity --registers keep \
-		-o $@ $(TOP_RTL) $(TOP_TILE_RTL) > $(TOP_BUILD)/reports/synth.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/reports/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-046" $(TOP_BUILD)/reports/synth.log
+# The shared synthesis script reads the SRAMs' and the tile's slow views after the cells.
+TOP_SYNTH = $(TOP_BUILD)/synth
+TOP_NETLIST = $(TOP_SYNTH)/$(TOP_DESIGN).v
+top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN).func.sdc tools/synth.tcl tools/top.mk
+	@mkdir -p $(TOP_SYNTH) $(TOP_BUILD)/reports
+	@printf '%s\n' $(TOP_RTL) $(TOP_TILE_RTL) > $(TOP_SYNTH)/files.f
+	@echo "top-synth: synthesizing $(TOP_DESIGN) with sfu_tile as a black box, log in $(TOP_SYNTH)/synth.log"
+	SYNTH_LIBS="$(TOP_SRAM_LIBS) $(TILE_LIB)" SYNTH_BLACKBOXES=sfu_tile FLOW_HOME=$(FLOW_HOME) \
+		gatesyn tools/synth.tcl $(TOP_DESIGN) $(TOP_SYNTH)/files.f constraints/$(TOP_DESIGN).func.sdc \
+		$(TOP_SYNTH) $(TOP_THREADS) > $(TOP_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(TOP_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -E "FLOW-040|FLOW-046|^synth: [0-9]+ cells" $(TOP_SYNTH)/synth.log
+	@test -s $@
 
 # Floorplan, macros, pins, taps and power grid
 top-floorplan: $(TOP_BUILD)/floorplan.odb
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TILE_LEF) $(TILE_LIB) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl
 	@mkdir -p $(TOP_BUILD)/reports
 	@echo "top-floorplan: building the floorplan and power grid"
 	$(TOP_LAYOUT_ENV) NETLIST=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/floorplan.log flow/top/floorplan.tcl
