@@ -15,6 +15,7 @@ TILE_SDC := constraints/sfu_tile.sdc
 
 include tools/tile.mk
 -include tools/top.mk
+include tools/sim.mk
 
 .PHONY: help
 help:
