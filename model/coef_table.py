@@ -38,15 +38,6 @@ def fit_quadratic(points):
     return solve3(matrix, moments)
 
 
-def fit_line(points):
-    count = len(points)
-    mean_u = sum(u for u, _ in points) / count
-    mean_value = sum(value for _, value in points) / count
-    slope = (sum((u - mean_u) * (value - mean_value) for u, value in points)
-             / sum((u - mean_u) ** 2 for u, _ in points))
-    return [mean_value - slope * mean_u, slope, 0.0]
-
-
 def quantize(q, scale):
     value = round(scale * q)
     if not 0 <= value <= 65535:
@@ -54,14 +45,16 @@ def quantize(q, scale):
     return value
 
 
-def exp2_segments(segments, linear=False):
-    """Fit each segment over the fraction codes that fall in it."""
+def exp2_segments(segments, target=None):
+    """Fit each segment over the fraction codes that fall in it, to 2^u or to another target on [0, 1)."""
+    if target is None:
+        target = lambda u: 2.0 ** u
     width = 10 - (segments.bit_length() - 1)
     step = 1 << width
     coefficients = []
     for segment in range(segments):
-        points = [(dx / step, 2.0 ** ((segment * step + dx) / 1024)) for dx in range(step)]
-        q0, q1, q2 = fit_line(points) if linear else fit_quadratic(points)
+        points = [(dx / step, target((segment * step + dx) / 1024)) for dx in range(step)]
+        q0, q1, q2 = fit_quadratic(points)
         coefficients.append((quantize(q0, 1 << 15), quantize(q1, 1 << 16), quantize(q2, 1 << 16)))
     return coefficients
 
@@ -81,8 +74,8 @@ def rsqrt_seeds():
     return seeds
 
 
-def exp2_words(segments, linear=False):
-    return [(c2 << 32) | (c1 << 16) | c0 for c0, c1, c2 in exp2_segments(segments, linear)]
+def exp2_words(segments, target=None):
+    return [(c2 << 32) | (c1 << 16) | c0 for c0, c1, c2 in exp2_segments(segments, target)]
 
 
 def standard_table(segments=sfu.EXP2_SEGMENTS):

@@ -241,20 +241,34 @@ def case_settings(case, table):
     for length, mode in ((7, 0), (9, 1), (9, 0), (2047, 1), (1, 0), (1, 1), (8, 0), (15, 1)):
         case.settings(mode=mode, length=length)
         case.row(case.gauss(length, 1.5))
+
+    # Write two settings while a short row waits in the input FIFO, because a long row and two short rows
+    # hold the three row buffers. The second write replaces the bank of the waiting row, which must keep it.
+    case.settings(mode=sfu.MODE_SOFTMAX, length=2048)
+    for index in case.row_words(case.gauss(2048, 1.0)):
+        if index == 0:
+            case.settings(length=8)
+    for _ in range(3):
+        case.row(case.gauss(8, 2.0))
+    case.settings(mode=sfu.MODE_LAYER_NORM, epsilon=1e-2)
+    case.row(case.gauss(8, 2.0))
     case.drain()
 
 
 def case_coef_reload(case, table):
     case.load_coefficients(table)
     segments = case.model.segments
-    linear = coef_table.exp2_words(segments, linear=True)
+
+    # Fit the reloaded segments to 1 + u^2, which is 2^u only at the ends of [0, 1), so that every row that
+    # takes a segment from the wrong table gives other words
+    squares = coef_table.exp2_words(segments, lambda u: 1.0 + u * u)
 
     # Queue three full rows, then reload the exp2 segments while they are in flight
     case.row(case.gauss(2048, 1.0))
     case.row(case.gauss(2048, 3.0))
     case.row(case.uniform(2048, -8.0, 8.0))
     case.idle(ROW_START_CYCLES)
-    case.load_coefficients(linear)
+    case.load_coefficients(squares)
     case.row(case.gauss(2048, 1.0))
     case.settings(length=500)
     case.row(case.gauss(500, 3.0))
@@ -324,6 +338,27 @@ def case_gamma_beta(case, table):
     case.row([bf16(2.0)] * 64, sfu.TYPE_GAMMA)
     case.settings(length=128)
     case.row(case.gauss(128, 1.0))
+
+    # Send a short row behind full gamma and beta rows, after a layer-norm row and after a softmax row. LENGTH
+    # is written inside the full row and MODE during the beta row, so that no register access holds back the
+    # rows behind them.
+    for mode in (sfu.MODE_LAYER_NORM, sfu.MODE_SOFTMAX):
+        case.settings(mode=mode, length=2048)
+        for index in case.row_words(case.gauss(2048, 1.0)):
+            if index == 0:
+                case.settings(length=64)
+        case.row(case.gauss(2048, 0.5, 1.0), sfu.TYPE_GAMMA)
+        case.row(case.gauss(2048, 0.5), sfu.TYPE_BETA)
+        if mode != sfu.MODE_LAYER_NORM:
+            case.settings(mode=sfu.MODE_LAYER_NORM)
+        case.row(case.gauss(64, 1.0))
+
+    # Send data, gamma, beta and data at full length back to back
+    case.settings(length=2048)
+    case.row(case.gauss(2048, 1.0, -2.0))
+    case.row(case.gauss(2048, 0.25, -1.0), sfu.TYPE_GAMMA)
+    case.row(case.gauss(2048, 1.0), sfu.TYPE_BETA)
+    case.row(case.gauss(2048, 3.0))
     case.drain()
 
 
@@ -500,6 +535,16 @@ def case_registers(case, table):
     case.read(sfu.ADDR_STATUS)
     case.settings(mode=sfu.MODE_LAYER_NORM, length=16)
     case.row(case.gauss(16, 1.0))
+    case.settle_status()
+    case.read(sfu.ADDR_STATUS)
+    case.write(sfu.ADDR_STATUS, 7)
+    case.read(sfu.ADDR_STATUS)
+
+    # Set each bit again after its clear
+    case.row(case.gauss(16, 1.0), sfu.TYPE_RESERVED)
+    case.settle_status()
+    case.read(sfu.ADDR_STATUS)
+    case.row(nan_row)
     case.settle_status()
     case.read(sfu.ADDR_STATUS)
     case.write(sfu.ADDR_STATUS, 7)

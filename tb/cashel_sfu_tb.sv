@@ -34,6 +34,7 @@ module cashel_sfu_tb;
   localparam logic [7:0] ADDR_COEF_LOW = 8'h18;
   localparam logic [7:0] ADDR_COEF_HIGH = 8'h1C;
   localparam logic [7:0] ADDR_STATUS = 8'h20;
+  localparam logic [7:0] ADDR_UNMAPPED = 8'h24;
 
   localparam int RESET_NONE = 0;
   localparam int RESET_COMPUTE = 1;
@@ -194,6 +195,7 @@ module cashel_sfu_tb;
   int row_out_first [ROW_MAX];
   int row_out_count [ROW_MAX];
   int row_prev_data [ROW_MAX];
+  int row_param_words [ROW_MAX];
   bit row_blocked_before [ROW_MAX];
   int row_epoch [ROW_MAX];
   int row_barrier [ROW_MAX];
@@ -343,6 +345,7 @@ module cashel_sfu_tb;
               default: row_kind[row] = KIND_DATA;
             endcase
             row_prev_data[row] = last_data_row;
+            row_param_words[row] = 0;
             word_first[word_count] = 1;
             blocked = 0;
           end else begin
@@ -368,6 +371,11 @@ module cashel_sfu_tb;
                 end
               end
               outputs_so_far += row_out_count[row];
+              for (int r = last_data_row + 1; r < row; r++) begin
+                if (row_kind[r] != KIND_DATA) begin
+                  row_param_words[row] += row_words[r];
+                end
+              end
               last_data_row = row;
               data_row_count++;
             end
@@ -580,6 +588,7 @@ module cashel_sfu_tb;
   task automatic note_first_output(int row);
     longint start;
     int previous;
+    string origin;
     row_first_out[row] = cycle;
     row_seen_out_first[row] = 1;
     row_free[row] = credits_were_free(row);
@@ -587,10 +596,22 @@ module cashel_sfu_tb;
       report_error($sformatf("row %0d: first output word before its last input word", row));
       return;
     end
+    // Count from the latest of its last word in, the previous data row's last word out, and that
+    // edge plus the gamma and beta words between the two rows, which their stores take one per cycle
     start = row_last_in[row];
+    origin = $sformatf("its last word in at %0d", start);
     previous = row_prev_data[row];
-    if (previous >= 0 && row_seen_out_last[previous] && row_last_out[previous] > start) begin
-      start = row_last_out[previous];
+    if (previous >= 0 && row_seen_out_last[previous]) begin
+      origin = $sformatf("%s, row %0d's last word out at %0d", origin, previous, row_last_out[previous]);
+      if (row_last_out[previous] > start) begin
+        start = row_last_out[previous];
+      end
+      if (row_param_words[row] > 0) begin
+        origin = $sformatf("%s, that plus %0d gamma and beta words", origin, row_param_words[row]);
+        if (row_last_out[previous] + row_param_words[row] > start) begin
+          start = row_last_out[previous] + row_param_words[row];
+        end
+      end
     end
     row_latency[row] = int'(cycle - start);
     row_latency_valid[row] = 1;
@@ -600,8 +621,8 @@ module cashel_sfu_tb;
         latency_worst = row_latency[row];
       end
       if (row_latency[row] > LATENCY_BOUND) begin
-        report_error($sformatf("row %0d: latency %0d cycles with credits available, bound %0d",
-                               row, row_latency[row], LATENCY_BOUND));
+        report_error($sformatf("row %0d: latency %0d cycles with credits available, bound %0d, counted from cycle %0d, the latest of %s",
+                               row, row_latency[row], LATENCY_BOUND, start, origin));
       end
     end
 
@@ -723,6 +744,9 @@ module cashel_sfu_tb;
         if (in_credit !== 1'b0) begin
           report_error($sformatf("in_credit is %b while rst_n is low", in_credit));
         end
+        if (out_last !== 1'b0) begin
+          report_error($sformatf("out_last is %b while rst_n is low", out_last));
+        end
       end
       in_valid <= 1'b0;
       out_credit <= 1'b0;
@@ -816,7 +840,7 @@ module cashel_sfu_tb;
         zero_credit_edges++;
         last_zero_credit_cycle = cycle;
       end
-      block_credits = block_credits + ((out_credit === 1'b1) ? 1 : 0) - ((out_valid === 1'b1) ? 1 : 0);
+      block_credits = block_credits + ((out_credit === 1'b1 && release_edges != 2) ? 1 : 0) - ((out_valid === 1'b1) ? 1 : 0);
 
       // Return output credits. A lone first credit hangs the run if the block loses it.
       allow = credit_allowed();
@@ -827,6 +851,10 @@ module cashel_sfu_tb;
         out_credit <= 1'b1;
         downstream_owed--;
         credits_returned++;
+      end else if (release_edges == 1) begin
+        // Return a credit at the second edge after rst_n, which the block must lose. It is not counted here, so
+        // a block that keeps it sends a word too many after a lone first credit.
+        out_credit <= 1'b1;
       end else begin
         out_credit <= 1'b0;
       end
@@ -975,6 +1003,9 @@ module cashel_sfu_tb;
       request_gap = 0;
       if (cfg_reset_edges >= 2 && rst_cfg_n === 1'b0 && cfg_ack !== 1'b0) begin
         report_error($sformatf("cfg_ack is %b while rst_cfg_n is low", cfg_ack));
+      end
+      if (cfg_reset_edges >= 2 && rst_cfg_n === 1'b0 && (cfg_rdata !== 32'd0 || cfg_error !== 1'b0)) begin
+        report_error($sformatf("cfg_rdata %08h, cfg_error %b while rst_cfg_n is low", cfg_rdata, cfg_error));
       end
       if (request_busy) begin
         $display("[%0.1f ns] register access to %02h dropped by rst_cfg_n", $realtime, request_address[request_current]);
@@ -1438,7 +1469,8 @@ module cashel_sfu_tb;
     end
 
     // Hold new rows and choose the row to resume from. For rst_n alone, restore its settings before the
-    // reset, since only held rows can see them, and otherwise leave a write of the current value in flight.
+    // reset, since only held rows can see them. For rst_cfg_n alone, leave a refused read in its first cycle,
+    // and otherwise a write of the current value in flight.
     hold_new_rows = 1;
     if (compute) begin
       resume_row = first_incomplete_row(first_row);
@@ -1448,11 +1480,16 @@ module cashel_sfu_tb;
     if (compute && !config_domain) begin
       restore_registers(resume_event, 0, sequence_index);
     end
-    if (request_tail == restore_end) begin
-      push_setting(ADDR_MODE, shadow_mode[sequence_index]);
+    if (reset_kind == RESET_CONFIG) begin
+      push_request(0, ADDR_UNMAPPED, 32'd0, 32'd0, 1, 1);
+      wait (request_busy && request_address[request_current] == ADDR_UNMAPPED && request_wait == 0);
+    end else begin
+      if (request_tail == restore_end) begin
+        push_setting(ADDR_MODE, shadow_mode[sequence_index]);
+      end
+      restore_end = request_tail;
+      wait_cycles(random_below(RANDOM_RESET, 40));
     end
-    restore_end = request_tail;
-    wait_cycles(random_below(RANDOM_RESET, 40));
 
     start = reset_start_time($realtime + 0.05);
     #(start - $realtime);
