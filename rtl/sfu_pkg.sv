@@ -40,7 +40,7 @@ package sfu_pkg;
   localparam int BETA_OFFSET = 9;
 
   // Top scalar path, in advancing cycles
-  localparam int REDUCTION_LATENCY = 4;
+  localparam int REDUCTION_LATENCY = 5;
   localparam int SCALAR_LATENCY = 16;
   localparam int SCALAR_INTERVAL = 16;
 

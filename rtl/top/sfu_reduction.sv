@@ -20,20 +20,19 @@ module sfu_reduction (
   output logic             red_nan
 );
 
-  // Two node units serve the seven nodes of the tree. Cycle 0 forms
-  // (0,1) and (2,3) from the tiles and holds tiles 4 to 7, cycle 1 forms
-  // (4,5) and (6,7), cycle 2 the second level and cycle 3 the root. The
-  // units are busy for all four cycles, so part_valid pulses must be at
-  // least four advancing cycles apart.
+  // Two node units serve the seven nodes of the tree. The tiles' results
+  // are first captured beside the units, because the tiles stand up to two
+  // tile widths away. Cycle 1 then forms (0,1) and (2,3), cycle 2 (4,5)
+  // and (6,7), cycle 3 the second level and cycle 4 the root. The units
+  // are busy for four cycles after the capture, so part_valid pulses must
+  // be at least five advancing cycles apart.
 
   logic        level1_q;
   logic        level2_q;
   logic        level3_q;
+  logic        level4_q;
   logic        valid_q;
   logic        mode_q;
-  logic        node_mode;
-  logic        take_capture;
-  logic        take_tree;
 
   logic [15:0] root_max_q;
   logic [42:0] root_s1_q;
@@ -50,21 +49,16 @@ module sfu_reduction (
   logic [40:0] pair45_s2_q;
   logic        pair45_nan_q;
   logic        pair45_empty_q;
-  logic [15:0] tile5_max_q;
-  logic [40:0] tile5_s1_q;
-  logic [40:0] tile5_s2_q;
-  logic        tile5_nan_q;
-  logic        tile5_empty_q;
   logic [15:0] pair67_max_q;
   logic [40:0] pair67_s1_q;
   logic [40:0] pair67_s2_q;
   logic        pair67_nan_q;
   logic        pair67_empty_q;
-  logic [15:0] tile7_max_q;
-  logic [40:0] tile7_s1_q;
-  logic [40:0] tile7_s2_q;
-  logic        tile7_nan_q;
-  logic        tile7_empty_q;
+  logic [15:0] odd_max_q [4];
+  logic [40:0] odd_s1_q [4];
+  logic [40:0] odd_s2_q [4];
+  logic [3:0]  odd_nan_q;
+  logic [3:0]  odd_empty_q;
 
   logic [15:0] first_a_max;
   logic [41:0] first_a_s1;
@@ -101,7 +95,7 @@ module sfu_reduction (
   logic        root_clk;
   logic        upper_clk;
   logic        pair_clk;
-  logic        tile_clk;
+  logic        odd_clk;
 
   // Step the levels
   always_ff @(posedge clk) begin
@@ -109,12 +103,14 @@ module sfu_reduction (
       level1_q <= 1'b0;
       level2_q <= 1'b0;
       level3_q <= 1'b0;
+      level4_q <= 1'b0;
       valid_q <= 1'b0;
     end else if (advance) begin
       level1_q <= part_valid;
       level2_q <= level1_q;
       level3_q <= level2_q;
-      valid_q <= level3_q;
+      level4_q <= level3_q;
+      valid_q <= level4_q;
     end
   end
 
@@ -124,13 +120,31 @@ module sfu_reduction (
     end
   end
 
-  assign take_capture = level1_q;
-  assign take_tree = level2_q | level3_q;
-  assign node_mode = (level1_q | take_tree) ? mode_q : mode;
-
   // Select the first unit's operands
   always_comb begin
-    if (take_tree) begin
+    if (level1_q) begin
+      first_a_max = root_max_q;
+      first_a_s1 = root_s1_q[41:0];
+      first_a_s2 = root_s2_q[41:0];
+      first_a_nan = root_nan_q;
+      first_a_empty = root_empty_q;
+      first_b_max = odd_max_q[0];
+      first_b_s1 = {mode_q & odd_s1_q[0][40], odd_s1_q[0]};
+      first_b_s2 = {1'b0, odd_s2_q[0]};
+      first_b_nan = odd_nan_q[0];
+      first_b_empty = odd_empty_q[0];
+    end else if (level2_q) begin
+      first_a_max = pair45_max_q;
+      first_a_s1 = {mode_q & pair45_s1_q[40], pair45_s1_q};
+      first_a_s2 = {1'b0, pair45_s2_q};
+      first_a_nan = pair45_nan_q;
+      first_a_empty = pair45_empty_q;
+      first_b_max = odd_max_q[2];
+      first_b_s1 = {mode_q & odd_s1_q[2][40], odd_s1_q[2]};
+      first_b_s2 = {1'b0, odd_s2_q[2]};
+      first_b_nan = odd_nan_q[2];
+      first_b_empty = odd_empty_q[2];
+    end else begin
       first_a_max = root_max_q;
       first_a_s1 = root_s1_q[41:0];
       first_a_s2 = root_s2_q[41:0];
@@ -141,34 +155,34 @@ module sfu_reduction (
       first_b_s2 = upper_s2_q;
       first_b_nan = upper_nan_q;
       first_b_empty = upper_empty_q;
-    end else if (take_capture) begin
-      first_a_max = pair45_max_q;
-      first_a_s1 = {node_mode & pair45_s1_q[40], pair45_s1_q};
-      first_a_s2 = {1'b0, pair45_s2_q};
-      first_a_nan = pair45_nan_q;
-      first_a_empty = pair45_empty_q;
-      first_b_max = tile5_max_q;
-      first_b_s1 = {node_mode & tile5_s1_q[40], tile5_s1_q};
-      first_b_s2 = {1'b0, tile5_s2_q};
-      first_b_nan = tile5_nan_q;
-      first_b_empty = tile5_empty_q;
-    end else begin
-      first_a_max = part_max[0];
-      first_a_s1 = {{2{node_mode & part_s1[0][39]}}, part_s1[0]};
-      first_a_s2 = {2'b0, part_s2[0]};
-      first_a_nan = part_nan[0];
-      first_a_empty = part_empty[0];
-      first_b_max = part_max[1];
-      first_b_s1 = {{2{node_mode & part_s1[1][39]}}, part_s1[1]};
-      first_b_s2 = {2'b0, part_s2[1]};
-      first_b_nan = part_nan[1];
-      first_b_empty = part_empty[1];
     end
   end
 
   // Select the second unit's operands
   always_comb begin
-    if (take_tree) begin
+    if (level1_q) begin
+      second_a_max = upper_max_q;
+      second_a_s1 = upper_s1_q[40:0];
+      second_a_s2 = upper_s2_q[40:0];
+      second_a_nan = upper_nan_q;
+      second_a_empty = upper_empty_q;
+      second_b_max = odd_max_q[1];
+      second_b_s1 = odd_s1_q[1];
+      second_b_s2 = odd_s2_q[1];
+      second_b_nan = odd_nan_q[1];
+      second_b_empty = odd_empty_q[1];
+    end else if (level2_q) begin
+      second_a_max = pair67_max_q;
+      second_a_s1 = pair67_s1_q;
+      second_a_s2 = pair67_s2_q;
+      second_a_nan = pair67_nan_q;
+      second_a_empty = pair67_empty_q;
+      second_b_max = odd_max_q[3];
+      second_b_s1 = odd_s1_q[3];
+      second_b_s2 = odd_s2_q[3];
+      second_b_nan = odd_nan_q[3];
+      second_b_empty = odd_empty_q[3];
+    end else begin
       second_a_max = pair45_max_q;
       second_a_s1 = pair45_s1_q;
       second_a_s2 = pair45_s2_q;
@@ -179,35 +193,13 @@ module sfu_reduction (
       second_b_s2 = pair67_s2_q;
       second_b_nan = pair67_nan_q;
       second_b_empty = pair67_empty_q;
-    end else if (take_capture) begin
-      second_a_max = pair67_max_q;
-      second_a_s1 = pair67_s1_q;
-      second_a_s2 = pair67_s2_q;
-      second_a_nan = pair67_nan_q;
-      second_a_empty = pair67_empty_q;
-      second_b_max = tile7_max_q;
-      second_b_s1 = tile7_s1_q;
-      second_b_s2 = tile7_s2_q;
-      second_b_nan = tile7_nan_q;
-      second_b_empty = tile7_empty_q;
-    end else begin
-      second_a_max = part_max[2];
-      second_a_s1 = {node_mode & part_s1[2][39], part_s1[2]};
-      second_a_s2 = {1'b0, part_s2[2]};
-      second_a_nan = part_nan[2];
-      second_a_empty = part_empty[2];
-      second_b_max = part_max[3];
-      second_b_s1 = {node_mode & part_s1[3][39], part_s1[3]};
-      second_b_s2 = {1'b0, part_s2[3]};
-      second_b_nan = part_nan[3];
-      second_b_empty = part_empty[3];
     end
   end
 
   sfu_reduce_node #(
     .WIDTH(42)
   ) u_first (
-    .mode(node_mode),
+    .mode(mode_q),
     .a_max(first_a_max),
     .a_s1(first_a_s1),
     .a_s2(first_a_s2),
@@ -228,7 +220,7 @@ module sfu_reduction (
   sfu_reduce_node #(
     .WIDTH(41)
   ) u_second (
-    .mode(node_mode),
+    .mode(mode_q),
     .a_max(second_a_max),
     .a_s1(second_a_s1),
     .a_s2(second_a_s2),
@@ -249,53 +241,69 @@ module sfu_reduction (
   // Gate the node registers
   sfu_clock_gate u_root_gate (
     .clk(clk),
-    .enable(advance & (part_valid | take_tree)),
+    .enable(advance & (part_valid | level1_q | level3_q | level4_q)),
     .test_enable(scan_en),
     .gated_clk(root_clk)
   );
 
   sfu_clock_gate u_upper_gate (
     .clk(clk),
-    .enable(advance & (part_valid | level2_q)),
+    .enable(advance & (part_valid | level1_q | level3_q)),
     .test_enable(scan_en),
     .gated_clk(upper_clk)
   );
 
   sfu_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(advance & (part_valid | take_capture)),
+    .enable(advance & (part_valid | level2_q)),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
 
-  sfu_clock_gate u_tile_gate (
+  sfu_clock_gate u_odd_gate (
     .clk(clk),
     .enable(advance & part_valid),
     .test_enable(scan_en),
-    .gated_clk(tile_clk)
+    .gated_clk(odd_clk)
   );
 
-  // Store the first unit's result
+  // Hold tile 0, then the pair (0,1), the four (0 to 3) and the root
   always_ff @(posedge root_clk) begin
-    root_max_q <= first_max;
-    root_s1_q <= first_s1;
-    root_s2_q <= first_s2;
-    root_nan_q <= first_nan;
-    root_empty_q <= first_empty;
+    if (level1_q | level3_q | level4_q) begin
+      root_max_q <= first_max;
+      root_s1_q <= first_s1;
+      root_s2_q <= first_s2;
+      root_nan_q <= first_nan;
+      root_empty_q <= first_empty;
+    end else begin
+      root_max_q <= part_max[0];
+      root_s1_q <= {{3{mode & part_s1[0][39]}}, part_s1[0]};
+      root_s2_q <= {3'b0, part_s2[0]};
+      root_nan_q <= part_nan[0];
+      root_empty_q <= part_empty[0];
+    end
   end
 
-  // Store the second unit's result
+  // Hold tile 2, then the pair (2,3) and the four (4 to 7)
   always_ff @(posedge upper_clk) begin
-    upper_max_q <= second_max;
-    upper_s1_q <= second_s1;
-    upper_s2_q <= second_s2;
-    upper_nan_q <= second_nan;
-    upper_empty_q <= second_empty;
+    if (level1_q | level3_q) begin
+      upper_max_q <= second_max;
+      upper_s1_q <= second_s1;
+      upper_s2_q <= second_s2;
+      upper_nan_q <= second_nan;
+      upper_empty_q <= second_empty;
+    end else begin
+      upper_max_q <= part_max[2];
+      upper_s1_q <= {{2{mode & part_s1[2][39]}}, part_s1[2]};
+      upper_s2_q <= {2'b0, part_s2[2]};
+      upper_nan_q <= part_nan[2];
+      upper_empty_q <= part_empty[2];
+    end
   end
 
   // Hold tiles 4 and 6, then the pairs (4,5) and (6,7)
   always_ff @(posedge pair_clk) begin
-    if (take_capture) begin
+    if (level2_q) begin
       pair45_max_q <= first_max;
       pair45_s1_q <= first_s1[40:0];
       pair45_s2_q <= first_s2[40:0];
@@ -320,18 +328,15 @@ module sfu_reduction (
     end
   end
 
-  // Hold tiles 5 and 7
-  always_ff @(posedge tile_clk) begin
-    tile5_max_q <= part_max[5];
-    tile5_s1_q <= {mode & part_s1[5][39], part_s1[5]};
-    tile5_s2_q <= {1'b0, part_s2[5]};
-    tile5_nan_q <= part_nan[5];
-    tile5_empty_q <= part_empty[5];
-    tile7_max_q <= part_max[7];
-    tile7_s1_q <= {mode & part_s1[7][39], part_s1[7]};
-    tile7_s2_q <= {1'b0, part_s2[7]};
-    tile7_nan_q <= part_nan[7];
-    tile7_empty_q <= part_empty[7];
+  // Hold tiles 1, 3, 5 and 7
+  always_ff @(posedge odd_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      odd_max_q[k] <= part_max[2*k+1];
+      odd_s1_q[k] <= {mode & part_s1[2*k+1][39], part_s1[2*k+1]};
+      odd_s2_q[k] <= {1'b0, part_s2[2*k+1]};
+      odd_nan_q[k] <= part_nan[2*k+1];
+      odd_empty_q[k] <= part_empty[2*k+1];
+    end
   end
 
   // Drive the result
