@@ -6,7 +6,7 @@ it. Each row below is a case that broke the first plan, the fix that the
 plan and the specification now carry, and the bench run or flow report
 that covers it. Bench runs are named by their ``+test=`` plusarg. The
 second part lists the cases of a later review of the plan, with the result
-of the test that was added for each.
+of the test that was added for each on the design as it stands.
 
 First review
 ------------
@@ -92,8 +92,10 @@ First review
      - A gamma or beta write-back collides on the single-port store with the
        next row's read.
      - medium
-     - The write-back goes through the collector, and the next replay starts
-       only when no read meets a write on the same store.
+     - A gamma or beta row is written into its store straight from the
+       feeder when no earlier row still reads the store, and otherwise from
+       its row buffer in its replay slot, after the last earlier read. It
+       no longer passes through the tiles and the collector.
      - ``gamma_beta``
    * - DR-11
      - The first die estimate leaves too little room for the macro columns

@@ -235,7 +235,7 @@ cycle, so with E0 the previous data row's last word out::
     Ei = max(E(i-1), last word in of parameter row i) + its word count
 
 The latency is at most 64 cycles whenever output credits are available.
-With no stall it is 48 cycles. A parameter row that no earlier row still
+With no stall it is 49 cycles. A parameter row that no earlier row still
 reads is written as it arrives and adds nothing.
 
 Short rows hold their row buffer and the scalar unit for longer than they

@@ -157,7 +157,8 @@ larger maximum::
                  S2 = (a.S2 >> 2ra) + (b.S2 >> 2rb)
 
 The NaN flags are ORed. Each level adds one bit, so the row's sums have 43
-bits.
+bits. The lanes' results are first captured in registers beside the tree,
+because the tiles stand up to two tile widths away.
 
 Reciprocal of the length
 ------------------------
@@ -329,8 +330,8 @@ holding its output.
      - 2
    * - Tile pass 1, to the lane's result register
      - 8
-   * - Reduction, three levels
-     - 4
+   * - Reduction, capture and three levels
+     - 5
    * - Scalar unit: moments, seed read, two Newton iterations
      - 16
    * - Row register
@@ -340,7 +341,7 @@ holding its output.
    * - Spine to the east port register
      - 3
    * - Total, against the bound of 64
-     - 48
+     - 49
 
 The tile's pass 2 captures each row field beside its element in the stage
 that uses it. The row register in the top loads each field separately,
@@ -417,8 +418,10 @@ west end region (orientation MY), the gamma and beta stores in the east
 (R0), with their pins turned towards the tiles. The tiles stand in two rows
 of four, the north row R0 and the south row MX, so one abstract serves all
 eight and every tile's pins face the spine, a plain channel of at most
-12 um between the rows. The reduction, the Newton unit and the row and
-``advance`` registers sit at the middle of the spine.
+12 um between the rows. The reduction stands in the spine. The west end
+region also holds a logic area between the SRAMs and the tiles, for the
+scalar unit, which reads its seeds from the coefficient store, and for the
+register file, the feeder and the replay.
 
 Utilization is standard-cell area over core area: 60% inside a tile at
 the start, and for the top, its own cells plus the SRAM macros over the
