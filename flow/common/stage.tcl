@@ -68,12 +68,15 @@ proc supply_drop {} {
 }
 
 # Count logic cells, SLVT cells and areas
-# Taps and endcaps are counted apart from the logic.
+# Taps and endcaps are counted apart from the logic, and fillers not at all.
 proc cell_figures {} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set figures [dict create cells 0 slvt 0 area 0.0 taps 0.0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       dict set figures taps [expr {[dict get $figures taps] + $area}]

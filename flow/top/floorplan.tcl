@@ -104,9 +104,13 @@ puts [format "floorplan: tile stack %d rows, strips of %d rows north and south" 
 # Size the end regions from the macro columns
 # The west region holds two columns (rowbuf0 and rowbuf1 against the edge, rowbuf2 and coef inside them) with a
 # channel between them for the outer column's pins; each region ends in a channel for the pins of its inner column.
+# The west region also holds a logic area between its pin channel and the tiles, where the placer puts the scalar
+# unit, which reads its seeds from coef, with the register file, feeder and replay. Without it the scalar unit was
+# drawn out along the spine beside the reduction, and the placed top missed the clock by 186 ps with 33,600 cells.
 set column_channel 4.0
 set pin_channel 5.0
-set west_width [expr {2 * $ram_width + $column_channel + $pin_channel}]
+set logic_width 20.0
+set west_width [expr {2 * $ram_width + $column_channel + $pin_channel + $logic_width}]
 set east_width [expr {$ram_width + $pin_channel}]
 set width_for_macros [expr {$west_width + $tiles_width + $east_width}]
 
@@ -188,10 +192,11 @@ proc soft_blockage {left bottom right top} {
 set west_channel [expr {$inner_column + $ram_width}]
 soft_blockage [expr {$core_left + $ram_width}] [expr {$core_top - $ram_height}] $inner_column $core_top
 soft_blockage [expr {$core_left + $ram_width}] $core_bottom $inner_column [expr {$core_bottom + $ram_height}]
-soft_blockage $west_channel [expr {$core_top - $ram_height}] $tiles_left $core_top
-soft_blockage $west_channel $core_bottom $tiles_left [expr {$core_bottom + $ram_height}]
-soft_blockage [expr {$tiles_left + $tiles_width}] [expr {$core_top - $ram_height}] $east_column $core_top
-soft_blockage [expr {$tiles_left + $tiles_width}] $core_bottom $east_column [expr {$core_bottom + $ram_height}]
+set west_channel_end [expr {$west_channel + $pin_channel}]
+soft_blockage $west_channel [expr {$core_top - $ram_height}] $west_channel_end $core_top
+soft_blockage $west_channel $core_bottom $west_channel_end [expr {$core_bottom + $ram_height}]
+soft_blockage [expr {$east_column - $pin_channel}] [expr {$core_top - $ram_height}] $east_column $core_top
+soft_blockage [expr {$east_column - $pin_channel}] $core_bottom $east_column [expr {$core_bottom + $ram_height}]
 
 # Cut the rows around macros and tiles, then place the taps
 # The halo keeps cells off the macro and tile edges, and row pieces too short to hold a tap are dropped.

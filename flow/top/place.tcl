@@ -1,11 +1,14 @@
-# Top global placement
+# Top placement
 
 source [file dirname [info script]]/read.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Place the top's cells around the fixed tiles and SRAMs
+# The placer is kept from repairing while the cells are still spread. Its early repairs took the top to 31,900
+# cells, over its ceiling of 30,000, and left 175 ps of setup missed after repair_timing, against 24,200 cells and
+# 56 ps to spare without them.
 set start [clock seconds]
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # Report timing by placement wire estimates, before and after buffering the long wires
@@ -16,9 +19,35 @@ repair_design
 estimate_parasitics -placement
 puts "place: after repair_design"
 report_worst_slack -max -digits 1
+
+# Repair setup on the same estimates
+repair_timing -setup
+estimate_parasitics -placement
+puts "place: after repair_timing"
+report_worst_slack -max -digits 1
+
+# Legalize, then report timing on the legal placement
+detailed_placement
+check_placement
+puts "place: detailed placement is legal"
+estimate_parasitics -placement
+puts "place: after detailed_placement"
+report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1 -fields {fanout cap}
+
+# Report the paths into the tiles by name
+# The arrival at the tile pin plus the tile's own path from that pin gives the path across both levels.
+foreach {label from to} [list \
+    "row broadcast" [get_pins {u_row_register.*/CLK}] [get_pins {u_tile*/row_*}] \
+    "advance" [get_pins {u_advance.advance*/CLK}] [get_pins {u_tile*/advance}]] {
+    set path [lindex [find_timing_paths -path_delay max -from $from -to $to] 0]
+    puts [format "place: path %s, slack %.1f ps, arrival at the tile pin %.1f ps, %s to %s" $label \
+        [expr {1e12 * [$path slack]}] [expr {1e12 * [$path data_arrival_time]}] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    report_checks -path_delay max -from $from -to $to -digits 1 -fields {fanout cap}
+}
 
 # Measure utilization as the floorplan defines it
 # Top cells and SRAMs over the core less the tile outlines; the figure with tiles and taps is given beside it.
@@ -30,6 +59,8 @@ set cell_area 0.0
 set tap_area 0.0
 set sram_area 0.0
 set tile_area 0.0
+set cell_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -41,21 +72,21 @@ foreach inst [$block getInsts] {
         set tap_area [expr {$tap_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt_count
+        }
     }
 }
 puts [format "place: core %.1f um2, tiles %.1f um2, SRAMs %.1f um2, top cells %.1f um2, taps %.1f um2" \
     $core_area $tile_area $sram_area $cell_area $tap_area]
 puts [format "place: top utilization %.1f%% (cells and SRAMs over the core less the tiles)" \
     [expr {100 * ($cell_area + $sram_area) / ($core_area - $tile_area)}]]
+puts [format "place: %d top cells, %d of them SLVT (%.1f%%)" $cell_count $slvt_count \
+    [expr {100.0 * $slvt_count / max($cell_count, 1)}]]
 puts [format "place: core utilization %.1f%% (cells, taps, SRAMs and tiles over the core)" \
     [expr {100 * ($cell_area + $tap_area + $sram_area + $tile_area) / $core_area}]]
 
-# Save the global placement for the route trial and the picture
+# Save the placement for the route trial and the picture
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def
-
-# Legalize a copy to see that the floorplan holds the cells
-detailed_placement
-check_placement
-puts "place: detailed placement is legal"
-write_def $::env(RESULTS_DIR)/place_legal.def
