@@ -46,9 +46,10 @@ TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
 top-flow: top-groute top-pictures
 
 # Synthesize the top with the tile as a black box
-# The shared synthesis script reads the SRAMs' and the tile's slow views after the cells.
+# The shared synthesis script reads the SRAMs' and the tile's slow views after the cells. Its netlist is copied to
+# synth.v, the name that sign-off reads.
 TOP_SYNTH = $(TOP_BUILD)/synth
-TOP_NETLIST = $(TOP_SYNTH)/$(TOP_DESIGN).v
+TOP_NETLIST = $(TOP_BUILD)/synth.v
 top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN).func.sdc tools/synth.tcl tools/top.mk
 	@mkdir -p $(TOP_SYNTH) $(TOP_BUILD)/reports
@@ -59,7 +60,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN)
 		$(TOP_SYNTH) $(TOP_THREADS) > $(TOP_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(TOP_SYNTH)/synth.log; rm -f $@; exit 1; }
 	@grep -E "FLOW-040|FLOW-046|^synth: [0-9]+ cells" $(TOP_SYNTH)/synth.log
-	@test -s $@
+	cp $(TOP_SYNTH)/$(TOP_DESIGN).v $@
 
 # Floorplan, macros, pins, taps and power grid
 top-floorplan: $(TOP_BUILD)/floorplan.odb
