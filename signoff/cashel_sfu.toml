@@ -26,9 +26,9 @@ model = ["sim/models/fakeram7_128x64.sv"]
 # Lane tile, hardened at its own level
 [[macro]]
 name = "sfu_tile"
-lef = "build/sfu_tile/sfu_tile.lef"
+lef = "build/sfu_tile/views/sfu_tile.lef"
 gds = "build/sfu_tile/sfu_tile.gds"
-lib = { slow = "build/sfu_tile/sfu_tile_slow.lib", fast = "build/sfu_tile/sfu_tile_fast.lib", typical = "build/sfu_tile/sfu_tile_typical.lib" }
+lib = { slow = "build/sfu_tile/views/sfu_tile_slow.lib", fast = "build/sfu_tile/views/sfu_tile_fast.lib", typical = "build/sfu_tile/views/sfu_tile_typical.lib" }
 
 # Port budgets beyond the locked ones
 # The shift mode keeps the functional budgets of the stream and register
