@@ -195,7 +195,6 @@ module cashel_sfu_tb;
   int row_out_first [ROW_MAX];
   int row_out_count [ROW_MAX];
   int row_prev_data [ROW_MAX];
-  int row_param_words [ROW_MAX];
   bit row_blocked_before [ROW_MAX];
   int row_epoch [ROW_MAX];
   int row_barrier [ROW_MAX];
@@ -345,7 +344,6 @@ module cashel_sfu_tb;
               default: row_kind[row] = KIND_DATA;
             endcase
             row_prev_data[row] = last_data_row;
-            row_param_words[row] = 0;
             word_first[word_count] = 1;
             blocked = 0;
           end else begin
@@ -371,11 +369,6 @@ module cashel_sfu_tb;
                 end
               end
               outputs_so_far += row_out_count[row];
-              for (int r = last_data_row + 1; r < row; r++) begin
-                if (row_kind[r] != KIND_DATA) begin
-                  row_param_words[row] += row_words[r];
-                end
-              end
               last_data_row = row;
               data_row_count++;
             end
@@ -587,8 +580,10 @@ module cashel_sfu_tb;
   // Record first output and latency
   task automatic note_first_output(int row);
     longint start;
+    longint ahead;
     int previous;
     string origin;
+    string kind;
     row_first_out[row] = cycle;
     row_seen_out_first[row] = 1;
     row_free[row] = credits_were_free(row);
@@ -596,23 +591,35 @@ module cashel_sfu_tb;
       report_error($sformatf("row %0d: first output word before its last input word", row));
       return;
     end
-    // Count from the latest of its last word in, the previous data row's last word out, and that
-    // edge plus the gamma and beta words between the two rows, which their stores take one per cycle
-    start = row_last_in[row];
-    origin = $sformatf("its last word in at %0d", start);
+    // Find the end of the work ahead of the row
     previous = row_prev_data[row];
+    ahead = 0;
+    origin = "";
     if (previous >= 0 && row_seen_out_last[previous]) begin
-      origin = $sformatf("%s, row %0d's last word out at %0d", origin, previous, row_last_out[previous]);
-      if (row_last_out[previous] > start) begin
-        start = row_last_out[previous];
-      end
-      if (row_param_words[row] > 0) begin
-        origin = $sformatf("%s, that plus %0d gamma and beta words", origin, row_param_words[row]);
-        if (row_last_out[previous] + row_param_words[row] > start) begin
-          start = row_last_out[previous] + row_param_words[row];
+      ahead = row_last_out[previous];
+      origin = $sformatf(" row %0d last out %0d;", previous, ahead);
+    end
+
+    // Add the gamma and beta rows in between. Each is written one word per cycle, once the work before
+    // it has ended and its own last word is in.
+    for (int r = previous + 1; r < row; r++) begin
+      if (row_kind[r] != KIND_DATA && row_seen_last[r]) begin
+        if (row_last_in[r] > ahead) begin
+          ahead = row_last_in[r];
         end
+        ahead += row_words[r];
+        kind = (row_kind[r] == KIND_GAMMA) ? "gamma" : "beta";
+        origin = $sformatf("%s %s row %0d last in %0d, %0d words, ends %0d;", origin, kind, r, row_last_in[r],
+                           row_words[r], ahead);
       end
     end
+
+    // Count from the later of its last word in and that end
+    start = row_last_in[row];
+    if (ahead > start) begin
+      start = ahead;
+    end
+    origin = $sformatf("%s own last in %0d", origin, row_last_in[row]);
     row_latency[row] = int'(cycle - start);
     row_latency_valid[row] = 1;
     if (row_free[row]) begin
@@ -621,8 +628,8 @@ module cashel_sfu_tb;
         latency_worst = row_latency[row];
       end
       if (row_latency[row] > LATENCY_BOUND) begin
-        report_error($sformatf("row %0d: latency %0d cycles with credits available, bound %0d, counted from cycle %0d, the latest of %s",
-                               row, row_latency[row], LATENCY_BOUND, start, origin));
+        report_error($sformatf("row %0d: latency %0d cycles with credits available, bound %0d, first out %0d, reference %0d from%s",
+                               row, row_latency[row], LATENCY_BOUND, cycle, start, origin));
       end
     end
 
