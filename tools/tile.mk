@@ -3,7 +3,7 @@
 TILE_OUT := $(BUILD)/$(TILE)
 TILE_SYNTH := $(TILE_OUT)/synth
 TILE_NETLIST := $(TILE_SYNTH)/$(TILE).v
-TILE_STAGES := floorplan scan_swap pins power place_global scan_stitch place_detail
+TILE_STAGES := floorplan scan_swap pins power place_global scan_stitch place_detail cts route final
 TILE_FLOW_SHARED := $(sort $(wildcard flow/common/*.tcl)) flow/tile/paths.tcl flow/tile/scan_cells.tcl
 TILE_EQCHECK := $(shell realpath -m $(TILE_OUT))/eqcheck
 
@@ -28,7 +28,7 @@ define content_sum
 endef
 
 # Lines of a log that show progress
-progress := ^(synth|stage|floorplan|pins|scan_swap|scan_stitch|Note: \[FLOW-040\]|Error|ERROR)|Verdict
+progress := ^(synth|stage|floorplan|pins|scan_swap|scan_stitch|stream|abstract|Note: \[FLOW-040\]|Error|ERROR)|Verdict
 
 # Run a command with a log and its time
 # $(1): log, $(2): command
@@ -84,15 +84,37 @@ $(eval $(call tile_stage,power,$(TILE_OUT)/pins.odb))
 $(eval $(call tile_stage,place_global,$(TILE_OUT)/power.odb))
 $(eval $(call tile_stage,scan_stitch,$(TILE_OUT)/place_global.odb))
 $(eval $(call tile_stage,place_detail,$(TILE_OUT)/scan_stitch.odb))
+$(eval $(call tile_stage,cts,$(TILE_OUT)/place_detail.odb))
+$(eval $(call tile_stage,route,$(TILE_OUT)/cts.odb))
+$(eval $(call tile_stage,final,$(TILE_OUT)/route.odb))
 
 tile-place: $(TILE_OUT)/place_detail.odb
 	@cat $(TILE_OUT)/reports/place_detail.summary
+
+# Layout stream
+# KLayout merges the cells' layouts into the final DEF, with the platform's
+# layer map.
+PYTHON_EXE ?= python3
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+TILE_GDS := $(TILE_OUT)/$(TILE).gds
+
+$(TILE_GDS): $(TILE_OUT)/final.odb flow/common/stream.py
+	$(call logged,$(TILE_OUT)/logs/stream.log,$(PYTHON_EXE) flow/common/stream.py --def $(TILE_OUT)/$(TILE).def --top $(TILE) \
+	  --technology $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --gds $(foreach vt,L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --output $@)
+	@test -s $@
+
+.PHONY: tile-gds
+tile-gds: $(TILE_GDS)
+tile-final: $(TILE_GDS)
+	@cat $(TILE_OUT)/reports/final.summary
 
 # Abstract and timing views for the top, one corner a session
 TILE_VIEWS_OUT := $(TILE_OUT)/views
 TILE_VIEW_FILES := $(TILE_VIEWS_OUT)/$(TILE).lef $(foreach corner,slow typical fast,$(TILE_VIEWS_OUT)/$(TILE)_$(corner).lib)
 
-$(TILE_VIEWS_OUT)/views.sum: $(TILE_OUT)/place_detail.odb FORCE
+$(TILE_VIEWS_OUT)/views.sum: $(TILE_OUT)/final.odb FORCE
 	$(call content_sum,flow/tile/abstract.tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $<,$(LAYPNR_VERSION))
 
 $(TILE_VIEWS_OUT)/$(TILE).lef: $(TILE_VIEWS_OUT)/views.sum
@@ -108,6 +130,7 @@ $(TILE_VIEWS_OUT)/$(TILE)_%.lib: $(TILE_VIEWS_OUT)/views.sum
 .PHONY: tile-views
 tile-views: $(TILE_VIEW_FILES)
 	@ls -l $^
+tile-final: $(TILE_VIEW_FILES)
 
 # Equivalence of the synthesized netlist and the RTL
 # eqcheck refuses links and inputs in its own folder, so it runs in the
