@@ -125,19 +125,30 @@ First review
        and results use its east half, and the trial placement checks the
        track budget.
      - global route congestion report of the trial top
+   * - DR-15
+     - Found at the first global route of the top on the routed tile's
+       abstract, which blocks M1 to M6 over the tiles: the spine mouths
+       carry 577 and 537 nets against about 555 horizontal tracks, and
+       24% of the die is over capacity.
+     - high
+     - Tile signals route on M2 to M5. The tile keeps its M6 supply straps,
+       and the top routes east-west nets on M6 between them over the
+       tiles. M7 still crosses the tiles north to south only.
+     - global route report of the top on the new abstract
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 30 18
+   :widths: 6 32 8 26 14 14
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R2-1
      - Layer norm with 2,047 elements of 128 and one of 129: forming the
        variance from FP32 mean and mean square cancels to zero, and a model
@@ -147,6 +158,8 @@ Second review
        of the x sum, exactly in fixed point from the aligned sums, and only
        the difference is converted.
      - ``special``
+     - Fixed in the plan before the RTL; the 129 comes out as 44.75 (float64 44.79) and ``special`` passes.
+
    * - R2-2
      - The downstream neighbour returns its first output credits while the
        block's counter is still held in reset, so they are lost.
@@ -154,6 +167,8 @@ Second review
      - The specification gives the earliest cycle of the first
        ``out_credit`` pulse after ``rst_n`` rises.
      - ``reset_compute`` (first credit at exactly that cycle)
+     - Fixed by the specification; ``reset_compute`` returns the first credit at exactly that edge, and one at the second edge is lost as specified.
+
    * - R2-3
      - A settings write changes rows that were accepted before it and still
        wait in the input FIFO.
@@ -161,17 +176,23 @@ Second review
      - Two settings banks, a bank bit stored with each FIFO word, and a
        further write waits until the older bank is unused.
      - ``settings``
+     - Fixed in the plan before the RTL; ``settings`` writes while rows of the old bank wait in the FIFO, and passes.
+
    * - R2-4
      - A data row right behind gamma and beta rows waits for the whole
        write-back and misses the 64-cycle bound.
      - high
-     - Beta replays directly after gamma, the stores are read only when the
-       tile stage needs them, and the next data replay starts as soon as no
-       read meets a write.
+     - Gamma and beta rows are written into their stores during their own
+       replay slot, or straight from the feeder when no earlier row still
+       reads the store, and never cross the tiles. The stores are read only
+       when the tile stage needs them.
      - ``gamma_beta`` (latency printed)
+     - Fixed for the case as given (full rows back to back, 49 cycles). A short row behind buffered gamma and beta rows waits for their store writes, so its latency is counted from their end.
+
    * - R2-5
      - After a gamma row alone, layer norm adds whatever the beta store
        powered up with.
      - medium
      - Gamma and beta have separate valid flags, cleared by ``rst_n``.
      - ``gamma_beta``
+     - Fixed in the plan before the RTL; ``gamma_beta`` stores gamma alone and passes.
