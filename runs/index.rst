@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, on the commit
+named. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+35 ps of setup uncertainty, in ps. Before the clock tree they use ideal
+clocks and estimated wires. Overflow counts global-route gcell edges over
+capacity. DRC counts the router's markers after detailed routing. Runs
+that decided something have a record of their own below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 12 10 8 6 8 10 6 18
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells, area
+   * - ``tile_segments``
+     - c9b7435
+     - tile
+     - synthesis
+     - +23 (estimate)
+     - 0
+     -
+     -
+     -
+     - 12,417 at 32 segments
+   * - ``tile_place``
+     - e6bf6e8
+     - tile
+     - detailed placement
+     - +61.8
+     - 0
+     - +8.5
+     -
+     -
+     - 12,706, 2,174 um2, 62.2%
+   * - ``tile_route``
+     - e6bf6e8
+     - tile
+     - detailed route, GDS
+     - +39.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 14,900, 2,384 um2, 68.2%
+   * - ``tile_signoff``
+     - 22f0c00
+     - tile
+     - sign-off, whole
+     - +48.3
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 14,900, 68.8%
+   * - ``top_place``
+     - e6bf6e8
+     - top
+     - detailed placement
+     - +56.2
+     - 0
+     -
+     -
+     -
+     - 24,170, 3,679 um2, 50.8%
+   * - ``top_groute``
+     - e6bf6e8
+     - top
+     - global route trial
+     - -116.7
+     -
+     -
+     - 6,802 in the spine
+     -
+     - 24,170
+
+``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
+one run of ``make tile-place tile-final tile-views top-flow`` on a clean
+checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
+routed tile of the same flow, with the tile's files as at that commit.
+
+Records
+-------
+
+- `Tile size and the exp2 segment count <tile_segments.rst>`_
+- `Layer-norm mean precision <layer_norm_mean.rst>`_
+- `Latency after gamma and beta rows <gamma_beta_latency.rst>`_
+- `Top placement and the spine <top_placement.rst>`_
+- `Tile sign-off <tile_signoff.rst>`_

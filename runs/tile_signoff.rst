@@ -1,0 +1,35 @@
+Tile sign-off
+=============
+
+``signoff run signoff/sfu_tile.toml`` on the routed tile (clock tree with
+one buffer kind on M5 estimates and a 20 ps skew bound, signals on M2 to
+M6, fill, GDS streamed with the cells as instances) passed every layout,
+timing and deck check. It ended SIGNOFF FAIL on three items, none of them
+in the layout: a pending row of the bench that no longer failed, the
+mutant score, and the missing run record.
+
+=====================  ===============================================
+Figure                 Value
+=====================  ===============================================
+Setup WNS, func        SS +48.3 ps, TT +267.7 ps, FF +334.7 ps
+Setup WNS, shift       SS +4.78 ns, FF +4.87 ns
+Hold WNS               SS +16.8 ps, TT +15.3 ps, FF +13.1 ps
+Clock skew             11.6 ps, insertion 157 ps at SS
+Port skew              5.1 ps (limit 58.8 ps)
+Clock slew at TT       25.3 ps (limit 60 ps)
+Static IR drop         0.059% (limit 1.0%)
+Power                  0.857 mW on the workload
+Cells                  14,900 placed, 2,056 of them hold buffers
+SLVT share             7.6%
+DRC, LVS               pass (10 rules that stock blocks also break)
+Mutants                25 of 30 (85% needed)
+=====================  ===============================================
+
+Most hold buffers sit on scan paths, which the flow repairs with
+``scan_en`` free, because with it held high the timer passes no clock
+through the clock gates.
+
+The mutant survivors are the pass-1 part-result gate enable stuck at 1, one
+bit of the x squared addend's shift in the accumulator, and three bits of
+the leading-zero counters of the scale and round normalizers. They stand
+in the pending list until cases reach them.

@@ -1,0 +1,79 @@
+# Cashel-SFU
+
+Cashel-SFU is the softmax and layer-normalization unit of a wafer-scale
+training engine. Rows of up to 2,048 BF16 elements arrive on a 128-bit
+credit-based stream, eight elements a cycle, and leave normalized on a
+matching stream, at one 2,048-element row every 256 cycles of an 850 MHz
+clock. It is built in ASAP7 as two hardened levels: eight copies of the
+lane tile `sfu_tile`, and the top `cashel_sfu` with six SRAM macros, the
+reduction, the Newton unit and the stream and register logic.
+
+![Top level after placement](runs/pictures/cashel_sfu_place.png)
+
+The design is not signed off. The tile is routed and its sign-off runs
+with open items, and the top stops at placement with a global route that
+does not close. The open items are listed in `tb/pending` and in
+[runs/](runs/index.rst).
+
+## Targets and measured results
+
+Figures name the commit and the run of [runs/index.rst](runs/index.rst)
+that gave them. "Bench" figures come from `make bench` and from the
+sign-off command's bench check on the same commit.
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +48.3 ps routed; top +56.2 ps placed, -116.7 ps at the global route trial | 22f0c00 `tile_signoff`; e6bf6e8 `top_place`, `top_groute` |
+| Hold at FF | >= 0 | tile +13.1 ps; top not routed | 22f0c00 `tile_signoff` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row | 8694c49 bench `workload` |
+| Latency | at most 64 cycles | 49 worst over all runs, 48 to 49 without stall | 8694c49 bench, all runs |
+| Outline | near 3:2, long side west to east | core 285.0 x 182.0 um (1.57) | e6bf6e8 `top_place` |
+| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan, 62.2% placed; top 48.1% at floorplan, 50.8% placed | e6bf6e8 `tile_place`, `top_place` |
+| Channel between tile rows | at most 12 um | 11.88 um | e6bf6e8 `top_place` |
+| Skew within `clk` | 100 ps across both levels | tile 11.6 ps; top has no clock tree yet | 22f0c00 `tile_signoff` |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M6; top not routed | 22f0c00 `tile_signoff` |
+| SLVT share | at most 28% | tile 7.6%, top 20.5% | 22f0c00 `tile_signoff`; e6bf6e8 `top_place` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.06%; top not analysed | 22f0c00 `tile_signoff` |
+| Scan chains | at most 450 flops, inside one tile | tile 16 chains, longest 180; top not stitched | e6bf6e8 `tile_place` |
+| Cells | tile 28,000, top 15,000 of its own | tile 11,960 synthesized, 14,900 routed; top 20,103 synthesized, 24,170 placed | e6bf6e8 `tile_place`, `top_place` |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; tile 25 of 30 | 8694c49 top mutants; 22f0c00 `tile_signoff` |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL (mutants, run record); top not run | 22f0c00 `tile_signoff` |
+
+The tile is well under its planned size because the arithmetic that the
+specification fixes is narrow (the widest multiplier is 24 by 25 bits);
+the exp2 segment count is already at its largest accepted value, 32. The
+top is over its planned 15,000 cells because the reduction and the
+scalar unit alone take about 11,000.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the arithmetic bit by
+  bit, the pipeline, resets, floorplan and clocking.
+- [doc/interface.rst](doc/interface.rst): ports, stream and credit
+  protocol, registers, and the outcome where requests meet.
+- [doc/design_review.rst](doc/design_review.rst): the cases that broke the
+  plan, their fixes and the runs that cover them.
+- [runs/index.rst](runs/index.rst): the table of runs and their records.
+
+## Building and testing
+
+The project needs the sign-off command `signoff`, Verilator, OpenROAD
+(`openroad`, for pictures) and Python 3 with pytest and NumPy, and the
+synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), with the ASAP7 platform of the
+OpenROAD flow scripts under `$FLOW_HOME`. Every file that names those tools
+is kept in `tools/`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model tests, case files current, bench and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, floorplan and scan checks |
+| `make bench` | All eleven bench runs in two states |
+| `make bench-4state` | The same runs in four states |
+| `make tile-place` | Tile synthesis through detailed placement |
+| `make tile-final` | Tile clock tree, routing, GDS and views |
+| `make top-flow` | Top synthesis, floorplan, placement and global route trial |
+| `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
+
+Make `build/` a link to a folder outside the checkout to keep results
+between checkouts. Sign-off runs are `signoff run signoff/NAME.toml`, each
+with its own `--out` folder when `--only` is given.
