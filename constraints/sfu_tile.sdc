@@ -44,39 +44,42 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Floor plan behind the budgets. The tiles are 62 um wide and 100 um tall, in
-# two rows of four along a 12 um spine, so a tile's spine edge is at most
-# 1.5 tile pitches (96 um) from the middle of the spine, where the row
-# register, the advance register and the reduction stand. At SS a register
-# of the top gives its output after about 55 ps, a buffer stage with its
-# wire takes about 30 ps, and 100 um of repeated M4 adds about 30 ps. Every
-# top path also carries 40 ps for skew between the two levels. The period
-# less the setup uncertainty leaves 1141 ps to share between the levels.
+# Floor plan behind the budgets. The tiles are about 47 um wide and 76 um
+# tall, in two rows of four along a 12 um spine, with a logic area between
+# the west macros and the tiles that holds the scalar unit, the row register
+# and the advance register. The farthest tile's pin is then about 220 um
+# of wire from them. At SS a register of the top gives its output after
+# about 55 ps, a buffer stage with its wire takes about 30 ps, and 100 um of
+# repeated M4 adds about 30 ps. Every top path also carries 40 ps for skew
+# between the two levels. The period less the setup uncertainty leaves
+# 1141 ps to share between the levels. The placed top measured 389 ps to the
+# farthest tile's row_scale_y pin and 356 ps to its advance pin, inside the
+# 600 ps given below.
 
 # Row broadcast
 # row_max, row_offset, row_scale_y and row_scale_exp leave one top register
 # and reach all eight tiles. The top needs 55 ps, a three-level tree to
-# eight tiles (90 ps), 100 um of wire (30 ps) and 40 ps of skew, 215 ps in
+# eight tiles (90 ps), 220 um of wire (70 ps) and 40 ps of skew, 255 ps in
 # all. The tile captures these bits straight into registers, which takes a
 # pin buffer, up to 100 um of wire and the register setup, about 120 ps.
-# 600 ps outside leaves the top 385 ps of margin and the tile 420 ps.
+# 600 ps outside leaves the top 345 ps of margin and the tile 420 ps.
 set_input_delay {*}$outside -max 600 [get_ports row_*]
 set_input_delay {*}$outside -min 20 [get_ports row_*]
 
 # Stall enable
 # advance leaves one top register and reaches every clock gate enable in
 # the eight tiles and in the top pipeline. The top needs 55 ps, a four-level
-# tree (120 ps), 100 um of wire (30 ps) and 40 ps of skew, 245 ps. Inside
+# tree (120 ps), 220 um of wire (70 ps) and 40 ps of skew, 285 ps. Inside
 # the tile the enable tree to about a hundred gates takes 150 ps, the gate
 # setup 40 ps, and a gate is clocked up to 60 ps ahead of the registers it
-# feeds, 250 ps in all. 600 ps outside leaves 355 ps to the top and 291 ps
+# feeds, 250 ps in all. 600 ps outside leaves 315 ps to the top and 291 ps
 # to the tile.
 set_input_delay {*}$outside -max 600 [get_ports advance]
 set_input_delay {*}$outside -min 20 [get_ports advance]
 
 # Synchronized reset
-# rst_n comes from the compute reset synchronizer at the middle of the
-# spine and is used synchronously, with the same reach as advance.
+# rst_n comes from the compute reset synchronizer in the top and is used
+# synchronously, with the same reach as advance.
 set_input_delay {*}$outside -max 600 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
