@@ -25,6 +25,12 @@ DRC, LVS               pass (10 rules that stock blocks also break)
 Mutants                25 of 30 (85% needed)
 =====================  ===============================================
 
+The accumulator's one-cycle loop is the tile's tightest named path: the
+sum loop has +89.7 ps at placement and +51.3 ps after routing, and the
+x squared loop +178 ps and +160 ps (the flow's own reports, ``tile_place``
+and ``tile_route``). The row broadcast inputs keep +425 ps after routing,
+and ``advance`` reaches every clock gate enable with +315 ps to spare.
+
 Most hold buffers sit on scan paths, which the flow repairs with
 ``scan_en`` free, because with it held high the timer passes no clock
 through the clock gates.
