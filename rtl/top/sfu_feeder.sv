@@ -139,7 +139,7 @@ module sfu_feeder (
 
   assign word_lanes = head_first ? first_lanes : later_lanes;
 
-  // Start a row only into a free buffer, while no load is pending and the last start is far enough back
+  // Start a row only into a free buffer, while no load is pending and the last data row start is far enough back
   always_comb begin
     case (fill_buffer)
       2'd1: fill_busy = buffer_busy[1];
@@ -148,7 +148,7 @@ module sfu_feeder (
     endcase
   end
 
-  assign start_blocked = head_first && (hold_rows || (fill_busy && !word_direct) || (start_interval != '0));
+  assign start_blocked = head_first && (hold_rows || (fill_busy && !word_direct) || (word_data && (start_interval != '0)));
 
   // Space the ends of data rows as well, because a long row followed by a short one would bring two results to the
   // scalar unit closer than its interval even with the starts spaced.
@@ -204,11 +204,12 @@ module sfu_feeder (
     end
   end
 
-  // Count down the spacing after each start and each data row end
+  // Count down the spacing after each data row start and end
+  // Gamma and beta rows never reach the scalar unit, so they neither wait for nor restart the spacing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_interval <= '0;
-    end else if (take_first) begin
+    end else if (take_first && word_data) begin
       start_interval <= INTERVAL_RELOAD;
     end else if (advance && (start_interval != '0)) begin
       start_interval <= start_interval - 1'b1;
