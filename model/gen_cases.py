@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import copy
 import os
 import random
 import re
@@ -153,6 +154,93 @@ class Case:
               f"{rows} output rows")
 
 
+# Choose values with the model
+
+def trial_model(case, elements, prepare=None):
+    """Run a data row through a copy of the case's model and return the copy."""
+    model = copy.deepcopy(case.model)
+    if prepare is not None:
+        prepare(model)
+    words = [sfu.pack_word(elements[k:k + sfu.LANES]) for k in range(0, len(elements), sfu.LANES)]
+    for index, data in enumerate(words):
+        model.stream_word(data, sfu.TYPE_DATA, index == len(words) - 1)
+    return model
+
+
+def cancellation_depth(product, beta_bits):
+    """Count the leading bits of gamma times z that beta cancels."""
+    beta = sfu.decode_bf16(beta_bits)
+    if beta.kind != sfu.NORMAL:
+        return None
+    mantissa, exponent = product
+    beta_mantissa = -beta.mantissa if beta.sign else beta.mantissa
+    base = min(exponent, beta.exponent - 134)
+    product_aligned = mantissa << (exponent - base)
+    beta_aligned = beta_mantissa << (beta.exponent - 134 - base)
+    residual = product_aligned + beta_aligned
+    larger = max(abs(product_aligned), abs(beta_aligned))
+    if residual == 0:
+        return sfu.lz(larger) + 1
+    return sfu.lz(larger) - sfu.lz(abs(residual))
+
+
+def cancelling_parameters(case, elements, depths=range(15, 31)):
+    """Pick gamma and beta per element so that beta cancels the leading bits of gamma times z."""
+    model = trial_model(case, elements)
+    row = model.last_trace.scale
+    gammas = []
+    betas = []
+    for index, bits in enumerate(elements):
+        z = sfu.pass2_scaled(bits, sfu.MODE_LAYER_NORM, row, model.tile_copy, model.segments)
+        gamma_high = (case.random.getrandbits(1) << 15) | (case.random.randint(126, 128) << 7)
+        if z is None:
+            gammas.append(gamma_high)
+            betas.append(bf16(case.random.gauss(0.0, 1.0)))
+            continue
+
+        # Try every gamma mantissa and keep the one nearest the wanted depth
+        sign, mz, xz = z
+        target = depths[index % len(depths)]
+        best = None
+        for fraction in range(128):
+            gamma = gamma_high | fraction
+            mp = mz * (128 + fraction)
+            if sign ^ (gamma >> 15):
+                mp = -mp
+            product = (mp, xz + ((gamma >> 7) & 0xFF) - 134)
+            beta = sfu.round_bf16(-product[0], product[1])
+            depth = cancellation_depth(product, beta)
+            if depth is None:
+                continue
+            if best is None or abs(depth - target) < best[0]:
+                best = (abs(depth - target), gamma, beta)
+        gammas.append(best[1])
+        betas.append(best[2])
+    return gammas, betas
+
+
+def tiny_scale_epsilon(case, elements, seed_index, seed):
+    """Find an epsilon near 3 that gives the row a scale_y of 2 to 31 with one rsqrt seed replaced."""
+    def prepare(model):
+        model.register_write(sfu.ADDR_COEF_INDEX, seed_index)
+        model.register_write(sfu.ADDR_COEF_DATA_LO, seed)
+        model.register_write(sfu.ADDR_COEF_DATA_HI, 0)
+
+    model = trial_model(case, elements, prepare)
+    trace = model.last_trace
+    variance = sfu.variance_value(trace.reduced, trace.descriptor)
+
+    # Start from the epsilon that brings epsilon plus the variance to 3.0
+    start = (1 << 22) - (sfu.float_add(variance, ((3 << 22), -22))[0] - (3 << 22))
+    for step in range(1 << 12):
+        fraction = start + (step >> 1 if step & 1 else -(step >> 1))
+        epsilon = (128 << 23) | fraction
+        scale = sfu.layer_norm_scale(trace.reduced, trace.descriptor._replace(epsilon=epsilon), model._seed)
+        if 2 <= scale.scale_y < 32:
+            return epsilon
+    raise SystemExit(f"case {case.name}: no epsilon gives a small row scale")
+
+
 # Build the cases
 
 def case_workload(case, table):
@@ -281,6 +369,27 @@ def case_coef_reload(case, table):
     case.row(case.gauss(2048, 1.0, 1.0))
     case.drain()
 
+    # Saturate the rsqrt seed for odd exponents at 1.5 and pick epsilon so that the first Newton step stops just
+    # short of zero, which leaves a row scale of a few units and a scaled product with 20 or more leading zeros
+    seed_index = sfu.QSEED_BASE + 32 + 16
+    case.settings(length=64)
+    elements = case.gauss(64, 0.05, 1.0)
+    epsilon = tiny_scale_epsilon(case, elements, seed_index, 0xFFFF)
+    case.load_coefficients([0xFFFF], seed_index)
+    case.settings(epsilon=epsilon)
+
+    # Cancel the product with beta, so that the last bits of the scaled product reach the output
+    gammas, betas = cancelling_parameters(case, elements)
+    case.row(gammas, sfu.TYPE_GAMMA)
+    case.row(betas, sfu.TYPE_BETA)
+    case.row(elements)
+
+    # Restore the seed and send the row again
+    case.drain()
+    case.load_coefficients(table[seed_index:seed_index + 1], seed_index)
+    case.row(elements)
+    case.drain()
+
 
 def special_gamma(case, length):
     values = case.gauss(length, 0.5, 1.0)
@@ -298,6 +407,15 @@ def special_beta(case, length):
                         (32, 0x0000), (39, 0x8001)):
         values[index] = bits
     return values
+
+
+def trailing_row(case):
+    leaders = [(case.random.getrandbits(1) << 15) | (130 << 7) | case.random.getrandbits(3) for _ in range(sfu.LANES)]
+    trailers = []
+    for _ in range(2048 - sfu.LANES):
+        exponent = 130 - case.random.randint(7, 13)
+        trailers.append((case.random.getrandbits(1) << 15) | (exponent << 7) | case.random.getrandbits(7))
+    return leaders + trailers
 
 
 def case_gamma_beta(case, table):
@@ -359,6 +477,15 @@ def case_gamma_beta(case, table):
     case.row(case.gauss(2048, 0.25, -1.0), sfu.TYPE_GAMMA)
     case.row(case.gauss(2048, 1.0), sfu.TYPE_BETA)
     case.row(case.gauss(2048, 3.0))
+
+    # Let beta cancel 15 to 30 leading bits of the product, which leaves the rounding a sum with as many leading
+    # zeros. The data row leads each lane with a large element, so that the x squared terms of the smaller ones
+    # are aligned down by 7 to 13 binades and keep only their last bits, which the cancellation brings out.
+    elements = trailing_row(case)
+    gammas, betas = cancelling_parameters(case, elements)
+    case.row(gammas, sfu.TYPE_GAMMA)
+    case.row(betas, sfu.TYPE_BETA)
+    case.row(elements)
     case.drain()
 
 

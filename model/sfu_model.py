@@ -374,13 +374,8 @@ def add_and_round(product, beta):
 
 # Normalize in tile pass 2
 
-def pass2_element(bits, mode, row, gamma, beta, copy, segments):
-    """Normalize one valid element of a data row whose nan flag is clear."""
-    gamma_element = decode_bf16(gamma)
-    beta_element = decode_bf16(beta)
-    if gamma_element.kind in (INF, NAN) or beta_element.kind in (INF, NAN):
-        return BF16_NAN
-
+def pass2_scaled(bits, mode, row, copy, segments):
+    """Return z of one valid element as (sign, mz, xz), or None where z is zero."""
     element = decode_bf16(bits)
     scaled = None
     if mode == MODE_SOFTMAX:
@@ -399,18 +394,30 @@ def pass2_element(bits, mode, row, gamma, beta, copy, segments):
             magnitude = abs(d)
             scaled = (1 if d < 0 else 0, norm24(magnitude), lz(magnitude) - 23)
 
+    if scaled is None:
+        return None
+    sign, mantissa, exponent = scaled
+    p = mantissa * row.scale_y
+    if p == 0:
+        return None
+    return sign, norm24(p), (lz(p) - 23) + exponent - 24 + row.scale_exp
+
+
+def pass2_element(bits, mode, row, gamma, beta, copy, segments):
+    """Normalize one valid element of a data row whose nan flag is clear."""
+    gamma_element = decode_bf16(gamma)
+    beta_element = decode_bf16(beta)
+    if gamma_element.kind in (INF, NAN) or beta_element.kind in (INF, NAN):
+        return BF16_NAN
+
+    z = pass2_scaled(bits, mode, row, copy, segments)
     product = None
-    if scaled is not None and gamma_element.kind == NORMAL:
-        sign, mantissa, exponent = scaled
-        p = mantissa * row.scale_y
-        if p != 0:
-            position = lz(p)
-            mz = norm24(p)
-            xz = (position - 23) + exponent - 24 + row.scale_exp
-            mp = mz * gamma_element.mantissa
-            if sign ^ gamma_element.sign:
-                mp = -mp
-            product = (mp, xz + gamma_element.exponent - 134)
+    if z is not None and gamma_element.kind == NORMAL:
+        sign, mz, xz = z
+        mp = mz * gamma_element.mantissa
+        if sign ^ gamma_element.sign:
+            mp = -mp
+        product = (mp, xz + gamma_element.exponent - 134)
 
     beta_term = None
     if beta_element.kind == NORMAL:
