@@ -506,6 +506,36 @@ def case_short_rows(case, table):
         case.settings(length=8)
         case.row(case.gauss(8, 1.0))
         case.row(case.gauss(8, 1.0))
+
+    # Store every gamma and beta word, so that the short parameter rows below leave the rest defined
+    case.drain()
+    case.settings(mode=sfu.MODE_LAYER_NORM, length=2048)
+    case.row(case.gauss(2048, 0.5, 1.0), sfu.TYPE_GAMMA)
+    case.row(case.gauss(2048, 0.5), sfu.TYPE_BETA)
+
+    # Send short gamma, beta and data rows back to back, once after a drain and once directly behind a full
+    # layer-norm row. Behind the full row, the parameter rows must wait until it has read the words they
+    # replace, and LENGTH is written inside it so that no register access holds back the rows behind it.
+    sequences = (
+        (8, (sfu.TYPE_GAMMA, sfu.TYPE_BETA, sfu.TYPE_DATA)),
+        (64, (sfu.TYPE_GAMMA, sfu.TYPE_BETA, sfu.TYPE_DATA)),
+        (8, (sfu.TYPE_GAMMA, sfu.TYPE_DATA)),
+    )
+    for length, row_types in sequences:
+        for behind_full_row in (False, True):
+            if behind_full_row:
+                case.settings(length=2048)
+                for index in case.row_words(case.gauss(2048, 1.0)):
+                    if index == 0:
+                        case.settings(length=length)
+            else:
+                case.drain()
+                case.settings(length=length)
+            for row_type in row_types:
+                if row_type == sfu.TYPE_DATA:
+                    case.row(case.gauss(length, 1.0))
+                else:
+                    case.row(case.gauss(length, 0.5, 1.0 if row_type == sfu.TYPE_GAMMA else 0.0), row_type)
     case.drain()
 
 
