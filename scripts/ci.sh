@@ -105,6 +105,16 @@ tile_floorplan() {
     --pending tb/pending
 }
 
+# Shift through every chain of the routed tile, and see a broken chain fail
+tile_scan() {
+  make tile-scan && make tile-scan-break
+}
+
+# Check the control outputs after reset in four states, and see a broken reset fail
+reset_check() {
+  make reset-check && make reset-check-break
+}
+
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
 step model model_tests
@@ -117,6 +127,8 @@ step tile_equiv tile_equiv
 step tile_early tile_early
 step top_early top_early
 step tile_floorplan tile_floorplan
+step tile_scan tile_scan
+step reset_check reset_check
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"
