@@ -92,7 +92,7 @@ tile_early() {
 top_early() {
   local netlist
   netlist=$(make_var TOP_BUILD)/synth.v
-  make top-synth || return 1
+  make tile-views top-synth || return 1
   signoff_step build/ci/top_early.log signoff/cashel_sfu.toml --early "$netlist" \
     --out build/signoff/ci_top_early
 }
