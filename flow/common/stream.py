@@ -14,6 +14,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--block", nargs="*", default=[],
+                        help="layouts of hardened blocks, whose cells that the others already hold are skipped")
+    parser.add_argument("--black-box", nargs="*", default=[],
+                        help="macros that have no layout and stay empty cells")
     arguments = parser.parse_args()
 
     # Read the DEF with the platform's layer map and grid
@@ -41,6 +45,22 @@ def main():
         layout.read(library)
         print(f"stream: read {library}")
 
+    # Read the hardened blocks
+    # A block's layout holds its own copies of the cells and vias, which the
+    # libraries and the DEF already gave, so only cells still without layout
+    # take its content. An emptied abstract is marked a ghost cell, which a
+    # reader always fills.
+    for block in arguments.block:
+        for cell in layout.each_cell():
+            if cell.cell_index() != top.cell_index() and cell.is_empty():
+                cell.ghost_cell = True
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(block, block_options)
+        print(f"stream: read {block}")
+    for cell in layout.each_cell():
+        cell.ghost_cell = False
+
     # Draw every pin on its metal too
     # A pin shape lies on the metal's pin datatype alone, so the level above
     # would see no metal where its wire lands on the pin. Each pin shape is
@@ -60,7 +80,8 @@ def main():
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(arguments.top).copy_tree(top)
-    empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name != arguments.top]
+    empty = [cell.name for cell in result.each_cell()
+             if cell.is_empty() and cell.name != arguments.top and cell.name not in arguments.black_box]
     if empty:
         sys.exit(f"stream: {len(empty)} cells have no layout: {', '.join(sorted(empty)[:10])}")
     orphans = [cell.name for cell in result.each_cell()

@@ -9,10 +9,15 @@ file mkdir $views
 read_db $out/final.odb
 
 # Write the abstract
-# Every layer that the tile uses is blocked over its whole area, so the top
-# routes across the tiles on M7 alone. The writer also blocks the signal
-# pins on M5, so the M5 blockage is then cut back from the south edge by
-# twice the pin length, which leaves the top's wires a way into the pins.
+# M1 to M5 are blocked over the whole tile. The writer also blocks the
+# signal pins on M5, so the M5 blockage is cut back from the south edge by
+# the pin length, which leaves the top's wires a way into the pins. The
+# tile keeps its own wires in that strip to the pins' tracks, and above a
+# pin its track may carry another of the tile's nets, so the top stops at
+# the pin's end.
+# M6 holds only the supply straps, which stay in the abstract as the VDD
+# and VSS pins, so its blockage is taken out and the top routes east to
+# west between the straps.
 if {$view eq "lef"} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
@@ -22,7 +27,7 @@ if {$view eq "lef"} {
       set pin_top [expr {max($pin_top, [[$bterm getBBox] yMax])}]
     }
   }
-  set clear [format %.3f [expr {2.0 * $pin_top / $unit}]]
+  set clear [format %.3f [expr {double($pin_top) / $unit}]]
   set width [format %g [expr {double([$die xMax]) / $unit}]]
   set height [format %g [expr {double([$die yMax]) / $unit}]]
 
@@ -36,11 +41,19 @@ if {$view eq "lef"} {
     error "abstract: no M5 blockage over the whole tile in $raw"
   }
   set text [string map [list $full "LAYER M5 ;\n     RECT  0 $clear $width $height ;"] $text]
+  set strap_layer "    LAYER M6 ;\n     RECT  0 0 $width $height ;\n"
+  if {[string first $strap_layer $text] < 0} {
+    error "abstract: no M6 blockage over the whole tile in $raw"
+  }
+  set text [string map [list $strap_layer ""] $text]
+  if {[string first "LAYER M6 ;" [string range $text [string first "  OBS" $text] end]] >= 0} {
+    error "abstract: M6 is still blocked in $raw"
+  }
   set handle [open $views/$design.lef w]
   puts -nonewline $handle $text
   close $handle
   file delete $raw
-  puts "abstract: wrote $views/$design.lef, M5 open up to $clear um from the pin edge"
+  puts "abstract: wrote $views/$design.lef, M5 open up to $clear um from the pin edge, M6 open between the straps"
   exit
 }
 

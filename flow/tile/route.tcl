@@ -8,18 +8,62 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # Keep signals on the tile's layers
-# M1 holds the cells' pins and rails, so routing starts on M2. M7 is the
-# top's, which crosses the tile north to south.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# M1 holds the cells' pins and rails, so routing starts on M2. M6 carries
+# only the supply straps, and the top routes east to west between them,
+# as it crosses the tile north to south on M7.
+set_routing_layers -signal M2-M5 -clock M4-M5
 
 # Leave room on the lower layers
 # Nearly every pin is reached from M2, whose doubled rails also take one of
 # its 7.5 tracks a row, so M2 keeps half its capacity for pin access. M3
 # takes the vias up from M2. The router already sees the M5 straps, which
-# block a quarter of M5, so M4 to M6 keep the platform's cut of 0.25.
+# block a quarter of M5, so M4 and M5 keep the platform's cut of 0.25.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.25
+set_global_routing_layer_adjustment M4-M5 0.25
+
+# Keep the pin strip to the pins' tracks
+# The top's abstract opens M5 along the south edge, as deep as the pins,
+# so that its wires can reach the pins, and shows nothing of the tile there
+# but the pins. Every M5 track other than a pin's own is blocked while the
+# tile routes, to twice that depth, so no tile wire lies where a top wire
+# may run or end.
+set block [ord::get_db_block]
+set strip_layer [[ord::get_db_tech] findLayer M5]
+set spacing [$strip_layer getSpacing]
+set pins {}
+set pin_top 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    set box [$bterm getBBox]
+    set pin_top [expr {max($pin_top, [$box yMax])}]
+    lappend pins [list [$box xMin] [$box xMax]]
+  }
+}
+# A blockage of one track between two pins keeps the plain spacing, and a
+# wider one the 72 nm that M5 asks of wide metal.
+set depth [expr {2 * $pin_top}]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [$strip_layer getWidth]
+set wide_spacing [expr {round(0.072 * $unit)}]
+set edges [list [list [[$block getDieArea] xMin] [[$block getDieArea] xMin]]]
+foreach pin [lsort -integer -index 0 $pins] {
+  lappend edges $pin
+}
+lappend edges [list [[$block getDieArea] xMax] [[$block getDieArea] xMax]]
+set strip_blockages {}
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set left [expr {[lindex $edges [expr {$index - 1}] 1] + $spacing}]
+  set right [expr {[lindex $edges $index 0] - $spacing}]
+  if {$right - $left > $width} {
+    set left [expr {$left - $spacing + $wide_spacing}]
+    set right [expr {$right + $spacing - $wide_spacing}]
+  }
+  if {$right > $left} {
+    lappend strip_blockages [odb::dbObstruction_create $block $strip_layer $left 0 $right $depth]
+  }
+}
+puts "route: [llength $strip_blockages] M5 blockages between the pins, [expr {double($depth) / $unit}] um deep"
 
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt
@@ -51,6 +95,9 @@ check_antennas
 
 # Route in detail
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+foreach blockage $strip_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # Fill the rows
 # Plain fillers close every row, each beside cells of its own threshold
