@@ -67,12 +67,24 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
 
 # Scan ports
 # In this mode scan_en holds every chain in capture, so a scan input or output carries no data at the compute
-# period: setup is not checked, and hold still is. The delays are those of the shift mode.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$compute -max 4000 $scan_inputs
-set_input_delay {*}$compute -min 0 $scan_inputs
-set_output_delay {*}$compute -max 4000 $scan_outputs
-set_output_delay {*}$compute -min 0 $scan_outputs
-set_false_path -setup -from $scan_inputs
-set_false_path -setup -to $scan_outputs
+# period: setup is not checked, and hold still is. The delays and clocks are those of the shift mode, in which the
+# last chain is the top's chain on clk_cfg.
+set config_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set compute_scan_in {}
+set compute_scan_out {}
+for {set chain 0} {$chain < $config_chain} {incr chain} {
+    lappend compute_scan_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend compute_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set config_scan_in [get_ports "scan_in\[$config_chain\]"]
+set config_scan_out [get_ports "scan_out\[$config_chain\]"]
+set_input_delay {*}$compute -max 4000 $compute_scan_in
+set_input_delay {*}$compute -min 0 $compute_scan_in
+set_output_delay {*}$compute -max 4000 $compute_scan_out
+set_output_delay {*}$compute -min 0 $compute_scan_out
+set_input_delay {*}$config -max 4000 $config_scan_in
+set_input_delay {*}$config -min 0 $config_scan_in
+set_output_delay {*}$config -max 4000 $config_scan_out
+set_output_delay {*}$config -min 0 $config_scan_out
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

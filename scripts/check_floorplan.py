@@ -352,8 +352,9 @@ def check_chains(report, level, design, chains_path, count):
                  + (f"; over it: {', '.join(map(str, long_chains))}" if long_chains else ""))
     listed = Counter(flop for flops in chains.values() for flop in flops)
     # Flops with an asynchronous reset (the reset synchronizers) have no scan twin in the kit
-    flops = {name for name, c in design["components"].items() if re.match(r"(SDF|DFF)", c["master"])}
-    unscanned = sorted(name for name, c in design["components"].items() if c["master"].startswith("ASYNC_DFF"))
+    unscanned = sorted(name for name, c in design["components"].items() if c["master"].startswith("DFFASR"))
+    flops = {name for name, c in design["components"].items()
+             if re.match(r"(SDF|DFF)", c["master"]) and name not in unscanned}
     unknown = sorted(set(listed) - set(design["components"]))
     twice = sorted(flop for flop, times in listed.items() if times > 1)
     outside = sorted(flops - set(listed))

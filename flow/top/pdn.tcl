@@ -47,4 +47,20 @@ add_pdn_connect -grid sram -layers {M5 M6}
 define_pdn_grid -name tile -macro -cells {sfu_tile} -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# Keep the top's M6 straps off the tiles
+# The tile abstract leaves M6 open between the tile's own straps, for the top's east-west wires, so the grid would
+# run its M6 straps across the tiles too, between the tile's straps and closer to them than the cut spacing allows.
+# Each tile is blocked on M6 while the grid is built.
+set strap_layer [[ord::get_db_tech] findLayer M6]
+set tile_blockages {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sfu_tile"} {
+        set box [$inst getBBox]
+        lappend tile_blockages [odb::dbObstruction_create [ord::get_db_block] $strap_layer \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 pdngen
+foreach blockage $tile_blockages {
+    odb::dbObstruction_destroy $blockage
+}

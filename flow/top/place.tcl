@@ -3,6 +3,17 @@
 source [file dirname [info script]]/read.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Leave out the cures against switching neighbours
+# Repairs would otherwise buffer every net into a tile and every wire that may cross the tiles on M6 or M7 against
+# crosstalk, which no limit asks for. At global route that took 50,000 buffers. The setting is kept in the
+# database for the later stages.
+set_signoff_parts -noise_cures 0
+
+# Buffer the ports
+# Every port that switches gets a buffer of its own. The clocks, scan_en under case analysis and the tied scan
+# outputs are left out, and the top's own scan ports get theirs at stitching.
+buffer_ports -inputs -outputs
+
 # Place the top's cells around the fixed tiles and SRAMs
 # The placer is kept from repairing while the cells are still spread. Its early repairs took the top to 31,900
 # cells, over its ceiling of 30,000, and left 175 ps of setup missed after repair_timing, against 24,200 cells and

@@ -10,8 +10,19 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # Read the timing views
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+# Stages from the clock tree on time and repair both corners.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # Read the stage's input
