@@ -20,6 +20,14 @@ TOP_VT_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 TOP_SRAM_LIBS = $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+
+# Fast corner libraries, read from the clock tree on; the SRAMs have one view for both corners
+TOP_FAST_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz \
+	INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib \
+	SIMPLE_$(vt)_FF_nldm_211120.lib.gz,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+TOP_CORNER_ENV = FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	FAST_ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TILE_VIEWS)/sfu_tile_fast.lib"
 TOP_SRAM_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
 TOP_DONT_USE = *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -41,7 +49,7 @@ TOP_LAYOUT_ENV = \
 	REPORTS_DIR=$(TOP_BUILD)/reports
 TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
 
-.PHONY: top-synth top-floorplan top-place top-groute top-pictures top-flow
+.PHONY: top-synth top-floorplan top-scan-swap top-place top-scan-stitch top-cts top-route top-final top-groute top-pictures top-flow
 
 top-flow: top-groute top-pictures
 
@@ -70,11 +78,55 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) flow/top/read
 	$(TOP_LAYOUT_ENV) NETLIST=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/floorplan.log flow/top/floorplan.tcl
 	$(TOP_LAYOUT_ENV) INPUT_DB=$@ $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/supply_points.log flow/top/supply_points.tcl
 
+# Scan flops in place of the plain flops
+top-scan-swap: $(TOP_BUILD)/scan_swap.odb
+$(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan_swap.tcl flow/tile/scan_cells.tcl
+	@echo "top-scan-swap: swapping the flops for scan flops"
+	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/scan_swap.log flow/top/scan_swap.tcl
+
 # Global placement
 top-place: $(TOP_BUILD)/place.odb
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan_swap.odb flow/top/place.tcl
 	@echo "top-place: global placement"
 	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/place.log flow/top/place.tcl
+
+# Scan chains stitched by place
+top-scan-stitch: $(TOP_BUILD)/scan_stitch.odb
+$(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/place.odb flow/top/scan_stitch.tcl
+	@echo "top-scan-stitch: stitching the top's chains by place, record in $(TOP_BUILD)/scan_chains_place.txt"
+	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/scan_stitch.log flow/top/scan_stitch.tcl
+
+# Clock tree
+top-cts: $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan_stitch.odb flow/top/cts.tcl
+	@echo "top-cts: building the clock trees, stitching the chains by leaf and repairing at both corners"
+	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/cts.log flow/top/cts.tcl
+
+# Routing
+top-route: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl
+	@echo "top-route: global route, repair and detailed route"
+	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/route.log \
+		flow/top/route.tcl
+
+# Final DEF, netlist and parasitics
+top-final: $(TOP_BUILD)/$(TOP_DESIGN).gds
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl
+	@echo "top-final: writing the DEF, the netlist and the parasitics"
+	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(TOP_LAYPNR) \
+		-log $(TOP_BUILD)/reports/final.log flow/top/final.tcl
+
+# Layout stream with the tile's layout; the SRAMs have none in the platform and stay empty cells
+$(TOP_BUILD)/$(TOP_DESIGN).gds: $(TOP_BUILD)/final.odb $(or $(BUILD),build)/sfu_tile/sfu_tile.gds flow/common/stream.py
+	@echo "top-final: streaming the layout, log in $(TOP_BUILD)/reports/stream.log"
+	$(or $(PYTHON_EXE),python3) flow/common/stream.py --def $(TOP_BUILD)/$(TOP_DESIGN).def --top $(TOP_DESIGN) \
+		--technology $(ASAP7)/KLayout/asap7.lyt \
+		--lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(TOP_SRAM_LEFS) $(abspath $(TILE_LEF)) \
+		--gds $(foreach vt,L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--block $(or $(BUILD),build)/sfu_tile/sfu_tile.gds --black-box fakeram_256x128 fakeram7_128x64 \
+		--output $@ > $(TOP_BUILD)/reports/stream.log 2>&1 || { tail -20 $(TOP_BUILD)/reports/stream.log; rm -f $@; exit 1; }
+	@cat $(TOP_BUILD)/reports/stream.log
 
 # Global route trial
 top-groute: $(TOP_BUILD)/groute.odb
