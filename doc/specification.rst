@@ -438,9 +438,11 @@ spine edges. The top's registers and SRAMs are balanced to the tiles'
 insertion delay, so skew within ``clk`` stays under 100 ps across both
 levels.
 
-Tiles route signals on M1 to M6 and bring VDD and VSS out as M6 straps. The
-top routes signals on M1 to M7, adds M7 straps, and carries power alone on
-an M8 and M9 mesh fed from bumps on a 50 um pitch. The static IR-drop
+Tiles route signals on M2 to M5 and bring VDD and VSS out as M6 straps.
+The top routes signals on M1 to M7: over the tiles it runs east to west on
+M6 between the tiles' straps and north to south on M7. It adds M7 straps
+and carries power alone on an M8 and M9 mesh fed from bumps on a 50 um
+pitch. The static IR-drop
 limit of 3% per rail is shared as 1% inside a tile and 2% at the top.
 
 Every register is on a scan chain of at most 450 flops. A chain never

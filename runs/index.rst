@@ -62,6 +62,16 @@ that decided something have a record of their own below the table.
      - 0
      - 0
      - 14,900, 68.8%
+   * - ``tile_signoff_pass``
+     - 16f9b63
+     - tile
+     - sign-off, whole, signals on M2 to M5
+     - +48.0
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 14,888, 68.8%
    * - ``top_place``
      - e6bf6e8
      - top
@@ -82,11 +92,47 @@ that decided something have a record of their own below the table.
      - 6,802 in the spine
      -
      - 24,170
+   * - ``top_groute_m6``
+     - 0c7bab3
+     - top
+     - global route trial, M6 open over the tiles
+     - -39.9
+     - -942
+     -
+     - 1,447 over the adjusted capacity, none short of tracks
+     -
+     -
+   * - ``top_route``
+     - 0c7bab3
+     - top
+     - detailed route, GDS
+     - +32.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 29,209
+   * - ``top_signoff``
+     - 0c7bab3
+     - top
+     - sign-off, whole
+     - +45.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 29,209, 80.9%
 
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
 routed tile of the same flow, with the tile's files as at that commit.
+``tile_signoff_pass`` is ``make tile-final tile-views`` and then
+``signoff run signoff/sfu_tile.toml --record`` on a clean checkout, whose
+verdict lines are in `sfu_tile_signoff.txt <sfu_tile_signoff.txt>`_.
+``top_route`` and ``top_signoff`` are ``make top-final`` and ``signoff run
+signoff/cashel_sfu.toml`` on the routed tile of ``tile_signoff_pass``'s
+flow; the flow's own figures are estimates before extraction.
 
 Records
 -------
@@ -96,3 +142,4 @@ Records
 - `Latency after gamma and beta rows <gamma_beta_latency.rst>`_
 - `Top placement and the spine <top_placement.rst>`_
 - `Tile sign-off <tile_signoff.rst>`_
+- `Top back end and the layer budget <top_backend.rst>`_

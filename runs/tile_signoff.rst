@@ -1,6 +1,14 @@
 Tile sign-off
 =============
 
+The tile is signed off: ``signoff run signoff/sfu_tile.toml --record`` on
+a clean checkout of 16f9b63, with signals on M2 to M5, ended SIGNOFF PASS
+(26 checks passed, the rest not applicable). Its setup WNS is +48.0 ps at
+SS, hold +13.3 ps at FF, clock skew 12.2 ps, static IR drop 0.06%, coverage
+100% of lines and 99.1% of branches, and 29 of 30 mutants (20 of 20 in
+control logic) are caught. The run before it, described below, had the
+signals on M2 to M6.
+
 ``signoff run signoff/sfu_tile.toml`` on the routed tile (clock tree with
 one buffer kind on M5 estimates and a 20 ps skew bound, signals on M2 to
 M6, fill, GDS streamed with the cells as instances) passed every layout,
