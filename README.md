@@ -8,12 +8,9 @@ clock. It is built in ASAP7 as two hardened levels: eight copies of the
 lane tile `sfu_tile`, and the top `cashel_sfu` with six SRAM macros, the
 reduction, the Newton unit and the stream and register logic.
 
-![Top level after placement](runs/pictures/cashel_sfu_place.png)
+![Top level after routing](runs/pictures/cashel_sfu_route.png)
 
-The design is not signed off. The tile is routed and its sign-off runs
-with open items, and the top stops at placement with a global route that
-does not close. The open items are listed in `tb/pending` and in
-[runs/](runs/index.rst).
+STATUS_PARAGRAPH
 
 ## Targets and measured results
 
@@ -23,21 +20,21 @@ sign-off command's bench check on the same commit.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +48.3 ps routed; top +56.2 ps placed, -116.7 ps at the global route trial | 22f0c00 `tile_signoff`; e6bf6e8 `top_place`, `top_groute` |
-| Hold at FF | >= 0 | tile +13.1 ps; top not routed | 22f0c00 `tile_signoff` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row | 8694c49 bench `workload` |
-| Latency | at most 64 cycles | 49 worst over all runs, 48 to 49 without stall | 8694c49 bench, all runs |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +48.0 ps, top +45.8 ps, flat +39.1 ps | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff`, flat timing |
+| Hold at FF | >= 0 | tile +13.3 ps, top +9.1 ps, flat +5.1 ps | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff`, flat timing |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row | 16f9b63 bench `workload` |
+| Latency | at most 64 cycles | 49 worst over all runs and seeds tried, 48 to 49 without stall | 16f9b63 bench, all runs |
 | Outline | near 3:2, long side west to east | core 285.0 x 182.0 um (1.57) | e6bf6e8 `top_place` |
 | Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan, 62.2% placed; top 48.1% at floorplan, 50.8% placed | e6bf6e8 `tile_place`, `top_place` |
 | Channel between tile rows | at most 12 um | 11.88 um | e6bf6e8 `top_place` |
-| Skew within `clk` | 100 ps across both levels | tile 11.6 ps; top has no clock tree yet | 22f0c00 `tile_signoff` |
-| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M6; top not routed | 22f0c00 `tile_signoff` |
-| SLVT share | at most 28% | tile 7.6%, top 20.5% | 22f0c00 `tile_signoff`; e6bf6e8 `top_place` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.06%; top not analysed | 22f0c00 `tile_signoff` |
-| Scan chains | at most 450 flops, inside one tile | tile 16 chains, longest 180; top not stitched | e6bf6e8 `tile_place` |
-| Cells | tile 28,000, top 15,000 of its own | tile 11,960 synthesized, 14,900 routed; top 20,103 synthesized, 24,170 placed | e6bf6e8 `tile_place`, `top_place` |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; tile 25 of 30 | 8694c49 top mutants; 22f0c00 `tile_signoff` |
-| Sign-off | SIGNOFF PASS at both levels | tile FAIL (mutants, run record); top not run | 22f0c00 `tile_signoff` |
+| Skew within `clk` | 100 ps across both levels | 54.0 ps flat at SS over 28,235 sinks of both levels (46.4 ps at FF); 12.2 ps in the tile, 46.2 ps at the top | 0c7bab3 flat timing; `tile_signoff_pass`, `top_signoff` |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff` |
+| SLVT share | at most 28% | tile 7.6%, top 16.6% | `tile_signoff_pass`, `top_signoff` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.06%, top 1.72% | `tile_signoff_pass`, `top_signoff` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 252 on `clk_cfg`; all 142 shift clean | 0c7bab3 `make top-scan` |
+| Cells | tile 28,000, top 15,000 of its own | tile 11,960 synthesized, 14,888 routed; top 20,030 synthesized, 29,209 placed | `tile_signoff_pass`, `top_signoff` |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 27 of 30, 19 of 20 | `tile_signoff_pass`; `top_signoff` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top TOP_VERDICT | 16f9b63 `tile_signoff_pass`; TOP_RUN |
 
 The tile is well under its planned size because the arithmetic that the
 specification fixes is narrow (the widest multiplier is 24 by 25 bits);
