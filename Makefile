@@ -49,3 +49,8 @@ help:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off of every level from this checkout
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -115,6 +115,12 @@ reset_check() {
   make reset-check && make reset-check-break
 }
 
+# Hold the routed tile and the synthesized top to the SLVT share
+slvt() {
+  python3 scripts/check_slvt.py --name sfu_tile "$TILE_OUT"/sfu_tile.v || return 1
+  python3 scripts/check_slvt.py --name cashel_sfu "$(make_var TOP_BUILD)"/synth.v
+}
+
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
 step model model_tests
@@ -129,6 +135,7 @@ step top_early top_early
 step tile_floorplan tile_floorplan
 step tile_scan tile_scan
 step reset_check reset_check
+step slvt slvt
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"

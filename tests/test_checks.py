@@ -1,4 +1,4 @@
-# Tests of the floorplan and flow log checks
+# Tests of the floorplan, flow log and SLVT share checks
 
 import os
 import subprocess
@@ -93,3 +93,21 @@ def test_logs_fail_on_a_fault(log, finding):
     result = run("check_flow_logs.py", "--done", "^stage: saved", fault(log))
     assert result.returncode == 1
     assert f"{finding}:" in result.stdout
+
+
+# SLVT share check
+def test_slvt_share_passes_under_the_limit():
+    result = run("check_slvt.py", fault("slvt_light.v"))
+    assert result.returncode == 0
+    assert "1 of 5 standard cells are SLVT, 20.0%" in result.stdout
+
+
+def test_slvt_share_fails_over_the_limit():
+    result = run("check_slvt.py", fault("slvt_heavy.v"))
+    assert result.returncode == 1
+    assert result.stdout.startswith("FAIL")
+
+
+def test_slvt_share_fails_without_cells():
+    result = run("check_slvt.py", fault("tiny.lef"))
+    assert result.returncode == 1

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Sign-off of every level
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+JOBS=4
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its verdict
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "signoff: step $name started"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "signoff: step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: step $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+make_var() {
+  make --no-print-directory -s -f Makefile -f - print-variable <<< "print-variable: ; @echo \$($1)"
+}
+
+# Accept only SIGNOFF PASS
+signoff_pass() {
+  local name=$1
+  mkdir -p build/signoff
+  signoff run "signoff/$name.toml" -j $JOBS 2>&1 | tee "build/signoff/$name.log"
+  grep -q "^SIGNOFF PASS" "build/signoff/$name.log"
+}
+
+build_levels() {
+  make tile-final tile-views top-final
+}
+
+floorplan_checks() {
+  local cells="$LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef"
+  cells="$cells $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef"
+  python3 scripts/check_floorplan.py --level tile --def "$TILE_OUT"/place_detail.def --lef $cells \
+    --settings flow/common/*.tcl flow/tile/*.tcl --chains "$TILE_OUT"/scan_chains.txt --pending tb/pending \
+    || return 1
+  python3 scripts/check_floorplan.py --level top --def "$TOP_OUT"/place.def \
+    --lef $cells "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$TILE_OUT"/views/sfu_tile.lef \
+    --settings flow/common/*.tcl flow/top/*.tcl --chains "$TOP_OUT"/scan_chains.txt --pending tb/pending
+}
+
+slvt_checks() {
+  python3 scripts/check_slvt.py --name sfu_tile "$TILE_OUT"/sfu_tile.v || return 1
+  python3 scripts/check_slvt.py --name cashel_sfu "$TOP_OUT"/cashel_sfu.v
+}
+
+TILE_OUT=$(make_var TILE_OUT)
+TOP_OUT=$(make_var TOP_BUILD)
+step build build_levels
+step tile signoff_pass sfu_tile
+step top signoff_pass cashel_sfu
+step flat_timing make flat-timing
+step scan make tile-scan top-scan
+step reset_check make reset-check
+step floorplan floorplan_checks
+step slvt slvt_checks
+
+if [[ $failed -gt 0 ]]; then
+  echo "signoff: failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
