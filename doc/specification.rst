@@ -10,6 +10,10 @@ cycles. The ports, registers and protocols are in the interface document.
 This document fixes the arithmetic bit by bit, the pipeline, the resets,
 and the floorplan and clocking of the two hardened levels.
 
+The RTL is frozen at commit a43254c. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, written in its
+commit message.
+
 Structure
 ---------
 
@@ -426,8 +430,31 @@ register file, the feeder and the replay.
 Utilization is standard-cell area over core area: 60% inside a tile at
 the start, and for the top, its own cells plus the SRAM macros over the
 core less the tile outlines, 54%. The sizes follow from these figures and
-the measured cell areas, and are given in the floorplan report of the
-flow.
+the measured cell areas at the RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core area (um2)
+     - Utilization at the floorplan
+   * - ``sfu_tile``
+     - 48.708 x 77.220
+     - 46.548 x 75.060
+     - 3,494
+     - 60.0% of 2,094 um2 of cells
+   * - ``cashel_sfu``
+     - 289.332 x 186.300
+     - 285.012 x 181.980
+     - 51,866
+     - 48.1%
+
+The tile's width and height come from its 60% and the 62:100 shape of the
+plan. The top's width comes from its 54%, and its height from two tile
+rows, the spine and a row strip above and below them, held near 3:2, which
+leaves the top at 48.1% rather than 54%. The die's area is 53,903 um2.
 
 Clock, power and test
 ---------------------
