@@ -72,6 +72,16 @@ that decided something have a record of their own below the table.
      - 0
      - 0
      - 14,888, 68.8%
+   * - ``top_signoff_pass``
+     - 0c7bab3
+     - top
+     - sign-off, whole, ``--record``
+     - +45.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 29,209, 80.9%
    * - ``top_place``
      - e6bf6e8
      - top
@@ -133,6 +143,15 @@ verdict lines are in `sfu_tile_signoff.txt <sfu_tile_signoff.txt>`_.
 ``top_route`` and ``top_signoff`` are ``make top-final`` and ``signoff run
 signoff/cashel_sfu.toml`` on the routed tile of ``tile_signoff_pass``'s
 flow; the flow's own figures are estimates before extraction.
+``flat_timing`` is ``make flat-timing`` on that same checkout's final
+files: setup +32.8 ps (SS), hold +7.2 ps (FF), in both modes, with every
+register of both levels timed flat.
+``top_signoff_pass`` is ``make top-final`` and ``signoff run
+signoff/cashel_sfu.toml --record`` in the same clean checkout as
+``tile_signoff_pass``, after it, so that the top's ``levels`` check found
+the tile's passing run on the same GDS. It ended SIGNOFF PASS; its verdict
+lines are in `cashel_sfu_signoff.txt <cashel_sfu_signoff.txt>`_, and both
+runs' figures in ``signoff.csv``.
 
 Records
 -------

@@ -61,11 +61,19 @@ DRC, LVS, routing      pass, 0 router violations, no open or short
 =====================  =============================================
 
 It failed only ``levels``, because no tile run had yet judged the tile's
-new GDS, and ``record``. The flat timing of both levels together (``make
-flat-timing``) met setup and hold at SS and FF in both modes, with the
-row broadcast at +455.9 ps setup and +32.2 ps hold (FF), ``advance`` at
-+342.0 ps and +188.5 ps, and a clock spread of 54.0 ps over all 28,235
-registers and SRAM clock pins of both levels at SS (46.4 ps at FF).
+new GDS, and ``record``. Both levels were then built and signed off again
+in one clean checkout, the tile first: the tile ended SIGNOFF PASS, and
+the top, whose ``levels`` check found that run on the same GDS, ended
+SIGNOFF PASS with the same slacks (``top_signoff_pass``). Its power counts
+each tile copy with its own run, 23.9 mW in all.
+
+The flat timing of both levels together (``make flat-timing`` on the same
+files) met setup and hold at SS and FF in both modes: setup +32.8 ps at SS
+and hold +7.2 ps at FF. The row broadcast has +455.2 ps of setup and
++42.9 ps of hold, ``advance`` +403.2 ps and +140.2 ps, and the spread of
+the clock arrival over every register and SRAM clock pin of both levels is
+59.7 ps at SS and 43.2 ps at FF (105.1 ps at SS if the 5% derates are
+taken on both sides).
 
 Margins are thin in two places. Hold at FF is +9.1 ps at the top, and the
 top's 29,209 placed cells leave little room under the 30,000-cell ceiling
