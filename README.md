@@ -50,6 +50,10 @@ the exp2 segment count is already at its largest accepted value, 32. The
 top is over its planned 15,000 cells because the reduction and the
 scalar unit alone take about 11,000.
 
+The SRAM macros have a typical timing view only. The top's timing carries
+a 10% derate on them, and every top figure that rests on the SRAMs'
+timing or power (the top's slacks, its power and IR drop) is an estimate.
+
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the arithmetic bit by
