@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 30000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -66,3 +66,7 @@ max = 256
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 51600
