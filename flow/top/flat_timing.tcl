@@ -3,6 +3,7 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set summary $::env(FLAT_SUMMARY)
+set started [clock seconds]
 puts "flat: $corner corner, $mode mode"
 
 # Give the path of an input named by the environment, or stop
@@ -117,6 +118,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Tell a time from the infinite arrival of a pin that no path reaches
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e9}
+}
+
 # Summary lines
 set ::figures {}
 proc figure {key value} {
@@ -158,36 +164,83 @@ foreach {check delay} {setup max hold min} {
     figure tile_${check}_to [get_full_name [get_property [lindex $paths 0] endpoint]]
 }
 
-# Report the worst of a group of paths by name
-proc path_group {name from through to} {
+# Give the level that holds a pin, a tile copy or the top
+proc pin_level {pin} {
+    set head [lindex [split [get_full_name $pin] /] 0]
+    if {$head in $::tiles} {
+        return $head
+    }
+    return top
+}
+
+# Report the worst of a group of paths, in all and at each level
+# Every tile copy must have as many ends as the first, and the top some where it is listed.
+set ::path_reports {}
+proc path_group {name from through to levels} {
+    set options {}
+    if {[llength $through]} {
+        lappend options -through $through
+    }
     foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -from $from -through $through -to $to -path_delay $delay \
+        set paths [find_timing_paths -from $from {*}$options -to $to -path_delay $delay \
             -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
         if {![llength $paths]} {
             error "flat: no $name path found for $check"
         }
-        set worst [lindex $paths 0]
+
+        # Sort the ends by level
+        set counts [dict create]
+        foreach level $levels {
+            dict set counts $level 0
+        }
+        set worst_by_level [dict create]
+        set worst ""
+        foreach path $paths {
+            set level [pin_level [get_property $path endpoint]]
+            if {![dict exists $counts $level]} {
+                error "flat: a $name $check path ends in $level, outside [join $levels {, }]"
+            }
+            dict incr counts $level
+            set slack [get_property $path slack]
+            if {![dict exists $worst_by_level $level]
+                || $slack < [get_property [dict get $worst_by_level $level] slack]} {
+                dict set worst_by_level $level $path
+            }
+            if {$worst eq "" || $slack < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
         figure ${name}_${check}_slack [format %.1f [get_property $worst slack]]
         figure ${name}_${check}_from [get_full_name [get_property $worst startpoint]]
         figure ${name}_${check}_to [get_full_name [get_property $worst endpoint]]
         figure ${name}_${check}_endpoints [llength $paths]
 
-        # Check that every tile copy has as many ends as the first
-        set counts [dict create]
-        foreach tile $::tiles {
-            dict set counts $tile 0
-        }
-        foreach path $paths {
-            dict incr counts [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
-        }
+        # Check the ends of every level
         set first [dict get $counts [lindex $::tiles 0]]
-        dict for {tile count} $counts {
-            if {$count == 0 || $count != $first} {
-                error "flat: $name $check paths end $count times in $tile and $first times in [lindex $::tiles 0]"
+        dict for {level count} $counts {
+            if {$count == 0} {
+                error "flat: no $name $check path ends in $level"
+            }
+            if {$level ne "top" && $count != $first} {
+                error "flat: $name $check paths end $count times in $level and $first times in [lindex $::tiles 0]"
             }
         }
-        report_checks -from $from -through $through -to $to -path_delay $delay \
-            -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+        # Keep the worst path of each level
+        foreach level $levels {
+            set path [dict get $worst_by_level $level]
+            set start [get_property $path startpoint]
+            set end [get_property $path endpoint]
+            figure ${name}_${level}_${check}_slack [format %.1f [get_property $path slack]]
+            figure ${name}_${level}_${check}_to [get_full_name $end]
+            figure ${name}_${level}_${check}_endpoints [dict get $counts $level]
+            with_output_to_variable report {report_checks -from $start -to $end -path_delay $delay \
+                -format full_clock_expanded -fields {fanout cap slew} -digits 1}
+            if {$path eq $worst} {
+                puts $report
+            }
+            lappend ::path_reports "path $name $check $level" $report
+        }
     }
 }
 
@@ -208,9 +261,10 @@ foreach tile $tiles {
 if {![llength $row_pins]} {
     error "flat: the tiles have no row pins"
 }
-path_group row $row_registers $row_pins [all_registers -data_pins]
+path_group row $row_registers $row_pins [all_registers -data_pins] $tiles
 
-# Advance to the tiles' clock gate enables
+# Advance to every register and clock gate enable of both levels
+# Its ends in the top include the SRAM enables and addresses, which a stall holds as it holds the registers.
 set advance [get_pins -quiet {u_advance.advance$_DFF_P_/CLK}]
 set advance_pins {}
 set enables {}
@@ -218,16 +272,19 @@ foreach tile $tiles {
     lappend advance_pins {*}[get_pins -quiet $tile/advance]
     lappend enables {*}[get_pins -quiet $tile/*u_icg/ENA]
 }
-if {![llength $advance] || [llength $advance_pins] != [llength $tiles] || ![llength $enables]} {
-    error "flat: the advance register, the tiles' advance pins or their clock gates were not found"
+set top_enables [get_pins -quiet *u_icg/ENA]
+if {![llength $advance] || [llength $advance_pins] != [llength $tiles] || ![llength $enables]
+    || ![llength $top_enables]} {
+    error "flat: the advance register, the tiles' advance pins or the clock gates were not found"
 }
 figure advance_enables [llength $enables]
-path_group advance $advance $advance_pins $enables
+path_group advance $advance {} [concat $enables $top_enables [all_registers -data_pins]] [concat $tiles top]
 
 # Clock insertion delay at every register of both levels
 # Each sink's latency is taken midway between its early and late arrival, to leave the derates out of the spread.
 # SRAM clock pins count as registers, and clock gates do not.
 set sinks 0
+set level_latencies [dict create]
 set latency_min {}
 set latency_max {}
 set early_min {}
@@ -235,10 +292,12 @@ set late_max {}
 foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
+    if {![finite $early] || ![finite $late]} {
         error "flat: [get_full_name $pin] has no clock arrival"
     }
     set latency [expr {($early + $late) / 2}]
+    set level [pin_level $pin]
+    dict lappend level_latencies $level $latency
     if {$latency_min eq "" || $latency < $latency_min} {
         set latency_min $latency
         set min_pin [get_full_name $pin]
@@ -268,10 +327,60 @@ figure latency_spread_derated [format %.1f [expr {$late_max - $early_min}]]
 report_clock_latency -clock clk -digits 1
 report_clock_skew -clock clk -digits 1
 
-# Write the summary last, so that a stopped run leaves none
+# Arrival at the tile pins against the tile's own clock
+# The tile was closed with its input delays taken from the mean clock arrival at its registers, so the same
+# reference is taken here: the late arrival at the pin for setup and the early one for hold.
+foreach tile $tiles {
+    if {![dict exists $level_latencies $tile]} {
+        error "flat: clk reaches no register in $tile"
+    }
+    set latencies [dict get $level_latencies $tile]
+    set clock_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    figure ${tile}_clock_mean [format %.1f $clock_mean]
+    foreach {name pattern} {row row_* advance advance} {
+        set pins [get_pins -quiet $tile/$pattern]
+        if {![llength $pins]} {
+            error "flat: $tile has no $pattern pin"
+        }
+        set late {}
+        set early {}
+        foreach pin $pins {
+            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+                set arrival [get_property $pin $property]
+                if {![finite $arrival]} {
+                    error "flat: [get_full_name $pin] has no $property"
+                }
+                if {[string match arrival_max* $property] && ($late eq "" || $arrival > $late)} {
+                    set late $arrival
+                    set late_pin [get_full_name $pin]
+                }
+                if {[string match arrival_min* $property] && ($early eq "" || $arrival < $early)} {
+                    set early $arrival
+                    set early_pin [get_full_name $pin]
+                }
+            }
+        }
+        figure ${name}_${tile}_pin_late [format %.1f [expr {$late - $clock_mean}]]
+        figure ${name}_${tile}_pin_late_at $late_pin
+        figure ${name}_${tile}_pin_early [format %.1f [expr {$early - $clock_mean}]]
+        figure ${name}_${tile}_pin_early_at $early_pin
+    }
+}
+figure session_seconds [expr {[clock seconds] - $started}]
+
+# Write the worst path reports, then the summary last, so that a stopped run leaves no summary
+set paths_file [file rootname $summary].paths
+set channel [open $paths_file.new w]
+foreach {heading report} $path_reports {
+    puts $channel "== $heading"
+    puts $channel $report
+}
+close $channel
+file rename -force $paths_file.new $paths_file
 set channel [open $summary.new w]
 puts $channel "corner $corner"
 puts $channel "mode $mode"
+puts $channel "tile_names [join $tiles ,]"
 puts $channel "tiles_annotated [llength $annotated]"
 puts $channel "unannotated_loaded [expr {$loaded + $partial}]"
 puts $channel [join $figures "\n"]
