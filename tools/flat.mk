@@ -1,11 +1,12 @@
 # Flat timing of the top and its tiles
 
 FLOW_HOME ?= /opt/orfs/flow
-FLAT_OUT := $(BUILD)/flat
-FLAT_TOP := $(BUILD)/cashel_sfu
-FLAT_TILE := $(BUILD)/sfu_tile
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_TOP ?= $(BUILD)/cashel_sfu
+FLAT_TILE ?= $(BUILD)/sfu_tile
+FLAT_TILE_SDC ?= constraints/sfu_tile.sdc
 FLAT_INPUTS = $(FLAT_TOP)/cashel_sfu.v $(FLAT_TOP)/cashel_sfu.spef $(FLAT_TILE)/sfu_tile.v $(FLAT_TILE)/sfu_tile.spef \
-  constraints/cashel_sfu.func.sdc constraints/cashel_sfu.shift.sdc
+  constraints/cashel_sfu.func.sdc constraints/cashel_sfu.shift.sdc $(FLAT_TILE_SDC)
 
 # Limits: driven nets without parasitics, and the spread of clk insertion delays in ps
 FLAT_UNANNOTATED_LIMIT := 10
@@ -24,7 +25,7 @@ flat_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.
 # $(1): corner, $(2): mode, $(3): folder, $(4): further settings
 define flat_session
 	@mkdir -p $(3)
-	@rm -f $(3)/$(1)_$(2).summary
+	@rm -f $(3)/$(1)_$(2).summary $(3)/$(1)_$(2).paths
 	@echo "flat-timing: $(1) $(2) started, log in $(3)/$(1)_$(2).log"
 	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SUMMARY=$(3)/$(1)_$(2).summary \
 	  FLAT_LIBS="$(call flat_libs,$(1))" \
@@ -59,7 +60,8 @@ flat-timing:
 	$(call flat_record,$(FLAT_OUT)/inputs_after.txt)
 	@sed 1d $(FLAT_OUT)/inputs.txt | cmp -s - <(sed 1d $(FLAT_OUT)/inputs_after.txt) \
 	  || { echo "flat-timing: FAIL, the inputs changed during the run"; diff $(FLAT_OUT)/inputs.txt $(FLAT_OUT)/inputs_after.txt; exit 1; }
-	@{ cat $(FLAT_OUT)/inputs.txt; python3 scripts/flat_summary.py --folder $(FLAT_OUT) --skew-limit $(FLAT_SKEW_LIMIT); } \
+	@{ cat $(FLAT_OUT)/inputs.txt; python3 scripts/flat_summary.py --folder $(FLAT_OUT) --skew-limit $(FLAT_SKEW_LIMIT) \
+	  --tile-sdc $(FLAT_TILE_SDC); } \
 	  | tee $(FLAT_OUT)/summary.txt
 
 # Same run with one tile copy left without its SPEF
