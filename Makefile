@@ -19,6 +19,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/reset.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 .PHONY: help
 help:
@@ -43,6 +44,7 @@ help:
 	@echo "make top-route        route the top and fill its rows"
 	@echo "make top-final        write the top's DEF, netlist, parasitics and GDS"
 	@echo "make top-groute       run the top's global route trial and count the spine's nets"
+	@echo "make handoff          write the GDS, LEF, Liberty, netlist, SPEF, SDC and scan chains of both levels to build/handoff"
 	@echo "make top-flow         run the top through the route trial and draw the floorplan and placement"
 
 # Continuous integration

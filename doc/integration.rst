@@ -1,0 +1,363 @@
+Integration notes
+=================
+
+Cashel-SFU is delivered as one hard block, ``cashel_sfu``, which holds
+eight copies of the hardened lane tile ``sfu_tile``, five 256x128 SRAMs
+(three row buffers and the gamma and beta stores) and one 128x64
+coefficient store. You place it as a single macro with its long side west
+to east. The input stream and ``clk`` enter at the west edge, the output
+stream leaves at the east edge, and the register port, ``clk_cfg``, the
+resets and scan use the north edge. Its size is given in the
+specification's floorplan table, and exactly in its abstract. What is seen
+at the ports is specified in *Interface*. This guide tells you how to use
+the hand-off views to place, power, clock and time the block in your chip.
+
+Figures come from the runs named beside them in the table of runs (*Runs*),
+on the layouts of commit 0c7bab3, whose tile layout is that of 16f9b63.
+Figures that are measured on a layout carry the mark [#layout]_.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from the checkout where they are not
+yet built and writes their views to ``build/handoff/``, one folder a level.
+``build/handoff/manifest.txt`` lists every file with its corner or mode,
+its size and checksum, the commit of the checkout and the layout folders
+that the views came from. The views are never committed. To hand off
+layouts that were kept elsewhere rather than build them, name their
+folders:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_TOP=build/snapshot/cashel_sfu HANDOFF_TILE=build/snapshot/sfu_tile
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File (NAME is ``cashel_sfu`` or ``sfu_tile``)
+     - Content
+   * - ``NAME.gds``
+     - Layout. The top's layout contains the tile's, and the SRAM cells in
+       it are empty.
+   * - ``NAME.lef``
+     - Abstract with the size, the signal and supply pins and the
+       blockages
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing model of the functional mode at SS (0.63 V, 100 C), TT
+       (0.7 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``NAME.v``
+     - Routed netlist, without taps and fillers
+   * - ``NAME.spef``
+     - Extracted parasitics of the level's own nets, for every corner
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - Constraints of the functional mode and of the scan shift mode
+   * - ``NAME_scan_chains.txt``
+     - Order of the flops on every scan chain
+
+Each timing model is written in a session that holds its corner alone, so
+that no corner borrows another's clock-to-output. It is written from the
+functional constraints without their ``set_driving_cell`` lines, so an arc
+from an input starts at the pin and your own timing counts your driver.
+The top's model of a corner is built on the tile's model of the same
+corner.
+
+The kit has one set of extraction rules, so each level has one SPEF, which
+you read at every corner. The top's SPEF holds the top's nets only. To time
+the block flat, read the top's netlist and SPEF and the tile's netlist, and
+read the tile's SPEF once for each of the instances ``u_tile0`` to
+``u_tile7``.
+
+The SDC files are the project's constraints of each mode, written on the
+routed layout. Each port budget counts from the mean clock arrival at the
+block's registers, so every ``set_input_delay`` and ``set_output_delay``
+names the register clock pin nearest that mean as its ``-reference_pin``.
+Read with the netlist and the SPEF, they give the same slacks as the
+project's own constraints.
+
+The top's netlist instantiates ``sfu_tile``, ``fakeram_256x128`` and
+``fakeram7_128x64`` without defining them. Read the tile's netlist beside
+it, and take the SRAMs' abstracts and timing views from the ASAP7 platform
+of the OpenROAD flow scripts.
+
+Pins and layers
+---------------
+
+Every signal pin lies on the die edge. The abstract blocks M1 to M9 over
+the whole die, except a strip along each edge with pins, as deep as the
+pins (0.084 um on M4, 0.070 um on M7 [#layout]_), so your wires reach every
+pin from outside. You cannot route over the block. M8 and M9 inside it
+carry its supply mesh alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 72
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Ports, in order
+   * - West
+     - M4
+     - 0.192 um
+     - From north to south: ``in_credit``, ``in_valid``, ``in_last``,
+       ``in_type[1:0]``, the ``in_data`` lanes 0 to 3, ``clk``, lanes 4 to
+       7. Each lane runs from its bit 15 to its bit 0, and ``clk`` stands
+       at the height of the spine between the two tile rows.
+   * - East
+     - M4
+     - 0.192 um
+     - From north to south: ``out_credit``, ``out_valid``, ``out_last``,
+       the ``out_data`` lanes 0 to 7, centred on the spine.
+   * - North
+     - M7
+     - 0.256 um
+     - Over the west region, from west to east: ``rst_n``, ``rst_cfg_n``,
+       ``clk_cfg``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_error``, ``cfg_rdata``. Over each
+       tile column, the ``scan_in`` and ``scan_out`` bits of its two
+       tiles. Over the middle of the tiles, the top's own chains and
+       ``scan_en``.
+
+The lanes keep the same order on both edges, so the stream buses of your
+upstream and downstream neighbours run straight into the block.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, and no power domain. Its supply
+pins are the M9 straps of its mesh, 1.6 um wide and running the full
+height of the core. Each rail has five straps 50 um apart, and the two
+rails alternate every 25 um (VDD centred at x = 31.366 um + k * 50 um, VSS
+at x = 56.366 um + k * 50 um, k = 0 to 4 [#layout]_). The M8 straps of each
+rail cross them every 25 um, and the mesh reaches the tiles' M6 straps through M7 and the
+SRAMs' M4 pins through M5.
+
+The plan feeds the mesh from bumps on a 50 um pitch for each rail, VDD and
+VSS in a checkerboard, each 16 um pad over one of its rail's straps.
+``make top-floorplan`` writes the feed points of that bump map to
+``build/cashel_sfu/supply_points.toml``. Your bump map over the block must
+be at least that dense, with every bump over a strap of its rail.
+
+The static IR-drop limit is 3% per rail for the block, shared as 1% inside
+the tile and 2% at the top. It counts from the M9 straps down, so the drop
+in your package and bumps comes on top of it and must fit the chip's own
+budget. The measured figures are below. Note that the top's drop was
+computed with every M9 strap fed along its whole length, not at the bump
+points, so a map at exactly 50 um may read higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Static drop, top
+     - 1.72% on VSS, 1.09% on VDD [#layout]_
+     - ``top_signoff``
+   * - Static drop, tile
+     - 0.06% [#layout]_
+     - ``tile_signoff_pass``
+   * - Power on the bench workload, typical corner
+     - 23.9 mW, of it 14.5 mW in the six SRAMs [#layout]_
+     - ``top_signoff_pass``, ``top_signoff``
+
+Clocks
+------
+
+``clk`` enters at the west edge at the height of the spine. A trunk takes
+it to the middle of the spine, and from there an equal-length tree feeds
+the clock pins of the eight tiles. The top's registers and the SRAMs are
+balanced to the tiles' own insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Insertion delay of ``clk``
+     - 325 ps at SS, 197 ps at FF [#layout]_
+     - ``top_signoff``
+   * - Mean arrival at the registers, SS
+     - 317.1 ps at the tiles', 321.5 ps at the top's [#layout]_
+     - ``top_route``
+   * - Skew within ``clk``, both levels flat
+     - 59.7 ps at SS, 43.2 ps at FF, against 100 ps [#layout]_
+     - ``flat_timing``
+   * - Port skew
+     - 29.2 ps, against 58.8 ps [#layout]_
+     - ``top_signoff``
+
+Because every port budget counts from the mean arrival at the block's
+registers, your registers on the other side of a port must be clocked at
+that time too. Your tree must therefore reach the block's ``clk`` pin about
+one insertion delay ahead of the neighbours' registers. The timing models
+carry the insertion delay as the minimum and maximum clock-tree path of
+``clk``, so a chip timed with them sees it. With the netlists, time the
+block with propagated clocks on its routed tree.
+
+``clk_cfg`` enters at the north edge among the register port's pins. It
+has its own tree, which is not balanced to ``clk``. The clocks are
+asynchronous and every crossing between them is synchronized inside the
+block, so you need not relate them.
+
+Port budgets
+------------
+
+The constraints give each port a share of the clock period outside the
+block, measured from the mean clock arrival at the block's registers. They
+assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every
+output drives 4 fF. Both modes use 35 ps of setup and 8 ps of hold
+uncertainty and derate every cell and wire by 5% early and late. In shift
+mode both clocks run at 10 ns, and the stream and register ports keep the
+budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - Interface
+     - Ports
+     - Clock
+     - Time outside the block
+   * - West stream
+     - ``in_valid``, ``in_type``, ``in_last``, ``in_data``
+     - ``clk``
+     - input delay 470 ps at most, 0 ps at least
+   * - West stream
+     - ``in_credit``
+     - ``clk``
+     - output delay 530 ps at most, 0 ps at least
+   * - East stream
+     - ``out_valid``, ``out_last``, ``out_data``
+     - ``clk``
+     - output delay 530 ps at most, 0 ps at least
+   * - East stream
+     - ``out_credit``
+     - ``clk``
+     - input delay 470 ps at most, 0 ps at least
+   * - Register port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``clk_cfg``
+     - input delay 4 ns at most, 0 ns at least
+   * - Register port
+     - ``cfg_ack``, ``cfg_error``, ``cfg_rdata``
+     - ``clk_cfg``
+     - output delay 4 ns at most, 0 ns at least
+   * - Scan, shift mode
+     - ``scan_in[140:0]``, ``scan_out[140:0]``
+     - ``clk``
+     - 4 ns each way at most, 0 ns at least
+   * - Scan, shift mode
+     - ``scan_in[141]``, ``scan_out[141]``
+     - ``clk_cfg``
+     - 4 ns each way at most, 0 ns at least
+   * - Resets
+     - ``rst_n``, ``rst_cfg_n``
+     - none
+     - asserted asynchronously, no budget outside
+
+``scan_en`` is held by case analysis in each mode and has no budget. Inside
+the block a reset has at most 1.176 ns from its pin to the synchronizers,
+which keeps its assertion within one ``clk`` cycle.
+
+Resets and the stream neighbours
+--------------------------------
+
+``rst_n`` is also the reset of both stream links, so drive it to the block
+and to the link logic of your upstream and downstream neighbours from one
+source. Both resets are asserted asynchronously, must stay low for at
+least 40 ns. *Interface*, section Resets, gives what each reset alone
+does.
+
+At power-up, or after any ``rst_n``, bring the links up in this order:
+
+#. Assert ``rst_n`` to the block and both neighbours together. While it is
+   low the block holds ``in_credit`` and ``out_valid`` low, and neither
+   link holds a credit.
+#. Release ``rst_n`` to the block no later than to the downstream
+   neighbour. The downstream neighbour must return its first credit on the
+   fourth rising edge of ``clk`` at which the block samples ``rst_n`` high,
+   or later, because a credit returned earlier is lost (*Interface*,
+   section Output stream).
+#. The upstream neighbour sends its first word only at the first credit
+   that the block returns. The block returns its 8 credits once it has
+   copied the settings into the compute domain (*Interface*, section Input
+   stream).
+
+The coefficient store and the tiles' copies have no reset. After power-up
+you must load them through the register port before the first row
+(*Interface*, section Coefficient store), and they then keep their
+contents through both resets.
+
+Scan
+----
+
+The block has 142 scan chains, each of at most 450 flops, and no chain
+leaves its tile or its clock domain. Chains 16k to 16k + 15 are those of
+tile k (16 chains of 179 or 180 flops), chains 128 to 140 are the top's on
+``clk`` (400 or 401 flops) and chain 141 is the top's on ``clk_cfg`` (252
+flops) [#layout]_. All 142 shifted clean on the routed top with its eight
+tiles (``make top-scan`` on 0c7bab3).
+
+In shift mode you hold ``scan_en`` high and run both clocks at 10 ns.
+``scan_en`` also drives the test enable of every clock gate, so every
+gated register shifts. A load takes as many cycles as the longest chain.
+The scan flops have only an inverting output, so a chain of n flops
+inverts its data n times. ``NAME_scan_chains.txt`` lists each chain's flops
+from its input, and the tile's file counts its chains from 0 within the
+tile. In functional mode ``scan_en`` must be held low, and capture is timed
+in that mode.
+
+Hold left to you
+----------------
+
+The views close hold inside the block at every corner. These checks are
+yours:
+
+- Every path into an input pin, at FF. A minimum input delay of 0 ps
+  means that the block has no hold margin to give away outside it. The
+  timing models give the hold requirement at each input against the
+  block's ``clk`` pin, and your driver is not in them.
+- Every path from an output pin into your registers. A minimum output
+  delay of 0 ps is all that the block promises, and the models give the
+  earliest output against the ``clk`` pin.
+- Shift mode. No timing model of shift mode is delivered, so time the scan
+  ports flat with the netlists, the SPEF and ``NAME.shift.sdc``.
+- The scan ports in functional mode. Their setup is not checked there,
+  because the chains carry nothing, but the models still have setup arcs
+  to ``scan_out``, because the model writer leaves out exceptions that end
+  at a pin. Declare the same false path in your constraints, or treat
+  those arcs as a bound that is too tight.
+
+The resets need no hold check, because their assertion is asynchronous
+and their release is synchronized in each domain.
+
+Hold inside the block is thin at FF: +9.1 ps at the top alone
+(``top_signoff_pass``) and +7.2 ps with both levels timed flat
+(``flat_timing``) [#layout]_.
+
+Estimates and what was not checked
+----------------------------------
+
+The SRAMs have one typical timing view and no layout in the platform. The
+top's timing carries a 10% derate on them at every corner, so the top's
+slacks, its timing models, its power and its IR drop are estimates. The
+tile holds no SRAM and rests on none of this. The top's layout holds the
+SRAMs as empty cells, so before tape-out you must merge the real SRAM
+layouts into it, and time the block again with their own views at each
+corner. The design-rule and layout-versus-schematic checks of the block did
+not cover the SRAMs' contents.
+
+``make handoff`` checks every file that it writes: the design that each
+file names, the corner of each timing model, the top cell of each layout
+and the tile's layout inside the top's, and the chain records. The
+constraints it writes were read again on the layouts of 0c7bab3 and gave
+the flow's slacks, and OpenSTA read all six timing models without a
+warning. No chip-level placement or routing has yet been made with the
+abstract, and no timing model has been compared with flat timing of the
+same layout.
+
+.. [#layout] Measured on the layouts of commit 0c7bab3 in the run named,
+   and measured again with each new layout.
