@@ -278,16 +278,35 @@ def area_um2(design, box):
     return (box[2] - box[0]) * (box[3] - box[1]) / design["units"] ** 2
 
 
+def master_area_um2(masters, component):
+    master = masters[component["master"]]
+    return master["width"] * master["height"]
+
+
 # Cells, split into standard cells and blocks
-def split_cells(design, masters, report):
+# Before placement only the macros, tiles and physical cells must have a place.
+def split_cells(design, masters, report, stage):
     missing = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
     report.check("lef/masters", not missing,
                  f"{len(missing)} masters of the DEF are in no LEF" + (f": {', '.join(missing[:5])}" if missing else ""))
-    unplaced = [n for n, c in design["components"].items() if c["x"] is None]
-    report.check("placement/placed", not unplaced,
-                 f"{len(unplaced)} of {len(design['components'])} instances are not placed"
-                 + (f": {', '.join(unplaced[:5])}" if unplaced else ""))
-    if missing or unplaced:
+    if missing:
+        return None
+    if stage == "floorplan":
+        fixed = {n: c for n, c in design["components"].items()
+                 if masters[c["master"]]["class"].startswith(("BLOCK", "RING"))
+                 or masters[c["master"]]["class"] in PHYSICAL_CLASSES}
+        unplaced = [n for n, c in fixed.items() if c["x"] is None]
+        waiting = sum(1 for c in design["components"].values() if c["x"] is None)
+        report.check("placement/fixed", fixed and not unplaced,
+                     f"{len(fixed) - len(unplaced)} of {len(fixed)} macros, tiles and physical cells placed, "
+                     f"{waiting - len(unplaced)} standard cells left to the placer"
+                     + (f"; without a place: {', '.join(unplaced[:5])}" if unplaced else ""))
+    else:
+        unplaced = [n for n, c in design["components"].items() if c["x"] is None]
+        report.check("placement/placed", not unplaced,
+                     f"{len(unplaced)} of {len(design['components'])} instances are not placed"
+                     + (f": {', '.join(unplaced[:5])}" if unplaced else ""))
+    if unplaced:
         return None
     cells = {}
     blocks = {}
@@ -300,12 +319,12 @@ def split_cells(design, masters, report):
     return cells, blocks
 
 
-def check_utilization(report, key, measured, target, setting):
+def check_utilization(report, key, stage, measured, target, setting):
     report.check(f"{key}/setting", setting is not None and abs(setting - target) < 0.05,
                  f"the flow sets {setting if setting is None else format(setting, '.1f') + '%'}, the target is {target:.0f}%")
     low = target - UTILIZATION_TOLERANCE
     high = target + UTILIZATION_TOLERANCE
-    report.check(f"{key}/placed", low <= measured <= high,
+    report.check(f"{key}/{stage}", low <= measured <= high,
                  f"{measured:.1f}% against the target {target:.0f}% (allowed {low:.0f} to {high:.0f}%)")
 
 
@@ -370,13 +389,13 @@ def check_chains(report, level, design, chains_path, count):
 
 
 def check_tile(report, design, masters, sites, settings, arguments):
-    split = split_cells(design, masters, report)
+    split = split_cells(design, masters, report, arguments.stage)
     if split is None:
         return
     cells, blocks = split
     core = core_box(design, sites)
-    cell_area = sum(area_um2(design, component_box(design, masters, c)) for c in cells.values())
-    check_utilization(report, "tile/utilization", 100.0 * cell_area / area_um2(design, core),
+    cell_area = sum(master_area_um2(masters, c) for c in cells.values())
+    check_utilization(report, "tile/utilization", arguments.stage, 100.0 * cell_area / area_um2(design, core),
                       TILE_UTILIZATION, settings.get("utilization"))
 
     report.check("tile/macros", not blocks, f"{len(blocks)} macros in the tile")
@@ -388,8 +407,9 @@ def check_tile(report, design, masters, sites, settings, arguments):
                  + (f"; elsewhere: {', '.join(wrong[:5])}" if wrong else ""))
 
     check_layers(report, "tile", design, settings, TILE_TOP_LAYER)
-    check_chains(report, "tile", design, arguments.chains,
-                 package_value(arguments.package, "TILE_SCAN_CHAINS"))
+    if arguments.stage == "placed":
+        check_chains(report, "tile", design, arguments.chains,
+                     package_value(arguments.package, "TILE_SCAN_CHAINS"))
 
 
 def expected_side(name):
@@ -408,7 +428,7 @@ def find_instance(components, prefix):
 
 
 def check_top(report, design, masters, sites, settings, arguments):
-    split = split_cells(design, masters, report)
+    split = split_cells(design, masters, report, arguments.stage)
     if split is None:
         return
     cells, blocks = split
@@ -421,9 +441,9 @@ def check_top(report, design, masters, sites, settings, arguments):
     tiles = {name: c for name, c in blocks.items() if c["master"] == "sfu_tile"}
     rams = {name: c for name, c in blocks.items() if c["master"] != "sfu_tile"}
     tile_area = sum(area_um2(design, component_box(design, masters, c)) for c in tiles.values())
-    used = sum(area_um2(design, component_box(design, masters, c)) for c in list(cells.values()) + list(rams.values()))
+    used = sum(master_area_um2(masters, c) for c in list(cells.values()) + list(rams.values()))
     free = area_um2(design, core) - tile_area
-    check_utilization(report, "top/utilization", 100.0 * used / free if free > 0 else 0.0,
+    check_utilization(report, "top/utilization", arguments.stage, 100.0 * used / free if free > 0 else 0.0,
                       TOP_UTILIZATION, settings.get("utilization"))
 
     # Macro places and orientations
@@ -476,7 +496,7 @@ def check_top(report, design, masters, sites, settings, arguments):
                  for name, b in ((n, component_box(design, masters, c)) for n, c in blocks.items())]
         inside = []
         for name, component in design["components"].items():
-            if name in blocks:
+            if name in blocks or component["x"] is None:
                 continue
             box = component_box(design, masters, component)
             for block, keep in grown:
@@ -501,13 +521,16 @@ def check_top(report, design, masters, sites, settings, arguments):
                  + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
 
     check_layers(report, "top", design, settings, TOP_TOP_LAYER)
-    check_chains(report, "top", design, arguments.chains, package_value(arguments.package, "TOP_SCAN_CHAINS"))
+    if arguments.stage == "placed":
+        check_chains(report, "top", design, arguments.chains, package_value(arguments.package, "TOP_SCAN_CHAINS"))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a level's floorplan or placement to its floorplan and scan targets.")
     parser.add_argument("--level", choices=("tile", "top"), required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed",
+                        help="floorplan: the standard cells need no place yet, and the chains are not checked")
+    parser.add_argument("--def", dest="def_file", required=True, help="the stage's DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--settings", nargs="+", required=True, help="the level's flow scripts")
     parser.add_argument("--chains", help="chain record of the scan stitching: chain position instance")
@@ -517,7 +540,9 @@ def main():
 
     report = Report(read_pending(arguments.pending))
     try:
-        print(f"check_floorplan: {arguments.level} from {arguments.def_file}", flush=True)
+        print(f"check_floorplan: {arguments.level} at the {arguments.stage} stage from {arguments.def_file}", flush=True)
+        if arguments.stage == "floorplan":
+            print("check_floorplan: scan chains are stitched after placement and not checked here", flush=True)
         masters, sites = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
         settings = read_settings(arguments.settings)

@@ -48,25 +48,36 @@ model_tests() {
 }
 
 # Regenerate the case files apart and compare them with the committed ones
+# The check inputs have a folder and a generator of their own, next to files written by hand.
 cases_current() {
   local fresh
+  local status=0
   fresh=$(mktemp -d)
-  python3 model/gen_cases.py --out "$fresh" || return 1
-  diff -r -q "$fresh" tests/cases
-  local status=$?
-  rm -rf "$fresh"
-  if [[ $status -ne 0 ]]; then
+  python3 model/gen_cases.py --out "$fresh/bench" || status=1
+  if ! diff -r -q --exclude=checks "$fresh/bench" tests/cases; then
     echo "ci: tests/cases differs from what model/gen_cases.py writes"
+    status=1
   fi
+
+  python3 tests/cases/checks/make_inputs.py --out "$fresh/checks" || status=1
+  local file
+  for file in "$fresh"/checks/*; do
+    if ! cmp -s "$file" "tests/cases/checks/${file##*/}"; then
+      echo "ci: tests/cases/checks/${file##*/} differs from what make_inputs.py writes"
+      status=1
+    fi
+  done
+  rm -rf "$fresh"
   return $status
 }
 
 own_check_tests() {
-  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py
+  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py
 }
 
 top_bench() {
-  signoff_step build/ci/top_bench.log signoff/cashel_sfu.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+  signoff_step build/ci/top_bench.log signoff/cashel_sfu.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_top
 }
 
 tile_design() {
@@ -105,6 +116,20 @@ tile_floorplan() {
     --pending tb/pending
 }
 
+# Build the top's floorplan and hold it to the floorplan targets
+# Its cells have no place yet, so utilization counts the synthesized cells and the chains wait for placement.
+top_floorplan() {
+  local top_out
+  top_out=$(make_var TOP_BUILD)
+  make top-floorplan || return 1
+  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$top_out"/reports/floorplan.log || return 1
+  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$top_out"/floorplan.def \
+    --lef "$LEF_DIR"/asap7_tech_1x_201209.lef "$LEF_DIR"/asap7sc7p5t_28_L_1x_220121a.lef \
+    "$LEF_DIR"/asap7sc7p5t_28_SL_1x_220121a.lef "$LEF_DIR"/asap7sc7p5t_28_R_1x_220121a.lef \
+    "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$(make_var TILE_LEF)" \
+    --settings flow/common/*.tcl flow/top/*.tcl --pending tb/pending
+}
+
 # Shift through every chain of the routed tile, and see a broken chain fail
 tile_scan() {
   make tile-scan && make tile-scan-break
@@ -133,6 +158,7 @@ step tile_equiv tile_equiv
 step tile_early tile_early
 step top_early top_early
 step tile_floorplan tile_floorplan
+step top_floorplan top_floorplan
 step tile_scan tile_scan
 step reset_check reset_check
 step slvt slvt

@@ -7,7 +7,7 @@ import sys
 import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FAULTS = os.path.join(ROOT, "tests", "faults")
+INPUTS = os.path.join(ROOT, "tests", "cases", "checks")
 
 
 def run(script, *arguments):
@@ -17,17 +17,22 @@ def run(script, *arguments):
     return result
 
 
-def fault(name):
-    return os.path.join(FAULTS, name)
+def input_file(name):
+    return os.path.join(INPUTS, name)
 
 
 def floorplan(level, layout, settings=None, chains=None, pending=None):
-    arguments = ["--level", level, "--def", fault(layout), "--lef", fault("tiny.lef"),
-                 "--settings", fault(settings or f"{level}_settings.tcl"),
-                 "--chains", fault(chains or f"{level}_chains.txt"), "--package", fault("tiny_pkg.sv")]
+    arguments = ["--level", level, "--def", input_file(layout), "--lef", input_file("tiny.lef"),
+                 "--settings", input_file(settings or f"{level}_settings.tcl"),
+                 "--chains", input_file(chains or f"{level}_chains.txt"), "--package", input_file("tiny_pkg.sv")]
     if pending:
         arguments += ["--pending", pending]
     return run("check_floorplan.py", *arguments)
+
+
+def top_floorplan_stage(layout):
+    return run("check_floorplan.py", "--level", "top", "--stage", "floorplan", "--def", input_file(layout),
+               "--lef", input_file("tiny.lef"), "--settings", input_file("top_settings.tcl"), "--package", input_file("tiny_pkg.sv"))
 
 
 # Floorplan check
@@ -61,10 +66,38 @@ def test_floorplan_fails_on_a_missing_layout():
 
 
 def test_floorplan_fails_without_a_chain_record():
-    result = run("check_floorplan.py", "--level", "tile", "--def", fault("tile.def"), "--lef", fault("tiny.lef"),
-                 "--settings", fault("tile_settings.tcl"), "--package", fault("tiny_pkg.sv"))
+    result = run("check_floorplan.py", "--level", "tile", "--def", input_file("tile.def"), "--lef", input_file("tiny.lef"),
+                 "--settings", input_file("tile_settings.tcl"), "--package", input_file("tiny_pkg.sv"))
     assert result.returncode == 1
     assert "FAIL  floorplan/tile/chains/record:" in result.stdout
+
+
+# Top floorplan before placement
+def test_top_floorplan_stage_passes_without_placed_logic():
+    result = top_floorplan_stage("top_floorplan.def")
+    assert result.returncode == 0
+    assert "PASS  floorplan/placement/fixed: 16 of 16 macros, tiles and physical cells placed, 168 standard" \
+        in result.stdout
+    assert "PASS  floorplan/top/utilization/floorplan:" in result.stdout
+    assert "chains/" not in result.stdout
+    assert " 0 failed" in result.stdout
+
+
+@pytest.mark.parametrize("layout, key", [
+    ("top_floorplan_tile_unplaced.def", "placement/fixed"),
+    ("top_floorplan_crowded.def", "top/utilization/floorplan"),
+    ("top_floorplan_gamma_flipped.def", "top/macros/u_gamma"),
+])
+def test_top_floorplan_stage_fails_on_a_fault(layout, key):
+    result = top_floorplan_stage(layout)
+    assert result.returncode == 1
+    assert f"FAIL  floorplan/{key}:" in result.stdout
+
+
+def test_top_floorplan_fails_as_a_placed_layout():
+    result = floorplan("top", "top_floorplan.def")
+    assert result.returncode == 1
+    assert "FAIL  floorplan/placement/placed: 168 of 184 instances are not placed" in result.stdout
 
 
 def test_floorplan_keeps_a_listed_miss_open(tmp_path):
@@ -77,7 +110,7 @@ def test_floorplan_keeps_a_listed_miss_open(tmp_path):
 
 # Flow log check
 def test_logs_pass_when_clean():
-    result = run("check_flow_logs.py", "--done", "^stage: saved", fault("flow_clean.txt"))
+    result = run("check_flow_logs.py", "--done", "^stage: saved", input_file("flow_clean.txt"))
     assert result.returncode == 0
     assert "PASS" in result.stdout
 
@@ -90,24 +123,24 @@ def test_logs_pass_when_clean():
     ("no_such.txt", "missing"),
 ])
 def test_logs_fail_on_a_fault(log, finding):
-    result = run("check_flow_logs.py", "--done", "^stage: saved", fault(log))
+    result = run("check_flow_logs.py", "--done", "^stage: saved", input_file(log))
     assert result.returncode == 1
     assert f"{finding}:" in result.stdout
 
 
 # SLVT share check
 def test_slvt_share_passes_under_the_limit():
-    result = run("check_slvt.py", fault("slvt_light.v"))
+    result = run("check_slvt.py", input_file("slvt_light.v"))
     assert result.returncode == 0
     assert "1 of 5 standard cells are SLVT, 20.0%" in result.stdout
 
 
 def test_slvt_share_fails_over_the_limit():
-    result = run("check_slvt.py", fault("slvt_heavy.v"))
+    result = run("check_slvt.py", input_file("slvt_heavy.v"))
     assert result.returncode == 1
     assert result.stdout.startswith("FAIL")
 
 
 def test_slvt_share_fails_without_cells():
-    result = run("check_slvt.py", fault("tiny.lef"))
+    result = run("check_slvt.py", input_file("tiny.lef"))
     assert result.returncode == 1
