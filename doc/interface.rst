@@ -210,8 +210,10 @@ credit.
 
 The downstream neighbour must not return its first credit before the
 fourth rising edge of ``clk`` at which ``rst_n`` is sampled high, because
-the block's counter leaves reset through a synchronizer. A credit returned
-earlier is lost.
+the block's counter leaves reset through a two-flop synchronizer, whose
+release can move by one edge. In simulation a credit returned at the first
+or second of these edges is lost, and one returned at the third is
+counted.
 
 A data row of W words produces exactly W result words, in the order of the
 input, the last with ``out_last``. Rows leave in the order in which they
@@ -329,6 +331,10 @@ An access is refused with ``cfg_error`` high, and writes nothing, when:
   infinite or NaN value;
 - it writes ``COEF_DATA_HI`` while the compute domain is in reset.
 
+A ``COEF_DATA_HI`` write that meets ``rst_n`` while it is in progress is
+either acknowledged without error, with its word in the store and in every
+tile's copy, or refused with ``cfg_error``, having written nothing.
+
 Denormal epsilon values are accepted, read back as written, and taken as
 zero. ``MODE`` keeps bit 0 and ``COEF_INDEX`` bits 6:0 of a write, and a
 ``STATUS`` write touches bits 2:0 only. ``COEF_DATA_LO`` and
@@ -406,7 +412,13 @@ Requests that meet
      - Rows in flight complete with the settings they started with. The
        register file returns to its reset values, which are then copied to
        the compute domain like a write. An access in progress is dropped
-       without ``cfg_ack``.
+       without ``cfg_ack``. A dropped settings write may already have
+       reached the compute domain, and then applies to the rows whose first
+       word is accepted before the reset values arrive. A dropped
+       coefficient load may already have written its word to the store and
+       to every tile's copy. ``STATUS`` events that are crossing, or raised,
+       while ``rst_cfg_n`` is low are lost, and ``STATUS`` keeps its bits
+       through ``rst_n`` alone.
    * - First access after a reset
      - The first ``clk_cfg`` cycle after ``rst_cfg_n`` is released may carry
        a request. The first input word may be sent at the first returned

@@ -386,6 +386,13 @@ once the row has arrived completely and the previous replay has ended. The
 latency of a data row is therefore counted from the later of its last word
 in and the end of that work, as the interface document defines.
 
+The throughput of one row every 256 cycles and the bound of 64 cycles hold
+while output credits allow, that is, while the block holds at least one
+output credit in every cycle from the first word in of the row, or of the
+earliest of the three rows before it that are still in the block, to the
+row's first word out. A row that meets a cycle without a credit is frozen
+for as long as the credits stay away.
+
 Resets
 ------
 

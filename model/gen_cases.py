@@ -31,6 +31,22 @@ STATUS_SETTLE_CYCLES = 200
 # Let the feeder start every queued row before a mid-stream coefficient load
 ROW_START_CYCLES = 64
 
+# Probe lines of the reset sweep
+PROBE_OUTPUT = 1
+PROBE_INPUT = 2
+PROBE_COEFFICIENT = 3
+PROBE_LENGTH = 4
+
+# Probe row variants, in the order the testbench numbers them
+VARIANTS = (
+    ("softmax", sfu.MODE_SOFTMAX, sfu.LENGTH_RESET, False),
+    ("softmax, replaced segment", sfu.MODE_SOFTMAX, sfu.LENGTH_RESET, True),
+    ("layer norm", sfu.MODE_LAYER_NORM, sfu.LENGTH_RESET, False),
+    ("layer norm, short length", sfu.MODE_LAYER_NORM, 13, False),
+)
+PROBE_SEGMENT = 5
+PROBE_C0_STEP = 2048
+
 
 def package_segments():
     path = os.path.join(REPO_DIR, "rtl", "sfu_pkg.sv")
@@ -56,6 +72,7 @@ class Case:
         self.random = random.Random(seed)
         self.events = []
         self.outputs = []
+        self.probe = None
 
     # Record events
 
@@ -152,6 +169,13 @@ class Case:
         rows = sum(1 for _, last in self.outputs if last)
         print(f"case {self.name}: {len(self.events)} events, {len(self.outputs)} output words, "
               f"{rows} output rows")
+        if self.probe is not None:
+            probe_path = os.path.join(directory, f"{self.name}.probe.hex")
+            with open(probe_path, "w") as handle:
+                handle.write(HEADER + "\n")
+                for line in self.probe + [0]:
+                    handle.write(f"{line:036x}\n")
+            print(f"case {self.name}: {len(self.probe)} probe lines")
 
 
 # Choose values with the model
@@ -736,6 +760,68 @@ def case_reset(case, table):
     case.row(case.gauss(64, 1.0))
     case.drain()
 
+def probe_outputs(case, words, mode, length, segment_word=None, row_type=sfu.TYPE_DATA):
+    """Run the probe row through a copy of the case's model with one set of settings."""
+    model = copy.deepcopy(case.model)
+    model.register_write(sfu.ADDR_MODE, mode)
+    model.register_write(sfu.ADDR_LENGTH, length)
+    if segment_word is not None:
+        model.register_write(sfu.ADDR_COEF_INDEX, PROBE_SEGMENT)
+        model.register_write(sfu.ADDR_COEF_DATA_LO, segment_word & 0xFFFFFFFF)
+        model.register_write(sfu.ADDR_COEF_DATA_HI, segment_word >> 32)
+    outputs = []
+    for index, data in enumerate(words):
+        outputs += model.stream_word(data, row_type, index == len(words) - 1)
+    return outputs
+
+
+def case_reset_transfers(case, table):
+    case.load_coefficients(table)
+    case.drain()
+    segments = case.model.segments
+    width = 10 - (segments.bit_length() - 1)
+
+    # Give every lane an element in the replaced segment, so that a tile left with the other copy shows
+    leaders = []
+    for _ in range(sfu.LANES):
+        while True:
+            bits = bf16(case.random.uniform(-3.0, 3.0))
+            t, _ = sfu.softmax_t(sfu.decode_bf16(bits))
+            if ((t & 1023) >> width) == PROBE_SEGMENT:
+                break
+        leaders.append(bits)
+    elements = leaders + case.gauss(sfu.LANES, 1.0)
+    words = [sfu.pack_word(elements[:sfu.LANES]), sfu.pack_word(elements[sfu.LANES:])]
+
+    # Raise c0 of the segment, which moves every exp2 value in it by about 5%
+    standard = table[PROBE_SEGMENT]
+    replaced = (standard & ~0xFFFF) | min((standard & 0xFFFF) + PROBE_C0_STEP, 0xFFFF)
+
+    # Work out each variant, and check that any two differ and that the segment shows in every lane
+    variants = []
+    for name, mode, length, new_segment in VARIANTS:
+        variants.append(probe_outputs(case, words, mode, length, replaced if new_segment else None))
+    for first in range(len(variants)):
+        for second in range(first + 1, len(variants)):
+            if variants[first] == variants[second]:
+                raise SystemExit(f"case {case.name}: probe variants {first} and {second} agree")
+    for lane in range(sfu.LANES):
+        if all(((old >> (16 * lane)) & 0xFFFF) == ((new >> (16 * lane)) & 0xFFFF)
+               for (old, _), (new, _) in zip(variants[0], variants[1])):
+            raise SystemExit(f"case {case.name}: the replaced segment does not show in lane {lane}")
+    if probe_outputs(case, words, sfu.MODE_SOFTMAX, sfu.LENGTH_RESET, row_type=sfu.TYPE_RESERVED) != variants[0]:
+        raise SystemExit(f"case {case.name}: a reserved row differs from a data row")
+
+    # Write the probe lines
+    case.probe = []
+    for index, data in enumerate(words):
+        case.probe.append((PROBE_INPUT << 140) | (int(index == len(words) - 1) << 130) | data)
+    for number, outputs in enumerate(variants):
+        for data, last in outputs:
+            case.probe.append((PROBE_OUTPUT << 140) | (number << 136) | (int(last) << 128) | data)
+    case.probe.append((PROBE_COEFFICIENT << 140) | (PROBE_SEGMENT << 128) | (standard << 64) | replaced)
+    case.probe.append((PROBE_LENGTH << 140) | VARIANTS[3][2])
+
 
 CASES = [
     ("workload", case_workload, 11),
@@ -747,6 +833,7 @@ CASES = [
     ("special", case_special, 17),
     ("registers", case_registers, 18),
     ("reset", case_reset, 19),
+    ("reset_transfers", case_reset_transfers, 20),
 ]
 
 

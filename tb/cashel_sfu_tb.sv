@@ -115,6 +115,10 @@ module cashel_sfu_tb;
   bit drive_junk;
   bit credit_noise;
   int noise_quarters;
+  int hold_phase_base;
+  int hold_phase_spread;
+  int free_phase_base;
+  int free_phase_spread;
   int downstream_buffer;
   int first_credit_delay;
   bit single_first_credit;
@@ -150,6 +154,7 @@ module cashel_sfu_tb;
 
   // Errors
   int error_count;
+  int error_limit;
   bit run_finished;
 
   task automatic finish_fail(string reason);
@@ -161,7 +166,7 @@ module cashel_sfu_tb;
   task automatic report_error(string message);
     error_count++;
     $display("[%0.1f ns] ERROR: %s", $realtime, message);
-    if (error_count >= ERROR_LIMIT) begin
+    if (error_count >= error_limit) begin
       finish_fail($sformatf("stopped after %0d errors", error_count));
     end
   endtask
@@ -197,11 +202,35 @@ module cashel_sfu_tb;
   int row_prev_data [ROW_MAX];
   bit row_blocked_before [ROW_MAX];
   int row_epoch [ROW_MAX];
+  int row_mode [ROW_MAX];
   int row_barrier [ROW_MAX];
   int row_count;
   int data_row_count;
   int output_row [OUTPUT_MAX];
   int output_position [OUTPUT_MAX];
+
+  // Probe rows of the reset sweep
+  localparam int VARIANTS = 4;
+  localparam int VARIANT_SOFTMAX = 0;
+  localparam int VARIANT_REPLACED = 1;
+  localparam int VARIANT_LAYER_NORM = 2;
+  localparam int VARIANT_SHORT = 3;
+  localparam int PROBE_LINES = 64;
+
+  logic [143:0] probe_lines [PROBE_LINES];
+  logic [127:0] probe_input [2];
+  logic [127:0] variant_data [VARIANTS][2];
+  logic variant_last [VARIANTS][2];
+  logic [6:0] probe_segment;
+  logic [63:0] segment_word [2];
+  int probe_short_length;
+  int row_variants [ROW_MAX];
+  int row_variants_left [ROW_MAX];
+  bit row_lost [ROW_MAX];
+  bit credits_in_reset;
+  bit credit_third_edge;
+  string credit_note;
+  bit hold_request_in_reset;
 
   function automatic string case_path(string suffix);
     return {cases_dir, "/", case_name, suffix};
@@ -338,6 +367,8 @@ module cashel_sfu_tb;
             row_blocked_before[row] = blocked;
             row_epoch[row] = epoch;
             row_barrier[row] = barrier;
+            row_variants[row] = 0;
+            row_mode[row] = int'(mode[0]);
             case (event_value[129:128])
               2'b01: row_kind[row] = KIND_GAMMA;
               2'b10: row_kind[row] = KIND_BETA;
@@ -546,6 +577,21 @@ module cashel_sfu_tb;
 
   int latency_worst;
   int latency_rows;
+
+  // Figures of each mode
+  localparam int LATENCY_BINS = 128;
+  int mode_rows [2];
+  int mode_latency_worst [2];
+  int mode_latency_count [2][LATENCY_BINS];
+  int mode_arrival_worst [2];
+  int mode_arrival_count [2][LATENCY_BINS];
+  int mode_pairs [2];
+  longint mode_pair_total [2];
+  int mode_pair_worst [2];
+  int withheld_rows;
+  int withheld_latency_worst;
+  int withheld_pairs;
+  int withheld_pair_worst;
   longint pair_cycles_total;
   int pair_count;
   int pair_worst;
@@ -584,6 +630,7 @@ module cashel_sfu_tb;
     int previous;
     string origin;
     string kind;
+    int arrival;
     row_first_out[row] = cycle;
     row_seen_out_first[row] = 1;
     row_free[row] = credits_were_free(row);
@@ -627,13 +674,37 @@ module cashel_sfu_tb;
       if (row_latency[row] > latency_worst) begin
         latency_worst = row_latency[row];
       end
+      mode_rows[row_mode[row]]++;
+      if (row_latency[row] > mode_latency_worst[row_mode[row]]) begin
+        mode_latency_worst[row_mode[row]] = row_latency[row];
+      end
+      mode_latency_count[row_mode[row]][(row_latency[row] < LATENCY_BINS) ? row_latency[row] : LATENCY_BINS - 1]++;
+
+      // Keep the delay from the row's own last word as well, which back-to-back rows hide behind the row before
+      arrival = int'(cycle - row_last_in[row]);
+      if (arrival > mode_arrival_worst[row_mode[row]]) begin
+        mode_arrival_worst[row_mode[row]] = arrival;
+      end
+      mode_arrival_count[row_mode[row]][(arrival < LATENCY_BINS) ? arrival : LATENCY_BINS - 1]++;
+    end else begin
+      withheld_rows++;
+      if (row_latency[row] > withheld_latency_worst) begin
+        withheld_latency_worst = row_latency[row];
+      end
       if (row_latency[row] > LATENCY_BOUND) begin
         report_error($sformatf("row %0d: latency %0d cycles with credits available, bound %0d, first out %0d, reference %0d from%s",
                                row, row_latency[row], LATENCY_BOUND, cycle, start, origin));
       end
     end
 
-    // Row interval of a free back-to-back pair
+    // Row interval of a back-to-back pair
+    if (row > 0 && previous == row - 1 && !row_blocked_before[row] && !(row_free[row] && row_free[previous])
+        && row_seen_out_first[previous] && row_words[row] == ROW_WORDS_MAX && row_words[previous] == ROW_WORDS_MAX) begin
+      withheld_pairs++;
+      if (int'(cycle - row_first_out[previous]) > withheld_pair_worst) begin
+        withheld_pair_worst = int'(cycle - row_first_out[previous]);
+      end
+    end
     if (row > 0 && previous == row - 1 && !row_blocked_before[row] && row_free[row] && row_free[previous]
         && row_seen_out_first[previous] && row_words[row] == ROW_WORDS_MAX && row_words[previous] == ROW_WORDS_MAX) begin
       pair_count++;
@@ -641,8 +712,57 @@ module cashel_sfu_tb;
       if (int'(cycle - row_first_out[previous]) > pair_worst) begin
         pair_worst = int'(cycle - row_first_out[previous]);
       end
+      mode_pairs[row_mode[row]]++;
+      mode_pair_total[row_mode[row]] += cycle - row_first_out[previous];
+      if (int'(cycle - row_first_out[previous]) > mode_pair_worst[row_mode[row]]) begin
+        mode_pair_worst[row_mode[row]] = int'(cycle - row_first_out[previous]);
+      end
     end
   endtask
+
+  // Narrow a probe row's variants
+  task automatic check_variant_word(int row, int position);
+    int left;
+    string expected;
+    left = 0;
+    expected = "";
+    for (int v = 0; v < VARIANTS; v++) begin
+      if (row_variants_left[row][v]) begin
+        expected = {expected, $sformatf(" variant %0d %032h;", v, variant_data[v][position])};
+        if (out_data === variant_data[v][position] && out_last === variant_last[v][position]) begin
+          left |= 1 << v;
+        end
+      end
+    end
+    if (left == 0) begin
+      report_error($sformatf("probe row %0d word %0d matches no variant left: got %032h last %b, expected%s",
+                             row, position, out_data, out_last, expected));
+
+      // Follow the variant that the word does match, so that later cases start from what the block holds
+      for (int v = 0; v < VARIANTS; v++) begin
+        if (out_data === variant_data[v][position] && out_last === variant_last[v][position]) begin
+          left |= 1 << v;
+        end
+      end
+    end
+    row_variants_left[row] = left;
+  endtask
+
+  function automatic bit next_word_matches(logic [127:0] data, logic last);
+    int row;
+    int position;
+    row = output_row[out_index];
+    position = output_position[out_index];
+    if (row_variants[row] == 0) begin
+      return data === outputs[out_index][127:0] && last === outputs[out_index][128];
+    end
+    for (int v = 0; v < VARIANTS; v++) begin
+      if (row_variants_left[row][v] && data === variant_data[v][position] && last === variant_last[v][position]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   task automatic check_output_word();
     int row;
@@ -659,7 +779,9 @@ module cashel_sfu_tb;
     position = output_position[out_index];
     expected_data = outputs[out_index][127:0];
     expected_last = outputs[out_index][128];
-    if (out_data !== expected_data || out_last !== expected_last) begin
+    if (row_variants[row] != 0) begin
+      check_variant_word(row, position);
+    end else if (out_data !== expected_data || out_last !== expected_last) begin
       lanes = "";
       for (int k = 0; k < 8; k++) begin
         if (out_data[16*k +: 16] !== expected_data[16*k +: 16]) begin
@@ -700,7 +822,8 @@ module cashel_sfu_tb;
     end
     if (phase_timer == 0) begin
       noise_phase = !noise_phase;
-      phase_timer = noise_phase ? 200 + random_below(RANDOM_DOWNSTREAM, 300) : 100 + random_below(RANDOM_DOWNSTREAM, 300);
+      phase_timer = noise_phase ? hold_phase_base + random_below(RANDOM_DOWNSTREAM, hold_phase_spread)
+                                : free_phase_base + random_below(RANDOM_DOWNSTREAM, free_phase_spread);
       noise_timer = 0;
     end
     phase_timer--;
@@ -756,7 +879,7 @@ module cashel_sfu_tb;
         end
       end
       in_valid <= 1'b0;
-      out_credit <= 1'b0;
+      out_credit <= credits_in_reset;
       upstream_credits = 0;
       credits_since_reset = 0;
       compute_ready = 0;
@@ -824,7 +947,7 @@ module cashel_sfu_tb;
           && out_valid !== 1'b1) begin
         if (out_index >= output_count) begin
           report_error($sformatf("out_data changed to %032h with no word left to send", out_data));
-        end else if (out_data !== outputs[out_index][127:0] || out_last !== outputs[out_index][128]) begin
+        end else if (!next_word_matches(out_data, out_last)) begin
           report_error($sformatf("out_data changed to %032h (last %b) while out_valid is low, not to the next word %032h",
                                  out_data, out_last, outputs[out_index][127:0]));
         end
@@ -836,7 +959,7 @@ module cashel_sfu_tb;
       // Check the output word
       if (out_valid === 1'b1) begin
         if (block_credits == 0) begin
-          report_error("out_valid while the block holds no output credit");
+          report_error({"out_valid while the block holds no output credit", credit_note});
         end
         check_output_word();
         traffic_end_ns = $realtime;
@@ -847,7 +970,7 @@ module cashel_sfu_tb;
         zero_credit_edges++;
         last_zero_credit_cycle = cycle;
       end
-      block_credits = block_credits + ((out_credit === 1'b1 && release_edges != 2) ? 1 : 0) - ((out_valid === 1'b1) ? 1 : 0);
+      block_credits = block_credits + ((out_credit === 1'b1 && release_edges >= 3) ? 1 : 0) - ((out_valid === 1'b1) ? 1 : 0);
 
       // Return output credits. A lone first credit hangs the run if the block loses it.
       allow = credit_allowed();
@@ -858,7 +981,7 @@ module cashel_sfu_tb;
         out_credit <= 1'b1;
         downstream_owed--;
         credits_returned++;
-      end else if (release_edges == 1) begin
+      end else if (release_edges == 1 || (credits_in_reset && release_edges < (credit_third_edge ? 3 : 2))) begin
         // Return a credit at the second edge after rst_n, which the block must lose. It is not counted here, so
         // a block that keeps it sends a word too many after a lone first credit.
         out_credit <= 1'b1;
@@ -909,6 +1032,9 @@ module cashel_sfu_tb;
   logic [31:0] request_expect_data [REQUEST_MAX];
   bit request_expect_error [REQUEST_MAX];
   bit request_check [REQUEST_MAX];
+  bit request_acked [REQUEST_MAX];
+  bit request_ack_error [REQUEST_MAX];
+  logic [31:0] request_ack_data [REQUEST_MAX];
   int request_head;
   int request_tail;
   bit request_busy;
@@ -931,6 +1057,7 @@ module cashel_sfu_tb;
     request_expect_data[slot] = expect_data;
     request_expect_error[slot] = expect_error;
     request_check[slot] = check;
+    request_acked[slot] = 0;
     request_tail++;
   endtask
 
@@ -1014,11 +1141,13 @@ module cashel_sfu_tb;
       if (cfg_reset_edges >= 2 && rst_cfg_n === 1'b0 && (cfg_rdata !== 32'd0 || cfg_error !== 1'b0)) begin
         report_error($sformatf("cfg_rdata %08h, cfg_error %b while rst_cfg_n is low", cfg_rdata, cfg_error));
       end
-      if (request_busy) begin
+      if (request_busy && !hold_request_in_reset) begin
         $display("[%0.1f ns] register access to %02h dropped by rst_cfg_n", $realtime, request_address[request_current]);
         request_busy = 0;
       end
-      cfg_req <= 1'b0;
+      if (!hold_request_in_reset) begin
+        cfg_req <= 1'b0;
+      end
       previous_ack = 0;
     end else begin
       cfg_reset_edges = 0;
@@ -1044,6 +1173,9 @@ module cashel_sfu_tb;
                                    request_address[request_current], request_wait));
           end
           check_response(request_current);
+          request_acked[request_current] = 1;
+          request_ack_error[request_current] = cfg_error;
+          request_ack_data[request_current] = cfg_rdata;
           request_busy = 0;
           request_head++;
         end else if (request_wait > 20000) begin
@@ -1577,6 +1709,690 @@ module cashel_sfu_tb;
     $display("[%0.1f ns] traffic resumes at event %0d", $realtime, sequence_index);
   endtask
 
+  // Reset sweep across the clock-domain transfers
+  localparam int SETTINGS_FIRST = 47;
+  localparam int SETTINGS_LAST = 11;
+  localparam int COEFFICIENT_FIRST = 38;
+  localparam int COEFFICIENT_LAST = 2;
+  localparam int STATUS_LAST = 58;
+  localparam int STATUS_SETTLE_CYCLES = 40;
+
+  int sweep_length;
+  int sweep_table;
+  int sweep_cases;
+  real sweep_reset_start;
+  int outcome_counts [string];
+
+  task automatic load_probe();
+    string path;
+    int inputs;
+    int words [VARIANTS];
+    int variant;
+    bit have_segment;
+    bit have_length;
+    path = case_path(".probe.hex");
+    require_file(path);
+    for (int i = 0; i < PROBE_LINES; i++) begin
+      probe_lines[i] = '0;
+    end
+    $readmemh(path, probe_lines);
+
+    inputs = 0;
+    have_segment = 0;
+    have_length = 0;
+    for (int v = 0; v < VARIANTS; v++) begin
+      words[v] = 0;
+    end
+    for (int i = 0; i < PROBE_LINES; i++) begin
+      if ($isunknown(probe_lines[i][143:140])) begin
+        finish_fail($sformatf("%s: line %0d is unknown or the end marker is missing", path, i));
+      end
+      if (probe_lines[i][143:140] == 4'd0) begin
+        break;
+      end
+      case (probe_lines[i][143:140])
+        4'd1: begin
+          variant = int'(probe_lines[i][139:136]);
+          if (variant >= VARIANTS || words[variant] >= 2) begin
+            finish_fail($sformatf("%s: line %0d gives a word too many for variant %0d", path, i, variant));
+          end
+          variant_data[variant][words[variant]] = probe_lines[i][127:0];
+          variant_last[variant][words[variant]] = probe_lines[i][128];
+          words[variant]++;
+        end
+        4'd2: begin
+          if (inputs >= 2) begin
+            finish_fail($sformatf("%s: line %0d gives a third probe word", path, i));
+          end
+          probe_input[inputs] = probe_lines[i][127:0];
+          inputs++;
+        end
+        4'd3: begin
+          probe_segment = probe_lines[i][134:128];
+          segment_word[0] = probe_lines[i][127:64];
+          segment_word[1] = probe_lines[i][63:0];
+          have_segment = 1;
+        end
+        4'd4: begin
+          probe_short_length = int'(probe_lines[i][31:0]);
+          have_length = 1;
+        end
+        default: begin
+          finish_fail($sformatf("%s: line %0d has tag %0h", path, i, probe_lines[i][143:140]));
+        end
+      endcase
+    end
+    if (inputs != 2 || !have_segment || !have_length) begin
+      finish_fail($sformatf("%s: the probe row, segment or short length is missing", path));
+    end
+    for (int v = 0; v < VARIANTS; v++) begin
+      if (words[v] != 2) begin
+        finish_fail($sformatf("%s: variant %0d has %0d words", path, v, words[v]));
+      end
+    end
+    $display("probe: segment %0d, words %016h and %016h, short length %0d", probe_segment, segment_word[0],
+             segment_word[1], probe_short_length);
+  endtask
+
+  function automatic int length_variant(int length);
+    return (length == int'(LENGTH_DEFAULT)) ? VARIANT_LAYER_NORM : VARIANT_SHORT;
+  endfunction
+
+  function automatic int table_variant(int table_number);
+    return (table_number != 0) ? VARIANT_REPLACED : VARIANT_SOFTMAX;
+  endfunction
+
+  function automatic int row_result(int row);
+    if (!row_seen_out_last[row]) begin
+      return -1;
+    end
+    for (int v = 0; v < VARIANTS; v++) begin
+      if (row_variants_left[row][v]) begin
+        return v;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string variant_name(int variant);
+    case (variant)
+      VARIANT_SOFTMAX: return "softmax, standard table";
+      VARIANT_REPLACED: return "softmax, replaced segment";
+      VARIANT_LAYER_NORM: return "layer norm, length 2048";
+      VARIANT_SHORT: return "layer norm, short length";
+      default: return "lost";
+    endcase
+  endfunction
+
+  // Queue a probe row
+  task automatic add_probe_row(logic [1:0] row_type, int mask, output int row);
+    int first_variant;
+    if (row_count >= ROW_MAX || word_count + 2 > WORD_MAX || output_count + 2 > OUTPUT_MAX) begin
+      finish_fail("the reset sweep ran out of row records");
+    end
+    first_variant = 0;
+    while (!mask[first_variant]) begin
+      first_variant++;
+    end
+    row = row_count;
+    row_count++;
+    data_row_count++;
+    row_kind[row] = KIND_DATA;
+    row_words[row] = 2;
+    row_closed[row] = 1;
+    row_out_count[row] = 2;
+    row_out_first[row] = output_count;
+    row_prev_data[row] = -1;
+    row_blocked_before[row] = 1;
+    row_epoch[row] = 0;
+    row_barrier[row] = -1;
+    row_first_event[row] = -1;
+    row_last_event[row] = -1;
+    row_mode[row] = 0;
+    row_variants[row] = mask;
+    row_variants_left[row] = mask;
+    row_lost[row] = 0;
+    clear_row_records(row);
+    for (int k = 0; k < 2; k++) begin
+      word_data[word_count] = probe_input[k];
+      word_type[word_count] = row_type;
+      word_last[word_count] = (k == 1);
+      word_first[word_count] = (k == 0);
+      word_row[word_count] = row;
+      output_row[output_count] = row;
+      output_position[output_count] = k;
+      outputs[output_count] = {4'h1, 11'd0, variant_last[first_variant][k], variant_data[first_variant][k]};
+      output_count++;
+      if (k == 0) begin
+        last_first_position = queue_tail;
+      end
+      send_queue[queue_tail] = word_count;
+      queue_tail++;
+      word_count++;
+    end
+  endtask
+
+  task automatic expect_row_done(int row, string what);
+    if (!row_seen_out_last[row]) begin
+      report_error($sformatf("%s: probe row %0d never completed", what, row));
+    end
+  endtask
+
+  task automatic wait_idle();
+    wait_words_accepted();
+    wait_outputs(output_count);
+    wait_requests_done();
+    wait_fifo_empty();
+    wait_cycles(8);
+  endtask
+
+  task automatic count_outcome(string outcome);
+    if (outcome_counts.exists(outcome)) begin
+      outcome_counts[outcome]++;
+    end else begin
+      outcome_counts[outcome] = 1;
+    end
+  endtask
+
+  function automatic string case_label(string transfer, int kind, int offset, int half);
+    string label;
+    label = $sformatf("%s, %s, offset %0d", transfer, reset_names(kind), offset);
+    if (half == 0) begin
+      label = {label, ", early phase"};
+    end else if (half == 1) begin
+      label = {label, ", late phase"};
+    end
+    return label;
+  endfunction
+
+  // Start an access now
+  task automatic start_access_now(bit write, logic [7:0] address, logic [31:0] data, logic [31:0] expect_data,
+                                  bit expect_error, bit check, output int slot);
+    slot = request_tail % REQUEST_MAX;
+    push_request(write, address, data, expect_data, expect_error, check);
+    start_request();
+    request_start_edge = 0;
+  endtask
+
+  // Start an access for a clk_cfg edge that falls in the chosen half of a clk cycle, and return at that edge.
+  // An access started at one phase reaches its clk-side request a fixed number of clk edges later, so offsets
+  // counted from it step through the transfer one clk cycle at a time. The two halves between them reach every
+  // cycle, whichever phase the request crossing rounds at.
+  task automatic start_in_phase(bit late_half, bit write, logic [7:0] address, logic [31:0] data, output int slot);
+    real phase;
+    forever begin
+      @(posedge clk_cfg);
+      phase = $realtime + CFG_PERIOD_NS - clk_half_ns;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if ((phase >= clk_half_ns) == late_half && phase > 0.1 && phase < period_ns - 0.1) begin
+        break;
+      end
+    end
+    #(0.1);
+    start_access_now(write, address, data, 32'd0, 0, 0, slot);
+    @(posedge clk_cfg);
+  endtask
+
+  // Assert a reset late in this clk cycle, so that it can also fall between a request edge and the clk edge after
+  // it, and clear of clk_cfg edges. A compute reset loses the rows in flight.
+  task automatic sweep_assert(int kind);
+    if (edge_distance($realtime + 0.9, cfg_phase_ns, CFG_PERIOD_NS) < 0.1) begin
+      #(0.7);
+    end else begin
+      #(0.9);
+    end
+    if (kind != RESET_CONFIG) begin
+      rst_n = 1'b0;
+      drop_upstream();
+      for (int r = 0; r < row_count; r++) begin
+        if (row_variants[r] != 0 && !row_seen_out_last[r]) begin
+          row_lost[r] = 1;
+        end
+      end
+      out_index = output_count;
+      accepted_outputs = output_count;
+    end
+    if (kind != RESET_COMPUTE) begin
+      rst_cfg_n = 1'b0;
+      request_head = request_tail;
+    end
+    sweep_reset_start = $realtime;
+    $display("[%0.1f ns] sweep asserts %s", $realtime, reset_names(kind));
+  endtask
+
+  // Release at the minimum length. The first access after rst_cfg_n is either raised in the reset and held, or
+  // raised for the first clk_cfg edge after the release.
+  task automatic sweep_release(int kind, bit held, bit write, logic [7:0] address, logic [31:0] data,
+                               logic [31:0] expect_data, bit check, output int slot);
+    slot = -1;
+    if (kind != RESET_COMPUTE && held) begin
+      @(posedge clk_cfg);
+      #(0.1);
+      start_access_now(write, address, data, expect_data, 0, check, slot);
+      hold_request_in_reset = 1;
+    end
+    #(sweep_reset_start + RESET_NS - $realtime);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    hold_request_in_reset = 0;
+    if (kind != RESET_COMPUTE && !held) begin
+      start_access_now(write, address, data, expect_data, 0, check, slot);
+    end
+  endtask
+
+  // Sweep one LENGTH write
+  task automatic sweep_settings(int kind, int offset, bit late_half);
+    int target;
+    int old_variant;
+    int new_variant;
+    int slot;
+    int first_slot;
+    int row;
+    int post_row;
+    int mask;
+    bit acked_before;
+    bit held;
+    string outcome;
+    string label;
+
+    held = (offset % 2 == 1);
+    label = case_label("settings", kind, offset, late_half);
+    target = (sweep_length == int'(LENGTH_DEFAULT)) ? probe_short_length : int'(LENGTH_DEFAULT);
+    old_variant = length_variant(sweep_length);
+    new_variant = length_variant(target);
+    start_in_phase(late_half, 1, ADDR_LENGTH, 32'(target), slot);
+    repeat (offset) @(posedge clk);
+    acked_before = request_acked[slot];
+    sweep_assert(kind);
+
+    // Send a row while rst_cfg_n alone is low, which may see the old, the new or the reset settings
+    row = -1;
+    post_row = -1;
+    if (kind == RESET_CONFIG) begin
+      mask = (1 << new_variant) | (1 << VARIANT_SOFTMAX);
+      if (!acked_before) begin
+        mask |= 1 << old_variant;
+      end
+      add_probe_row(2'b00, mask, row);
+    end
+    fork
+      begin
+        if (kind == RESET_COMPUTE) begin
+          wait_requests_done();
+          add_probe_row(2'b00, 1 << new_variant, post_row);
+        end
+      end
+      begin
+        sweep_release(kind, held, 1, ADDR_MODE, 32'd1, 32'd0, 1, first_slot);
+      end
+    join
+
+    // Check the settings that stand
+    wait_requests_done();
+    if (kind == RESET_COMPUTE) begin
+      if (!request_acked[slot] || request_ack_error[slot]) begin
+        report_error($sformatf("%s: the LENGTH write was %s under rst_n", label,
+                               request_acked[slot] ? "refused" : "never acknowledged"));
+      end
+      push_read(ADDR_LENGTH, 32'(target));
+      sweep_length = target;
+      outcome = acked_before ? "acknowledged before the reset" : "acknowledged during the reset";
+    end else begin
+      push_read(ADDR_LENGTH, LENGTH_DEFAULT);
+      push_read(ADDR_MODE, 32'd1);
+      wait_requests_done();
+      add_probe_row(2'b00, 1 << VARIANT_LAYER_NORM, post_row);
+      sweep_length = int'(LENGTH_DEFAULT);
+      outcome = acked_before ? "acknowledged before the reset" : "dropped";
+    end
+    wait_idle();
+    expect_row_done(post_row, label);
+    if (row >= 0) begin
+      expect_row_done(row, {label, ", row during the reset"});
+      if (row_result(row) == old_variant) begin
+        outcome = {outcome, ", row during the reset used the old settings"};
+      end else if (row_result(row) == new_variant) begin
+        outcome = {outcome, ", row during the reset used the new settings"};
+      end else begin
+        outcome = {outcome, ", row during the reset used the reset settings"};
+      end
+    end
+    count_outcome($sformatf("settings, %s: %s", reset_names(kind), outcome));
+    $display("[%0.1f ns] sweep: %s: %s", $realtime, label, outcome);
+  endtask
+
+  // Sweep one coefficient load
+  task automatic sweep_coefficient(int kind, int offset, bit late_half);
+    int target;
+    int slot;
+    int first_slot;
+    int row;
+    int post_row;
+    int both;
+    int result;
+    bit acked_before;
+    bit held;
+    string outcome;
+    string label;
+
+    held = (offset % 2 == 1);
+    label = case_label("coefficient", kind, offset, late_half);
+    target = 1 - sweep_table;
+    both = (1 << VARIANT_SOFTMAX) | (1 << VARIANT_REPLACED);
+    push_setting(ADDR_COEF_INDEX, {25'd0, probe_segment});
+    push_setting(ADDR_COEF_LOW, segment_word[target][31:0]);
+    wait_requests_done();
+    start_in_phase(late_half, 1, ADDR_COEF_HIGH, segment_word[target][63:32], slot);
+    repeat (offset) @(posedge clk);
+    acked_before = request_acked[slot] && !request_ack_error[slot];
+    sweep_assert(kind);
+
+    // A row sent while rst_cfg_n alone is low starts only once the load is done or dropped
+    row = -1;
+    post_row = -1;
+    if (kind == RESET_CONFIG) begin
+      add_probe_row(2'b00, acked_before ? (1 << table_variant(target)) : both, row);
+    end
+    fork
+      begin
+        if (kind == RESET_COMPUTE) begin
+          wait_requests_done();
+          add_probe_row(2'b00, both, post_row);
+        end else if (kind == RESET_BOTH) begin
+          add_probe_row(2'b00, acked_before ? (1 << table_variant(target)) : both, post_row);
+        end
+      end
+      begin
+        sweep_release(kind, held, 0, ADDR_COEF_INDEX, 32'd0, 32'd0, 1, first_slot);
+      end
+    join
+
+    // Check the index and table
+    wait_requests_done();
+    if (kind == RESET_COMPUTE) begin
+      if (!request_acked[slot]) begin
+        report_error({label, ": the COEF_DATA_HI write was never acknowledged"});
+      end
+      push_read(ADDR_COEF_INDEX, {25'd0, probe_segment + 7'(request_ack_error[slot] ? 0 : 1)});
+      outcome = !request_acked[slot] ? "not acknowledged" : request_ack_error[slot] ? "refused" : "loaded";
+    end else begin
+      if (kind == RESET_CONFIG) begin
+        add_probe_row(2'b00, both, post_row);
+      end
+      outcome = acked_before ? "loaded before the reset" : "dropped";
+    end
+    wait_idle();
+    expect_row_done(post_row, label);
+    result = row_result(post_row);
+
+    // A refused write must leave the table as it was, and an acknowledged one must have replaced the word
+    if (kind == RESET_COMPUTE && request_acked[slot] && result >= 0) begin
+      if (request_ack_error[slot] && result == table_variant(target)) begin
+        report_error({label, ": COEF_DATA_HI was refused and COEF_INDEX kept, but the rows use the new word"});
+      end
+      if (!request_ack_error[slot] && result != table_variant(target)) begin
+        report_error({label, ": COEF_DATA_HI was acknowledged, but the rows use the old word"});
+      end
+    end
+    if (row >= 0) begin
+      expect_row_done(row, {label, ", row during the reset"});
+      if (row_result(row) != result) begin
+        report_error($sformatf("%s: the row during the reset used the %s, the row after it the %s", label,
+                               variant_name(row_result(row)), variant_name(result)));
+      end
+    end
+    if (result >= 0) begin
+      sweep_table = (result == VARIANT_REPLACED) ? 1 : 0;
+    end
+    if (sweep_table == target) begin
+      outcome = {outcome, ", rows use the new word"};
+    end else begin
+      outcome = {outcome, ", rows use the old word"};
+    end
+    count_outcome($sformatf("coefficient, %s: %s", reset_names(kind), outcome));
+    $display("[%0.1f ns] sweep: %s: %s", $realtime, label, outcome);
+  endtask
+
+  // STATUS events of a reserved row, which sets type_error and, at the reset length, length_error
+  task automatic sweep_status(int kind, int offset);
+    int row;
+    int post_row;
+    int read_slot;
+    int refused_slot;
+    logic [31:0] status;
+    bit held;
+    string outcome;
+    string label;
+
+    held = (offset % 2 == 1);
+    label = case_label("status", kind, offset, -1);
+
+    push_setting(ADDR_STATUS, 32'd7);
+    push_read(ADDR_STATUS, 32'd0);
+    if (kind == RESET_COMPUTE) begin
+      push_setting(ADDR_COEF_INDEX, {25'd0, probe_segment});
+      push_setting(ADDR_COEF_LOW, segment_word[1 - sweep_table][31:0]);
+    end
+    wait_requests_done();
+    add_probe_row(2'b11, 1 << table_variant(sweep_table), row);
+    wait (row_seen_first[row]);
+    repeat (offset) @(posedge clk);
+    sweep_assert(kind);
+
+    // Under rst_n alone, write COEF_DATA_HI once the register file has seen the reset, which must be refused
+    post_row = -1;
+    read_slot = -1;
+    fork
+      begin
+        if (kind == RESET_COMPUTE) begin
+          @(posedge clk_cfg);
+          @(posedge clk_cfg);
+          #(0.1);
+          start_access_now(1, ADDR_COEF_HIGH, segment_word[1 - sweep_table][63:32], 32'd0, 1, 1, refused_slot);
+        end
+        if (kind != RESET_CONFIG) begin
+          add_probe_row(2'b11, 1 << table_variant(sweep_table), post_row);
+        end
+      end
+      begin
+        sweep_release(kind, held, 0, ADDR_STATUS, 32'd0, 32'd0, 0, read_slot);
+      end
+    join
+
+    // Read what the event left, then see that a new event still sets both bits
+    wait_requests_done();
+    if (kind == RESET_COMPUTE) begin
+      read_slot = request_tail % REQUEST_MAX;
+      push_request(0, ADDR_STATUS, 32'd0, 32'd0, 0, 0);
+      push_read(ADDR_COEF_INDEX, {25'd0, probe_segment});
+      wait_requests_done();
+    end
+    status = request_ack_data[read_slot];
+    if (!request_acked[read_slot] || request_ack_error[read_slot] || status[31:2] != 30'd0) begin
+      report_error($sformatf("%s: the first STATUS read gave %08h, error %b", label, status,
+                             request_ack_error[read_slot]));
+    end
+    if (kind == RESET_CONFIG) begin
+      add_probe_row(2'b11, 1 << table_variant(sweep_table), post_row);
+    end
+    wait_idle();
+    wait_cycles(STATUS_SETTLE_CYCLES);
+    push_read(ADDR_STATUS, 32'd3);
+    wait_requests_done();
+    expect_row_done(post_row, label);
+    if (kind == RESET_CONFIG) begin
+      expect_row_done(row, {label, ", row in flight"});
+    end
+    outcome = $sformatf("STATUS %02b after the reset", status[1:0]);
+    if (row_lost[row]) begin
+      outcome = {outcome, ", event row lost"};
+    end else begin
+      outcome = {outcome, ", event row completed"};
+    end
+    count_outcome($sformatf("status, %s: %s", reset_names(kind), outcome));
+    $display("[%0.1f ns] sweep: %s: %s", $realtime, label, outcome);
+  endtask
+
+  // Return output credits at the first three edges after rst_n, of which the block loses the first two and counts
+  // the third
+  task automatic sweep_early_credits();
+    int slot;
+    int row;
+    wait_idle();
+    credit_third_edge = 1;
+    credit_note = ", after a credit returned at the third edge after rst_n";
+    @(posedge clk);
+    sweep_assert(RESET_COMPUTE);
+    add_probe_row(2'b00, 1 << table_variant(sweep_table), row);
+    sweep_release(RESET_COMPUTE, 0, 0, 8'h00, 32'd0, 32'd0, 0, slot);
+    wait_idle();
+    expect_row_done(row, "credits at the first three edges after rst_n");
+    credit_third_edge = 0;
+    credit_note = "";
+    $display("[%0.1f ns] sweep: output credits returned at the first three edges after rst_n", $realtime);
+  endtask
+
+  // Time an undisturbed transfer
+  task automatic measure_transfer(logic [7:0] address, logic [31:0] data, output int cycles);
+    int slot;
+    wait_requests_done();
+    start_in_phase(0, 1, address, data, slot);
+    cycles = 0;
+    while (!request_acked[slot]) begin
+      @(posedge clk);
+      cycles++;
+    end
+    wait_idle();
+  endtask
+
+  task automatic reset_transfer_sweep();
+    int cycles;
+    int row;
+    int first;
+    int last;
+    int kinds [3];
+    kinds[0] = RESET_COMPUTE;
+    kinds[1] = RESET_CONFIG;
+    kinds[2] = RESET_BOTH;
+    load_probe();
+    sweep_length = int'(LENGTH_DEFAULT);
+    sweep_table = 0;
+    sweep_cases = 0;
+    sweep_early_credits();
+
+    // Sweep the settings write in layer norm, from both clock phases
+    push_setting(ADDR_MODE, 32'd1);
+    measure_transfer(ADDR_LENGTH, 32'(probe_short_length), cycles);
+    sweep_length = probe_short_length;
+    first = cycles - SETTINGS_FIRST;
+    last = cycles - SETTINGS_LAST;
+    $display("sweep: LENGTH write acknowledged %0d cycles after its start, offsets %0d to %0d", cycles, first, last);
+    for (int k = 0; k < 3; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int offset = first; offset <= last; offset++) begin
+          wait_idle();
+          sweep_settings(kinds[k], offset, half == 1);
+          sweep_cases++;
+        end
+      end
+    end
+
+    // Sweep the STATUS events in softmax at the reset length
+    wait_idle();
+    push_setting(ADDR_MODE, 32'd0);
+    push_setting(ADDR_LENGTH, LENGTH_DEFAULT);
+    wait_requests_done();
+    sweep_length = int'(LENGTH_DEFAULT);
+    $display("sweep: STATUS events, offsets 0 to %0d", STATUS_LAST);
+    for (int k = 0; k < 3; k++) begin
+      for (int offset = 0; offset <= STATUS_LAST; offset++) begin
+        wait_idle();
+        sweep_status(kinds[k], offset);
+        sweep_cases++;
+      end
+    end
+
+    // Sweep the coefficient load, from both clock phases
+    wait_idle();
+    push_setting(ADDR_COEF_INDEX, {25'd0, probe_segment});
+    push_setting(ADDR_COEF_LOW, segment_word[1][31:0]);
+    measure_transfer(ADDR_COEF_HIGH, segment_word[1][63:32], cycles);
+    add_probe_row(2'b00, 1 << VARIANT_REPLACED, row);
+    wait_idle();
+    expect_row_done(row, "coefficient load without a reset");
+    sweep_table = 1;
+    first = (cycles > COEFFICIENT_FIRST) ? cycles - COEFFICIENT_FIRST : 0;
+    last = cycles - COEFFICIENT_LAST;
+    $display("sweep: COEF_DATA_HI write acknowledged %0d cycles after its start, offsets %0d to %0d", cycles, first, last);
+    for (int k = 0; k < 3; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int offset = first; offset <= last; offset++) begin
+          wait_idle();
+          sweep_coefficient(kinds[k], offset, half == 1);
+          sweep_cases++;
+        end
+      end
+    end
+
+    // Restore the standard word
+    wait_idle();
+    if (sweep_table != 0) begin
+      push_setting(ADDR_COEF_INDEX, {25'd0, probe_segment});
+      push_setting(ADDR_COEF_LOW, segment_word[0][31:0]);
+      push_setting(ADDR_COEF_HIGH, segment_word[0][63:32]);
+      wait_requests_done();
+    end
+    add_probe_row(2'b00, 1 << VARIANT_SOFTMAX, row);
+    wait_idle();
+    expect_row_done(row, "standard table after the sweep");
+
+    // Report the outcomes
+    foreach (outcome_counts[outcome]) begin
+      $display("sweep outcome: %0d x %s", outcome_counts[outcome], outcome);
+    end
+    $display("FIGURE reset_cases %0d", sweep_cases);
+  endtask
+
+  // Report the figures of each mode
+  task automatic report_mode_figures();
+    string name;
+    string histogram;
+    string arrivals;
+    for (int m = 0; m < 2; m++) begin
+      name = (m == 0) ? "softmax" : "layer_norm";
+      histogram = "";
+      arrivals = "";
+      for (int b = 0; b < LATENCY_BINS; b++) begin
+        if (mode_latency_count[m][b] != 0) begin
+          histogram = {histogram, $sformatf(" %0d x %0d;", b, mode_latency_count[m][b])};
+        end
+        if (mode_arrival_count[m][b] != 0) begin
+          arrivals = {arrivals, $sformatf(" %0d x %0d;", b, mode_arrival_count[m][b])};
+        end
+      end
+      $display("FIGURE %s_free_rows %0d", name, mode_rows[m]);
+      $display("FIGURE %s_latency_worst %0d", name, mode_latency_worst[m]);
+      $display("FIGURE %s_from_last_word_worst %0d", name, mode_arrival_worst[m]);
+      $display("FIGURE %s_pairs %0d", name, mode_pairs[m]);
+      if (mode_pairs[m] > 0) begin
+        $display("FIGURE %s_row_cycles %0.2f", name, real'(mode_pair_total[m]) / mode_pairs[m]);
+        $display("FIGURE %s_row_cycles_worst %0d", name, mode_pair_worst[m]);
+      end
+      $display("latency histogram, %s rows with credits available (cycles x rows):%s", name, histogram);
+      $display("first word out after the row's own last word, %s rows with credits available (cycles x rows):%s", name,
+               arrivals);
+      if (mode_rows[m] == 0 || mode_pairs[m] == 0) begin
+        report_error($sformatf("no %s row or back-to-back pair of full rows ran with credits available", name));
+      end else if (mode_pair_total[m] > longint'(ROW_CYCLES_BOUND) * mode_pairs[m]) begin
+        report_error($sformatf("%s rows ran slower than one per %0d cycles with credits available", name, ROW_CYCLES_BOUND));
+      end
+    end
+    $display("FIGURE withheld_rows %0d", withheld_rows);
+    $display("FIGURE withheld_latency_worst %0d", withheld_latency_worst);
+    $display("FIGURE withheld_pairs %0d", withheld_pairs);
+    $display("FIGURE withheld_row_cycles_worst %0d", withheld_pair_worst);
+  endtask
+
   // Report the steady-state row rate
   task automatic report_row_rate();
     int second;
@@ -1687,7 +2503,8 @@ module cashel_sfu_tb;
     int plus_seed;
     real plus_period;
     string plus_cases;
-    string case_list [2];
+    string case_list [8];
+    int plus_passes;
     int case_total;
 
     clk = 1'b0;
@@ -1744,6 +2561,22 @@ module cashel_sfu_tb;
     single_first_credit = 0;
     latency_worst = 0;
     latency_rows = 0;
+    withheld_rows = 0;
+    withheld_latency_worst = 0;
+    withheld_pairs = 0;
+    withheld_pair_worst = 0;
+    for (int m = 0; m < 2; m++) begin
+      mode_rows[m] = 0;
+      mode_latency_worst[m] = 0;
+      mode_arrival_worst[m] = 0;
+      mode_pairs[m] = 0;
+      mode_pair_total[m] = 0;
+      mode_pair_worst[m] = 0;
+      for (int b = 0; b < LATENCY_BINS; b++) begin
+        mode_latency_count[m][b] = 0;
+        mode_arrival_count[m][b] = 0;
+      end
+    end
     pair_cycles_total = 0;
     pair_count = 0;
     pair_worst = 0;
@@ -1775,7 +2608,12 @@ module cashel_sfu_tb;
     compute_reset_start = 0.0;
     config_reset_start = 0.0;
     error_count = 0;
+    error_limit = ERROR_LIMIT;
     run_finished = 0;
+    credits_in_reset = 0;
+    credit_third_edge = 0;
+    credit_note = "";
+    hold_request_in_reset = 0;
 
     // Read plusargs
     test_name = "workload";
@@ -1821,6 +2659,10 @@ module cashel_sfu_tb;
     downstream_buffer = 12;
     first_credit_delay = 3 + random_below(RANDOM_SETUP, 4);
     single_first_credit = 1;
+    hold_phase_base = 200;
+    hold_phase_spread = 300;
+    free_phase_base = 100;
+    free_phase_spread = 300;
     reset_kind = RESET_NONE;
     case_list[0] = test_name;
     case_total = 1;
@@ -1841,6 +2683,26 @@ module cashel_sfu_tb;
         case_list[1] = "workload";
         case_total = 2;
       end
+      "acceptance": begin
+        // Withhold credits over every pass, with free phases long enough for a few rows each
+        gap_percent = 0;
+        drive_junk = 0;
+        credit_noise = 1;
+        downstream_buffer = 8;
+        first_credit_delay = 3;
+        single_first_credit = 0;
+        hold_phase_base = 100;
+        hold_phase_spread = 400;
+        free_phase_base = 300;
+        free_phase_spread = 1700;
+        plus_passes = 6;
+        if ($value$plusargs("passes=%d", plus_passes)) begin
+        end
+        case_total = (plus_passes < 1) ? 1 : (plus_passes > 8) ? 8 : plus_passes;
+        for (int c = 0; c < case_total; c++) begin
+          case_list[c] = "workload";
+        end
+      end
       "settings", "coef_reload", "gamma_beta", "short_rows", "special", "registers": begin
       end
       "reset_compute": begin
@@ -1855,6 +2717,14 @@ module cashel_sfu_tb;
         case_list[0] = "reset";
         reset_kind = RESET_BOTH;
       end
+      "reset_transfers": begin
+        gap_percent = 0;
+        downstream_buffer = 1;
+        first_credit_delay = 3;
+        single_first_credit = 0;
+        credits_in_reset = 1;
+        error_limit = 64;
+      end
       default: begin
         finish_fail($sformatf("unknown test %s", test_name));
       end
@@ -1867,10 +2737,13 @@ module cashel_sfu_tb;
     // its later back-to-back rows run free
     for (int c = 0; c < case_total; c++) begin
       case_name = case_list[c];
-      noise_quarters = (c == 0) ? 4 : 1;
+      noise_quarters = (c == 0 || test_name == "acceptance") ? 4 : 1;
       run_case();
       if (test_name == "workload") begin
         report_row_rate();
+      end
+      if (test_name == "reset_transfers") begin
+        reset_transfer_sweep();
       end
     end
     run_finished = 1;
@@ -1880,10 +2753,13 @@ module cashel_sfu_tb;
     if (latency_rows > 0) begin
       $display("FIGURE latency_cycles %0d", latency_worst);
       $display("latency: worst %0d cycles over %0d rows with credits available", latency_worst, latency_rows);
-    end else begin
+    end else if (test_name != "reset_transfers") begin
       report_error("no row had its output credits available, so no latency was measured");
     end
-    if (test_name == "credits") begin
+    if (test_name == "credits" || test_name == "acceptance") begin
+      if (test_name == "acceptance") begin
+        report_mode_figures();
+      end
       if (pair_count == 0) begin
         report_error("no back-to-back pair of full rows ran with credits available");
       end else begin

@@ -56,7 +56,6 @@ module sfu_coef_loader (
       hold_rows <= 1'b0;
       store_write <= 1'b0;
       coef_valid <= 1'b0;
-      coef_load_ack <= 1'b0;
     end else begin
       if (!req_sync) begin
         armed <= 1'b1;
@@ -76,12 +75,17 @@ module sfu_coef_loader (
 
       store_write <= holding && req_sync && drained;
       coef_valid <= holding && req_sync && drained && (32'(store_index) < SEGMENTS);
+    end
+  end
 
-      if (store_write) begin
-        coef_load_ack <= 1'b1;
-      end else if (!req_sync) begin
-        coef_load_ack <= 1'b0;
-      end
+  // Acknowledge every word that was written, through rst_n too
+  // The store and the tiles take a word at the edge where rst_n arrives, so the acknowledge of that word must
+  // survive the reset, or the register file would refuse a word that was written. It falls with the request.
+  always_ff @(posedge clk) begin
+    if (store_write) begin
+      coef_load_ack <= 1'b1;
+    end else if (!req_sync) begin
+      coef_load_ack <= 1'b0;
     end
   end
 

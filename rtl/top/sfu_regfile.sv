@@ -90,6 +90,7 @@ module sfu_regfile (
   logic        coef_send;
   logic        coef_done;
   logic        coef_abort;
+  logic        compute_reset_seen;
   logic        local_done;
   logic        local_error;
   logic        access_done;
@@ -117,6 +118,13 @@ module sfu_regfile (
   );
 
   assign compute_in_reset = ~compute_rst_sync_n;
+
+  // Give a coefficient word's acknowledge one cycle more than the compute reset
+  // The acknowledge of a word written as rst_n arrives rises up to one clk cycle after the reset, so it can
+  // reach this domain one cycle later than the reset does.
+  always_ff @(posedge clk_cfg) begin
+    compute_reset_seen <= compute_in_reset;
+  end
 
   // Decode the access
   assign word = cfg_addr[7:2];
@@ -169,7 +177,7 @@ module sfu_regfile (
   assign settings_done = (access_state == ACCESS_SETTINGS_SEND) && (compute_in_reset || (!settings_pending && !settings_req));
   assign coef_send = (access_state == ACCESS_COEF_WAIT) && coef_quiet && !compute_in_reset;
   assign coef_done = (access_state == ACCESS_COEF_SEND) && coef_ack_sync;
-  assign coef_abort = compute_in_reset && ((access_state == ACCESS_COEF_WAIT) || ((access_state == ACCESS_COEF_SEND) && !coef_ack_sync));
+  assign coef_abort = compute_in_reset && ((access_state == ACCESS_COEF_WAIT) || ((access_state == ACCESS_COEF_SEND) && compute_reset_seen && !coef_ack_sync));
   assign local_done = access_start && !settings_write && !coef_write;
   assign local_error = cfg_write ? (write_refused || (word == WORD_COEF_HI)) : !address_valid;
   assign access_done = local_done || settings_done || coef_done || coef_abort;
