@@ -432,7 +432,9 @@ eight and every tile's pins face the spine, a plain channel of at most
 12 um between the rows. The reduction stands in the spine. The west end
 region also holds a logic area between the SRAMs and the tiles, for the
 scalar unit, which reads its seeds from the coefficient store, and for the
-register file, the feeder and the replay.
+register file, the feeder and the replay. The top's logic also fills the
+gap between ``u_rowbuf2`` and ``u_coef`` and a row strip above and below
+the tile rows.
 
 Utilization is standard-cell area over core area: 60% inside a tile at
 the start, and for the top, its own cells plus the SRAM macros over the
@@ -453,15 +455,25 @@ the measured cell areas at the RTL freeze:
      - 3,494
      - 60.0% of 2,094 um2 of cells
    * - ``cashel_sfu``
-     - 289.332 x 186.300
-     - 285.012 x 181.980
-     - 51,866
-     - 48.1%
+     - 276.372 x 186.300
+     - 272.052 x 181.980
+     - 49,508
+     - 54.0% of 3,101 um2 of cells and 7,384 um2 of SRAMs
 
 The tile's width and height come from its 60% and the 62:100 shape of the
-plan. The top's width comes from its 54%, and its height from two tile
-rows, the spine and a row strip above and below them, held near 3:2, which
-leaves the top at 48.1% rather than 54%. The die's area is 53,903 um2.
+plan, so its die is 3,761 um2. The top's core height is that of a 3:2 core
+of the top's area, which leaves a strip of 29 rows above and below the two
+tile rows and the 11.88 um spine. Its width then comes from the 54%. The
+west region holds two SRAM columns (33.4 um), a 4 um channel for the outer
+column's pins, a 5 um pin channel and the logic area, which takes the rest
+of the width, 7.6 um at the freeze. The east region holds the gamma and
+beta column and its 5 um pin channel. The die's area is 51,488 um2, with a
+margin of 2.16 um on each side.
+
+A taller and narrower tile (44.982 x 83.700 um or 47.358 x 79.380 um, at
+the same 60%) would give the west logic area 14 to 20 um, but it takes the
+row strips, and the spine's lanes and reduction then crowd its global
+routes. The trials that decided the floorplan are recorded with the runs.
 
 Clock, power and test
 ---------------------
@@ -475,9 +487,14 @@ levels.
 Tiles route signals on M2 to M5 and bring VDD and VSS out as M6 straps.
 The top routes signals on M1 to M7: over the tiles it runs east to west on
 M6 between the tiles' straps and north to south on M7. It adds M7 straps
-and carries power alone on an M8 and M9 mesh fed from bumps on a 50 um
-pitch. The static IR-drop
-limit of 3% per rail is shared as 1% inside a tile and 2% at the top.
+and carries power alone on an M8 and M9 mesh. Bumps of 16 um stand in 11
+columns 25 um apart, VDD and VSS alternating from VSS at the west edge,
+so each rail has a 50 um pitch, and in four rows 50 um apart, the rows of
+both rails aligned. Each bump column has two 2 um M9 straps 8 um apart
+under its pads, and each rail has a 2 um M8 strap every 12.5 um. The
+static IR-drop limit of 3% per rail is shared as 0.5% inside a tile, from
+its M6 straps, and 2.5% at the top, to the tiles' straps. The top's
+analysis gives each 256x128 SRAM 4 mW and the 128x64 at least 1.5 mW.
 
 Every register is on a scan chain of at most 450 flops. A chain never
 leaves its tile or its clock domain. Clock gates are ASAP7 ICG cells behind

@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
-JOBS=4
+JOBS=${JOBS:-6}
 passed=0
 failed=0
 failures=()
@@ -30,11 +30,17 @@ make_var() {
   make --no-print-directory -s -f Makefile -f - print-variable <<< "print-variable: ; @echo \$($1)"
 }
 
-# Accept only SIGNOFF PASS
+# Accept only SIGNOFF PASS, and write the figures to runs/signoff.csv
+# RELEASE=1 applies the release bars too.
+FLAGS=(--record)
+if [[ ${RELEASE:-0} == 1 ]]; then
+  FLAGS+=(--release)
+fi
+
 signoff_pass() {
   local name=$1
   mkdir -p build/signoff
-  signoff run "signoff/$name.toml" -j $JOBS 2>&1 | tee "build/signoff/$name.log"
+  signoff run "signoff/$name.toml" "${FLAGS[@]}" -j $JOBS 2>&1 | tee "build/signoff/$name.log"
   grep -q "^SIGNOFF PASS" "build/signoff/$name.log"
 }
 
@@ -68,6 +74,7 @@ step scan make tile-scan top-scan
 step reset_check make reset-check
 step floorplan floorplan_checks
 step slvt slvt_checks
+step handoff make handoff
 
 if [[ $failed -gt 0 ]]; then
   echo "signoff: failed steps: ${failures[*]}"

@@ -1,4 +1,5 @@
-include = "signoff/cashel_sfu.limits.toml"
+# The bump feed points are generated with the floorplan, and the floorplan stage fails if they differ
+include = ["signoff/cashel_sfu.limits.toml", "signoff/cashel_sfu.supply.toml"]
 design = "design.json"
 
 [files]
@@ -148,3 +149,11 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "the functional mode holds scan_en low, so no scan flop or tile captures scan_in, which the shift mode times against its clock"
+
+# SRAM power at the specification's figures
+# On the workload, Liberty gives each SRAM 2.418 to 2.426 mW (instance power of the sign-off power report), and the
+# specification assumes 4 mW for each 256x128 macro and 1.5 mW for the 128x64. The analysis adds this figure to
+# each instance's own power, so each 256x128 gets its largest shortfall, 1.582 mW, rounded up, and the 128x64 gets
+# nothing, since its Liberty power already exceeds 1.5 mW. The bump feed points come from the included file.
+[power]
+macro_mw.fakeram_256x128 = 1.6

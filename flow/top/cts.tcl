@@ -292,7 +292,8 @@ set tile_inside [expr {($delay(min) + $delay(max)) / 2}]
 
 # Balance the top's registers to the tiles
 # The tiles' registers see the arrival at their clock pin plus the tile's own insertion delay. The earlier side gets
-# buffers at the root of its branch until the two means are within one buffer's delay.
+# buffers at the root of its branch until the two means are within one buffer's delay. Each buffer stands at the
+# middle of the pins that it drives, so that it adds its own delay and no wire.
 proc clock_means {} {
     global tile_pins tile_inside
     set tile_sum 0.0
@@ -314,8 +315,18 @@ for {set round 1} {$round <= 12 && abs($tile_mean - $register_mean) > 12.0} {inc
     } elseif {$branch ne $first_branch} {
         break
     }
-    set inst [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [dict get $branch_loads $branch]] \
-        -location [list $middle_x $spine_y] -buffer_name clock_delay_${branch}_$round -net_name clock_delay_${branch}_${round}_out]
+    set loads [get_pins [dict get $branch_loads $branch]]
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set load_x [expr {$load_x + [$box xCenter] / double($dbu)}]
+        set load_y [expr {$load_y + [$box yCenter] / double($dbu)}]
+    }
+    set load_x [expr {$load_x / [llength $loads]}]
+    set load_y [expr {$load_y / [llength $loads]}]
+    set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $load_x $load_y] \
+        -buffer_name clock_delay_${branch}_$round -net_name clock_delay_${branch}_${round}_out]
     set name [expr {[catch {$inst getName} found] ? [get_full_name $inst] : $found}]
     lappend hand_cells $name
     dict set branch_loads $branch [list $name/A]

@@ -107,9 +107,10 @@ puts [format "floorplan: tile stack %d rows, strips of %d rows north and south" 
 # The west region also holds a logic area between its pin channel and the tiles, where the placer puts the scalar
 # unit, which reads its seeds from coef, with the register file, feeder and replay. Without it the scalar unit was
 # drawn out along the spine beside the reduction, and the placed top missed the clock by 186 ps with 33,600 cells.
+# The area takes the width that the utilization leaves, and never less than the minimum below.
 set column_channel 4.0
 set pin_channel 5.0
-set logic_width 20.0
+set logic_width 5.0
 set west_width [expr {2 * $ram_width + $column_channel + $pin_channel + $logic_width}]
 set east_width [expr {$ram_width + $pin_channel}]
 set width_for_macros [expr {$west_width + $tiles_width + $east_width}]

@@ -16,16 +16,25 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offse
 # Straps on M7 over everything, feeding the tiles' M6 straps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# Supply mesh on M8 and M9
-# Each rail's M9 straps stand on a 50 um pitch, under the bump columns of that rail, and the rails alternate every
-# 25 um. The array is centred on the die and keeps 10 um inside the core.
-set bump_pitch 50.0
-set bump_columns [expr {int(floor(($core_width - $bump_pitch / 2 - 20.0) / $bump_pitch)) + 1}]
-set bump_left [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
-set mesh_width 1.6
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {12.5 - $mesh_width}] -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-    -pitch $bump_pitch -offset [expr {$bump_left - $core_left - $mesh_width / 2}] -number_of_straps $bump_columns
+# Lay out the bump array
+source [file dirname [info script]]/bumps.tcl
+puts [format "pdn: %d bump columns from x = %.2f um, %d rows from y = %.2f um" \
+    $bump_columns $bump_left $bump_rows $bump_bottom]
+
+# Run M9 straps under each bump column
+# Two straps at the layer's 2 um maximum width stand 8 um apart under each pad, and the pad feeds both.
+set mesh_width 2.0
+foreach strap {-4.0 4.0} {
+    set centre [expr {$bump_left + $strap - $core_left}]
+    add_pdn_stripe -grid top -layer M9 -nets VSS -width $mesh_width -pitch $bump_pitch \
+        -offset $centre -number_of_straps $vss_columns
+    add_pdn_stripe -grid top -layer M9 -nets VDD -width $mesh_width -pitch $bump_pitch \
+        -offset [expr {$centre + $bump_step}] -number_of_straps $vdd_columns
+}
+
+# Run M8 straps across the die
+# Each rail has a 2 um strap every 12.5 um, which carries the current between bump columns.
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {6.25 - $mesh_width}] -pitch 12.5 -offset 3.0
 
 # Join the layers
 # M6 to M7 and M8 to M9 vias get a wider cut pitch, because the default arrays break the cut spacing rules there.

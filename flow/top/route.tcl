@@ -51,6 +51,36 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # Repair the slew of the nets that hold repair lengthened
 repair_design
 
+# Give spare setup slack back as LVT cells
+# Repair takes SLVT cells freely, and one top came out with 29% SLVT against the 28% allowed. Each SLVT cell off
+# the clock whose outputs keep 200 ps of setup slack takes its LVT twin, which has the same size and pins.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_SL$} $name {_L}]]
+    set spare [expr {$twin ne "NULL"}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set spare 0
+        } elseif {[get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max] < 200.0} {
+            set spare 0
+        }
+    }
+    if {$spare} {
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+puts "route: $swapped SLVT cells swapped for their LVT twins"
+report_worst_slack -max -digits 1
+
 detailed_placement
 global_route -end_incremental
 read_sdc $::env(SDC_FILE)

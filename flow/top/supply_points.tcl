@@ -7,17 +7,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {double([$die dy]) / $dbu}]
 
-# Place bumps along each rail's M9 straps
-# VDD and VSS bumps each stand on a 50 um pitch, and the rows of one rail are offset by half a pitch from the
-# other's, so the two form a checkerboard. Each 16 um pad feeds the strap under it at points 2 um apart.
-set bump_pitch 50.0
-set pad_size 16.0
+# Feed each rail's M9 straps under its pads
+# Each 16 um pad feeds the straps under it at points 2 um apart along them.
+set die_width [expr {double([$die dx]) / $dbu}]
+source [file dirname [info script]]/bumps.tcl
 set point_step 2.0
-set bump_rows [expr {int(floor(($die_height - $bump_pitch / 2 - 20.0) / $bump_pitch)) + 1}]
-set bump_bottom [expr {($die_height - ($bump_rows - 1) * $bump_pitch - $bump_pitch / 2) / 2}]
 
 set lines {}
-foreach net_name {VDD VSS} row_offset [list 0.0 [expr {$bump_pitch / 2}]] {
+foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set straps {}
     foreach swire [$net getSWires] {
@@ -36,7 +33,7 @@ foreach net_name {VDD VSS} row_offset [list 0.0 [expr {$bump_pitch / 2}]] {
     foreach strap [lsort -real -index 0 $straps] {
         lassign $strap x bottom top
         for {set row 0} {$row < $bump_rows} {incr row} {
-            set centre [expr {$bump_bottom + $row_offset + $row * $bump_pitch}]
+            set centre [expr {$bump_bottom + $row * $bump_pitch}]
             for {set y [expr {$centre - $pad_size / 2 + $point_step / 2}]} {$y < $centre + $pad_size / 2} \
                 {set y [expr {$y + $point_step}]} {
                 if {$y > $bottom && $y < $top} {
@@ -49,9 +46,11 @@ foreach net_name {VDD VSS} row_offset [list 0.0 [expr {$bump_pitch / 2}]] {
     lappend lines "sources.$net_name = \[[join $points {, }]\]"
 }
 
-# Write the list for the sign-off configuration
+# Write the list for the sign-off configuration, which includes it
 set path $::env(RESULTS_DIR)/supply_points.toml
 set file [open $path w]
+puts $file "# Bump feed points for static IR drop, generated from the floorplan by flow/top/supply_points.tcl"
+puts $file "\[power\]"
 puts $file [join $lines "\n"]
 close $file
 puts "supply_points: wrote $path"
