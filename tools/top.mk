@@ -72,11 +72,14 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN)
 
 # Floorplan, macros, pins, taps and power grid
 top-floorplan: $(TOP_BUILD)/floorplan.odb
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
+		flow/top/bumps.tcl flow/top/supply_points.tcl
 	@mkdir -p $(TOP_BUILD)/reports
 	@echo "top-floorplan: building the floorplan and power grid"
 	$(TOP_LAYOUT_ENV) NETLIST=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/floorplan.log flow/top/floorplan.tcl
 	$(TOP_LAYOUT_ENV) INPUT_DB=$@ $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/supply_points.log flow/top/supply_points.tcl
+	@cmp -s $(TOP_BUILD)/supply_points.toml signoff/cashel_sfu.supply.toml \
+		|| { echo "top-floorplan: the bump feed points differ from signoff/cashel_sfu.supply.toml; copy $(TOP_BUILD)/supply_points.toml there"; rm -f $@; exit 1; }
 
 # Scan flops in place of the plain flops
 top-scan-swap: $(TOP_BUILD)/scan_swap.odb
