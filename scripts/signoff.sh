@@ -31,10 +31,10 @@ make_var() {
 }
 
 # Accept only SIGNOFF PASS, and write the figures to runs/signoff.csv
-# RELEASE=1 applies the release bars too.
+# RELEASE=1 applies the release bars instead, which compare the figures with the record.
 FLAGS=(--record)
 if [[ ${RELEASE:-0} == 1 ]]; then
-  FLAGS+=(--release)
+  FLAGS=(--release)
 fi
 
 signoff_pass() {
