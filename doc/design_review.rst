@@ -196,3 +196,62 @@ Second review
      - Gamma and beta have separate valid flags, cleared by ``rst_n``.
      - ``gamma_beta``
      - Fixed in the plan before the RTL; ``gamma_beta`` stores gamma alone and passes.
+
+Review at the RTL freeze
+------------------------
+
+The sizes, die-area goals and IR-drop split fixed at the RTL freeze were
+reviewed against the measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 26 14 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-16
+     - A tile one site wider (48.762 um, 3,765 um2) meets its 3,770 um2
+       goal, but eight of them push the top's die to 51,508 um2, over a
+       51,500 um2 goal.
+     - high
+     - The top's goal is 51,600 um2, which holds eight tiles at their goal
+       with the row and site rounding.
+     - sign-off goals at both levels
+     - The tile is 3,761 um2 and the top 51,488 um2 (outline record).
+   * - DR-17
+     - In a 272 um core the SRAM columns, the tile stack and the pin
+       channels leave about 7 um for the west logic area, which needed
+       20 um at the freeze.
+     - medium
+     - The logic area takes the width that 54% leaves, and the top's logic
+       also uses the gap between ``u_rowbuf2`` and ``u_coef`` and the row
+       strips. A taller tile was tried and lost the strips.
+     - outline trials and global routes, in the outline record
+     - Three outlines laid out; the frozen tile with a 7.6 um logic area
+       ends at +15.4 ps setup in its trial, the taller tiles at +2.6 and
+       -5.1 ps.
+   * - DR-18
+     - ``power.macro_mw`` adds to the SRAM's Liberty power, so 4 mW added
+       counts the SRAMs twice, and at the statement's figure VSS still
+       reaches 2.3 to 2.7%.
+     - high
+     - Each 256x128 SRAM gets only its 1.6 mW shortfall. The grid is fed at
+       the bumps, VSS takes the west bump column, and M8 and M9 straps are
+       2 um wide.
+     - top sign-off ``power`` and ``ir``, before and after
+     - On the frozen grid fed at the bumps VSS reached 4.31%; on the new
+       grid 0.65% (outline record).
+   * - R3-1
+     - Found by the new ``reset_transfers`` run: ``rst_n`` arriving with a
+       coefficient word's store write leaves the word written but the
+       access refused with ``cfg_error``.
+     - high
+     - The loader's acknowledge survives ``rst_n``, and the register file
+       waits one ``clk_cfg`` cycle more for it before refusing.
+     - ``reset_transfers``
+     - Fixed in the RTL; 55 loads acknowledged and 19 refused with the old
+       word under ``rst_n``, none in between.
