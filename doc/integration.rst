@@ -126,25 +126,25 @@ Power
 -----
 
 The block has one supply, VDD and VSS, and no power domain. Its supply
-pins are the M9 straps of its mesh, 1.6 um wide and running the full
-height of the core. Each rail has five straps 50 um apart, and the two
-rails alternate every 25 um (VDD centred at x = 31.366 um + k * 50 um, VSS
-at x = 56.366 um + k * 50 um, k = 0 to 4 [#layout]_). The M8 straps of each
-rail cross them every 25 um, and the mesh reaches the tiles' M6 straps through M7 and the
+pins are the M9 straps of its mesh, 2 um wide and running the full height
+of the core, two under each bump column. The bump columns stand 25 um
+apart from x = 13.19 um, VSS first, so VSS has six columns and VDD five,
+each rail on a 50 um pitch, and the rows of both rails stand at y = 18.15,
+68.15, 118.15 and 168.15 um [#layout]_. Each rail has a 2 um M8 strap every
+12.5 um, and the mesh reaches the tiles' M6 straps through M7 and the
 SRAMs' M4 pins through M5.
 
-The plan feeds the mesh from bumps on a 50 um pitch for each rail, VDD and
-VSS in a checkerboard, each 16 um pad over one of its rail's straps.
-``make top-floorplan`` writes the feed points of that bump map to
-``build/cashel_sfu/supply_points.toml``. Your bump map over the block must
-be at least that dense, with every bump over a strap of its rail.
+Each 16 um pad of the bump map sits over the two straps of its column.
+``make top-floorplan`` writes the feed points of that map, and
+``signoff/cashel_sfu.supply.toml`` holds the same list for sign-off. Your
+bump map over the block must be at least that dense, with every bump over
+the straps of its rail.
 
-The static IR-drop limit is 3% per rail for the block, shared as 1% inside
-the tile and 2% at the top. It counts from the M9 straps down, so the drop
-in your package and bumps comes on top of it and must fit the chip's own
-budget. The measured figures are below. Note that the top's drop was
-computed with every M9 strap fed along its whole length, not at the bump
-points, so a map at exactly 50 um may read higher.
+The static IR-drop limit is 3% per rail for the block, shared as 0.5%
+inside the tile and 2.5% at the top. It counts from the bumps down, so the
+drop in your package comes on top of it and must fit the chip's own
+budget. The top's analysis gives each 256x128 SRAM 4 mW and the 128x64
+its Liberty power (2.42 mW), the specification's figures or more.
 
 .. list-table::
    :header-rows: 1
