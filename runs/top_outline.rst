@@ -79,3 +79,37 @@ table and the sign-off record.
 
 Not run: a trial of the old grid with bump feed points on the final
 layout, and the grid's current density, which no limit states.
+
+Sign-off of the chosen outline
+------------------------------
+
+On a clean checkout of 5e7f978, ``make signoff`` built both levels, and
+``signoff run --record`` gave SIGNOFF PASS at both (verdict lines in
+``sfu_tile_signoff.txt`` and ``cashel_sfu_signoff.txt``). ``lock`` was not
+applicable in that checkout, which stood apart from the locked files; the
+CI's sign-off step compares them.
+
+======================  ==============  ==============
+Figure                  Frozen outline  This outline
+======================  ==============  ==============
+Die (um2)               53,903          51,488
+Setup, SS (ps)          +45.8           +38.0
+Hold, FF (ps)           +9.1            +8.4
+Clock skew (ps)         46.2            40.4
+IR drop                 1.72%, strap    0.72%, bumps
+Power (mW)              23.9            32.1
+SLVT share              16.6%           26.4%
+Placed top cells        29,209          32,277
+======================  ==============  ==============
+
+The power rose by the SRAMs' 9.6 mW of shortfall to the specification's
+figures and by the flops' share of the denser top. The worst hold at FF,
++8.4 ps, is on the scan input ports that feed a tile's chain directly
+(``scan_in[61]`` to ``u_tile3/scan_in[13]``): the port's minimum input
+delay is 0, and the path is a port buffer and the tile's own pin hold
+requirement, so it is set by the scan ports' budget, not by the clock
+tree. The top carries 4,576 hold buffers and each tile 2,033. Most sit on
+scan paths, where a flop's scan input is fed straight from a neighbour's
+output across clock leaves whose arrivals differ by tens of picoseconds,
+and the flow repairs hold on them with the scan enable free so that both
+modes are covered.

@@ -10,45 +10,55 @@ reduction, the Newton unit and the stream and register logic.
 
 ![Top level after routing](runs/pictures/cashel_sfu_route.png)
 
-Both levels are signed off: `signoff run` gave SIGNOFF PASS for
-`sfu_tile` and then for `cashel_sfu`, on a clean checkout (the tile at
-16f9b63, the top at 0c7bab3, whose tile files are the same), and their
-figures stand in [runs/signoff.csv](runs/signoff.csv). The RTL is frozen at
-a43254c: a later RTL change needs a reason from a report, a review finding
-or a failing test. `tb/pending` is empty. The top is 115,558 cells with its
-eight tiles, well under the 239,000 of the estimate, because the tile came
-out at 43% of its planned size (see below).
+Both levels are signed off at the outline of the RTL freeze: on a clean
+checkout of 5e7f978, `make signoff` built both levels, and `signoff run
+--record` then gave SIGNOFF PASS for `sfu_tile` and for `cashel_sfu`
+(`tile_signoff_freeze`, `top_signoff_freeze`); the figures stand in
+[runs/signoff.csv](runs/signoff.csv). Two of the project's own checks
+miss and stand in `tb/pending`: the row broadcast reaches the two east
+tiles 14 to 17 ps after the 600 ps budget that the tile was closed to
+(flat slack +424.8 ps there), and the top's placed utilization is 59.5%
+against 54% with 5 points allowed (54.0% at the floorplan). The RTL was
+frozen at a43254c and changed once since, in 04bb19c, for a failure that
+the new reset sweep showed. The design is 115,544 cells with its eight
+tiles, under the 239,000 of the estimate, because the tile came out at
+43% of its planned size (see below).
 
 ## Targets and measured results
 
 Figures name the commit and the run of [runs/index.rst](runs/index.rst)
-that gave them. "Bench" figures come from `make bench` and from the
-sign-off command's bench check on the same commit.
+that gave them. `tile_signoff_freeze` and `top_signoff_freeze` are the
+sign-off runs on the clean checkout of 5e7f978, and `flat_timing_freeze`
+is `make flat-timing` on the same layouts. The top's figures that rest on
+the SRAMs' timing or power are estimates (see below).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +48.0 ps, top +45.8 ps, flat +32.8 ps | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff_pass`, `flat_timing` |
-| Scale and stall paths, flat | met at both corners | row broadcast +455.2 ps setup (SS), +42.9 ps hold (FF); `advance` +403.2 ps, +140.2 ps | 0c7bab3 `flat_timing` |
-| Hold at FF | >= 0 | tile +13.3 ps, top +9.1 ps, flat +7.2 ps | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff_pass`, `flat_timing` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row | 16f9b63 bench `workload` |
-| Latency | at most 64 cycles | 49 worst over all runs and seeds tried, 48 to 49 without stall | 16f9b63 bench, all runs |
-| Outline | near 3:2, long side west to east | core 285.0 x 182.0 um (1.57) | e6bf6e8 `top_place` |
-| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan, 62.2% placed; top 48.1% at floorplan, 50.8% placed | e6bf6e8 `tile_place`, `top_place` |
-| Channel between tile rows | at most 12 um | 11.88 um | e6bf6e8 `top_place` |
-| Skew within `clk` | 100 ps across both levels | 59.7 ps flat at SS over every register and SRAM clock pin of both levels (43.2 ps at FF; 105.1 ps if the 5% derates are counted on both sides); 12.2 ps in the tile, 46.2 ps at the top | 0c7bab3 `flat_timing`; `tile_signoff_pass`, `top_signoff_pass` |
-| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff_pass` |
-| SLVT share | at most 28% | tile 7.6%, top 16.6% | `tile_signoff_pass`, `top_signoff_pass` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.06%, top 1.72% | `tile_signoff_pass`, `top_signoff_pass` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 252 on `clk_cfg`; all 142 shift clean | 0c7bab3 `make top-scan` |
-| Cells | tile 28,000, top 15,000 of its own | tile 11,960 synthesized, 14,888 routed; top 20,030 synthesized, 29,209 placed | `tile_signoff_pass`, `top_signoff_pass` |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 27 of 30, 19 of 20 | `tile_signoff_pass`; `top_signoff_pass` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top PASS (levels, coverage 99.4% and 98.5%, IR drop 1.73%) | 16f9b63 `tile_signoff_pass`; 0c7bab3 `top_signoff_pass` |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +48.0 ps, top +38.0 ps, flat +36.7 ps | 5e7f978 `tile_signoff_freeze`, `top_signoff_freeze`, `flat_timing_freeze` |
+| Hold at FF | >= 0 | tile +13.3 ps, top +8.4 ps, flat +6.4 ps | same runs |
+| Scale and stall paths, flat | met at both corners | row broadcast +424.8 ps setup (SS), +49.0 ps hold (FF); `advance` +188.9 ps, +42.6 ps (tiles +313.0, +205.3 ps); row broadcast pin arrival 616.6 ps at u_tile3 against the tile's 600 ps budget (miss, `tb/pending`) | 5e7f978 `flat_timing_freeze` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds | 04bb19c bench `workload`, `make bench-credits` |
+| Latency | at most 64 cycles | 49 worst over all runs and seeds | 04bb19c bench, all runs |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.372 x 186.300 um (51,488 um2, 1.48) | 5e7f978 `tile_signoff_freeze`, `top_signoff_freeze` |
+| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan; top 54.0% at floorplan, 59.5% placed (miss of the own check's 5 points, `tb/pending`) | 5e7f978 `make signoff` floorplan check |
+| Channel between tile rows | at most 12 um | 11.88 um | 44acff5 `top_route_54` |
+| Skew within `clk` | 100 ps across both levels | 45.5 ps flat at SS over every register and SRAM clock pin (32.3 ps at FF; 87.8 ps with the 5% derates on both sides); 12.2 ps in the tile, 40.4 ps at the top | 5e7f978 `flat_timing_freeze`, `tile_signoff_freeze`, `top_signoff_freeze` |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | same runs |
+| SLVT share | at most 28% | tile 7.6%, top 26.4% | 5e7f978 `make signoff` SLVT check |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.06%; top 0.72%, fed at the bumps, each 256x128 SRAM at 4.0 mW (1.6 mW added to its Liberty power), the 128x64 at 2.42 mW | `tile_signoff_freeze`, `top_signoff_freeze` |
+| Power, typical corner | none | 32.1 mW on the bench workload, of it 22.5 mW in the SRAMs (estimate) | `top_signoff_freeze` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 252 on `clk_cfg`; all 142 shift clean | 5e7f978 `make signoff` scan step |
+| Cells | tile 11,960, top 20,030 of its own (corrected at the freeze); tile limit 24,000 | tile 11,960 synthesized, 14,888 routed; top 20,016 synthesized, 32,277 placed | `tile_signoff_freeze`, `top_signoff_freeze` |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.6%, 99.1%, 27 of 30, 19 of 20 | `tile_signoff_freeze`, `top_signoff_freeze` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS (with `levels` and both die-area goals) | 5e7f978 `tile_signoff_freeze`, `top_signoff_freeze` |
 
-The tile is well under its planned size because the arithmetic that the
-specification fixes is narrow (the widest multiplier is 24 by 25 bits);
-the exp2 segment count is already at its largest accepted value, 32. The
-top is over its planned 15,000 cells because the reduction and the
-scalar unit alone take about 11,000.
+The tile is well under its first planned size because the arithmetic that
+the specification fixes is narrow (the widest multiplier is 24 by 25
+bits); the exp2 segment count is already at its largest accepted value,
+32. The top is over its first planned 15,000 cells because the reduction
+and the scalar unit alone take about 11,000. The top carries about 3,600
+hold buffers, most on scan paths between flops of neighbouring clock
+leaves, and the tile 2,056, for the same reason.
 
 The SRAM macros have a typical timing view only. The top's timing carries
 a 10% derate on them, and every top figure that rests on the SRAMs'
@@ -62,6 +72,8 @@ timing or power (the top's slacks, its power and IR drop) is an estimate.
   protocol, registers, and the outcome where requests meet.
 - [doc/design_review.rst](doc/design_review.rst): the cases that broke the
   plan, their fixes and the runs that cover them.
+- [doc/integration.rst](doc/integration.rst): how to use the hand-off
+  views, with pins, power, clocks, budgets and resets.
 - [runs/index.rst](runs/index.rst): the table of runs and their records.
 
 ## Building and testing
@@ -75,16 +87,19 @@ is kept in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case files current, bench and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, floorplan and scan checks |
-| `make bench` | All eleven bench runs in two states |
+| `make ci` | The test command: model tests, case files current, bench, coverage and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, the top's floorplan, and the floorplan, scan, reset and SLVT checks |
+| `make bench` | All twelve bench runs in two states |
+| `make bench-credits` | The acceptance run with withheld credits at eight seeds |
 | `make bench-4state` | The same runs in four states |
 | `make tile-place` | Tile synthesis through detailed placement |
 | `make tile-final` | Tile clock tree, routing, GDS and views |
 | `make top-final` | Top scan, clock tree, routing and GDS |
-| `make signoff` | Both levels to GDS, the sign-off command on each, flat timing, scan shift, reset, floorplan and SLVT checks |
+| `make signoff` | Both levels to GDS, `signoff run --record` on each, flat timing, scan shift, reset, floorplan, SLVT and hand-off; `RELEASE=1` applies the release bars instead of recording |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
 | `make flat-timing` | Both levels timed flat at SS and FF in both modes |
 | `make top-flow` | Top synthesis, floorplan, placement and global route trial |
 | `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
+| `python3 tests/cases/checks/make_inputs.py` | Regenerate the small layouts of the check tests in `tests/cases/checks/` |
 
 Make `build/` a link to a folder outside the checkout to keep results
 between checkouts. Sign-off runs are `signoff run signoff/NAME.toml`, each
