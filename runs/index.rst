@@ -132,6 +132,76 @@ that decided something have a record of their own below the table.
      - 0
      - 0
      - 29,209, 80.9%
+   * - ``top_outline_t1``
+     - 2a1f9c4
+     - top
+     - flow final, trial
+     - +2.6
+     - 0
+     - +1.2
+     - 976 spine edges
+     -
+     - tall tile 44.982 x 83.700 um
+   * - ``top_outline_t2``
+     - 2a1f9c4
+     - top
+     - flow final, trial
+     - -5.1
+     - -11.2
+     - +10.2
+     - 704 spine edges
+     -
+     - tile 47.358 x 79.380 um
+   * - ``top_outline_t3``
+     - 2a1f9c4
+     - top
+     - flow final, trial
+     - +15.4
+     - 0
+     - +9.8
+     - 502 spine edges
+     -
+     - frozen tile, chosen
+   * - ``top_route_54``
+     - 44acff5
+     - top
+     - flow final
+     - +36.7
+     - 0
+     - +6.5
+     -
+     -
+     - 32,277, SLVT 26.4%
+   * - ``tile_signoff_freeze``
+     - 5e7f978
+     - tile
+     - sign-off, whole
+     - +48.0
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 14,888, 3,761 um2 die
+   * - ``top_signoff_freeze``
+     - 5e7f978
+     - top
+     - sign-off, whole
+     - +38.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 32,277, 51,488 um2 die
+   * - ``flat_timing_freeze``
+     - 5e7f978
+     - both
+     - flat timing
+     - +36.7
+     - 0
+     - +6.4 (FF)
+     -
+     -
+     - 115,544 cells
 
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
@@ -153,6 +223,13 @@ the tile's passing run on the same GDS. It ended SIGNOFF PASS; its verdict
 lines are in `cashel_sfu_signoff.txt <cashel_sfu_signoff.txt>`_, and both
 runs' figures in ``signoff.csv``.
 
+The ``top_outline`` trials ran the flow of 2a1f9c4 with three tile
+shapes, each in its own checkout; their spine figures are congested
+global-route edges. ``tile_signoff_freeze`` and ``top_signoff_freeze`` are
+``signoff run --record`` on the clean checkout of 5e7f978 whose layouts
+``make signoff`` had built, and ``flat_timing_freeze`` is ``make
+flat-timing`` on those layouts.
+
 Records
 -------
 
@@ -162,3 +239,8 @@ Records
 - `Top placement and the spine <top_placement.rst>`_
 - `Tile sign-off <tile_signoff.rst>`_
 - `Top back end and the layer budget <top_backend.rst>`_
+- `Top outline at 54% and the bump-fed grid <top_outline.rst>`_
+- `Resets across the clock-domain transfers <reset_transfers.rst>`_
+- `Mutant survivors <mutants.rst>`_
+- `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
+- `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
