@@ -24,6 +24,12 @@ the new reset sweep showed. The design is 115,544 cells with its eight
 tiles, under the 239,000 of the estimate, because the tile came out at
 43% of its planned size (see below).
 
+Release 1.0 (commit c2da805) is not signed off as a release: `make
+signoff` ran once on a clean checkout and gave SIGNOFF PASS at both
+levels, and `signoff run --release` passed at both, but the project's own
+flat timing check fails on the row-broadcast budget above, so one own
+script does not pass ([runs/release_1_0.rst](runs/release_1_0.rst)).
+
 ## Targets and measured results
 
 Figures name the commit and the run of [runs/index.rst](runs/index.rst)
