@@ -484,6 +484,20 @@ spine edges. The top's registers and SRAMs are balanced to the tiles'
 insertion delay, so skew within ``clk`` stays under 100 ps across both
 levels.
 
+A tile is closed with its input delays counted from the mean clock
+arrival at its registers: 600 ps for the row broadcast, ``advance``,
+``rst_n`` and the coefficient bus, 400 ps for the ``p1_`` and ``p2_``
+lanes, and a minimum of 20 ps on all of them. The top's layout keeps these
+budgets at every tile pin from placement to the repair after routing. It
+times the tiles with a copy of their views in which each budgeted pin's
+setup and hold arcs are raised to the budget, so that an arrival later
+than the budget less 30 ps, or earlier than the minimum, is a violation
+that the repair works on. The 30 ps cover the step from global-route
+estimates to extracted wires. Sign-off and flat timing read the tiles' own
+views. The row broadcast registers are held at the middle of the tiles'
+row pins, in the spine, so that no pin is more than about 110 um of wire
+away.
+
 Tiles route signals on M2 to M5 and bring VDD and VSS out as M6 straps.
 The top routes signals on M1 to M7: over the tiles it runs east to west on
 M6 between the tiles' straps and north to south on M7. It adds M7 straps

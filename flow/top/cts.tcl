@@ -279,16 +279,7 @@ proc clock_arrival {pin} {
 }
 
 # Read the tile's own insertion delay from its slow view
-set handle [open [lsearch -inline $::env(ADDITIONAL_LIBS) *sfu_tile_slow.lib]]
-set view [read $handle]
-close $handle
-foreach type {min max} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s+cell_rise\(\w+\) \{\s+values\("([0-9.]+)}]
-    if {![regexp $pattern $view -> delay($type)]} {
-        error "cts: the tile's slow view gives no ${type}_clock_tree_path"
-    }
-}
-set tile_inside [expr {($delay(min) + $delay(max)) / 2}]
+set tile_inside [tile_insertion_delay]
 
 # Balance the top's registers to the tiles
 # The tiles' registers see the arrival at their clock pin plus the tile's own insertion delay. The earlier side gets

@@ -9,6 +9,60 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # database for the later stages.
 set_signoff_parts -noise_cures 0
 
+# Hold the row broadcast registers at the middle of the tile pins that they drive
+# Each of these registers drives one pin of every tile, and the pins line both sides of the spine. Left free, the
+# placer keeps the registers at the west end beside the scalar unit, about 190 um from the far tiles' pins, while
+# from the middle no pin is more than about 110 um away. The box spans the spine's height and is four times as
+# wide as the registers' area needs.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_flops {}
+set row_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match {u_row_register.tile_row_*} [$inst getName]]} {
+        lappend row_flops $inst
+        set master [$inst getMaster]
+        set row_area [expr {$row_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set pin_x 0.0
+set pin_count 0
+set spine_bottom {}
+set spine_top {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sfu_tile"} {
+        continue
+    }
+    if {[$inst getOrient] eq "MX"} {
+        lappend spine_bottom [[$inst getBBox] yMax]
+    } else {
+        lappend spine_top [[$inst getBBox] yMin]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match row_* [[$iterm getMTerm] getName]]} {
+            set pin_x [expr {$pin_x + [[$iterm getBBox] xCenter]}]
+            incr pin_count
+        }
+    }
+}
+if {![llength $row_flops] || !$pin_count} {
+    error "place: found [llength $row_flops] row broadcast registers and $pin_count tile row pins"
+}
+set middle_x [expr {$pin_x / $pin_count}]
+set box_bottom [tcl::mathfunc::max {*}$spine_bottom]
+set box_top [tcl::mathfunc::min {*}$spine_top]
+set box_width [expr {4 * $row_area / (double($box_top - $box_bottom) / $dbu) * $dbu}]
+set region [odb::dbRegion_create $block row_register]
+odb::dbBox_create $region [expr {round($middle_x - $box_width / 2)}] $box_bottom \
+    [expr {round($middle_x + $box_width / 2)}] $box_top
+set group [odb::dbGroup_create $region row_register]
+foreach inst $row_flops {
+    $group addInst $inst
+}
+puts [format "place: %d row broadcast registers (%.1f um2) held in x %.2f to %.2f um, y %.2f to %.2f um" \
+    [llength $row_flops] $row_area [expr {($middle_x - $box_width / 2) / $dbu}] \
+    [expr {($middle_x + $box_width / 2) / $dbu}] [expr {double($box_bottom) / $dbu}] [expr {double($box_top) / $dbu}]]
+
 # Buffer the ports
 # Every port that switches gets a buffer of its own. The clocks, scan_en under case analysis and the tied scan
 # outputs are left out, and the top's own scan ports get theirs at stitching.
@@ -62,8 +116,6 @@ foreach {label from to} [list \
 
 # Measure utilization as the floorplan defines it
 # Top cells and SRAMs over the core less the tile outlines; the figure with tiles and taps is given beside it.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0

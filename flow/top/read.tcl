@@ -36,3 +36,16 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Give the tile's own insertion delay from its slow view, midway between the early and late clock arcs
+proc tile_insertion_delay {} {
+    set handle [open [lsearch -inline $::env(ADDITIONAL_LIBS) *sfu_tile_slow.lib]]
+    set view [read $handle]
+    close $handle
+    foreach type {min max} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s+cell_rise\(\w+\) \{\s+values\("([0-9.]+)}]
+        if {![regexp $pattern $view -> delay($type)]} {
+            error "the tile's slow view gives no ${type}_clock_tree_path"
+        }
+    }
+    return [expr {($delay(min) + $delay(max)) / 2}]
+}
