@@ -14,6 +14,15 @@ TILE_VIEWS ?= $(or $(BUILD),build)/sfu_tile/views
 TILE_LEF ?= $(TILE_VIEWS)/sfu_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
 
+# Tile views with the input budgets for the layout stages
+# Sign-off and flat timing read the tile's own views. The margin covers the step from global-route estimates to
+# extracted wires, which added 32 ps to the far tile's row pins on the 1.0 layout.
+TOP_BUDGET = $(TOP_BUILD)/budget
+TOP_BUDGET_VIEWS = $(TOP_BUDGET)/sfu_tile_slow.lib $(TOP_BUDGET)/sfu_tile_fast.lib
+$(TOP_BUDGET)/sfu_tile_%.lib: $(TILE_VIEWS)/sfu_tile_%.lib constraints/sfu_tile.sdc scripts/budget_view.py
+	@mkdir -p $(TOP_BUDGET)
+	python3 scripts/budget_view.py --view $< --sdc constraints/sfu_tile.sdc --setup-margin 30 --output $@
+
 # Slow corner libraries: LVT is the base, SLVT is allowed, RVT gives only the ports' driver
 TOP_VT_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
@@ -27,7 +36,7 @@ TOP_FAST_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_FF_nldm_211120.li
 	SIMPLE_$(vt)_FF_nldm_211120.lib.gz,$(ASAP7_LIB)/asap7sc7p5t_$(group))) \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 TOP_CORNER_ENV = FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
-	FAST_ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TILE_VIEWS)/sfu_tile_fast.lib"
+	FAST_ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TOP_BUDGET)/sfu_tile_fast.lib"
 TOP_SRAM_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
 TOP_DONT_USE = *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
@@ -39,7 +48,7 @@ TOP_LAYOUT_ENV = \
 	SC_LEF="$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 	ADDITIONAL_LEFS="$(TOP_SRAM_LEFS) $(TILE_LEF)" \
 	LIB_FILES="$(TOP_VT_LIBS)" \
-	ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TILE_LIB)" \
+	ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TOP_BUDGET)/sfu_tile_slow.lib" \
 	SDC_FILE=constraints/$(TOP_DESIGN).func.sdc \
 	SET_RC_TCL=$(ASAP7)/setRC.tcl \
 	MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl \
@@ -49,7 +58,7 @@ TOP_LAYOUT_ENV = \
 	REPORTS_DIR=$(TOP_BUILD)/reports
 TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
 
-.PHONY: top-synth top-floorplan top-scan-swap top-place top-scan-stitch top-cts top-route top-final top-groute top-pictures top-flow
+.PHONY: top-row-trace top-synth top-floorplan top-scan-swap top-place top-scan-stitch top-cts top-route top-final top-groute top-pictures top-flow
 
 top-flow: top-groute top-pictures
 
@@ -72,7 +81,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN)
 
 # Floorplan, macros, pins, taps and power grid
 top-floorplan: $(TOP_BUILD)/floorplan.odb
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TOP_BUDGET_VIEWS) flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl \
 		flow/top/bumps.tcl flow/top/supply_points.tcl
 	@mkdir -p $(TOP_BUILD)/reports
 	@echo "top-floorplan: building the floorplan and power grid"
@@ -149,3 +158,13 @@ top-pictures: $(TOP_BUILD)/place.odb
 		|| { tail -20 $(TOP_BUILD)/reports/picture_$$stage.log; exit 1; }; \
 	done
 	@ls -l $(TOP_BUILD)/*.png
+
+# Row broadcast arrival at each stage, against the tiles' own views
+TRACE_STAGES ?= place cts groute_repaired final
+top-row-trace:
+	@for stage in $(TRACE_STAGES); do \
+		$(TOP_LAYOUT_ENV) ADDITIONAL_LIBS="$(TOP_SRAM_LIBS) $(TILE_LIB)" INPUT_DB=$(TOP_BUILD)/$$stage.odb TRACE_STAGE=$${stage%_repaired} \
+		TRACE_SPEF=$(TOP_BUILD)/$(TOP_DESIGN).spef $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/row_trace_$$stage.log \
+		flow/top/row_trace.tcl > /dev/null || { tail -20 $(TOP_BUILD)/reports/row_trace_$$stage.log; exit 1; }; \
+		grep '^row_trace:' $(TOP_BUILD)/reports/row_trace_$$stage.log; \
+	done
