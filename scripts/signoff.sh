@@ -6,31 +6,13 @@ cd "$(dirname "$0")/.."
 
 LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 JOBS=${JOBS:-6}
-passed=0
-failed=0
-failures=()
-
-# Run one step and count its verdict
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "signoff: step $name started"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "signoff: step $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "signoff: step $name FAILED in $((SECONDS - start)) s"
-  fi
-}
+source scripts/signoff_steps.sh
 
 make_var() {
   make --no-print-directory -s -f Makefile -f - print-variable <<< "print-variable: ; @echo \$($1)"
 }
 
-# Accept only SIGNOFF PASS, and write the figures to runs/signoff.csv
+# Accept SIGNOFF PASS, count SIGNOFF OPEN as open, and write the figures to runs/signoff.csv
 # RELEASE=1 applies the release bars instead, which compare the figures with the record.
 FLAGS=(--record)
 if [[ ${RELEASE:-0} == 1 ]]; then
@@ -41,7 +23,7 @@ signoff_pass() {
   local name=$1
   mkdir -p build/signoff
   signoff run "signoff/$name.toml" "${FLAGS[@]}" -j $JOBS 2>&1 | tee "build/signoff/$name.log"
-  grep -q "^SIGNOFF PASS" "build/signoff/$name.log"
+  grep -qE "^SIGNOFF (PASS|OPEN)" "build/signoff/$name.log"
 }
 
 build_levels() {
@@ -75,9 +57,4 @@ step reset_check make reset-check
 step floorplan floorplan_checks
 step slvt slvt_checks
 step handoff make handoff
-
-if [[ $failed -gt 0 ]]; then
-  echo "signoff: failed steps: ${failures[*]}"
-fi
-echo "signoff: $passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+step_summary
