@@ -140,6 +140,11 @@ reset_check() {
   make reset-check && make reset-check-break
 }
 
+# Reset from a random start state of the whole block, at one seed
+reset_random() {
+  make bench-reset-random RESET_RANDOM_SEEDS=1
+}
+
 # Hold the routed tile and the synthesized top to the SLVT share
 slvt() {
   python3 scripts/check_slvt.py --name sfu_tile "$TILE_OUT"/sfu_tile.v || return 1
@@ -161,6 +166,7 @@ step tile_floorplan tile_floorplan
 step top_floorplan top_floorplan
 step tile_scan tile_scan
 step reset_check reset_check
+step reset_random reset_random
 step slvt slvt
 
 if [[ $failed -gt 0 ]]; then

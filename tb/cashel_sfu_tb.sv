@@ -534,6 +534,7 @@ module cashel_sfu_tb;
   int upstream_credits;
   int credits_since_reset;
   longint first_credit_cycle;
+  int first_word_gap;
   bit compute_ready;
   bit hold_new_rows;
   int gap_timer;
@@ -1007,8 +1008,9 @@ module cashel_sfu_tb;
         upstream_credits--;
         queue_head++;
         if (first_word_pending) begin
+          first_word_gap = int'(cycle - first_credit_cycle);
           $display("[%0.1f ns] first word after rst_n sent %0d cycles after the first credit", $realtime,
-                   cycle - first_credit_cycle);
+                   first_word_gap);
         end
         first_word_pending = 0;
         word_in_flight = 1;
@@ -2353,6 +2355,361 @@ module cashel_sfu_tb;
     $display("FIGURE reset_cases %0d", sweep_cases);
   endtask
 
+  // Resets at their minimum length from a random start state
+  localparam int COEF_WORDS = 128;
+  localparam int REDRAW_SEED_OFFSET = 1000;
+
+  logic [63:0] coef_table [COEF_WORDS];
+  string start_signature;
+  int probe_rows;
+  int random_phases;
+  longint phase_start_cycle;
+
+  function automatic logic [31:0] recip_n_value(int length);
+    int lead;
+    lead = 0;
+    for (int b = 0; b < 12; b++) begin
+      if (length[b]) begin
+        lead = b;
+      end
+    end
+    return 32'((64'd1 << (24 + lead)) / 64'(length));
+  endfunction
+
+  task automatic load_coef_table();
+    string path;
+    path = {cases_dir, "/coef_table.hex"};
+    require_file(path);
+    for (int i = 0; i < COEF_WORDS; i++) begin
+      coef_table[i] = 'x;
+    end
+    $readmemh(path, coef_table);
+    for (int i = 0; i < COEF_WORDS; i++) begin
+      if ($isunknown(coef_table[i])) begin
+        finish_fail($sformatf("%s: word %0d is missing", path, i));
+      end
+    end
+    if (coef_table[probe_segment] !== segment_word[0]) begin
+      finish_fail($sformatf("%s: word %0d is %016h, the probe's standard segment word is %016h", path, probe_segment,
+                            coef_table[probe_segment], segment_word[0]));
+    end
+  endtask
+
+  // Print the block's state before any reset, at the ports and inside
+  // The internal values are printed only in the random-start build, because a netlist has other names.
+  task automatic report_start_state(string when);
+    string signature;
+    signature = $sformatf("out_data %032h out_last %b cfg_rdata %08h cfg_error %b", out_data, out_last, cfg_rdata,
+                          cfg_error);
+    $display("[%0.1f ns] start state %s: %s", $realtime, when, signature);
+`ifdef REDRAW_STATE
+    $display("[%0.1f ns] start state %s: coefficient store words 0 and 127 %016h %016h", $realtime, when,
+             dut.u_coef.u_macro.memory[0], dut.u_coef.u_macro.memory[127]);
+    $display("[%0.1f ns] start state %s: row buffer 0 word 0 %032h, row buffer 2 word 255 %032h", $realtime, when,
+             dut.u_rowbuf0.u_macro.memory[0], dut.u_rowbuf2.u_macro.memory[255]);
+    $display("[%0.1f ns] start state %s: gamma word 0 %032h, beta word 255 %032h", $realtime, when,
+             dut.u_gamma.u_macro.memory[0], dut.u_beta.u_macro.memory[255]);
+    $display("[%0.1f ns] start state %s: tile 0 and tile 7 segment 0 copies %012h %012h", $realtime, when,
+             dut.u_tile0.u_coef.coefficients[47:0], dut.u_tile7.u_coef.coefficients[47:0]);
+    $display("[%0.1f ns] start state %s: register file LENGTH %03h COEF_INDEX %02h, output credit count %0d", $realtime,
+             when, dut.u_regfile.settings_length, dut.u_regfile.coef_index, dut.u_advance.count);
+
+    // Fail a start that is unknown or cleared, which would hide what the resets leave behind
+    if ($isunknown({out_data, cfg_rdata, dut.u_coef.u_macro.memory[0], dut.u_gamma.u_macro.memory[0],
+                    dut.u_tile0.u_coef.coefficients[47:0]})) begin
+      report_error({"the start state ", when, " has unknown values, so the random start did not take"});
+    end
+    if (out_data == '0 && dut.u_coef.u_macro.memory[0] == '0 && dut.u_rowbuf0.u_macro.memory[0] == '0) begin
+      report_error({"the start state ", when, " is zero, so the random start did not take"});
+    end
+    if (signature == start_signature) begin
+      report_error({"the start state ", when, " repeats the first one"});
+    end
+`endif
+    if (start_signature == "") begin
+      start_signature = signature;
+    end
+  endtask
+
+  task automatic push_coef_table();
+    push_setting(ADDR_COEF_INDEX, 32'd0);
+    for (int i = 0; i < COEF_WORDS; i++) begin
+      push_setting(ADDR_COEF_LOW, coef_table[i][31:0]);
+      push_setting(ADDR_COEF_HIGH, coef_table[i][63:32]);
+    end
+    push_read(ADDR_COEF_INDEX, 32'd0);
+    push_read(ADDR_COEF_HIGH, coef_table[COEF_WORDS - 1][63:32]);
+    wait_requests_done();
+    $display("[%0.1f ns] coefficient table loaded, %0d words", $realtime, COEF_WORDS);
+  endtask
+
+  task automatic push_reset_reads();
+    push_read(ADDR_ID, ID_VALUE);
+    push_read(ADDR_MODE, MODE_DEFAULT);
+    push_read(ADDR_LENGTH, LENGTH_DEFAULT);
+    push_read(ADDR_EPSILON, EPSILON_DEFAULT);
+    push_read(ADDR_RECIP_N, RECIP_N_DEFAULT);
+    push_read(ADDR_COEF_INDEX, 32'd0);
+    push_read(ADDR_COEF_LOW, 32'd0);
+    push_read(ADDR_COEF_HIGH, 32'd0);
+  endtask
+
+  task automatic probe_row(int variant, string what);
+    int row;
+    add_probe_row(2'b00, 1 << variant, row);
+    wait_idle();
+    expect_row_done(row, what);
+    probe_rows++;
+  endtask
+
+  // Send a probe row and return a few cycles after its first word is in
+  task automatic probe_in_flight(int variant, int spread, output int row, output int delay);
+    add_probe_row(2'b00, 1 << variant, row);
+    while (!row_seen_first[row]) begin
+      @(posedge clk);
+    end
+    delay = random_below(RANDOM_RESET, spread);
+    wait_cycles(delay);
+  endtask
+
+  task automatic check_first_word(int row, string what);
+    if (!row_seen_first[row] || first_word_pending) begin
+      report_error({what, ": the first input word after rst_n was never sent"});
+    end else if (first_word_gap != 0) begin
+      report_error($sformatf("%s: the first input word went %0d cycles after the first credit, not with it", what,
+                             first_word_gap));
+    end
+  endtask
+
+  task automatic check_slot(int slot, string what);
+    if (slot < 0 || !request_acked[slot]) begin
+      report_error({what, ": the first register access after the release was never acknowledged"});
+    end else begin
+      $display("[%0.1f ns] reset_random: %s: first access, %s of %02h, acknowledged with %08h, error %b", $realtime,
+               what, request_write[slot] ? "write" : "read", request_address[slot], request_ack_data[slot],
+               request_ack_error[slot]);
+    end
+  endtask
+
+  task automatic end_phase(string name);
+    random_phases++;
+    count_outcome(name);
+    $display("[%0.1f ns] reset_random: %s done in %0d cycles", $realtime, name, cycle - phase_start_cycle);
+    phase_start_cycle = cycle;
+  endtask
+
+  // Load the table after a random start, then check the defaults, the settings and the STATUS events
+  task automatic probe_series(string phase);
+    // Let events that the start state raised before the reset cross first
+    wait_cycles(2 * STATUS_SETTLE_CYCLES);
+    push_setting(ADDR_STATUS, 32'd7);
+    push_read(ADDR_STATUS, 32'd0);
+    push_coef_table();
+
+    // Check softmax at the reset settings, where a 2-word row sets length_error
+    probe_row(VARIANT_SOFTMAX, {phase, ", softmax at the reset settings"});
+    wait_cycles(STATUS_SETTLE_CYCLES);
+    push_read(ADDR_STATUS, 32'd1);
+    push_setting(ADDR_STATUS, 32'd1);
+
+    // Check layer norm, which must use gamma 1 and beta 0 whatever the stores hold
+    push_setting(ADDR_MODE, 32'd1);
+    wait_requests_done();
+    probe_row(VARIANT_LAYER_NORM, {phase, ", layer norm with the default gamma and beta"});
+    wait_cycles(STATUS_SETTLE_CYCLES);
+    push_read(ADDR_STATUS, 32'd1);
+    push_setting(ADDR_STATUS, 32'd1);
+
+    // Check a short length, whose 2-word row raises no event
+    push_setting(ADDR_LENGTH, 32'(probe_short_length));
+    push_read(ADDR_RECIP_N, recip_n_value(probe_short_length));
+    wait_requests_done();
+    probe_row(VARIANT_SHORT, {phase, ", layer norm at the short length"});
+    wait_cycles(STATUS_SETTLE_CYCLES);
+    push_read(ADDR_STATUS, 32'd0);
+    wait_requests_done();
+  endtask
+
+  task automatic reset_random_run();
+    int slot;
+    int refused_slot;
+    int read_slot;
+    int row;
+    int next_row;
+    int delay;
+    bit held;
+    string name;
+
+`ifdef REDRAW_STATE
+    $display("reset_random: every flop and SRAM word of the block starts random, and is drawn again before the last reset");
+`else
+    $display("reset_random: the block starts from the simulator's own initial values, with no random start or redraw");
+`endif
+    case_name = "reset_transfers";
+    load_probe();
+    load_coef_table();
+    held = (seed % 2 == 1);
+    probe_rows = 0;
+    random_phases = 0;
+    phase_start_cycle = cycle;
+
+    // Reset the register file alone from the random start, with the compute domain left as it came up. Only local
+    // registers are read, because settings writes and STATUS need the compute domain, which no reset has cleared.
+    @(posedge clk);
+    sweep_assert(RESET_CONFIG);
+    cfg_reset_applied = 1;
+    sweep_release(RESET_CONFIG, held, 0, ADDR_ID, 32'd0, ID_VALUE, 1, slot);
+    push_reset_reads();
+    push_request(0, ADDR_UNMAPPED, 32'd0, 32'd0, 1, 1);
+    push_request(0, 8'h06, 32'd0, 32'd0, 1, 1);
+    push_request(1, ADDR_ID, 32'd0, 32'd0, 1, 1);
+    push_request(1, ADDR_RECIP_N, 32'd1, 32'd0, 1, 1);
+    push_request(1, ADDR_LENGTH, 32'd0, 32'd0, 1, 1);
+    push_request(1, ADDR_LENGTH, 32'd2049, 32'd0, 1, 1);
+    push_request(1, ADDR_EPSILON, 32'h8000_0000, 32'd0, 1, 1);
+    push_request(1, ADDR_EPSILON, 32'h7F80_0000, 32'd0, 1, 1);
+    push_setting(ADDR_COEF_INDEX, 32'h0000_0085);
+    push_setting(ADDR_COEF_LOW, 32'h1234_5678);
+    push_read(ADDR_COEF_INDEX, 32'h0000_0005);
+    push_read(ADDR_COEF_LOW, 32'h1234_5678);
+    push_read(ADDR_LENGTH, LENGTH_DEFAULT);
+    push_read(ADDR_EPSILON, EPSILON_DEFAULT);
+    push_read(ADDR_RECIP_N, RECIP_N_DEFAULT);
+    wait_requests_done();
+    check_slot(slot, "rst_cfg_n alone from the start state");
+    end_phase("rst_cfg_n alone from the start state");
+
+    // Reset the compute domain alone from the state it came up in. A COEF_DATA_HI write that the register file
+    // sees during the reset must be refused and must write nothing.
+    @(posedge clk);
+    sweep_assert(RESET_COMPUTE);
+    reset_applied = 1;
+    fork
+      begin
+        @(posedge clk_cfg);
+        @(posedge clk_cfg);
+        #(0.1);
+        start_access_now(1, ADDR_COEF_HIGH, 32'hA5A5_5A5A, 32'd0, 1, 1, refused_slot);
+      end
+      begin
+        sweep_release(RESET_COMPUTE, 0, 0, 8'h00, 32'd0, 32'd0, 0, slot);
+      end
+    join
+    read_slot = request_tail % REQUEST_MAX;
+    push_request(0, ADDR_COEF_HIGH, 32'd0, 32'd0, 0, 0);
+    push_read(ADDR_COEF_INDEX, 32'h0000_0005);
+    push_read(ADDR_MODE, MODE_DEFAULT);
+    push_read(ADDR_LENGTH, LENGTH_DEFAULT);
+    wait_requests_done();
+    if (!request_ack_error[refused_slot]) begin
+      report_error("rst_n alone from the start state: a COEF_DATA_HI write during the reset was not refused");
+    end else if (request_ack_data[read_slot] !== 32'd0) begin
+      report_error($sformatf("rst_n alone from the start state: COEF_DATA_HI reads %08h after its write was refused during the reset, expected the last value written, 00000000",
+                             request_ack_data[read_slot]));
+    end
+    wait_fifo_empty();
+    probe_series("rst_n alone from the start state");
+    end_phase("rst_n alone from the start state");
+
+    // Reset the compute domain under a row, and send the next row at the first credit. Register accesses go on.
+    probe_in_flight(VARIANT_SHORT, 2 + LATENCY_BOUND, row, delay);
+    @(posedge clk);
+    sweep_assert(RESET_COMPUTE);
+    add_probe_row(2'b00, 1 << VARIANT_SHORT, next_row);
+    fork
+      begin
+        @(posedge clk_cfg);
+        #(0.1);
+        start_access_now(0, ADDR_LENGTH, 32'd0, 32'(probe_short_length), 0, 1, read_slot);
+      end
+      begin
+        sweep_release(RESET_COMPUTE, 0, 0, 8'h00, 32'd0, 32'd0, 0, slot);
+      end
+    join
+    wait_idle();
+    expect_row_done(next_row, "rst_n alone under a row, row at the first credit");
+    check_first_word(next_row, "rst_n alone under a row");
+    check_slot(read_slot, "rst_n alone under a row, read during the reset");
+    push_read(ADDR_MODE, 32'd1);
+    push_read(ADDR_RECIP_N, recip_n_value(probe_short_length));
+    wait_requests_done();
+    name = row_seen_out_last[row] ? "rst_n alone after the row" : "rst_n alone under the row";
+    $display("[%0.1f ns] reset_random: rst_n %0d cycles after the first word, the row %s", $realtime, delay,
+             row_seen_out_last[row] ? "had left" : "was lost");
+    end_phase(name);
+
+    // Reset the register file under a row, which completes with its own settings, and access it in the first
+    // cycle the release allows
+    probe_in_flight(VARIANT_SHORT, 8, row, delay);
+    @(posedge clk);
+    sweep_assert(RESET_CONFIG);
+    sweep_release(RESET_CONFIG, held, 0, ADDR_MODE, 32'd0, MODE_DEFAULT, 1, slot);
+    push_reset_reads();
+    push_read(ADDR_STATUS, 32'd0);
+    push_setting(ADDR_MODE, MODE_DEFAULT);
+    wait_requests_done();
+    check_slot(slot, "rst_cfg_n alone under a row");
+    wait_idle();
+    expect_row_done(row, "rst_cfg_n alone, row in flight");
+    probe_row(VARIANT_SOFTMAX, "rst_cfg_n alone, row at the reset settings");
+    wait_cycles(STATUS_SETTLE_CYCLES);
+    push_read(ADDR_STATUS, 32'd1);
+    wait_requests_done();
+    end_phase("rst_cfg_n alone under a row");
+
+    // Reset both under a row, then access the register file and send a row in the first cycles allowed
+    push_setting(ADDR_MODE, 32'd1);
+    push_setting(ADDR_LENGTH, 32'(probe_short_length));
+    push_setting(ADDR_STATUS, 32'd7);
+    wait_requests_done();
+    probe_in_flight(VARIANT_SHORT, 2 + LATENCY_BOUND, row, delay);
+    @(posedge clk);
+    sweep_assert(RESET_BOTH);
+    add_probe_row(2'b00, 1 << VARIANT_SOFTMAX, next_row);
+    sweep_release(RESET_BOTH, !held, 0, ADDR_LENGTH, 32'd0, LENGTH_DEFAULT, 1, slot);
+    push_reset_reads();
+    wait_requests_done();
+    check_slot(slot, "both resets under a row");
+    wait_idle();
+    expect_row_done(next_row, "both resets under a row, row at the first credit");
+    check_first_word(next_row, "both resets under a row");
+    wait_cycles(STATUS_SETTLE_CYCLES);
+    push_read(ADDR_STATUS, 32'd1);
+    wait_requests_done();
+    end_phase(row_seen_out_last[row] ? "both resets after the row" : "both resets under the row");
+
+    // Draw a new random state for both domains, as at power-up, and reset both together. The bench ignores the
+    // ports until the resets, as it does at the start.
+    wait_idle();
+    reset_applied = 0;
+    cfg_reset_applied = 0;
+    @(posedge clk);
+    #(0.2);
+`ifdef REDRAW_STATE
+    `REDRAW_STATE(seed + REDRAW_SEED_OFFSET);
+    #(0.01);
+    report_start_state("after the redraw");
+`endif
+    wait_cycles(2 + random_below(RANDOM_SETUP, 3));
+    @(posedge clk);
+    sweep_assert(RESET_BOTH);
+    reset_applied = 1;
+    cfg_reset_applied = 1;
+    sweep_release(RESET_BOTH, held, 0, ADDR_ID, 32'd0, ID_VALUE, 1, slot);
+    push_reset_reads();
+    wait_requests_done();
+    check_slot(slot, "both resets from a second start state");
+    wait_fifo_empty();
+    probe_series("both resets from a second start state");
+    end_phase("both resets from a second start state");
+
+    foreach (outcome_counts[outcome]) begin
+      $display("reset_random outcome: %0d x %s", outcome_counts[outcome], outcome);
+    end
+    $display("FIGURE reset_random_phases %0d", random_phases);
+    $display("FIGURE reset_random_probe_rows %0d", probe_rows);
+  endtask
+
   // Report the figures of each mode
   task automatic report_mode_figures();
     string name;
@@ -2717,6 +3074,14 @@ module cashel_sfu_tb;
         case_list[0] = "reset";
         reset_kind = RESET_BOTH;
       end
+      "reset_random": begin
+        gap_percent = 0;
+        downstream_buffer = 1;
+        first_credit_delay = 3;
+        single_first_credit = 0;
+        credits_in_reset = 1;
+        error_limit = 64;
+      end
       "reset_transfers": begin
         gap_percent = 0;
         downstream_buffer = 1;
@@ -2732,10 +3097,14 @@ module cashel_sfu_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, clk_cfg phase %0.3f ns", test_name, seed, 2.0 * clk_half_ns,
              cfg_phase_ns);
 
+    if (test_name == "reset_random") begin
+      #(0.1);
+      report_start_state("at time 0");
+    end
     #(2.0 + random_below(RANDOM_SETUP, 3000) / 1000.0);
     // Withhold credits through the credits case, then over the first quarter of the workload, so that
     // its later back-to-back rows run free
-    for (int c = 0; c < case_total; c++) begin
+    for (int c = 0; c < case_total && test_name != "reset_random"; c++) begin
       case_name = case_list[c];
       noise_quarters = (c == 0 || test_name == "acceptance") ? 4 : 1;
       run_case();
@@ -2746,6 +3115,9 @@ module cashel_sfu_tb;
         reset_transfer_sweep();
       end
     end
+    if (test_name == "reset_random") begin
+      reset_random_run();
+    end
     run_finished = 1;
 
     // Print figures
@@ -2753,7 +3125,7 @@ module cashel_sfu_tb;
     if (latency_rows > 0) begin
       $display("FIGURE latency_cycles %0d", latency_worst);
       $display("latency: worst %0d cycles over %0d rows with credits available", latency_worst, latency_rows);
-    end else if (test_name != "reset_transfers") begin
+    end else if (test_name != "reset_transfers" && test_name != "reset_random") begin
       report_error("no row had its output credits available, so no latency was measured");
     end
     if (test_name == "credits" || test_name == "acceptance") begin
