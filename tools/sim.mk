@@ -5,7 +5,7 @@ BENCH_RUNS := workload credits settings coef_reload gamma_beta short_rows specia
 BENCH_OUT := $(BUILD)/bench
 BENCH_SEEDS := 1 2 3 4 5 6 7 8
 
-.PHONY: bench bench-build bench-4state bench-credits
+.PHONY: bench bench-build bench-4state bench-credits bench-reset-random
 
 # Build the bench in two states
 bench-build:
@@ -46,3 +46,31 @@ bench-credits: bench-build
 	  grep -E '^FIGURE|^latency histogram|^first word out' $$log | sed "s/^/bench-credits: seed $$seed /"; \
 	  [[ "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
 	done; echo "bench-credits: $$failed seeds failed"; test $$failed -eq 0
+
+# Run the resets at their minimum length from a random start state, once for each seed
+# Every flop and SRAM word of cashel_sfu starts random, and the bench draws them again with the redraw task
+# before its last reset, at the seed plus 1000 so that no seed's second state is another seed's first.
+RESET_RANDOM_SEEDS := $(BENCH_SEEDS)
+RESET_RANDOM_OUT := $(BENCH_OUT)/reset_random
+
+bench-reset-random:
+	@mkdir -p $(RESET_RANDOM_OUT)
+	@: > $(RESET_RANDOM_OUT)/start_states.txt; failed=0; for seed in $(RESET_RANDOM_SEEDS); do \
+	  log=$(RESET_RANDOM_OUT)/seed$$seed.log; \
+	  start=$$(date +%s%N); status=0; \
+	  timeout 600 poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed $$seed --threads $(THREADS) \
+	    --two-state=random:$$seed --two-state-module cashel_sfu '-DREDRAW_STATE=$$poppy_redraw' \
+	    +test=reset_random +seed=$$seed +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - start) / 1e9 }'); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); \
+	  errors=$$(grep -c 'ERROR:' $$log || true); \
+	  echo "bench-reset-random: seed $$seed $${verdict:-no verdict} (exit $$status, $${cycles:-no} cycles, $$seconds s, $$errors errors)"; \
+	  grep -m 3 'ERROR:' $$log | sed "s/^/bench-reset-random: seed $$seed /" || true; \
+	  grep -h '^\[0.1 ns\] start state at time 0: out_data ' $$log | sed 's/^[^:]*: //' >> $(RESET_RANDOM_OUT)/start_states.txt \
+	    || { echo "bench-reset-random: seed $$seed printed no start state"; status=1; }; \
+	  [[ $$status -eq 0 && "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
+	done; \
+	repeated=$$(sort $(RESET_RANDOM_OUT)/start_states.txt | uniq -d | wc -l); \
+	echo "bench-reset-random: $$failed seeds failed, $$repeated start states repeated"; \
+	test $$failed -eq 0 -a $$repeated -eq 0
