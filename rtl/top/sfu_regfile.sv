@@ -73,6 +73,7 @@ module sfu_regfile (
   logic [6:0]  coef_index;
   logic [31:0] coef_low;
   logic [31:0] coef_high;
+  logic [31:0] coef_high_sent;
 
   logic [5:0]  word;
   logic        address_valid;
@@ -308,6 +309,7 @@ module sfu_regfile (
       coef_index <= 7'd0;
       coef_low <= 32'd0;
       coef_high <= 32'd0;
+      coef_high_sent <= 32'd0;
     end else if (!reset) begin
       if (local_done && cfg_write && !write_refused && (word == WORD_COEF_INDEX)) begin
         coef_index <= cfg_wdata[6:0];
@@ -317,14 +319,18 @@ module sfu_regfile (
       if (local_done && cfg_write && !write_refused && (word == WORD_COEF_LO)) begin
         coef_low <= cfg_wdata;
       end
-      if (access_start && cfg_write && !write_refused && (word == WORD_COEF_HI)) begin
-        coef_high <= cfg_wdata;
+      // Read back a COEF_DATA_HI word only once the store has taken it, since a refused write changes nothing
+      if (access_start && coef_write) begin
+        coef_high_sent <= cfg_wdata;
+      end
+      if (coef_done) begin
+        coef_high <= coef_high_sent;
       end
     end
   end
 
   assign coef_load_index = coef_index;
-  assign coef_load_data = {coef_high, coef_low};
+  assign coef_load_data = {coef_high_sent, coef_low};
 
   // Status bits, set from the compute side and cleared by writing ones
   always_ff @(posedge clk_cfg) begin
