@@ -319,12 +319,35 @@ for {set round 1} {$round <= 12 && abs($tile_mean - $register_mean) > 12.0} {inc
     set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $load_x $load_y] \
         -buffer_name clock_delay_${branch}_$round -net_name clock_delay_${branch}_${round}_out]
     set name [expr {[catch {$inst getName} found] ? [get_full_name $inst] : $found}]
-    lappend hand_cells $name
-    dict set branch_loads $branch [list $name/A]
+    set gap [expr {abs($tile_mean - $register_mean)}]
     estimate_parasitics -placement
     lassign [clock_means] tile_mean register_mean
     puts [format "cts: delay %d on the %s branch, %.1f ps in the tiles, %.1f ps at the top's registers" \
         $round $branch $tile_mean $register_mean]
+
+    # Take the buffer out again if it left the means further apart
+    # A gap a little above the threshold is otherwise turned into a larger one the other way, and a late tile
+    # side moves the mean that flat timing counts the ports from.
+    if {abs($tile_mean - $register_mean) >= $gap} {
+        set db_inst [$block findInst $name]
+        set input [[$db_inst findITerm A] getNet]
+        set output [[$db_inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $db_inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $db_inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        lassign [clock_means] tile_mean register_mean
+        puts [format "cts: delay %d taken out, %.1f ps in the tiles, %.1f ps at the top's registers" \
+            $round $tile_mean $register_mean]
+        break
+    }
+    lappend hand_cells $name
+    dict set branch_loads $branch [list $name/A]
 }
 set_dont_touch [get_cells $hand_cells]
 set_dont_touch [get_nets [lmap net [concat [list $root_net] $tile_nets] {$net getName}]]
