@@ -439,7 +439,8 @@ the tile rows.
 Utilization is standard-cell area over core area: 60% inside a tile at
 the start, and for the top, its own cells plus the SRAM macros over the
 core less the tile outlines, 54%. The sizes follow from these figures and
-the measured cell areas at the RTL freeze:
+the measured cell areas of the RTL (the register file's fix after the RTL
+freeze added 6 um2 of cells and one site, 0.054 um, to the width):
 
 .. list-table::
    :header-rows: 1
@@ -455,10 +456,10 @@ the measured cell areas at the RTL freeze:
      - 3,494
      - 60.0% of 2,094 um2 of cells
    * - ``cashel_sfu``
-     - 276.372 x 186.300
-     - 272.052 x 181.980
-     - 49,508
-     - 54.0% of 3,101 um2 of cells and 7,384 um2 of SRAMs
+     - 276.426 x 186.300
+     - 272.106 x 181.980
+     - 49,518
+     - 54.0% of 3,105 um2 of cells and 7,384 um2 of SRAMs
 
 The tile's width and height come from its 60% and the 62:100 shape of the
 plan, so its die is 3,761 um2. The top's core height is that of a 3:2 core
@@ -467,7 +468,7 @@ tile rows and the 11.88 um spine. Its width then comes from the 54%. The
 west region holds two SRAM columns (33.4 um), a 4 um channel for the outer
 column's pins, a 5 um pin channel and the logic area, which takes the rest
 of the width, 7.6 um at the freeze. The east region holds the gamma and
-beta column and its 5 um pin channel. The die's area is 51,488 um2, with a
+beta column and its 5 um pin channel. The die's area is 51,498 um2, with a
 margin of 2.16 um on each side.
 
 A taller and narrower tile (44.982 x 83.700 um or 47.358 x 79.380 um, at

@@ -1,4 +1,4 @@
 # Bump feed points for static IR drop, generated from the floorplan by flow/top/supply_points.tcl
 [power]
-sources.VDD = [["M9", 34.186, 11.150], ["M9", 34.186, 13.150], ["M9", 34.186, 15.150], ["M9", 34.186, 17.150], ["M9", 34.186, 19.150], ["M9", 34.186, 21.150], ["M9", 34.186, 23.150], ["M9", 34.186, 25.150], ["M9", 34.186, 61.150], ["M9", 34.186, 63.150], ["M9", 34.186, 65.150], ["M9", 34.186, 67.150], ["M9", 34.186, 69.150], ["M9", 34.186, 71.150], ["M9", 34.186, 73.150], ["M9", 34.186, 75.150], ["M9", 34.186, 111.150], ["M9", 34.186, 113.150], ["M9", 34.186, 115.150], ["M9", 34.186, 117.150], ["M9", 34.186, 119.150], ["M9", 34.186, 121.150], ["M9", 34.186, 123.150], ["M9", 34.186, 125.150], ["M9", 34.186, 161.150], ["M9", 34.186, 163.150], ["M9", 34.186, 165.150], ["M9", 34.186, 167.150], ["M9", 34.186, 169.150], ["M9", 34.186, 171.150], ["M9", 34.186, 173.150], ["M9", 34.186, 175.150], ["M9", 42.186, 11.150], ["M9", 42.186, 13.150], ["M9", 42.186, 15.150], ["M9", 42.186, 17.150], ["M9", 42.186, 19.150], ["M9", 42.186, 21.150], ["M9", 42.186, 23.150], ["M9", 42.186, 25.150], ["M9", 42.186, 61.150], ["M9", 42.186, 63.150], ["M9", 42.186, 65.150], ["M9", 42.186, 67.150], ["M9", 42.186, 69.150], ["M9", 42.186, 71.150], ["M9", 42.186, 73.150], ["M9", 42.186, 75.150], ["M9", 42.186, 111.150], ["M9", 42.186, 113.150], ["M9", 42.186, 115.150], ["M9", 42.186, 117.150], ["M9", 42.186, 119.150], ["M9", 42.186, 121.150], ["M9", 42.186, 123.150], ["M9", 42.186, 125.150], ["M9", 42.186, 161.150], ["M9", 42.186, 163.150], ["M9", 42.186, 165.150], ["M9", 42.186, 167.150], ["M9", 42.186, 169.150], ["M9", 42.186, 171.150], ["M9", 42.186, 173.150], ["M9", 42.186, 175.150], ["M9", 84.186, 11.150], ["M9", 84.186, 13.150], ["M9", 84.186, 15.150], ["M9", 84.186, 17.150], ["M9", 84.186, 19.150], ["M9", 84.186, 21.150], ["M9", 84.186, 23.150], ["M9", 84.186, 25.150], ["M9", 84.186, 61.150], ["M9", 84.186, 63.150], ["M9", 84.186, 65.150], ["M9", 84.186, 67.150], ["M9", 84.186, 69.150], ["M9", 84.186, 71.150], ["M9", 84.186, 73.150], ["M9", 84.186, 75.150], ["M9", 84.186, 111.150], ["M9", 84.186, 113.150], ["M9", 84.186, 115.150], ["M9", 84.186, 117.150], ["M9", 84.186, 119.150], ["M9", 84.186, 121.150], ["M9", 84.186, 123.150], ["M9", 84.186, 125.150], ["M9", 84.186, 161.150], ["M9", 84.186, 163.150], ["M9", 84.186, 165.150], ["M9", 84.186, 167.150], ["M9", 84.186, 169.150], ["M9", 84.186, 171.150], ["M9", 84.186, 173.150], ["M9", 84.186, 175.150], ["M9", 92.186, 11.150], ["M9", 92.186, 13.150], ["M9", 92.186, 15.150], ["M9", 92.186, 17.150], ["M9", 92.186, 19.150], ["M9", 92.186, 21.150], ["M9", 92.186, 23.150], ["M9", 92.186, 25.150], ["M9", 92.186, 61.150], ["M9", 92.186, 63.150], ["M9", 92.186, 65.150], ["M9", 92.186, 67.150], ["M9", 92.186, 69.150], ["M9", 92.186, 71.150], ["M9", 92.186, 73.150], ["M9", 92.186, 75.150], ["M9", 92.186, 111.150], ["M9", 92.186, 113.150], ["M9", 92.186, 115.150], ["M9", 92.186, 117.150], ["M9", 92.186, 119.150], ["M9", 92.186, 121.150], ["M9", 92.186, 123.150], ["M9", 92.186, 125.150], ["M9", 92.186, 161.150], ["M9", 92.186, 163.150], ["M9", 92.186, 165.150], ["M9", 92.186, 167.150], ["M9", 92.186, 169.150], ["M9", 92.186, 171.150], ["M9", 92.186, 173.150], ["M9", 92.186, 175.150], ["M9", 134.186, 11.150], ["M9", 134.186, 13.150], ["M9", 134.186, 15.150], ["M9", 134.186, 17.150], ["M9", 134.186, 19.150], ["M9", 134.186, 21.150], ["M9", 134.186, 23.150], ["M9", 134.186, 25.150], ["M9", 134.186, 61.150], ["M9", 134.186, 63.150], ["M9", 134.186, 65.150], ["M9", 134.186, 67.150], ["M9", 134.186, 69.150], ["M9", 134.186, 71.150], ["M9", 134.186, 73.150], ["M9", 134.186, 75.150], ["M9", 134.186, 111.150], ["M9", 134.186, 113.150], ["M9", 134.186, 115.150], ["M9", 134.186, 117.150], ["M9", 134.186, 119.150], ["M9", 134.186, 121.150], ["M9", 134.186, 123.150], ["M9", 134.186, 125.150], ["M9", 134.186, 161.150], ["M9", 134.186, 163.150], ["M9", 134.186, 165.150], ["M9", 134.186, 167.150], ["M9", 134.186, 169.150], ["M9", 134.186, 171.150], ["M9", 134.186, 173.150], ["M9", 134.186, 175.150], ["M9", 142.186, 11.150], ["M9", 142.186, 13.150], ["M9", 142.186, 15.150], ["M9", 142.186, 17.150], ["M9", 142.186, 19.150], ["M9", 142.186, 21.150], ["M9", 142.186, 23.150], ["M9", 142.186, 25.150], ["M9", 142.186, 61.150], ["M9", 142.186, 63.150], ["M9", 142.186, 65.150], ["M9", 142.186, 67.150], ["M9", 142.186, 69.150], ["M9", 142.186, 71.150], ["M9", 142.186, 73.150], ["M9", 142.186, 75.150], ["M9", 142.186, 111.150], ["M9", 142.186, 113.150], ["M9", 142.186, 115.150], ["M9", 142.186, 117.150], ["M9", 142.186, 119.150], ["M9", 142.186, 121.150], ["M9", 142.186, 123.150], ["M9", 142.186, 125.150], ["M9", 142.186, 161.150], ["M9", 142.186, 163.150], ["M9", 142.186, 165.150], ["M9", 142.186, 167.150], ["M9", 142.186, 169.150], ["M9", 142.186, 171.150], ["M9", 142.186, 173.150], ["M9", 142.186, 175.150], ["M9", 184.186, 11.150], ["M9", 184.186, 13.150], ["M9", 184.186, 15.150], ["M9", 184.186, 17.150], ["M9", 184.186, 19.150], ["M9", 184.186, 21.150], ["M9", 184.186, 23.150], ["M9", 184.186, 25.150], ["M9", 184.186, 61.150], ["M9", 184.186, 63.150], ["M9", 184.186, 65.150], ["M9", 184.186, 67.150], ["M9", 184.186, 69.150], ["M9", 184.186, 71.150], ["M9", 184.186, 73.150], ["M9", 184.186, 75.150], ["M9", 184.186, 111.150], ["M9", 184.186, 113.150], ["M9", 184.186, 115.150], ["M9", 184.186, 117.150], ["M9", 184.186, 119.150], ["M9", 184.186, 121.150], ["M9", 184.186, 123.150], ["M9", 184.186, 125.150], ["M9", 184.186, 161.150], ["M9", 184.186, 163.150], ["M9", 184.186, 165.150], ["M9", 184.186, 167.150], ["M9", 184.186, 169.150], ["M9", 184.186, 171.150], ["M9", 184.186, 173.150], ["M9", 184.186, 175.150], ["M9", 192.186, 11.150], ["M9", 192.186, 13.150], ["M9", 192.186, 15.150], ["M9", 192.186, 17.150], ["M9", 192.186, 19.150], ["M9", 192.186, 21.150], ["M9", 192.186, 23.150], ["M9", 192.186, 25.150], ["M9", 192.186, 61.150], ["M9", 192.186, 63.150], ["M9", 192.186, 65.150], ["M9", 192.186, 67.150], ["M9", 192.186, 69.150], ["M9", 192.186, 71.150], ["M9", 192.186, 73.150], ["M9", 192.186, 75.150], ["M9", 192.186, 111.150], ["M9", 192.186, 113.150], ["M9", 192.186, 115.150], ["M9", 192.186, 117.150], ["M9", 192.186, 119.150], ["M9", 192.186, 121.150], ["M9", 192.186, 123.150], ["M9", 192.186, 125.150], ["M9", 192.186, 161.150], ["M9", 192.186, 163.150], ["M9", 192.186, 165.150], ["M9", 192.186, 167.150], ["M9", 192.186, 169.150], ["M9", 192.186, 171.150], ["M9", 192.186, 173.150], ["M9", 192.186, 175.150], ["M9", 234.186, 11.150], ["M9", 234.186, 13.150], ["M9", 234.186, 15.150], ["M9", 234.186, 17.150], ["M9", 234.186, 19.150], ["M9", 234.186, 21.150], ["M9", 234.186, 23.150], ["M9", 234.186, 25.150], ["M9", 234.186, 61.150], ["M9", 234.186, 63.150], ["M9", 234.186, 65.150], ["M9", 234.186, 67.150], ["M9", 234.186, 69.150], ["M9", 234.186, 71.150], ["M9", 234.186, 73.150], ["M9", 234.186, 75.150], ["M9", 234.186, 111.150], ["M9", 234.186, 113.150], ["M9", 234.186, 115.150], ["M9", 234.186, 117.150], ["M9", 234.186, 119.150], ["M9", 234.186, 121.150], ["M9", 234.186, 123.150], ["M9", 234.186, 125.150], ["M9", 234.186, 161.150], ["M9", 234.186, 163.150], ["M9", 234.186, 165.150], ["M9", 234.186, 167.150], ["M9", 234.186, 169.150], ["M9", 234.186, 171.150], ["M9", 234.186, 173.150], ["M9", 234.186, 175.150], ["M9", 242.186, 11.150], ["M9", 242.186, 13.150], ["M9", 242.186, 15.150], ["M9", 242.186, 17.150], ["M9", 242.186, 19.150], ["M9", 242.186, 21.150], ["M9", 242.186, 23.150], ["M9", 242.186, 25.150], ["M9", 242.186, 61.150], ["M9", 242.186, 63.150], ["M9", 242.186, 65.150], ["M9", 242.186, 67.150], ["M9", 242.186, 69.150], ["M9", 242.186, 71.150], ["M9", 242.186, 73.150], ["M9", 242.186, 75.150], ["M9", 242.186, 111.150], ["M9", 242.186, 113.150], ["M9", 242.186, 115.150], ["M9", 242.186, 117.150], ["M9", 242.186, 119.150], ["M9", 242.186, 121.150], ["M9", 242.186, 123.150], ["M9", 242.186, 125.150], ["M9", 242.186, 161.150], ["M9", 242.186, 163.150], ["M9", 242.186, 165.150], ["M9", 242.186, 167.150], ["M9", 242.186, 169.150], ["M9", 242.186, 171.150], ["M9", 242.186, 173.150], ["M9", 242.186, 175.150]]
-sources.VSS = [["M9", 9.186, 11.150], ["M9", 9.186, 13.150], ["M9", 9.186, 15.150], ["M9", 9.186, 17.150], ["M9", 9.186, 19.150], ["M9", 9.186, 21.150], ["M9", 9.186, 23.150], ["M9", 9.186, 25.150], ["M9", 9.186, 61.150], ["M9", 9.186, 63.150], ["M9", 9.186, 65.150], ["M9", 9.186, 67.150], ["M9", 9.186, 69.150], ["M9", 9.186, 71.150], ["M9", 9.186, 73.150], ["M9", 9.186, 75.150], ["M9", 9.186, 111.150], ["M9", 9.186, 113.150], ["M9", 9.186, 115.150], ["M9", 9.186, 117.150], ["M9", 9.186, 119.150], ["M9", 9.186, 121.150], ["M9", 9.186, 123.150], ["M9", 9.186, 125.150], ["M9", 9.186, 161.150], ["M9", 9.186, 163.150], ["M9", 9.186, 165.150], ["M9", 9.186, 167.150], ["M9", 9.186, 169.150], ["M9", 9.186, 171.150], ["M9", 9.186, 173.150], ["M9", 9.186, 175.150], ["M9", 17.186, 11.150], ["M9", 17.186, 13.150], ["M9", 17.186, 15.150], ["M9", 17.186, 17.150], ["M9", 17.186, 19.150], ["M9", 17.186, 21.150], ["M9", 17.186, 23.150], ["M9", 17.186, 25.150], ["M9", 17.186, 61.150], ["M9", 17.186, 63.150], ["M9", 17.186, 65.150], ["M9", 17.186, 67.150], ["M9", 17.186, 69.150], ["M9", 17.186, 71.150], ["M9", 17.186, 73.150], ["M9", 17.186, 75.150], ["M9", 17.186, 111.150], ["M9", 17.186, 113.150], ["M9", 17.186, 115.150], ["M9", 17.186, 117.150], ["M9", 17.186, 119.150], ["M9", 17.186, 121.150], ["M9", 17.186, 123.150], ["M9", 17.186, 125.150], ["M9", 17.186, 161.150], ["M9", 17.186, 163.150], ["M9", 17.186, 165.150], ["M9", 17.186, 167.150], ["M9", 17.186, 169.150], ["M9", 17.186, 171.150], ["M9", 17.186, 173.150], ["M9", 17.186, 175.150], ["M9", 59.186, 11.150], ["M9", 59.186, 13.150], ["M9", 59.186, 15.150], ["M9", 59.186, 17.150], ["M9", 59.186, 19.150], ["M9", 59.186, 21.150], ["M9", 59.186, 23.150], ["M9", 59.186, 25.150], ["M9", 59.186, 61.150], ["M9", 59.186, 63.150], ["M9", 59.186, 65.150], ["M9", 59.186, 67.150], ["M9", 59.186, 69.150], ["M9", 59.186, 71.150], ["M9", 59.186, 73.150], ["M9", 59.186, 75.150], ["M9", 59.186, 111.150], ["M9", 59.186, 113.150], ["M9", 59.186, 115.150], ["M9", 59.186, 117.150], ["M9", 59.186, 119.150], ["M9", 59.186, 121.150], ["M9", 59.186, 123.150], ["M9", 59.186, 125.150], ["M9", 59.186, 161.150], ["M9", 59.186, 163.150], ["M9", 59.186, 165.150], ["M9", 59.186, 167.150], ["M9", 59.186, 169.150], ["M9", 59.186, 171.150], ["M9", 59.186, 173.150], ["M9", 59.186, 175.150], ["M9", 67.186, 11.150], ["M9", 67.186, 13.150], ["M9", 67.186, 15.150], ["M9", 67.186, 17.150], ["M9", 67.186, 19.150], ["M9", 67.186, 21.150], ["M9", 67.186, 23.150], ["M9", 67.186, 25.150], ["M9", 67.186, 61.150], ["M9", 67.186, 63.150], ["M9", 67.186, 65.150], ["M9", 67.186, 67.150], ["M9", 67.186, 69.150], ["M9", 67.186, 71.150], ["M9", 67.186, 73.150], ["M9", 67.186, 75.150], ["M9", 67.186, 111.150], ["M9", 67.186, 113.150], ["M9", 67.186, 115.150], ["M9", 67.186, 117.150], ["M9", 67.186, 119.150], ["M9", 67.186, 121.150], ["M9", 67.186, 123.150], ["M9", 67.186, 125.150], ["M9", 67.186, 161.150], ["M9", 67.186, 163.150], ["M9", 67.186, 165.150], ["M9", 67.186, 167.150], ["M9", 67.186, 169.150], ["M9", 67.186, 171.150], ["M9", 67.186, 173.150], ["M9", 67.186, 175.150], ["M9", 109.186, 11.150], ["M9", 109.186, 13.150], ["M9", 109.186, 15.150], ["M9", 109.186, 17.150], ["M9", 109.186, 19.150], ["M9", 109.186, 21.150], ["M9", 109.186, 23.150], ["M9", 109.186, 25.150], ["M9", 109.186, 61.150], ["M9", 109.186, 63.150], ["M9", 109.186, 65.150], ["M9", 109.186, 67.150], ["M9", 109.186, 69.150], ["M9", 109.186, 71.150], ["M9", 109.186, 73.150], ["M9", 109.186, 75.150], ["M9", 109.186, 111.150], ["M9", 109.186, 113.150], ["M9", 109.186, 115.150], ["M9", 109.186, 117.150], ["M9", 109.186, 119.150], ["M9", 109.186, 121.150], ["M9", 109.186, 123.150], ["M9", 109.186, 125.150], ["M9", 109.186, 161.150], ["M9", 109.186, 163.150], ["M9", 109.186, 165.150], ["M9", 109.186, 167.150], ["M9", 109.186, 169.150], ["M9", 109.186, 171.150], ["M9", 109.186, 173.150], ["M9", 109.186, 175.150], ["M9", 117.186, 11.150], ["M9", 117.186, 13.150], ["M9", 117.186, 15.150], ["M9", 117.186, 17.150], ["M9", 117.186, 19.150], ["M9", 117.186, 21.150], ["M9", 117.186, 23.150], ["M9", 117.186, 25.150], ["M9", 117.186, 61.150], ["M9", 117.186, 63.150], ["M9", 117.186, 65.150], ["M9", 117.186, 67.150], ["M9", 117.186, 69.150], ["M9", 117.186, 71.150], ["M9", 117.186, 73.150], ["M9", 117.186, 75.150], ["M9", 117.186, 111.150], ["M9", 117.186, 113.150], ["M9", 117.186, 115.150], ["M9", 117.186, 117.150], ["M9", 117.186, 119.150], ["M9", 117.186, 121.150], ["M9", 117.186, 123.150], ["M9", 117.186, 125.150], ["M9", 117.186, 161.150], ["M9", 117.186, 163.150], ["M9", 117.186, 165.150], ["M9", 117.186, 167.150], ["M9", 117.186, 169.150], ["M9", 117.186, 171.150], ["M9", 117.186, 173.150], ["M9", 117.186, 175.150], ["M9", 159.186, 11.150], ["M9", 159.186, 13.150], ["M9", 159.186, 15.150], ["M9", 159.186, 17.150], ["M9", 159.186, 19.150], ["M9", 159.186, 21.150], ["M9", 159.186, 23.150], ["M9", 159.186, 25.150], ["M9", 159.186, 61.150], ["M9", 159.186, 63.150], ["M9", 159.186, 65.150], ["M9", 159.186, 67.150], ["M9", 159.186, 69.150], ["M9", 159.186, 71.150], ["M9", 159.186, 73.150], ["M9", 159.186, 75.150], ["M9", 159.186, 111.150], ["M9", 159.186, 113.150], ["M9", 159.186, 115.150], ["M9", 159.186, 117.150], ["M9", 159.186, 119.150], ["M9", 159.186, 121.150], ["M9", 159.186, 123.150], ["M9", 159.186, 125.150], ["M9", 159.186, 161.150], ["M9", 159.186, 163.150], ["M9", 159.186, 165.150], ["M9", 159.186, 167.150], ["M9", 159.186, 169.150], ["M9", 159.186, 171.150], ["M9", 159.186, 173.150], ["M9", 159.186, 175.150], ["M9", 167.186, 11.150], ["M9", 167.186, 13.150], ["M9", 167.186, 15.150], ["M9", 167.186, 17.150], ["M9", 167.186, 19.150], ["M9", 167.186, 21.150], ["M9", 167.186, 23.150], ["M9", 167.186, 25.150], ["M9", 167.186, 61.150], ["M9", 167.186, 63.150], ["M9", 167.186, 65.150], ["M9", 167.186, 67.150], ["M9", 167.186, 69.150], ["M9", 167.186, 71.150], ["M9", 167.186, 73.150], ["M9", 167.186, 75.150], ["M9", 167.186, 111.150], ["M9", 167.186, 113.150], ["M9", 167.186, 115.150], ["M9", 167.186, 117.150], ["M9", 167.186, 119.150], ["M9", 167.186, 121.150], ["M9", 167.186, 123.150], ["M9", 167.186, 125.150], ["M9", 167.186, 161.150], ["M9", 167.186, 163.150], ["M9", 167.186, 165.150], ["M9", 167.186, 167.150], ["M9", 167.186, 169.150], ["M9", 167.186, 171.150], ["M9", 167.186, 173.150], ["M9", 167.186, 175.150], ["M9", 209.186, 11.150], ["M9", 209.186, 13.150], ["M9", 209.186, 15.150], ["M9", 209.186, 17.150], ["M9", 209.186, 19.150], ["M9", 209.186, 21.150], ["M9", 209.186, 23.150], ["M9", 209.186, 25.150], ["M9", 209.186, 61.150], ["M9", 209.186, 63.150], ["M9", 209.186, 65.150], ["M9", 209.186, 67.150], ["M9", 209.186, 69.150], ["M9", 209.186, 71.150], ["M9", 209.186, 73.150], ["M9", 209.186, 75.150], ["M9", 209.186, 111.150], ["M9", 209.186, 113.150], ["M9", 209.186, 115.150], ["M9", 209.186, 117.150], ["M9", 209.186, 119.150], ["M9", 209.186, 121.150], ["M9", 209.186, 123.150], ["M9", 209.186, 125.150], ["M9", 209.186, 161.150], ["M9", 209.186, 163.150], ["M9", 209.186, 165.150], ["M9", 209.186, 167.150], ["M9", 209.186, 169.150], ["M9", 209.186, 171.150], ["M9", 209.186, 173.150], ["M9", 209.186, 175.150], ["M9", 217.186, 11.150], ["M9", 217.186, 13.150], ["M9", 217.186, 15.150], ["M9", 217.186, 17.150], ["M9", 217.186, 19.150], ["M9", 217.186, 21.150], ["M9", 217.186, 23.150], ["M9", 217.186, 25.150], ["M9", 217.186, 61.150], ["M9", 217.186, 63.150], ["M9", 217.186, 65.150], ["M9", 217.186, 67.150], ["M9", 217.186, 69.150], ["M9", 217.186, 71.150], ["M9", 217.186, 73.150], ["M9", 217.186, 75.150], ["M9", 217.186, 111.150], ["M9", 217.186, 113.150], ["M9", 217.186, 115.150], ["M9", 217.186, 117.150], ["M9", 217.186, 119.150], ["M9", 217.186, 121.150], ["M9", 217.186, 123.150], ["M9", 217.186, 125.150], ["M9", 217.186, 161.150], ["M9", 217.186, 163.150], ["M9", 217.186, 165.150], ["M9", 217.186, 167.150], ["M9", 217.186, 169.150], ["M9", 217.186, 171.150], ["M9", 217.186, 173.150], ["M9", 217.186, 175.150], ["M9", 259.186, 11.150], ["M9", 259.186, 13.150], ["M9", 259.186, 15.150], ["M9", 259.186, 17.150], ["M9", 259.186, 19.150], ["M9", 259.186, 21.150], ["M9", 259.186, 23.150], ["M9", 259.186, 25.150], ["M9", 259.186, 61.150], ["M9", 259.186, 63.150], ["M9", 259.186, 65.150], ["M9", 259.186, 67.150], ["M9", 259.186, 69.150], ["M9", 259.186, 71.150], ["M9", 259.186, 73.150], ["M9", 259.186, 75.150], ["M9", 259.186, 111.150], ["M9", 259.186, 113.150], ["M9", 259.186, 115.150], ["M9", 259.186, 117.150], ["M9", 259.186, 119.150], ["M9", 259.186, 121.150], ["M9", 259.186, 123.150], ["M9", 259.186, 125.150], ["M9", 259.186, 161.150], ["M9", 259.186, 163.150], ["M9", 259.186, 165.150], ["M9", 259.186, 167.150], ["M9", 259.186, 169.150], ["M9", 259.186, 171.150], ["M9", 259.186, 173.150], ["M9", 259.186, 175.150], ["M9", 267.186, 11.150], ["M9", 267.186, 13.150], ["M9", 267.186, 15.150], ["M9", 267.186, 17.150], ["M9", 267.186, 19.150], ["M9", 267.186, 21.150], ["M9", 267.186, 23.150], ["M9", 267.186, 25.150], ["M9", 267.186, 61.150], ["M9", 267.186, 63.150], ["M9", 267.186, 65.150], ["M9", 267.186, 67.150], ["M9", 267.186, 69.150], ["M9", 267.186, 71.150], ["M9", 267.186, 73.150], ["M9", 267.186, 75.150], ["M9", 267.186, 111.150], ["M9", 267.186, 113.150], ["M9", 267.186, 115.150], ["M9", 267.186, 117.150], ["M9", 267.186, 119.150], ["M9", 267.186, 121.150], ["M9", 267.186, 123.150], ["M9", 267.186, 125.150], ["M9", 267.186, 161.150], ["M9", 267.186, 163.150], ["M9", 267.186, 165.150], ["M9", 267.186, 167.150], ["M9", 267.186, 169.150], ["M9", 267.186, 171.150], ["M9", 267.186, 173.150], ["M9", 267.186, 175.150]]
+sources.VDD = [["M9", 34.213, 11.150], ["M9", 34.213, 13.150], ["M9", 34.213, 15.150], ["M9", 34.213, 17.150], ["M9", 34.213, 19.150], ["M9", 34.213, 21.150], ["M9", 34.213, 23.150], ["M9", 34.213, 25.150], ["M9", 34.213, 61.150], ["M9", 34.213, 63.150], ["M9", 34.213, 65.150], ["M9", 34.213, 67.150], ["M9", 34.213, 69.150], ["M9", 34.213, 71.150], ["M9", 34.213, 73.150], ["M9", 34.213, 75.150], ["M9", 34.213, 111.150], ["M9", 34.213, 113.150], ["M9", 34.213, 115.150], ["M9", 34.213, 117.150], ["M9", 34.213, 119.150], ["M9", 34.213, 121.150], ["M9", 34.213, 123.150], ["M9", 34.213, 125.150], ["M9", 34.213, 161.150], ["M9", 34.213, 163.150], ["M9", 34.213, 165.150], ["M9", 34.213, 167.150], ["M9", 34.213, 169.150], ["M9", 34.213, 171.150], ["M9", 34.213, 173.150], ["M9", 34.213, 175.150], ["M9", 42.213, 11.150], ["M9", 42.213, 13.150], ["M9", 42.213, 15.150], ["M9", 42.213, 17.150], ["M9", 42.213, 19.150], ["M9", 42.213, 21.150], ["M9", 42.213, 23.150], ["M9", 42.213, 25.150], ["M9", 42.213, 61.150], ["M9", 42.213, 63.150], ["M9", 42.213, 65.150], ["M9", 42.213, 67.150], ["M9", 42.213, 69.150], ["M9", 42.213, 71.150], ["M9", 42.213, 73.150], ["M9", 42.213, 75.150], ["M9", 42.213, 111.150], ["M9", 42.213, 113.150], ["M9", 42.213, 115.150], ["M9", 42.213, 117.150], ["M9", 42.213, 119.150], ["M9", 42.213, 121.150], ["M9", 42.213, 123.150], ["M9", 42.213, 125.150], ["M9", 42.213, 161.150], ["M9", 42.213, 163.150], ["M9", 42.213, 165.150], ["M9", 42.213, 167.150], ["M9", 42.213, 169.150], ["M9", 42.213, 171.150], ["M9", 42.213, 173.150], ["M9", 42.213, 175.150], ["M9", 84.213, 11.150], ["M9", 84.213, 13.150], ["M9", 84.213, 15.150], ["M9", 84.213, 17.150], ["M9", 84.213, 19.150], ["M9", 84.213, 21.150], ["M9", 84.213, 23.150], ["M9", 84.213, 25.150], ["M9", 84.213, 61.150], ["M9", 84.213, 63.150], ["M9", 84.213, 65.150], ["M9", 84.213, 67.150], ["M9", 84.213, 69.150], ["M9", 84.213, 71.150], ["M9", 84.213, 73.150], ["M9", 84.213, 75.150], ["M9", 84.213, 111.150], ["M9", 84.213, 113.150], ["M9", 84.213, 115.150], ["M9", 84.213, 117.150], ["M9", 84.213, 119.150], ["M9", 84.213, 121.150], ["M9", 84.213, 123.150], ["M9", 84.213, 125.150], ["M9", 84.213, 161.150], ["M9", 84.213, 163.150], ["M9", 84.213, 165.150], ["M9", 84.213, 167.150], ["M9", 84.213, 169.150], ["M9", 84.213, 171.150], ["M9", 84.213, 173.150], ["M9", 84.213, 175.150], ["M9", 92.213, 11.150], ["M9", 92.213, 13.150], ["M9", 92.213, 15.150], ["M9", 92.213, 17.150], ["M9", 92.213, 19.150], ["M9", 92.213, 21.150], ["M9", 92.213, 23.150], ["M9", 92.213, 25.150], ["M9", 92.213, 61.150], ["M9", 92.213, 63.150], ["M9", 92.213, 65.150], ["M9", 92.213, 67.150], ["M9", 92.213, 69.150], ["M9", 92.213, 71.150], ["M9", 92.213, 73.150], ["M9", 92.213, 75.150], ["M9", 92.213, 111.150], ["M9", 92.213, 113.150], ["M9", 92.213, 115.150], ["M9", 92.213, 117.150], ["M9", 92.213, 119.150], ["M9", 92.213, 121.150], ["M9", 92.213, 123.150], ["M9", 92.213, 125.150], ["M9", 92.213, 161.150], ["M9", 92.213, 163.150], ["M9", 92.213, 165.150], ["M9", 92.213, 167.150], ["M9", 92.213, 169.150], ["M9", 92.213, 171.150], ["M9", 92.213, 173.150], ["M9", 92.213, 175.150], ["M9", 134.213, 11.150], ["M9", 134.213, 13.150], ["M9", 134.213, 15.150], ["M9", 134.213, 17.150], ["M9", 134.213, 19.150], ["M9", 134.213, 21.150], ["M9", 134.213, 23.150], ["M9", 134.213, 25.150], ["M9", 134.213, 61.150], ["M9", 134.213, 63.150], ["M9", 134.213, 65.150], ["M9", 134.213, 67.150], ["M9", 134.213, 69.150], ["M9", 134.213, 71.150], ["M9", 134.213, 73.150], ["M9", 134.213, 75.150], ["M9", 134.213, 111.150], ["M9", 134.213, 113.150], ["M9", 134.213, 115.150], ["M9", 134.213, 117.150], ["M9", 134.213, 119.150], ["M9", 134.213, 121.150], ["M9", 134.213, 123.150], ["M9", 134.213, 125.150], ["M9", 134.213, 161.150], ["M9", 134.213, 163.150], ["M9", 134.213, 165.150], ["M9", 134.213, 167.150], ["M9", 134.213, 169.150], ["M9", 134.213, 171.150], ["M9", 134.213, 173.150], ["M9", 134.213, 175.150], ["M9", 142.213, 11.150], ["M9", 142.213, 13.150], ["M9", 142.213, 15.150], ["M9", 142.213, 17.150], ["M9", 142.213, 19.150], ["M9", 142.213, 21.150], ["M9", 142.213, 23.150], ["M9", 142.213, 25.150], ["M9", 142.213, 61.150], ["M9", 142.213, 63.150], ["M9", 142.213, 65.150], ["M9", 142.213, 67.150], ["M9", 142.213, 69.150], ["M9", 142.213, 71.150], ["M9", 142.213, 73.150], ["M9", 142.213, 75.150], ["M9", 142.213, 111.150], ["M9", 142.213, 113.150], ["M9", 142.213, 115.150], ["M9", 142.213, 117.150], ["M9", 142.213, 119.150], ["M9", 142.213, 121.150], ["M9", 142.213, 123.150], ["M9", 142.213, 125.150], ["M9", 142.213, 161.150], ["M9", 142.213, 163.150], ["M9", 142.213, 165.150], ["M9", 142.213, 167.150], ["M9", 142.213, 169.150], ["M9", 142.213, 171.150], ["M9", 142.213, 173.150], ["M9", 142.213, 175.150], ["M9", 184.213, 11.150], ["M9", 184.213, 13.150], ["M9", 184.213, 15.150], ["M9", 184.213, 17.150], ["M9", 184.213, 19.150], ["M9", 184.213, 21.150], ["M9", 184.213, 23.150], ["M9", 184.213, 25.150], ["M9", 184.213, 61.150], ["M9", 184.213, 63.150], ["M9", 184.213, 65.150], ["M9", 184.213, 67.150], ["M9", 184.213, 69.150], ["M9", 184.213, 71.150], ["M9", 184.213, 73.150], ["M9", 184.213, 75.150], ["M9", 184.213, 111.150], ["M9", 184.213, 113.150], ["M9", 184.213, 115.150], ["M9", 184.213, 117.150], ["M9", 184.213, 119.150], ["M9", 184.213, 121.150], ["M9", 184.213, 123.150], ["M9", 184.213, 125.150], ["M9", 184.213, 161.150], ["M9", 184.213, 163.150], ["M9", 184.213, 165.150], ["M9", 184.213, 167.150], ["M9", 184.213, 169.150], ["M9", 184.213, 171.150], ["M9", 184.213, 173.150], ["M9", 184.213, 175.150], ["M9", 192.213, 11.150], ["M9", 192.213, 13.150], ["M9", 192.213, 15.150], ["M9", 192.213, 17.150], ["M9", 192.213, 19.150], ["M9", 192.213, 21.150], ["M9", 192.213, 23.150], ["M9", 192.213, 25.150], ["M9", 192.213, 61.150], ["M9", 192.213, 63.150], ["M9", 192.213, 65.150], ["M9", 192.213, 67.150], ["M9", 192.213, 69.150], ["M9", 192.213, 71.150], ["M9", 192.213, 73.150], ["M9", 192.213, 75.150], ["M9", 192.213, 111.150], ["M9", 192.213, 113.150], ["M9", 192.213, 115.150], ["M9", 192.213, 117.150], ["M9", 192.213, 119.150], ["M9", 192.213, 121.150], ["M9", 192.213, 123.150], ["M9", 192.213, 125.150], ["M9", 192.213, 161.150], ["M9", 192.213, 163.150], ["M9", 192.213, 165.150], ["M9", 192.213, 167.150], ["M9", 192.213, 169.150], ["M9", 192.213, 171.150], ["M9", 192.213, 173.150], ["M9", 192.213, 175.150], ["M9", 234.213, 11.150], ["M9", 234.213, 13.150], ["M9", 234.213, 15.150], ["M9", 234.213, 17.150], ["M9", 234.213, 19.150], ["M9", 234.213, 21.150], ["M9", 234.213, 23.150], ["M9", 234.213, 25.150], ["M9", 234.213, 61.150], ["M9", 234.213, 63.150], ["M9", 234.213, 65.150], ["M9", 234.213, 67.150], ["M9", 234.213, 69.150], ["M9", 234.213, 71.150], ["M9", 234.213, 73.150], ["M9", 234.213, 75.150], ["M9", 234.213, 111.150], ["M9", 234.213, 113.150], ["M9", 234.213, 115.150], ["M9", 234.213, 117.150], ["M9", 234.213, 119.150], ["M9", 234.213, 121.150], ["M9", 234.213, 123.150], ["M9", 234.213, 125.150], ["M9", 234.213, 161.150], ["M9", 234.213, 163.150], ["M9", 234.213, 165.150], ["M9", 234.213, 167.150], ["M9", 234.213, 169.150], ["M9", 234.213, 171.150], ["M9", 234.213, 173.150], ["M9", 234.213, 175.150], ["M9", 242.213, 11.150], ["M9", 242.213, 13.150], ["M9", 242.213, 15.150], ["M9", 242.213, 17.150], ["M9", 242.213, 19.150], ["M9", 242.213, 21.150], ["M9", 242.213, 23.150], ["M9", 242.213, 25.150], ["M9", 242.213, 61.150], ["M9", 242.213, 63.150], ["M9", 242.213, 65.150], ["M9", 242.213, 67.150], ["M9", 242.213, 69.150], ["M9", 242.213, 71.150], ["M9", 242.213, 73.150], ["M9", 242.213, 75.150], ["M9", 242.213, 111.150], ["M9", 242.213, 113.150], ["M9", 242.213, 115.150], ["M9", 242.213, 117.150], ["M9", 242.213, 119.150], ["M9", 242.213, 121.150], ["M9", 242.213, 123.150], ["M9", 242.213, 125.150], ["M9", 242.213, 161.150], ["M9", 242.213, 163.150], ["M9", 242.213, 165.150], ["M9", 242.213, 167.150], ["M9", 242.213, 169.150], ["M9", 242.213, 171.150], ["M9", 242.213, 173.150], ["M9", 242.213, 175.150]]
+sources.VSS = [["M9", 9.213, 11.150], ["M9", 9.213, 13.150], ["M9", 9.213, 15.150], ["M9", 9.213, 17.150], ["M9", 9.213, 19.150], ["M9", 9.213, 21.150], ["M9", 9.213, 23.150], ["M9", 9.213, 25.150], ["M9", 9.213, 61.150], ["M9", 9.213, 63.150], ["M9", 9.213, 65.150], ["M9", 9.213, 67.150], ["M9", 9.213, 69.150], ["M9", 9.213, 71.150], ["M9", 9.213, 73.150], ["M9", 9.213, 75.150], ["M9", 9.213, 111.150], ["M9", 9.213, 113.150], ["M9", 9.213, 115.150], ["M9", 9.213, 117.150], ["M9", 9.213, 119.150], ["M9", 9.213, 121.150], ["M9", 9.213, 123.150], ["M9", 9.213, 125.150], ["M9", 9.213, 161.150], ["M9", 9.213, 163.150], ["M9", 9.213, 165.150], ["M9", 9.213, 167.150], ["M9", 9.213, 169.150], ["M9", 9.213, 171.150], ["M9", 9.213, 173.150], ["M9", 9.213, 175.150], ["M9", 17.213, 11.150], ["M9", 17.213, 13.150], ["M9", 17.213, 15.150], ["M9", 17.213, 17.150], ["M9", 17.213, 19.150], ["M9", 17.213, 21.150], ["M9", 17.213, 23.150], ["M9", 17.213, 25.150], ["M9", 17.213, 61.150], ["M9", 17.213, 63.150], ["M9", 17.213, 65.150], ["M9", 17.213, 67.150], ["M9", 17.213, 69.150], ["M9", 17.213, 71.150], ["M9", 17.213, 73.150], ["M9", 17.213, 75.150], ["M9", 17.213, 111.150], ["M9", 17.213, 113.150], ["M9", 17.213, 115.150], ["M9", 17.213, 117.150], ["M9", 17.213, 119.150], ["M9", 17.213, 121.150], ["M9", 17.213, 123.150], ["M9", 17.213, 125.150], ["M9", 17.213, 161.150], ["M9", 17.213, 163.150], ["M9", 17.213, 165.150], ["M9", 17.213, 167.150], ["M9", 17.213, 169.150], ["M9", 17.213, 171.150], ["M9", 17.213, 173.150], ["M9", 17.213, 175.150], ["M9", 59.213, 11.150], ["M9", 59.213, 13.150], ["M9", 59.213, 15.150], ["M9", 59.213, 17.150], ["M9", 59.213, 19.150], ["M9", 59.213, 21.150], ["M9", 59.213, 23.150], ["M9", 59.213, 25.150], ["M9", 59.213, 61.150], ["M9", 59.213, 63.150], ["M9", 59.213, 65.150], ["M9", 59.213, 67.150], ["M9", 59.213, 69.150], ["M9", 59.213, 71.150], ["M9", 59.213, 73.150], ["M9", 59.213, 75.150], ["M9", 59.213, 111.150], ["M9", 59.213, 113.150], ["M9", 59.213, 115.150], ["M9", 59.213, 117.150], ["M9", 59.213, 119.150], ["M9", 59.213, 121.150], ["M9", 59.213, 123.150], ["M9", 59.213, 125.150], ["M9", 59.213, 161.150], ["M9", 59.213, 163.150], ["M9", 59.213, 165.150], ["M9", 59.213, 167.150], ["M9", 59.213, 169.150], ["M9", 59.213, 171.150], ["M9", 59.213, 173.150], ["M9", 59.213, 175.150], ["M9", 67.213, 11.150], ["M9", 67.213, 13.150], ["M9", 67.213, 15.150], ["M9", 67.213, 17.150], ["M9", 67.213, 19.150], ["M9", 67.213, 21.150], ["M9", 67.213, 23.150], ["M9", 67.213, 25.150], ["M9", 67.213, 61.150], ["M9", 67.213, 63.150], ["M9", 67.213, 65.150], ["M9", 67.213, 67.150], ["M9", 67.213, 69.150], ["M9", 67.213, 71.150], ["M9", 67.213, 73.150], ["M9", 67.213, 75.150], ["M9", 67.213, 111.150], ["M9", 67.213, 113.150], ["M9", 67.213, 115.150], ["M9", 67.213, 117.150], ["M9", 67.213, 119.150], ["M9", 67.213, 121.150], ["M9", 67.213, 123.150], ["M9", 67.213, 125.150], ["M9", 67.213, 161.150], ["M9", 67.213, 163.150], ["M9", 67.213, 165.150], ["M9", 67.213, 167.150], ["M9", 67.213, 169.150], ["M9", 67.213, 171.150], ["M9", 67.213, 173.150], ["M9", 67.213, 175.150], ["M9", 109.213, 11.150], ["M9", 109.213, 13.150], ["M9", 109.213, 15.150], ["M9", 109.213, 17.150], ["M9", 109.213, 19.150], ["M9", 109.213, 21.150], ["M9", 109.213, 23.150], ["M9", 109.213, 25.150], ["M9", 109.213, 61.150], ["M9", 109.213, 63.150], ["M9", 109.213, 65.150], ["M9", 109.213, 67.150], ["M9", 109.213, 69.150], ["M9", 109.213, 71.150], ["M9", 109.213, 73.150], ["M9", 109.213, 75.150], ["M9", 109.213, 111.150], ["M9", 109.213, 113.150], ["M9", 109.213, 115.150], ["M9", 109.213, 117.150], ["M9", 109.213, 119.150], ["M9", 109.213, 121.150], ["M9", 109.213, 123.150], ["M9", 109.213, 125.150], ["M9", 109.213, 161.150], ["M9", 109.213, 163.150], ["M9", 109.213, 165.150], ["M9", 109.213, 167.150], ["M9", 109.213, 169.150], ["M9", 109.213, 171.150], ["M9", 109.213, 173.150], ["M9", 109.213, 175.150], ["M9", 117.213, 11.150], ["M9", 117.213, 13.150], ["M9", 117.213, 15.150], ["M9", 117.213, 17.150], ["M9", 117.213, 19.150], ["M9", 117.213, 21.150], ["M9", 117.213, 23.150], ["M9", 117.213, 25.150], ["M9", 117.213, 61.150], ["M9", 117.213, 63.150], ["M9", 117.213, 65.150], ["M9", 117.213, 67.150], ["M9", 117.213, 69.150], ["M9", 117.213, 71.150], ["M9", 117.213, 73.150], ["M9", 117.213, 75.150], ["M9", 117.213, 111.150], ["M9", 117.213, 113.150], ["M9", 117.213, 115.150], ["M9", 117.213, 117.150], ["M9", 117.213, 119.150], ["M9", 117.213, 121.150], ["M9", 117.213, 123.150], ["M9", 117.213, 125.150], ["M9", 117.213, 161.150], ["M9", 117.213, 163.150], ["M9", 117.213, 165.150], ["M9", 117.213, 167.150], ["M9", 117.213, 169.150], ["M9", 117.213, 171.150], ["M9", 117.213, 173.150], ["M9", 117.213, 175.150], ["M9", 159.213, 11.150], ["M9", 159.213, 13.150], ["M9", 159.213, 15.150], ["M9", 159.213, 17.150], ["M9", 159.213, 19.150], ["M9", 159.213, 21.150], ["M9", 159.213, 23.150], ["M9", 159.213, 25.150], ["M9", 159.213, 61.150], ["M9", 159.213, 63.150], ["M9", 159.213, 65.150], ["M9", 159.213, 67.150], ["M9", 159.213, 69.150], ["M9", 159.213, 71.150], ["M9", 159.213, 73.150], ["M9", 159.213, 75.150], ["M9", 159.213, 111.150], ["M9", 159.213, 113.150], ["M9", 159.213, 115.150], ["M9", 159.213, 117.150], ["M9", 159.213, 119.150], ["M9", 159.213, 121.150], ["M9", 159.213, 123.150], ["M9", 159.213, 125.150], ["M9", 159.213, 161.150], ["M9", 159.213, 163.150], ["M9", 159.213, 165.150], ["M9", 159.213, 167.150], ["M9", 159.213, 169.150], ["M9", 159.213, 171.150], ["M9", 159.213, 173.150], ["M9", 159.213, 175.150], ["M9", 167.213, 11.150], ["M9", 167.213, 13.150], ["M9", 167.213, 15.150], ["M9", 167.213, 17.150], ["M9", 167.213, 19.150], ["M9", 167.213, 21.150], ["M9", 167.213, 23.150], ["M9", 167.213, 25.150], ["M9", 167.213, 61.150], ["M9", 167.213, 63.150], ["M9", 167.213, 65.150], ["M9", 167.213, 67.150], ["M9", 167.213, 69.150], ["M9", 167.213, 71.150], ["M9", 167.213, 73.150], ["M9", 167.213, 75.150], ["M9", 167.213, 111.150], ["M9", 167.213, 113.150], ["M9", 167.213, 115.150], ["M9", 167.213, 117.150], ["M9", 167.213, 119.150], ["M9", 167.213, 121.150], ["M9", 167.213, 123.150], ["M9", 167.213, 125.150], ["M9", 167.213, 161.150], ["M9", 167.213, 163.150], ["M9", 167.213, 165.150], ["M9", 167.213, 167.150], ["M9", 167.213, 169.150], ["M9", 167.213, 171.150], ["M9", 167.213, 173.150], ["M9", 167.213, 175.150], ["M9", 209.213, 11.150], ["M9", 209.213, 13.150], ["M9", 209.213, 15.150], ["M9", 209.213, 17.150], ["M9", 209.213, 19.150], ["M9", 209.213, 21.150], ["M9", 209.213, 23.150], ["M9", 209.213, 25.150], ["M9", 209.213, 61.150], ["M9", 209.213, 63.150], ["M9", 209.213, 65.150], ["M9", 209.213, 67.150], ["M9", 209.213, 69.150], ["M9", 209.213, 71.150], ["M9", 209.213, 73.150], ["M9", 209.213, 75.150], ["M9", 209.213, 111.150], ["M9", 209.213, 113.150], ["M9", 209.213, 115.150], ["M9", 209.213, 117.150], ["M9", 209.213, 119.150], ["M9", 209.213, 121.150], ["M9", 209.213, 123.150], ["M9", 209.213, 125.150], ["M9", 209.213, 161.150], ["M9", 209.213, 163.150], ["M9", 209.213, 165.150], ["M9", 209.213, 167.150], ["M9", 209.213, 169.150], ["M9", 209.213, 171.150], ["M9", 209.213, 173.150], ["M9", 209.213, 175.150], ["M9", 217.213, 11.150], ["M9", 217.213, 13.150], ["M9", 217.213, 15.150], ["M9", 217.213, 17.150], ["M9", 217.213, 19.150], ["M9", 217.213, 21.150], ["M9", 217.213, 23.150], ["M9", 217.213, 25.150], ["M9", 217.213, 61.150], ["M9", 217.213, 63.150], ["M9", 217.213, 65.150], ["M9", 217.213, 67.150], ["M9", 217.213, 69.150], ["M9", 217.213, 71.150], ["M9", 217.213, 73.150], ["M9", 217.213, 75.150], ["M9", 217.213, 111.150], ["M9", 217.213, 113.150], ["M9", 217.213, 115.150], ["M9", 217.213, 117.150], ["M9", 217.213, 119.150], ["M9", 217.213, 121.150], ["M9", 217.213, 123.150], ["M9", 217.213, 125.150], ["M9", 217.213, 161.150], ["M9", 217.213, 163.150], ["M9", 217.213, 165.150], ["M9", 217.213, 167.150], ["M9", 217.213, 169.150], ["M9", 217.213, 171.150], ["M9", 217.213, 173.150], ["M9", 217.213, 175.150], ["M9", 259.213, 11.150], ["M9", 259.213, 13.150], ["M9", 259.213, 15.150], ["M9", 259.213, 17.150], ["M9", 259.213, 19.150], ["M9", 259.213, 21.150], ["M9", 259.213, 23.150], ["M9", 259.213, 25.150], ["M9", 259.213, 61.150], ["M9", 259.213, 63.150], ["M9", 259.213, 65.150], ["M9", 259.213, 67.150], ["M9", 259.213, 69.150], ["M9", 259.213, 71.150], ["M9", 259.213, 73.150], ["M9", 259.213, 75.150], ["M9", 259.213, 111.150], ["M9", 259.213, 113.150], ["M9", 259.213, 115.150], ["M9", 259.213, 117.150], ["M9", 259.213, 119.150], ["M9", 259.213, 121.150], ["M9", 259.213, 123.150], ["M9", 259.213, 125.150], ["M9", 259.213, 161.150], ["M9", 259.213, 163.150], ["M9", 259.213, 165.150], ["M9", 259.213, 167.150], ["M9", 259.213, 169.150], ["M9", 259.213, 171.150], ["M9", 259.213, 173.150], ["M9", 259.213, 175.150], ["M9", 267.213, 11.150], ["M9", 267.213, 13.150], ["M9", 267.213, 15.150], ["M9", 267.213, 17.150], ["M9", 267.213, 19.150], ["M9", 267.213, 21.150], ["M9", 267.213, 23.150], ["M9", 267.213, 25.150], ["M9", 267.213, 61.150], ["M9", 267.213, 63.150], ["M9", 267.213, 65.150], ["M9", 267.213, 67.150], ["M9", 267.213, 69.150], ["M9", 267.213, 71.150], ["M9", 267.213, 73.150], ["M9", 267.213, 75.150], ["M9", 267.213, 111.150], ["M9", 267.213, 113.150], ["M9", 267.213, 115.150], ["M9", 267.213, 117.150], ["M9", 267.213, 119.150], ["M9", 267.213, 121.150], ["M9", 267.213, 123.150], ["M9", 267.213, 125.150], ["M9", 267.213, 161.150], ["M9", 267.213, 163.150], ["M9", 267.213, 165.150], ["M9", 267.213, 167.150], ["M9", 267.213, 169.150], ["M9", 267.213, 171.150], ["M9", 267.213, 173.150], ["M9", 267.213, 175.150]]
