@@ -1,7 +1,7 @@
 # Bench simulation
 
 BENCH_FILES := tb/cashel_sfu_tb.f
-BENCH_RUNS := workload credits settings coef_reload gamma_beta short_rows special registers reset_compute reset_config reset_both reset_transfers
+BENCH_RUNS := workload credits settings coef_reload gamma_beta short_rows special registers reset_compute reset_config reset_both reset_transfers reset_random
 BENCH_OUT := $(BUILD)/bench
 BENCH_SEEDS := 1 2 3 4 5 6 7 8
 
