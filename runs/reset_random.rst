@@ -90,95 +90,99 @@ have.
 Outcomes
 --------
 
-Every seed fails on one check, and every other check passes:
+On 8908e1b every seed passes. The run first failed on every seed, on
+d538bdd, on one check that every other check left standing:
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Verdict
-     - Errors
+     - d538bdd
+     - 8908e1b
      - clk cycles
      - Seconds
      - Row in flight at ``rst_n`` alone
      - At both resets
    * - 1
-     - FAIL
-     - 1
+     - FAIL, 1 error
+     - PASS
      - 23,623
-     - 1.6
-     - lost
-     - lost
-   * - 2
-     - FAIL
-     - 1
-     - 23,633
-     - 1.7
-     - had left
-     - lost
-   * - 3
-     - FAIL
-     - 1
-     - 23,752
-     - 1.9
-     - lost
-     - had left
-   * - 4
-     - FAIL
-     - 1
-     - 23,619
-     - 1.7
-     - lost
-     - lost
-   * - 5
-     - FAIL
-     - 1
-     - 23,336
-     - 1.8
-     - had left
-     - lost
-   * - 6
-     - FAIL
-     - 1
-     - 23,650
      - 2.2
      - lost
      - lost
-   * - 7
-     - FAIL
-     - 1
-     - 23,784
-     - 2.4
+   * - 2
+     - FAIL, 1 error
+     - PASS
+     - 23,633
+     - 2.5
+     - had left
      - lost
+   * - 3
+     - FAIL, 1 error
+     - PASS
+     - 23,752
+     - 2.8
      - lost
-   * - 8
-     - FAIL
-     - 1
-     - 23,599
+     - had left
+   * - 4
+     - FAIL, 1 error
+     - PASS
+     - 23,619
      - 1.9
      - lost
      - lost
+   * - 5
+     - FAIL, 1 error
+     - PASS
+     - 23,336
+     - 2.5
+     - had left
+     - lost
+   * - 6
+     - FAIL, 1 error
+     - PASS
+     - 23,650
+     - 2.8
+     - lost
+     - lost
+   * - 7
+     - FAIL, 1 error
+     - PASS
+     - 23,784
+     - 2.8
+     - lost
+     - lost
+   * - 8
+     - FAIL, 1 error
+     - PASS
+     - 23,599
+     - 2.8
+     - lost
+     - lost
 
-The seconds are wall time for compiling and running one seed with 4
-threads. The run simulates about 27.8 us. The miss on seed 1 reads::
+The seconds are wall time for compiling and running one seed with 2
+threads on 8908e1b. The run simulates about 27.8 us. The miss on seed 1
+read::
 
   [741.5 ns] ERROR: rst_n alone from the start state: COEF_DATA_HI reads a5a55a5a after its write was refused during the reset, expected the last value written, 00000000
 
-The other seeds give the same message between 703.8 and 783.8 ns. The
+The other seeds gave the same message between 703.8 and 783.8 ns. The
 interface document (Register port) says that a ``COEF_DATA_HI`` write
 while the compute domain is in reset is refused and writes nothing, and
 that ``COEF_DATA_HI`` reads back the last value written. The register file
-refuses the write and leaves the store, the tiles and ``COEF_INDEX`` as
-they were, but it still latches the refused data into ``COEF_DATA_HI``,
-because that register is loaded at the start of the access before the
-compute reset is taken into account. The miss does not depend on the
-start state and shows the same way from a normal start. The RTL was not
-changed, and the run stays in as a listed miss until the RTL or the
-interface document is corrected.
+refused the write and left the store, the tiles and ``COEF_INDEX`` as they
+were, but it still latched the refused data into ``COEF_DATA_HI``, because
+that register was loaded at the start of the access before the compute
+reset was taken into account. The miss did not depend on the start state
+and showed the same way from a normal start. This run is the reason for
+the RTL change in 8908e1b: the word being sent now has a register of its
+own, and ``COEF_DATA_HI`` takes it only at the acknowledge. The
+``reset_transfers`` run's read-back shows the same miss for a write that
+``rst_n`` refuses while it is under way, and passes on 8908e1b too.
 
-The run is not in ``BENCH_RUNS``, because it fails with the same message
-in the two-state build of ``make bench`` from its normal start. ``make
-bench`` still passes all twelve runs with the new testbench.
+Since 8908e1b the run is also in ``BENCH_RUNS`` and in the bench runs
+that sign-off simulates, from the normal start of the two-state build,
+where it passes as well.
 
 Seen to fail
 ------------
@@ -187,9 +191,9 @@ A copy of the RTL outside the repository had the reset of the
 gamma-stored flag removed from the parameter store. From a zero start
 (the two-state build of ``make bench``) the runs ``reset_compute``,
 ``reset_config``, ``reset_both``, ``reset_transfers`` and ``gamma_beta``
-all passed on it. Because of the miss above every seed of ``reset_random``
-already fails, so the mutant shows as errors of its own. It gave 6 to 18
-more on seeds 1, 4, 6 and 8, where the flag came up at 1 in one of the two
+all passed on it. It was run on d538bdd, where every seed of
+``reset_random`` already failed on the miss above, so the mutant showed as
+errors of its own. It gave 6 to 18 more on seeds 1, 4, 6 and 8, where the flag came up at 1 in one of the two
 draws (on seed 1 in the second), for example on seed 4::
 
   [12467.4 ns] ERROR: probe row 1 word 0 matches no variant left: got 7f8047a04e39bc244195525fd025b2ec last 0, expected variant 2 416bc143416841e0c0b240f93f8e40fb;

@@ -33,7 +33,7 @@ Undisturbed, a settings transfer takes 17 to 29 clk cycles from the request
 rise to the acknowledge fall, a coefficient load 17 to 29, and a ``STATUS``
 event 42 to 51. The sweep reached every clk cycle of these spans, for each
 of the three resets. It has 621 cases and one early-credit case, takes
-260,633 clk cycles and runs in about 5.5 s in Verilator and 1.1 s in the
+287,315 clk cycles and runs in about 8 s in Verilator and 1.3 s in the
 four-state simulator.
 
 Outcomes
@@ -89,9 +89,68 @@ now also states what the sweep shows under ``rst_cfg_n`` alone: a dropped
 settings write or coefficient load may already have taken effect, and
 ``STATUS`` events under way are lost.
 
-Not checked: resets longer than the minimum, a random start state, the
+Coefficient register read-back
+------------------------------
+
+After each of the 222 coefficient cases the bench reads ``COEF_DATA_HI``,
+``COEF_DATA_LO`` and ``COEF_INDEX`` back. Both probe words of segment 5
+have the same high half (0x00000011), so before each case the bench
+rewrites word 0 of the standard table with its own value, whose high half
+is 0x00000010. The table does not change, but a refused write that still
+reached ``COEF_DATA_HI`` now shows. The expected values follow the
+interface document (Register port, and ``rst_cfg_n`` alone in Requests
+that meet):
+
+==================================  ================  ================  ==============
+Case                                ``COEF_DATA_HI``  ``COEF_DATA_LO``  ``COEF_INDEX``
+==================================  ================  ================  ==============
+``rst_n``, write acknowledged       new high half     new low half      6
+``rst_n``, write refused            0x00000010        new low half      5
+``rst_cfg_n`` alone or both resets  0                 0                 0
+==================================  ================  ================  ==============
+
+Under ``rst_cfg_n`` the register file returns to its reset values, so all
+three read 0 whether the write was acknowledged before the reset or
+dropped.
+
+On d538bdd the run failed on 19 cases, every one of them a write refused
+under ``rst_n`` (offsets 5 to 13 in the early phase and 5 to 14 in the
+late phase), for example::
+
+  [243831.3 ns] ERROR: coefficient, rst_n, offset 5, early phase, write refused: COEF_DATA_HI reads 00000011, expected the last value written, 00000010
+
+``COEF_DATA_LO`` and ``COEF_INDEX`` were right in every case, and the 148
+cases under ``rst_cfg_n`` and under both resets read the reset values. The
+register file loaded ``COEF_DATA_HI`` at the start of the access, before
+the compute reset could refuse it, which is the miss that ``reset_random``
+found for a write refused at its start. The same 19 cases failed in
+Verilator and in the four-state simulator.
+
+With the register file of 8908e1b, which keeps the word being sent in a
+register of its own and copies it to ``COEF_DATA_HI`` only at the
+acknowledge, all 222 read-backs pass in both simulators.
+
+==================  =====  =================================  ==========
+Read-back case      Cases  d538bdd                            8908e1b
+==================  =====  =================================  ==========
+``rst_n``, loaded   55     pass                               pass
+``rst_n``, refused  19     19 fail (``COEF_DATA_HI``)         pass
+``rst_cfg_n``       74     pass                               pass
+both resets         74     pass                               pass
+==================  =====  =================================  ==========
+
+The checks were seen to fail on two copies of the RTL outside the
+repository. With the reset of ``COEF_DATA_HI`` removed, the
+``rst_cfg_n`` cases read 0x00000010 or 0x00000011 where 0 was expected.
+With ``COEF_DATA_HI`` never updated, the acknowledged cases read 0 where
+the new high half was expected.
+
+Not checked here: resets longer than the minimum, the
 gate-level netlists, and resets during the ``LENGTH`` divide before the
-request rises (only its last cycles are in the window).
+request rises (only its last cycles are in the window). The refused
+``COEF_DATA_HI`` write of the ``STATUS`` sweep is not read back, because
+its high half is the value that the register already holds. A write
+refused at its start is covered by ``reset_random``.
 
 To repeat::
 

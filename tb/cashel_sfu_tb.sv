@@ -1719,11 +1719,16 @@ module cashel_sfu_tb;
   localparam int STATUS_LAST = 58;
   localparam int STATUS_SETTLE_CYCLES = 40;
 
+  localparam int COEF_WORDS = 128;
+
   int sweep_length;
   int sweep_table;
   int sweep_cases;
   real sweep_reset_start;
   int outcome_counts [string];
+  logic [63:0] coef_table [COEF_WORDS];
+  int marker_word;
+  int readback_cases;
 
   task automatic load_probe();
     string path;
@@ -2063,6 +2068,41 @@ module cashel_sfu_tb;
     $display("[%0.1f ns] sweep: %s: %s", $realtime, label, outcome);
   endtask
 
+  // Read back the coefficient registers after a swept COEF_DATA_HI write
+  task automatic check_coef_registers(string label, string expected, logic [31:0] high, logic [31:0] low,
+                                      logic [6:0] index);
+    int first;
+    int slot;
+    logic [7:0] addresses [3];
+    logic [31:0] values [3];
+    string names [3];
+    addresses[0] = ADDR_COEF_HIGH;
+    addresses[1] = ADDR_COEF_LOW;
+    addresses[2] = ADDR_COEF_INDEX;
+    values[0] = high;
+    values[1] = low;
+    values[2] = {25'd0, index};
+    names[0] = "COEF_DATA_HI";
+    names[1] = "COEF_DATA_LO";
+    names[2] = "COEF_INDEX";
+    first = request_tail;
+    for (int i = 0; i < 3; i++) begin
+      push_request(0, addresses[i], 32'd0, 32'd0, 0, 0);
+    end
+    wait_requests_done();
+    for (int i = 0; i < 3; i++) begin
+      slot = (first + i) % REQUEST_MAX;
+      if (!request_acked[slot] || request_ack_error[slot]) begin
+        report_error($sformatf("%s: the read of %s was %s", label, names[i],
+                               request_acked[slot] ? "refused" : "never acknowledged"));
+      end else if (request_ack_data[slot] !== values[i]) begin
+        report_error($sformatf("%s: %s reads %08h, expected %s, %08h", label, names[i], request_ack_data[slot],
+                               expected, values[i]));
+      end
+    end
+    readback_cases++;
+  endtask
+
   // Sweep one coefficient load
   task automatic sweep_coefficient(int kind, int offset, bit late_half);
     int target;
@@ -2081,6 +2121,12 @@ module cashel_sfu_tb;
     label = case_label("coefficient", kind, offset, late_half);
     target = 1 - sweep_table;
     both = (1 << VARIANT_SOFTMAX) | (1 << VARIANT_REPLACED);
+
+    // Rewrite another word with its own value first, so that COEF_DATA_HI holds a value other than the swept one.
+    // Both probe words have the same high half, and without this a refused write could not be told from a load.
+    push_setting(ADDR_COEF_INDEX, 32'(marker_word));
+    push_setting(ADDR_COEF_LOW, coef_table[marker_word][31:0]);
+    push_setting(ADDR_COEF_HIGH, coef_table[marker_word][63:32]);
     push_setting(ADDR_COEF_INDEX, {25'd0, probe_segment});
     push_setting(ADDR_COEF_LOW, segment_word[target][31:0]);
     wait_requests_done();
@@ -2117,7 +2163,19 @@ module cashel_sfu_tb;
       end
       push_read(ADDR_COEF_INDEX, {25'd0, probe_segment + 7'(request_ack_error[slot] ? 0 : 1)});
       outcome = !request_acked[slot] ? "not acknowledged" : request_ack_error[slot] ? "refused" : "loaded";
+
+      // Read back the new word after an acknowledge, and the last value written after a refusal
+      if (request_acked[slot] && request_ack_error[slot]) begin
+        check_coef_registers({label, ", write refused"}, "the last value written",
+                             coef_table[marker_word][63:32], segment_word[target][31:0], probe_segment);
+      end else if (request_acked[slot]) begin
+        check_coef_registers({label, ", write acknowledged"}, "the new word", segment_word[target][63:32],
+                             segment_word[target][31:0], probe_segment + 7'd1);
+      end
     end else begin
+      // Expect the reset values whether the write was acknowledged or dropped
+      check_coef_registers({label, acked_before ? ", write acknowledged" : ", write dropped"},
+                           "the reset value", 32'd0, 32'd0, 7'd0);
       if (kind == RESET_CONFIG) begin
         add_probe_row(2'b00, both, post_row);
       end
@@ -2277,10 +2335,25 @@ module cashel_sfu_tb;
     kinds[1] = RESET_CONFIG;
     kinds[2] = RESET_BOTH;
     load_probe();
+    load_coef_table();
     sweep_length = int'(LENGTH_DEFAULT);
     sweep_table = 0;
     sweep_cases = 0;
+    readback_cases = 0;
     sweep_early_credits();
+
+    // Choose a standard word whose high half differs from the probe words' and from the reset value
+    marker_word = -1;
+    for (int i = 0; i < COEF_WORDS && marker_word < 0; i++) begin
+      if (i != int'(probe_segment) && coef_table[i][63:32] != segment_word[0][63:32]
+          && coef_table[i][63:32] != segment_word[1][63:32] && coef_table[i][63:32] != 32'd0) begin
+        marker_word = i;
+      end
+    end
+    if (marker_word < 0) begin
+      finish_fail("the coefficient table has no word to set COEF_DATA_HI apart from the probe words");
+    end
+    $display("sweep: word %0d (%016h) is rewritten before each coefficient case", marker_word, coef_table[marker_word]);
 
     // Sweep the settings write in layer norm, from both clock phases
     push_setting(ADDR_MODE, 32'd1);
@@ -2352,14 +2425,13 @@ module cashel_sfu_tb;
     foreach (outcome_counts[outcome]) begin
       $display("sweep outcome: %0d x %s", outcome_counts[outcome], outcome);
     end
+    $display("sweep: coefficient registers read back after %0d COEF_DATA_HI cases", readback_cases);
     $display("FIGURE reset_cases %0d", sweep_cases);
   endtask
 
   // Resets at their minimum length from a random start state
-  localparam int COEF_WORDS = 128;
   localparam int REDRAW_SEED_OFFSET = 1000;
 
-  logic [63:0] coef_table [COEF_WORDS];
   string start_signature;
   int probe_rows;
   int random_phases;
