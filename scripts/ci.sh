@@ -72,7 +72,7 @@ cases_current() {
 }
 
 own_check_tests() {
-  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py
+  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py tests/test_signoff_steps.py
 }
 
 top_bench() {
