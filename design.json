@@ -87,8 +87,7 @@
       "+test=reset_compute +seed=9",
       "+test=reset_config +seed=10",
       "+test=reset_both +seed=11",
-      "+test=reset_transfers +seed=12",
-      "+test=reset_random +seed=13"
+      "+test=reset_transfers +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,9 +180,10 @@ own, and ``COEF_DATA_HI`` takes it only at the acknowledge. The
 ``reset_transfers`` run's read-back shows the same miss for a write that
 ``rst_n`` refuses while it is under way, and passes on 8908e1b too.
 
-Since 8908e1b the run is also in ``BENCH_RUNS`` and in the bench runs
-that sign-off simulates, from the normal start of the two-state build,
-where it passes as well.
+Since 8908e1b the run is also in ``BENCH_RUNS`` (``make bench``, the
+two-state build from its normal start), where it passes as well. It is
+not among the bench runs that sign-off simulates, because sign-off takes
+at most twelve, and those twelve are the runs that came before it.
 
 Seen to fail
 ------------

@@ -126,7 +126,7 @@ reason = "acknowledge level of the coefficient load handshake, held until the re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.coef_index", "u_regfile.coef_low", "u_regfile.coef_high"]
+from = ["u_regfile.coef_index", "u_regfile.coef_low", "u_regfile.coef_high_sent"]
 to = ["u_coef_loader.*"]
 reason = "the coefficient index and word are held stable from the request until the acknowledge, and the loader captures them only on the synchronized request"
 
