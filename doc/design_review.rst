@@ -255,3 +255,25 @@ reviewed against the measured figures.
      - ``reset_transfers``
      - Fixed in the RTL; 55 loads acknowledged and 19 refused with the old
        word under ``rst_n``, none in between.
+   * - R4-1
+     - Found by the new ``reset_random`` run: a ``COEF_DATA_HI`` write
+       refused because the compute domain is in reset still changes what
+       ``COEF_DATA_HI`` reads back, and so does one that ``rst_n`` refuses
+       while it is under way.
+     - medium
+     - The word being sent has a register of its own, and ``COEF_DATA_HI``
+       takes it only at the acknowledge.
+     - ``reset_random``, ``reset_transfers`` read-back
+     - Fixed in the RTL; every seed of ``reset_random`` and all 222
+       read-backs of ``reset_transfers`` pass.
+   * - R4-2
+     - The top's repair times the tiles by their views, so it sees about
+       425 ps of slack on the row broadcast and sizes the chain to the far
+       tiles down, past the tile's 600 ps input delay.
+     - high
+     - The top's layout stages read tile views that carry the input
+       budgets, and the row registers are held at the middle of the tile
+       row pins.
+     - ``make flat-timing``, ``make top-row-trace``
+     - The far tiles' row pins are reached at 415.1 ps, against 616.6 ps
+       before (row budget record).
