@@ -16,15 +16,15 @@ Cause
 ``make top-row-trace`` times the far tile's row pins at every stage of the
 top's flow, against the tile's own views. On the 1.0 layout:
 
-======================  ==========  ==========  =================
+======================  ===========  ==========  =================
 Stage                   ``u_tile3``  Step        Timed by
-======================  ==========  ==========  =================
-Placement               389.8 ps                ideal clock
-Clock tree and repair   585.5 ps    +195.7 ps   placement wires
-Global route, repair    598.2 ps    +12.7 ps    placement wires
-Final                   630.7 ps    +32.5 ps    extracted wires
+======================  ===========  ==========  =================
+Placement               389.8 ps                 ideal clock
+Clock tree and repair   585.5 ps     +195.7 ps   placement wires
+Global route, repair    598.2 ps     +12.7 ps    placement wires
+Final                   630.7 ps     +32.5 ps    extracted wires
 Flat timing (SS)        616.6 ps
-======================  ==========  ==========  =================
+======================  ===========  ==========  =================
 
 The clock tree stage added almost all of it. The path report shows why:
 after placement the chain from the register's ``QN`` was an INVx1, a
@@ -70,15 +70,15 @@ middle of the tile row pins, found from the pins' positions: x 141.37 to
 
 On the new layout (RTL of 8908e1b) the trace reads:
 
-======================  ==========  ==========
+======================  ===========  ===========
 Stage                   ``u_tile3``  ``u_tile7``
-======================  ==========  ==========
-Placement               401.6 ps    399.4 ps
-Clock tree and repair   379.9 ps    378.5 ps
-Global route, repair    351.8 ps    349.8 ps
-Final                   430.7 ps    430.9 ps
-Flat timing (SS)        414.5 ps    415.1 ps
-======================  ==========  ==========
+======================  ===========  ===========
+Placement               401.6 ps     399.4 ps
+Clock tree and repair   379.9 ps     378.5 ps
+Global route, repair    351.8 ps     349.8 ps
+Final                   430.7 ps     430.9 ps
+Flat timing (SS)        414.5 ps     415.1 ps
+======================  ===========  ===========
 
 The trace adds the tile's insertion delay at the lowest clock slew of its
 view, so it reads 14 to 16 ps above flat timing, which takes the mean of
