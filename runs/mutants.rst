@@ -2,7 +2,9 @@ Mutant survivors
 ================
 
 The last full sign-off runs left four survivors at the top and one in the
-tile. Each was read against the RTL and against what the ports can show.
+tile. Since the register file's fix in 8908e1b, the draw gives the same
+``advance`` mutant the number 99 instead of 98. The other
+draws and all verdicts are unchanged. Each was read against the RTL and against what the ports can show.
 None can be reached by a bench that drives only the ports, and four have no
 effect on any output at all. The reasons follow. The design was not
 changed.
@@ -13,7 +15,7 @@ Draw   Level     Change                                                       Ve
 13     top       ``u_tile2.u_pass2.u_operand.zero_s6`` stuck at 0             equivalent
 23     top       ``store_data[50]`` stuck at 0 at ``wd_in`` of ``u_coef``     equivalent
 30     top       ``!store_write`` stuck at 1 in ``u_coef_loader.holding``     equivalent
-98     top       ``advance`` stuck at 1 in ``advance && stage_beta``          equivalent for everything the
+98/99  top       ``advance`` stuck at 1 in ``advance && stage_beta``          equivalent for everything the
                                                                               interface defines
 2      tile      ``advance & valid[7]`` stuck at 1 in the part-result gate    equivalent under the top
 =====  ========  ===========================================================  =================================
@@ -50,7 +52,7 @@ several cycles later. ``hold_rows`` and ``coef_load_ack`` take the same
 values as without the change. A reset in either cycle leaves the same word
 in the store.
 
-**98.** ``direct_beta`` then also writes the beta store in cycles with
+**98, now 99.** ``direct_beta`` then also writes the beta store in cycles with
 ``advance`` low. The stage registers load only on a pop, which needs
 ``advance``, so the extra writes put the staged word at its own address,
 the same write that the next advancing edge makes. No store read is
@@ -106,3 +108,9 @@ on two listed misses (run record "Resets across the clock-domain transfers"), an
 stops with an error while any run fails with no mutant on, so the top's
 score cannot be taken with it until those misses are closed. The same
 survivors came back at both levels, as the draw predicts.
+
+On 8908e1b, with the bench of that commit, sign-off's mutants check at the
+top (``signoff run signoff/cashel_sfu.toml --only
+lock,design,crossings,bench,coverage,mutants,gatesim,power,ir``, 415 s)
+killed 27 of 30 and 19 of 20 again. Its survivors were 13, 23, 30 and 99,
+the changes listed above.
