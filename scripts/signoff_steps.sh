@@ -20,7 +20,7 @@ step() {
   "$@" 2>&1 | tee "$log"
   status=${PIPESTATUS[0]}
   if [[ $status -eq 0 ]]; then
-    if grep -qE '^(SIGNOFF OPEN|OPEN )|[^0-9][1-9][0-9]* open[,. ]' "$log"; then
+    if grep -qE '^(SIGNOFF OPEN|OPEN )|[0-9]+ passed, [1-9][0-9]* open' "$log"; then
       opened=$((opened + 1))
       open_steps+=("$name")
       echo "signoff: step $name OPEN in $((SECONDS - start)) s"

@@ -14,9 +14,11 @@ def run_steps(body):
 
 
 def test_all_passed():
-    status, last = run_steps("step one true\nstep two echo 'SIGNOFF PASS'")
+    body = ("step one true\nstep two echo 'SIGNOFF PASS'\n"
+            "step three echo 'abstract: wrote sfu_tile.lef, M5 open up to 0.192 um from the pin edge'")
+    status, last = run_steps(body)
     assert status == 0
-    assert last == "signoff: 2 passed, 0 open, 0 failed"
+    assert last == "signoff: 3 passed, 0 open, 0 failed"
 
 
 def test_listed_miss_is_open():
