@@ -5,19 +5,19 @@ cashel_sfu,bench_reset_cases,621
 cashel_sfu,bench_row_cycles,256
 cashel_sfu,bench_traffic_end_ns,14087.9
 cashel_sfu,bench_traffic_start_ns,11323.1
-cashel_sfu,cell_area_um2,4631.07
-cashel_sfu,core_area_um2,49508
-cashel_sfu,die_area_um2,51488.1
+cashel_sfu,cell_area_um2,4495.66
+cashel_sfu,core_area_um2,49517.8
+cashel_sfu,die_area_um2,51498.2
 cashel_sfu,excepted_endpoints,1340
 cashel_sfu,exceptions,16
-cashel_sfu,hold_slack_ns,0.008361
+cashel_sfu,hold_slack_ns,0.00596
 cashel_sfu,max_delays_ns,1.176
 cashel_sfu,period_ns,1.176
-cashel_sfu,power_mw,32.0951
-cashel_sfu,setup_slack_ns,0.038008
-cashel_sfu,synth_cells,20016
-cashel_sfu,timed_endpoints,27436
-cashel_sfu,wire_length_um,676769
+cashel_sfu,power_mw,32.1226
+cashel_sfu,setup_slack_ns,0.028421
+cashel_sfu,synth_cells,19925
+cashel_sfu,timed_endpoints,27564
+cashel_sfu,wire_length_um,626129
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
