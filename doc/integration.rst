@@ -128,7 +128,7 @@ Power
 The block has one supply, VDD and VSS, and no power domain. Its supply
 pins are the M9 straps of its mesh, 2 um wide and running the full height
 of the core, two under each bump column. The bump columns stand 25 um
-apart from x = 13.19 um, VSS first, so VSS has six columns and VDD five,
+apart from x = 13.21 um, VSS first, so VSS has six columns and VDD five,
 each rail on a 50 um pitch, and the rows of both rails stand at y = 18.15,
 68.15, 118.15 and 168.15 um [#layout]_. Each rail has a 2 um M8 strap every
 12.5 um, and the mesh reaches the tiles' M6 straps through M7 and the
@@ -153,14 +153,15 @@ its Liberty power (2.42 mW), the specification's figures or more.
      - Value
      - Run
    * - Static drop, top
-     - 1.72% on VSS, 1.09% on VDD [#layout]_
-     - ``top_signoff``
+     - 0.81% on VDD, 0.62% on VSS, fed at the bumps [#layout]_
+     - ``top_signoff_1_0_1``
    * - Static drop, tile
      - 0.06% [#layout]_
-     - ``tile_signoff_pass``
+     - ``tile_signoff_1_0_1``
    * - Power on the bench workload, typical corner
-     - 23.9 mW, of it 14.5 mW in the six SRAMs [#layout]_
-     - ``top_signoff_pass``, ``top_signoff``
+     - 32.1 mW with the eight tiles (6.9 mW), of it 22.5 mW in the six
+       SRAMs [#layout]_
+     - ``top_signoff_1_0_1``
 
 Clocks
 ------
@@ -177,17 +178,19 @@ balanced to the tiles' own insertion delay.
      - Value
      - Run
    * - Insertion delay of ``clk``
-     - 325 ps at SS, 197 ps at FF [#layout]_
-     - ``top_signoff``
+     - 337 ps at SS at the top's registers; 318 to 372 ps at SS and 188
+       to 229 ps at FF over both levels [#layout]_
+     - ``top_signoff_1_0_1``, ``flat_timing_1_0_1``
    * - Mean arrival at the registers, SS
-     - 317.1 ps at the tiles', 321.5 ps at the top's [#layout]_
-     - ``top_route``
+     - 312.5 ps at the tiles', 325.6 ps at the top's, on the clock tree
+       stage's estimate [#layout]_
+     - ``make top-cts`` in ``make signoff``
    * - Skew within ``clk``, both levels flat
-     - 59.7 ps at SS, 43.2 ps at FF, against 100 ps [#layout]_
-     - ``flat_timing``
+     - 53.5 ps at SS, 41.3 ps at FF, against 100 ps [#layout]_
+     - ``flat_timing_1_0_1``
    * - Port skew
-     - 29.2 ps, against 58.8 ps [#layout]_
-     - ``top_signoff``
+     - 18.9 ps, against 58.8 ps [#layout]_
+     - ``top_signoff_1_0_1``
 
 Because every port budget counts from the mean arrival at the block's
 registers, your registers on the other side of a port must be clocked at
@@ -297,9 +300,9 @@ Scan
 The block has 142 scan chains, each of at most 450 flops, and no chain
 leaves its tile or its clock domain. Chains 16k to 16k + 15 are those of
 tile k (16 chains of 179 or 180 flops), chains 128 to 140 are the top's on
-``clk`` (400 or 401 flops) and chain 141 is the top's on ``clk_cfg`` (252
+``clk`` (400 or 401 flops) and chain 141 is the top's on ``clk_cfg`` (285
 flops) [#layout]_. All 142 shifted clean on the routed top with its eight
-tiles (``make top-scan`` on 0c7bab3).
+tiles (``make top-scan`` in ``make signoff`` on 2e2e127).
 
 In shift mode you hold ``scan_en`` high and run both clocks at 10 ns.
 ``scan_en`` also drives the test enable of every clock gate, so every
@@ -334,9 +337,9 @@ yours:
 The resets need no hold check, because their assertion is asynchronous
 and their release is synchronized in each domain.
 
-Hold inside the block is thin at FF: +9.1 ps at the top alone
-(``top_signoff_pass``) and +7.2 ps with both levels timed flat
-(``flat_timing``) [#layout]_.
+Hold inside the block is thin at FF: +6.0 ps at the top alone
+(``top_signoff_1_0_1``) and +6.2 ps with both levels timed flat
+(``flat_timing_1_0_1``) [#layout]_.
 
 Estimates and what was not checked
 ----------------------------------
@@ -359,5 +362,5 @@ warning. No chip-level placement or routing has yet been made with the
 abstract, and no timing model has been compared with flat timing of the
 same layout.
 
-.. [#layout] Measured on the layouts of commit 0c7bab3 in the run named,
+.. [#layout] Measured on the layouts of commit 2e2e127 in the run named,
    and measured again with each new layout.

@@ -62,18 +62,18 @@ hold and pin arrivals, and about 8,800 ps more setup at its 10 ns period.
 
 Row broadcast, 83 ends a tile, functional mode:
 
-=========  ========  ===========  =========  ========  ==========
-Tile       Setup SS  Pin SS, 600  Hold FF    Pin FF    Margin FF
-=========  ========  ===========  =========  ========  ==========
-u_tile0    +694.4    342.9        +51.3      47.1      27.1
-u_tile1    +614.1    414.3        +87.1      78.5      58.5
-u_tile2    +507.5    523.2        +131.8     120.0     100.0
-u_tile3    +424.8    616.6 (miss) +148.6     133.7     113.7
-u_tile4    +695.6    341.7        +49.0      45.2      25.2
-u_tile5    +615.3    413.1        +86.5      78.0      58.0
-u_tile6    +513.4    517.3        +129.6     118.1     98.1
-u_tile7    +427.4    614.4 (miss) +148.3     133.4     113.4
-=========  ========  ===========  =========  ========  ==========
+=========  ========  ============  =========  ========  ==========
+Tile       Setup SS  Pin SS, 600   Hold FF    Pin FF    Margin FF
+=========  ========  ============  =========  ========  ==========
+u_tile0    +694.4    342.9         +51.3      47.1      27.1
+u_tile1    +614.1    414.3         +87.1      78.5      58.5
+u_tile2    +507.5    523.2         +131.8     120.0     100.0
+u_tile3    +424.8    616.6 (miss)  +148.6     133.7     113.7
+u_tile4    +695.6    341.7         +49.0      45.2      25.2
+u_tile5    +615.3    413.1         +86.5      78.0      58.0
+u_tile6    +513.4    517.3         +129.6     118.1     98.1
+u_tile7    +427.4    614.4 (miss)  +148.3     133.4     113.4
+=========  ========  ============  =========  ========  ==========
 
 ``advance``, 26 gate enables a tile and 628 ends in the top:
 
@@ -119,3 +119,12 @@ Path excerpt, worst row broadcast setup (SS, func):
 
 Not run: the TT corner, and a check that every tile pipeline register is
 behind one of the 26 gates that take ``advance``.
+
+Release 1.0.1
+-------------
+
+The tables above are those of release 1.0. On the layouts of 2e2e127 the
+row broadcast reaches every tile within its budget, by 415.1 ps at SS
+(``u_tile7``) and no earlier than 43.8 ps at FF, and ``advance`` by
+347.6 ps and no earlier than 35.8 ps. The row budget record gives the
+figures by tile, and ``flat_timing_1_0_1`` passed in ``make signoff``.

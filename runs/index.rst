@@ -202,6 +202,46 @@ that decided something have a record of their own below the table.
      -
      -
      - 115,544 cells
+   * - ``tile_signoff_1_0_1``
+     - 2e2e127
+     - tile
+     - sign-off, whole
+     - +48.0
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 14,888, 3,761 um2 die
+   * - ``top_signoff_1_0_1``
+     - 2e2e127
+     - top
+     - sign-off, whole
+     - +28.4
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 30,659, 51,498 um2 die
+   * - ``flat_timing_1_0_1``
+     - 2e2e127
+     - both
+     - flat timing
+     - +24.8
+     - 0
+     - +6.2 (FF)
+     -
+     -
+     - 115,453 cells
+   * - ``release_1_0_1``
+     - a468d1b
+     - both
+     - sign-off, release bars
+     - +28.4
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - same layouts as 2e2e127
 
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
@@ -228,7 +268,11 @@ shapes, each in its own checkout; their spine figures are congested
 global-route edges. ``tile_signoff_freeze`` and ``top_signoff_freeze`` are
 ``signoff run --record`` on the clean checkout of 5e7f978 whose layouts
 ``make signoff`` had built, and ``flat_timing_freeze`` is ``make
-flat-timing`` on those layouts.
+flat-timing`` on those layouts. ``tile_signoff_1_0_1``,
+``top_signoff_1_0_1`` and ``flat_timing_1_0_1`` are the steps of one
+``make signoff`` on a clean checkout of 2e2e127 beside the locked limits,
+and ``release_1_0_1`` is ``RELEASE=1 make signoff`` on a clean checkout of
+a468d1b, which built the same routed DEFs.
 
 Records
 -------
@@ -241,6 +285,10 @@ Records
 - `Top back end and the layer budget <top_backend.rst>`_
 - `Top outline at 54% and the bump-fed grid <top_outline.rst>`_
 - `Resets across the clock-domain transfers <reset_transfers.rst>`_
+- `Resets from a random start state <reset_random.rst>`_
+- `Row broadcast budget and the top's placed utilization <row_budget.rst>`_
+- `Release 1.0 <release_1_0.rst>`_
+- `Release 1.0.1 <release_1_0_1.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_

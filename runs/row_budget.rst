@@ -144,8 +144,9 @@ needed to bring it further down, and most of what is left above the
 floorplan's 54.0% is the scan flops (2 points) and setup repair in the
 reduction and the scalar unit.
 
-Hold buffers rose from 4,576 to 4,694 (clock tree and routing stages),
-because the budget views also hold the tile pins to their 20 ps minimum.
+Hold buffers in the routed top rose from 4,576 to 4,681. The budget
+views also hold the tile pins to their 20 ps minimum, which is the likely
+cause, but the new buffers were not traced to their ends.
 
 Not checked
 -----------
