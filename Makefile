@@ -20,6 +20,7 @@ include tools/scan.mk
 include tools/reset.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/hold.mk
 
 .PHONY: help
 help:

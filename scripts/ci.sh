@@ -112,7 +112,7 @@ tile_floorplan() {
   python3 scripts/check_floorplan.py --level tile --def "$TILE_OUT"/place_detail.def \
     --lef "$LEF_DIR"/asap7_tech_1x_201209.lef "$LEF_DIR"/asap7sc7p5t_28_L_1x_220121a.lef \
     "$LEF_DIR"/asap7sc7p5t_28_SL_1x_220121a.lef "$LEF_DIR"/asap7sc7p5t_28_R_1x_220121a.lef \
-    --settings flow/common/*.tcl flow/tile/*.tcl --chains "$TILE_OUT"/scan_chains.txt \
+    --settings flow/common/*.tcl flow/tile/*.tcl --chains "$TILE_OUT"/scan_chains_place.txt \
     --pending tb/pending
 }
 

@@ -12,7 +12,7 @@ proc read_platform_views {} {
   }
 }
 
-# Read slow and fast timing, bar cells and set wire parasitics
+# Read slow and fast timing and bar cells
 # RVT is read only for the port driver that the constraints name. DFFHQx4
 # and DFFLQx4 have no scan twin, and the fractional strengths are barred as
 # in the platform.
@@ -30,5 +30,10 @@ proc read_platform_timing {} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${stem}_nldm_220122.lib.gz
   }
   set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# Set the wire parasitics, once a design is linked
+proc read_platform_wires {} {
+  global platform_dir
   source $platform_dir/setRC.tcl
 }

@@ -17,6 +17,7 @@ proc open_stage {name} {
   puts "stage: open $out/$name.odb"
   read_db $out/$name.odb
   read_platform_timing
+  read_platform_wires
   read_sdc $sdc_file
 }
 
@@ -157,7 +158,7 @@ proc report_stage {name {wires none} {drop no}} {
       error "report_stage: no path for $label"
     }
     set summary [format "path %s, slack %.1f ps, %s to %s" $label [expr {1e12 * [$path slack]}] \
-      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     puts "stage: $summary"
     puts $summary_file $summary
     set handle [open $file a]

@@ -13,12 +13,14 @@ set_wire_rc -clock -layer M5
 # Build the tree
 # One buffer kind serves every level, so the corners shift every branch
 # alike. The tree keeps the clock gates as they are, one for each enable.
-# The skew bound of 20 ps leaves most of the 100 ps budget across both
-# levels to the top, and keeps the port registers well inside the 59 ps
-# (5% of the period) that they may stand from their mean arrival.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -max_skew 20 -no_gate_clones
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L {*}$::env(CTS_ARGS)
 report_clock_skew -digits 1
+
+# Stitch each chain again along the clock tree
+source [file dirname [info script]]/../common/chains.tcl
+set removed [restitch_chains_by_leaf $out/scan_chains_place.txt $out/scan_chains.txt \
+  "# chain position instance; each stage inverts (QN to SI); ordered by clock leaf" 0]
+puts "cts: $removed stale scan buffers removed"
 
 # Read the constraints again behind the tree
 # The port budgets count from the mean clock arrival, which the constraints
@@ -36,13 +38,20 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners
-# A hold margin of 15 ps keeps the 4 to 6 ps by which flat timing across
-# both levels reads hold worse than the tile alone, and as much again for
-# the step from estimated to extracted wires.
+# Hold is repaired to a margin of 4 ps on estimated wires, and the step to
+# extracted wires on the routed tile. Sign-off reads hold up to about 1 ps
+# worse than the flow's extraction, which the margin covers. Flat timing of
+# both levels reads the tile's own hold paths as the tile alone does, so no
+# further margin is kept for the top, and flat timing times the paths
+# through the ports. The platform bars the HB delay cells with the
+# fractional strengths. They are freed for hold repair alone, because one
+# of them mends a scan step where a row of buffers would be needed.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 4 {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # Legalize
 detailed_placement

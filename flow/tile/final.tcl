@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../common/stage.tcl
 source [file dirname [info script]]/paths.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set_propagated_clock [all_clocks]
 
 # Check the routed tile

@@ -9,6 +9,7 @@ read_platform_views
 read_platform_timing
 read_verilog $::env(FLOW_NETLIST)
 link_design $design
+read_platform_wires
 read_sdc $sdc_file
 
 # Measure the cell area that the scan netlist will have

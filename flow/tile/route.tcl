@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/../common/stage.tcl
 source [file dirname [info script]]/paths.tcl
+source [file dirname [info script]]/pin_strip.tcl
 set ::clock_tree_built 1
 open_stage cts
 set_propagated_clock [all_clocks]
@@ -23,47 +24,7 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.25
 
 # Keep the pin strip to the pins' tracks
-# The top's abstract opens M5 along the south edge, as deep as the pins,
-# so that its wires can reach the pins, and shows nothing of the tile there
-# but the pins. Every M5 track other than a pin's own is blocked while the
-# tile routes, to twice that depth, so no tile wire lies where a top wire
-# may run or end.
-set block [ord::get_db_block]
-set strip_layer [[ord::get_db_tech] findLayer M5]
-set spacing [$strip_layer getSpacing]
-set pins {}
-set pin_top 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    set box [$bterm getBBox]
-    set pin_top [expr {max($pin_top, [$box yMax])}]
-    lappend pins [list [$box xMin] [$box xMax]]
-  }
-}
-# A blockage of one track between two pins keeps the plain spacing, and a
-# wider one the 72 nm that M5 asks of wide metal.
-set depth [expr {2 * $pin_top}]
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set width [$strip_layer getWidth]
-set wide_spacing [expr {round(0.072 * $unit)}]
-set edges [list [list [[$block getDieArea] xMin] [[$block getDieArea] xMin]]]
-foreach pin [lsort -integer -index 0 $pins] {
-  lappend edges $pin
-}
-lappend edges [list [[$block getDieArea] xMax] [[$block getDieArea] xMax]]
-set strip_blockages {}
-for {set index 1} {$index < [llength $edges]} {incr index} {
-  set left [expr {[lindex $edges [expr {$index - 1}] 1] + $spacing}]
-  set right [expr {[lindex $edges $index 0] - $spacing}]
-  if {$right - $left > $width} {
-    set left [expr {$left - $spacing + $wide_spacing}]
-    set right [expr {$right + $spacing - $wide_spacing}]
-  }
-  if {$right > $left} {
-    lappend strip_blockages [odb::dbObstruction_create $block $strip_layer $left 0 $right $depth]
-  }
-}
-puts "route: [llength $strip_blockages] M5 blockages between the pins, [expr {double($depth) / $unit}] um deep"
+set strip_blockages [block_pin_strip]
 
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt
@@ -72,14 +33,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the global routes
-# The scan enable is left free, as at the clock tree, so that shift paths
-# get hold repair too. Timing repair here moves few cells, so the routes are
+# The scan enable is left free and the hold margin is that of the clock
+# tree, as there. Timing repair here moves few cells, so the routes are
 # updated in place.
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 4 {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 global_route -end_incremental
 read_sdc $sdc_file
@@ -95,9 +58,7 @@ check_antennas
 
 # Route in detail
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
-foreach blockage $strip_blockages {
-  odb::dbObstruction_destroy $blockage
-}
+clear_pin_strip $strip_blockages
 
 # Fill the rows
 # Plain fillers close every row, each beside cells of its own threshold

@@ -57,7 +57,7 @@ proc place_buffer {name cell input x y} {
 # SDFH has QN only, so the data inverts at every stage. The swap gave every
 # flop a net on QN. Each scan_in port gets a buffer, and each scan_out port
 # keeps the port buffer that drove it from the tie cell.
-set record [open $out/scan_chains.txt w]
+set record [open $out/scan_chains_place.txt w]
 puts $record "# chain position instance; each stage inverts (QN to SI)"
 set ties {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -71,9 +71,9 @@ foreach iterm $tile_pins {
 
 # Build the register trees
 # The tree builder balances the clock gates' branches against the rest only when it builds the whole clock, so it
-# builds the trees of both clocks from their ports, and the tile tree is added by hand afterwards. The skew bound
-# of 30 ps is the port registers' allowance from the mean clock arrival.
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -no_gate_clones
+# builds the trees of both clocks from their ports, and the tile tree is added by hand afterwards. CTS_ARGS bounds the
+# skew by the port registers' allowance from the mean clock arrival.
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L {*}$::env(CTS_ARGS)
 set_propagated_clock [all_clocks]
 set register_roots [lmap iterm [$clock_net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 
@@ -163,102 +163,13 @@ foreach sram $srams {
 }
 
 # Stitch each chain again along the clock tree
-# The chains were stitched by place, before the tree, so neighbours on a chain often hang on different leaves,
-# whose skew then takes hold cells on every such step. Each chain keeps its flops, which now follow one another
-# leaf by leaf, the leaves in the order of the first stitching. The chain record is written here.
+# The tiles' chains come first on the scan ports, and the chain record is written here.
+source [file dirname [info script]]/../common/chains.tcl
 set tile_chains [llength [lsearch -all -glob [lmap term [[$db findMaster sfu_tile] getMTerms] {$term getName}] {scan_in\[*}]]
 set first_port [expr {[llength $tile_pins] * $tile_chains}]
-set handle [open $::env(RESULTS_DIR)/scan_chains_place.txt]
-set chains [dict create]
-while {[gets $handle line] >= 0} {
-    if {[string match #* $line] || [llength $line] != 3} {
-        continue
-    }
-    lassign [split $line] chain position name
-    dict lappend chains $chain [$block findInst $name]
-}
-close $handle
-set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $handle "# chain position instance; chain N is on scan_in\[[expr {$first_port}]+N\] and scan_out\[[expr {$first_port}]+N\]; each stage inverts (QN to SI); ordered by clock leaf"
-set removed 0
-dict for {chain members} $chains {
-    if {[lsearch -exact $members NULL] >= 0} {
-        error "cts: chain $chain names a flop that is not in the design"
-    }
-
-    # Find the chain's ends before the flops are taken apart
-    set in_net [[[lindex $members 0] findITerm SI] getNet]
-    set port_net [[$block findBTerm "scan_out\[[expr {$first_port + $chain}]\]"] getNet]
-    set last_net [[[lindex $members end] findITerm QN] getNet]
-    set driver [$port_net getFirstOutput]
-    while 1 {
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            error "cts: scan_out of chain $chain is not reached from its last flop through buffers"
-        }
-        set out_iterm [[$driver getInst] findITerm A]
-        if {[$out_iterm getNet] eq $last_net} {
-            break
-        }
-        set driver [[$out_iterm getNet] getFirstOutput]
-    }
-
-    # Group the flops by leaf, in the order of their first flop
-    set leaves [dict create]
-    foreach inst $members {
-        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set order [concat {*}[dict values $leaves]]
-    set last [expr {[llength $order] - 1}]
-    set other $last
-    while {$other >= 0 && [regexp {sync\.stage1} [[lindex $order $other] getName]]} {
-        incr other -1
-    }
-    if {$other != $last} {
-        set end_flop [lindex $order $last]
-        lset order $last [lindex $order $other]
-        lset order $other $end_flop
-    }
-
-    # Wire the chain in its new order
-    set stale {}
-    foreach inst $order {
-        set net [[$inst findITerm SI] getNet]
-        if {$net ne "NULL" && $net ne $in_net} {
-            lappend stale [$net getName]
-        }
-        [$inst findITerm SI] disconnect
-    }
-    set previous $in_net
-    set position 0
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        puts $handle "$chain $position [$inst getName]"
-        incr position
-    }
-    $out_iterm connect $previous
-
-    # Remove the repair buffers that fed the old steps and now drive nothing
-    while {[llength $stale] > 0} {
-        set stale [lassign $stale name]
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set inst [$driver getInst]
-        set input [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-        lappend stale [$input getName]
-    }
-    puts "cts: chain $chain restitched over [dict size $leaves] clock leaves"
-}
-close $handle
+set header "# chain position instance; chain N is on scan_in\[$first_port+N\] and scan_out\[$first_port+N\]; each stage inverts (QN to SI); ordered by clock leaf"
+set removed [restitch_chains_by_leaf $::env(RESULTS_DIR)/scan_chains_place.txt $::env(RESULTS_DIR)/scan_chains.txt \
+    $header $first_port]
 puts "cts: $removed stale scan buffers removed"
 
 # Read the constraints again behind the tree
@@ -269,33 +180,16 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Read a pin's clock arrival at the slow corner, midway between early and late
-proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no clk arrival at $pin: $text"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-# Read the tile's own insertion delay from its slow view
-set tile_inside [tile_insertion_delay]
-
 # Balance the top's registers to the tiles
 # The tiles' registers see the arrival at their clock pin plus the tile's own insertion delay. The earlier side gets
 # buffers at the root of its branch until the two means are within one buffer's delay. Each buffer stands at the
 # middle of the pins that it drives, so that it adds its own delay and no wire.
 proc clock_means {} {
-    global tile_pins tile_inside
-    set tile_sum 0.0
-    foreach iterm $tile_pins {
-        set tile_sum [expr {$tile_sum + [clock_arrival [[$iterm getInst] getName]/clk]}]
-    }
-    return [list [expr {$tile_sum / [llength $tile_pins] + $tile_inside}] [mean_clock_arrival clk slow]]
+    return [list [tile_register_arrival slow] [mean_clock_arrival clk slow]]
 }
 lassign [clock_means] tile_mean register_mean
 puts [format "cts: mean clock arrival at the slow corner, %.1f ps in the tiles (%.1f ps inside), %.1f ps at the top's registers" \
-    $tile_mean $tile_inside $register_mean]
+    $tile_mean [tile_insertion_delay slow] $register_mean]
 set delay_cell BUFx4_ASAP7_75t_L
 set branch_loads [dict create tiles {clock_trunk_1/A} registers $register_roots]
 set first_branch ""
@@ -357,14 +251,15 @@ set_dont_touch [get_nets [lmap net [concat [list $root_net] $tile_nets] {$net ge
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners
-# A hold margin of 5 ps covers the step from estimated to extracted wires. The constraints already hold 8 ps of
-# uncertainty, and every picosecond of margin costs hundreds of buffers on the scan paths. The platform bars the
-# HB delay cells with the fractional strengths, and they are freed for hold repair alone, because one of them
-# mends a scan path where a row of five buffers would be needed.
+# Hold is repaired to a margin of 4 ps on these estimates, as on the global routes, and the step to extracted wires
+# is repaired on the routed top. The constraints already hold 8 ps of uncertainty, and every picosecond of margin
+# costs tens of cells on the scan paths. The platform bars the HB delay cells with the fractional strengths, and
+# they are freed for hold repair alone, because one of them mends a scan path where a row of five buffers would be
+# needed.
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 4 {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # Repair the slew of the nets that hold repair lengthened

@@ -234,8 +234,8 @@ proc path_group {name from through to levels} {
             figure ${name}_${level}_${check}_slack [format %.1f [get_property $path slack]]
             figure ${name}_${level}_${check}_to [get_full_name $end]
             figure ${name}_${level}_${check}_endpoints [dict get $counts $level]
-            with_output_to_variable report {report_checks -from $start -to $end -path_delay $delay \
-                -format full_clock_expanded -fields {fanout cap slew} -digits 1}
+            with_output_to_variable report [list report_checks -from $start -to $end -path_delay $delay \
+                -format full_clock_expanded -fields {fanout cap slew} -digits 1]
             if {$path eq $worst} {
                 puts $report
             }
@@ -324,8 +324,8 @@ figure latency_max [format %.1f $latency_max]
 figure latency_max_pin $max_pin
 figure latency_spread [format %.1f [expr {$latency_max - $latency_min}]]
 figure latency_spread_derated [format %.1f [expr {$late_max - $early_min}]]
-report_clock_latency -clock clk -digits 1
-report_clock_skew -clock clk -digits 1
+report_clock_latency -clocks clk -digits 1
+report_clock_skew -digits 1
 
 # Arrival at the tile pins against the tile's own clock
 # The tile was closed with its input delays taken from the mean clock arrival at its registers, so the same

@@ -96,6 +96,20 @@ set column_rows [expr {int(ceil(2 * $ram_height / $row_height - 1e-6))}]
 set aspect_rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set strip_rows [expr {int(ceil((max($column_rows, $aspect_rows) - $stack_rows) / 2.0))}]
 set strip_rows [expr {max($strip_rows, 0)}]
+
+# Hold the released outline
+# Release 1.0.1 took strips of 29 rows and 5,039 sites from its netlist, as here and below. Later netlists keep that
+# outline, so that the die and the bump feed points stay as released, unless one needs over 1% more area, which
+# stops the flow.
+set released_strip_rows 29
+set released_sites 5039
+set released_area [expr {$released_sites * $site_width * ($stack_rows + 2 * $released_strip_rows) * $row_height}]
+if {$core_area > 1.01 * $released_area} {
+    error [format "floorplan: the netlist needs a core of %.0f um2, over 1%% more than the released %.0f um2" \
+        $core_area $released_area]
+}
+puts [format "floorplan: strips of %d rows by the netlist, %d held as released" $strip_rows $released_strip_rows]
+set strip_rows $released_strip_rows
 set core_height [expr {($stack_rows + 2 * $strip_rows) * $row_height}]
 set strip_height [expr {$strip_rows * $row_height}]
 set width_for_area [expr {$core_area / $core_height}]
@@ -117,6 +131,9 @@ set width_for_macros [expr {$west_width + $tiles_width + $east_width}]
 
 # Take the larger width and share the rest between the end regions
 set core_sites [expr {int(ceil(max($width_for_area, $width_for_macros) / $site_width - 1e-6))}]
+puts "floorplan: $core_sites sites by the netlist, $released_sites held as released"
+set core_sites $released_sites
+
 set core_width [expr {$core_sites * $site_width}]
 set spare [expr {$core_width - $width_for_macros}]
 set west_width [expr {$west_width + $spare / 2}]

@@ -10,6 +10,7 @@ set output $::env(OUTPUT)
 # them, so the slow and fast views are loaded together here.
 read_db $::env(INPUT_DB)
 read_platform_timing
+read_platform_wires
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {

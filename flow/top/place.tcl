@@ -3,11 +3,8 @@
 source [file dirname [info script]]/read.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Leave out the cures against switching neighbours
-# Repairs would otherwise buffer every net into a tile and every wire that may cross the tiles on M6 or M7 against
-# crosstalk, which no limit asks for. At global route that took 50,000 buffers. The setting is kept in the
-# database for the later stages.
-set_signoff_parts -noise_cures 0
+# Apply the router's own settings for placement
+step_settings place
 
 # Hold the row broadcast registers at the middle of the tile pins that they drive
 # Each of these registers drives one pin of every tile, and the pins line both sides of the spine. Left free, the
@@ -110,7 +107,7 @@ foreach {label from to} [list \
     set path [lindex [find_timing_paths -path_delay max -from $from -to $to] 0]
     puts [format "place: path %s, slack %.1f ps, arrival at the tile pin %.1f ps, %s to %s" $label \
         [expr {1e12 * [$path slack]}] [expr {1e12 * [$path data_arrival_time]}] \
-        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     report_checks -path_delay max -from $from -to $to -digits 1 -fields {fanout cap}
 }
 

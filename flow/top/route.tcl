@@ -6,6 +6,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# Apply the router's own settings for routing
+# They include the wire estimates that the repair on the global routes times its clock trees with.
+step_settings route
+
 # Keep signals on M2 to M7
 # M1 holds the cells' pins and rails, and M8 and M9 carry the supply mesh alone. Over the tiles the top has M6
 # between the tile's straps and M7, which crosses the tiles north to south.
@@ -28,58 +32,16 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Even out the clock trees on their routes
-# Detours around the crowded spine move the branches apart by up to 130 ps from the tree's estimate.
-set_signoff_parts -even_trees 1
-repair_clock_tree -max_skew 30
-estimate_parasitics -global_routing
-report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # Repair on the global routes
 # The scan enable is left free, as at the clock tree, so that shift paths get hold repair too. The hold margin and
 # the delay cells are those of the clock tree.
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$::env(HOLD_REPAIR_ARGS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 4 {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-
-# Repair the slew of the nets that hold repair lengthened
-repair_design
-
-# Give spare setup slack back as LVT cells
-# Repair takes SLVT cells freely, and one top came out with 29% SLVT against the 28% allowed. Each SLVT cell off
-# the clock whose outputs keep 200 ps of setup slack takes its LVT twin, which has the same size and pins.
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set twin [[ord::get_db] findMaster [regsub {_SL$} $name {_L}]]
-    set spare [expr {$twin ne "NULL"}]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set spare 0
-        } elseif {[get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max] < 200.0} {
-            set spare 0
-        }
-    }
-    if {$spare} {
-        $inst swapMaster $twin
-        incr swapped
-    }
-}
-puts "route: $swapped SLVT cells swapped for their LVT twins"
-report_worst_slack -max -digits 1
 
 detailed_placement
 global_route -end_incremental
@@ -93,15 +55,6 @@ write_db $::env(RESULTS_DIR)/groute_repaired.odb
 
 # Route in detail
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
-
-# Repair hold on the extracted routes
-# The scan inputs of the tiles meet their hold by under a picosecond at the fast corner on extracted wires, so
-# hold is repaired once more on them, with the scan enable free as before.
-unset_case_analysis [get_ports scan_en]
-repair_routed_timing -rounds 2 -hold_margin 3 \
-    -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -16,7 +16,7 @@ if {$stage eq "final"} {
 } else {
     estimate_parasitics -placement
 }
-set inside [tile_insertion_delay]
+set inside [tile_insertion_delay slow]
 
 # Report each tile's latest row pin against its mean clock
 foreach tile [lsort [lmap cell [get_cells u_tile*] {get_full_name $cell}]] {

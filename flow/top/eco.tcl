@@ -1,0 +1,86 @@
+# Top repair on extracted wires
+
+source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/../common/eco.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
+
+# Time the routed top on its extracted wires
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+read_extracted_wires $rules $::env(RESULTS_DIR)/eco_before.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set pins_before [net_pins]
+set places_before [cell_places]
+
+# Open the rows and the routes for new cells
+remove_fillers
+global_route -start_incremental
+
+# Give spare setup slack back as LVT cells
+# Cells whose paths keep 20 ps of setup slack at SS after the swap take their LVT twins, which leak a fraction of
+# what SLVT cells do.
+recover_leakage 20
+
+# Repair hold on the extracted wires
+# The scan enable is left free, as at the clock tree. Sign-off extracts the routes again, and on the first layout
+# of this flow it read hold up to 5.2 ps worse than this session's extraction, on the inputs of the SRAMs, whose
+# pins their long M4 wires reach. The margin here is therefore 7 ps, against the clock tree's 4 ps.
+unset_case_analysis [get_ports scan_en]
+
+# Hold the compute ports inside their budgets
+# Flat timing counts the port budgets from the register nearest the mean clock arrival over both levels, which is a
+# tile register, since four in five registers are in the tiles. Its clock shares only the root with the top's
+# registers, so the outputs lose their reconvergence credit there, and at the fast corner the tiles' registers
+# stand later than the top's. On the first layout of this flow out_data[59] met hold by 19.2 ps alone and missed by
+# 2.1 ps in flat timing, so the outputs on clk are repaired 25 ps inside their budget. Sign-off times one corner a
+# session and takes its reference register at that corner alone, and it drives the inputs with its own model, so
+# the inputs read up to 4.6 ps worse there (in_data[40]). The inputs on clk are repaired 8 ps inside their budget.
+set config_chain [expr {[llength [get_ports {scan_out[*]}]] - 1}]
+set compute_inputs [get_ports {in_valid in_type[*] in_last in_data[*] out_credit}]
+set compute_outputs [get_ports {in_credit out_valid out_last out_data[*]}]
+for {set chain 0} {$chain < $config_chain} {incr chain} {
+    lappend compute_inputs {*}[get_ports "scan_in\[$chain\]"]
+    lappend compute_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set compute [at_mean_arrival clk]
+set_input_delay {*}$compute -min -8 $compute_inputs
+set_output_delay {*}$compute -min -25 $compute_outputs
+puts "eco: [llength $compute_inputs] inputs and [llength $compute_outputs] outputs on clk held inside their hold budgets"
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 7 {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Place the new cells and route what changed
+place_new_cells $places_before
+clear_touched_wires $pins_before $places_before
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# Fill the rows again
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+write_db $::env(RESULTS_DIR)/eco.odb
+write_def $::env(RESULTS_DIR)/eco.def
+puts "eco: saved $::env(RESULTS_DIR)/eco.odb"
+
+# Report on extracted wires
+read_extracted_wires $rules $::env(RESULTS_DIR)/eco.spef
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
