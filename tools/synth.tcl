@@ -91,7 +91,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesize
 # The stages folder guides the equivalence check later.
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort [setting 5 SYNTH_EFFORT medium] -stages $out/stages
 
 # Write the netlist flat for layout
 write_netlist -flat -paths $out/$top.v

@@ -3,8 +3,8 @@
 TILE_OUT := $(BUILD)/$(TILE)
 TILE_SYNTH := $(TILE_OUT)/synth
 TILE_NETLIST := $(TILE_SYNTH)/$(TILE).v
-TILE_STAGES := floorplan scan_swap pins power place_global scan_stitch place_detail cts route final
-TILE_FLOW_SHARED := $(sort $(wildcard flow/common/*.tcl)) flow/tile/paths.tcl flow/tile/scan_cells.tcl
+TILE_STAGES := floorplan scan_swap pins power place_global scan_stitch place_detail cts route eco final
+TILE_FLOW_SHARED := $(sort $(wildcard flow/common/*.tcl)) flow/tile/paths.tcl flow/tile/pin_strip.tcl flow/tile/scan_cells.tcl
 TILE_EQCHECK := $(shell realpath -m $(TILE_OUT))/eqcheck
 
 ASAP7_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -28,7 +28,7 @@ define content_sum
 endef
 
 # Lines of a log that show progress
-progress := ^(synth|stage|floorplan|pins|scan_swap|scan_stitch|stream|abstract|Note: \[FLOW-040\]|Error|ERROR)|Verdict
+progress := ^(synth|stage|floorplan|pins|scan_swap|scan_stitch|chains|eco|stream|abstract|Note: \[FLOW-040\]|Error|ERROR)|Verdict
 
 # Run a command with a log and its time
 # $(1): log, $(2): command
@@ -62,15 +62,25 @@ $(TILE_NETLIST): $(TILE_SYNTH)/synth.sum
 tile-synth: $(TILE_NETLIST)
 	@cat $(TILE_SYNTH)/units.rpt
 
+# The router's own options for the layout scripts
+# The tree builder spends skew on timing unless a bound is given. 20 ps
+# leaves most of the 100 ps budget across both levels to the top, and keeps
+# the port registers well inside the 59 ps (5% of the period) that they may
+# stand from their mean arrival. No gate is cloned, so each enable keeps its
+# one clock gate. Hold repair pads only the ends that miss its margin. By
+# default it also pads ends that meet the margin, and on one routed top that
+# took 1,231 cells where 15 mended every end under the margin.
+TILE_ROUTER_ARGS := CTS_ARGS="-max_skew 20 -no_gate_clones" HOLD_REPAIR_ARGS="-hold_missed_only"
+
 # Layout stages, each from the one before
 # $(1): stage, $(2): its input
 define tile_stage
 $(TILE_OUT)/$(1).sum: $(2) FORCE
-	$$(call content_sum,flow/tile/$(1).tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $(2),$$(LAYPNR_VERSION))
+	$$(call content_sum,flow/tile/$(1).tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $(2),$$(LAYPNR_VERSION) $$(TILE_ROUTER_ARGS))
 
 $(TILE_OUT)/$(1).odb: $(TILE_OUT)/$(1).sum
 	$$(call logged,$(TILE_OUT)/logs/$(1).log,FLOW_DESIGN=$(TILE) FLOW_OUT=$(TILE_OUT) FLOW_SDC=$(TILE_SDC) \
-	  FLOW_NETLIST=$(TILE_NETLIST) SDC_MODE=func laypnr -threads $(THREADS) -exit flow/tile/$(1).tcl)
+	  FLOW_NETLIST=$(TILE_NETLIST) SDC_MODE=func $(TILE_ROUTER_ARGS) laypnr -threads $(THREADS) -exit flow/tile/$(1).tcl)
 	@test -s $$@
 
 .PHONY: tile-$(subst _,-,$(1))
@@ -86,7 +96,8 @@ $(eval $(call tile_stage,scan_stitch,$(TILE_OUT)/place_global.odb))
 $(eval $(call tile_stage,place_detail,$(TILE_OUT)/scan_stitch.odb))
 $(eval $(call tile_stage,cts,$(TILE_OUT)/place_detail.odb))
 $(eval $(call tile_stage,route,$(TILE_OUT)/cts.odb))
-$(eval $(call tile_stage,final,$(TILE_OUT)/route.odb))
+$(eval $(call tile_stage,eco,$(TILE_OUT)/route.odb))
+$(eval $(call tile_stage,final,$(TILE_OUT)/eco.odb))
 
 tile-place: $(TILE_OUT)/place_detail.odb
 	@cat $(TILE_OUT)/reports/place_detail.summary

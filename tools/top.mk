@@ -41,6 +41,9 @@ TOP_SRAM_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.le
 TOP_DONT_USE = *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
 # Variables that the layout scripts read
+# The router's own options: the tree's skew bound of 30 ps is the port registers' allowance from the mean clock
+# arrival, no clock gate is cloned, and hold repair pads only the ends that miss its margin, as in the tile. Its own
+# settings for a step are in tools/settings.
 TOP_LAYOUT_ENV = \
 	DESIGN_NAME=$(TOP_DESIGN) \
 	PLACE_SITE=asap7sc7p5t \
@@ -54,17 +57,22 @@ TOP_LAYOUT_ENV = \
 	MAKE_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl \
 	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	CTS_ARGS="-max_skew 30 -no_gate_clones" \
+	HOLD_REPAIR_ARGS="-hold_missed_only" \
+	STEP_SETTINGS=tools/settings \
 	RESULTS_DIR=$(TOP_BUILD) \
 	REPORTS_DIR=$(TOP_BUILD)/reports
 TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
 
-.PHONY: top-row-trace top-synth top-floorplan top-scan-swap top-place top-scan-stitch top-cts top-route top-final top-groute top-pictures top-flow
+.PHONY: top-row-trace top-synth top-floorplan top-scan-swap top-place top-scan-stitch top-cts top-route top-eco top-final top-groute top-pictures top-flow
 
 top-flow: top-groute top-pictures
 
 # Synthesize the top with the tile as a black box
 # The shared synthesis script reads the SRAMs' and the tile's slow views after the cells. Its netlist is copied to
-# synth.v, the name that sign-off reads.
+# synth.v, the name that sign-off reads. Any change of the tile's view draws the top's netlist anew, and over four
+# draws the reduction's worst path after placement lay between -45 and -245 ps. The top is built at high effort, which
+# also builds at medium and keeps the better by the synthesis estimate.
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_BUILD)/synth.v
 top-synth: $(TOP_NETLIST)
@@ -72,7 +80,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN)
 	@mkdir -p $(TOP_SYNTH) $(TOP_BUILD)/reports
 	@printf '%s\n' $(TOP_RTL) $(TOP_TILE_RTL) > $(TOP_SYNTH)/files.f
 	@echo "top-synth: synthesizing $(TOP_DESIGN) with sfu_tile as a black box, log in $(TOP_SYNTH)/synth.log"
-	SYNTH_LIBS="$(TOP_SRAM_LIBS) $(TILE_LIB)" SYNTH_BLACKBOXES=sfu_tile FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_LIBS="$(TOP_SRAM_LIBS) $(TILE_LIB)" SYNTH_BLACKBOXES=sfu_tile SYNTH_EFFORT=high FLOW_HOME=$(FLOW_HOME) \
 		gatesyn tools/synth.tcl $(TOP_DESIGN) $(TOP_SYNTH)/files.f constraints/$(TOP_DESIGN).func.sdc \
 		$(TOP_SYNTH) $(TOP_THREADS) > $(TOP_SYNTH)/synth.log 2>&1 \
 		|| { tail -20 $(TOP_SYNTH)/synth.log; rm -f $@; exit 1; }
@@ -98,7 +106,7 @@ $(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan_swap.tcl fl
 
 # Global placement
 top-place: $(TOP_BUILD)/place.odb
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan_swap.odb flow/top/place.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan_swap.odb flow/top/place.tcl tools/settings/place.tcl
 	@echo "top-place: global placement"
 	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/place.log flow/top/place.tcl
 
@@ -110,20 +118,27 @@ $(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/place.odb flow/top/scan_stitch.tcl
 
 # Clock tree
 top-cts: $(TOP_BUILD)/cts.odb
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan_stitch.odb flow/top/cts.tcl
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan_stitch.odb flow/top/cts.tcl flow/common/chains.tcl
 	@echo "top-cts: building the clock trees, stitching the chains by leaf and repairing at both corners"
 	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/cts.log flow/top/cts.tcl
 
 # Routing
 top-route: $(TOP_BUILD)/route.odb
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/top/route.tcl tools/settings/route.tcl
 	@echo "top-route: global route, repair and detailed route"
 	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/route.log \
 		flow/top/route.tcl
 
+# Repair on the extracted routes
+top-eco: $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/top/eco.tcl flow/common/eco.tcl
+	@echo "top-eco: leakage recovery and hold repair on the extracted routes"
+	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/eco.log \
+		flow/top/eco.tcl
+
 # Final DEF, netlist and parasitics
 top-final: $(TOP_BUILD)/$(TOP_DESIGN).gds
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl
 	@echo "top-final: writing the DEF, the netlist and the parasitics"
 	$(TOP_LAYOUT_ENV) $(TOP_CORNER_ENV) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$< $(TOP_LAYPNR) \
 		-log $(TOP_BUILD)/reports/final.log flow/top/final.tcl
