@@ -46,6 +46,15 @@ slvt_checks() {
   python3 scripts/check_slvt.py --name cashel_sfu "$TOP_OUT"/cashel_sfu.v
 }
 
+# Split each level's power at the typical corner by group and threshold
+power_split() {
+  python3 scripts/power_groups.py --run build/signoff/sfu_tile --def "$TILE_OUT"/sfu_tile.def \
+    --config signoff/sfu_tile.toml | tee build/signoff/sfu_tile_power.md || return 1
+  python3 scripts/power_groups.py --run build/signoff/cashel_sfu --def "$TOP_OUT"/cashel_sfu.def \
+    --lef "$TILE_OUT"/views/sfu_tile.lef --config signoff/cashel_sfu.toml --block sfu_tile=build/signoff/sfu_tile \
+    | tee build/signoff/cashel_sfu_power.md
+}
+
 TILE_OUT=$(make_var TILE_OUT)
 TOP_OUT=$(make_var TOP_BUILD)
 step build build_levels
@@ -57,4 +66,6 @@ step reset_check make reset-check
 step floorplan floorplan_checks
 step slvt slvt_checks
 step handoff make handoff
+step hold_trace make hold-trace
+step power power_split
 step_summary
