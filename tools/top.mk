@@ -174,6 +174,24 @@ top-pictures: $(TOP_BUILD)/place.odb
 	done
 	@ls -l $(TOP_BUILD)/*.png
 
+# Pictures of both routed levels, and a small one of the top for the README
+PICTURE_LEFS = TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	SC_LEF="$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+.PHONY: pictures
+pictures: $(TOP_BUILD)/final.odb $(or $(BUILD),build)/sfu_tile/final.odb
+	@mkdir -p $(TOP_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(PICTURE_LEFS) ADDITIONAL_LEFS= RESULTS_DIR=$(or $(BUILD),build)/sfu_tile STAGE=sfu_tile \
+		PICTURE=$(TOP_BUILD)/pictures/sfu_tile_route.png PICTURE_RESOLUTION=0.15 \
+		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/reports/picture_tile.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/reports/picture_tile.log; exit 1; }
+	for size in 0.25 0.6; do \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_LEFS) ADDITIONAL_LEFS="$(TOP_SRAM_LEFS) $(TILE_LEF)" RESULTS_DIR=$(TOP_BUILD) \
+		STAGE=$(TOP_DESIGN) PICTURE=$(TOP_BUILD)/pictures/cashel_sfu_route_$$size.png PICTURE_RESOLUTION=$$size \
+		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/reports/picture_route_$$size.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/reports/picture_route_$$size.log; exit 1; }; \
+	done
+	@ls -l $(TOP_BUILD)/pictures
+
 # Row broadcast arrival at each stage, against the tiles' own views
 TRACE_STAGES ?= place cts groute_repaired final
 top-row-trace:
