@@ -5,33 +5,33 @@ cashel_sfu,bench_reset_cases,621
 cashel_sfu,bench_row_cycles,256
 cashel_sfu,bench_traffic_end_ns,14087.9
 cashel_sfu,bench_traffic_start_ns,11323.1
-cashel_sfu,cell_area_um2,4495.66
+cashel_sfu,cell_area_um2,4177.71
 cashel_sfu,core_area_um2,49517.8
 cashel_sfu,die_area_um2,51498.2
 cashel_sfu,excepted_endpoints,1340
 cashel_sfu,exceptions,16
-cashel_sfu,hold_slack_ns,0.00596
+cashel_sfu,hold_slack_ns,0.0041
 cashel_sfu,max_delays_ns,1.176
 cashel_sfu,period_ns,1.176
-cashel_sfu,power_mw,32.1226
-cashel_sfu,setup_slack_ns,0.028421
-cashel_sfu,synth_cells,19925
+cashel_sfu,power_mw,31.9075
+cashel_sfu,setup_slack_ns,0.030748
+cashel_sfu,synth_cells,19315
 cashel_sfu,timed_endpoints,27564
-cashel_sfu,wire_length_um,626129
+cashel_sfu,wire_length_um,604407
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
 sfu_tile,bench_traffic_end_ns,14087.9
 sfu_tile,bench_traffic_start_ns,11323.1
-sfu_tile,cell_area_um2,2382.28
+sfu_tile,cell_area_um2,2231.02
 sfu_tile,core_area_um2,3493.89
 sfu_tile,die_area_um2,3761.23
 sfu_tile,excepted_endpoints,0
 sfu_tile,exceptions,2
-sfu_tile,hold_slack_ns,0.013276
+sfu_tile,hold_slack_ns,0.003908
 sfu_tile,period_ns,1.176
-sfu_tile,power_mw,0.85661
-sfu_tile,setup_slack_ns,0.047989
+sfu_tile,power_mw,0.839809
+sfu_tile,setup_slack_ns,0.028208
 sfu_tile,synth_cells,11960
 sfu_tile,timed_endpoints,11884
-sfu_tile,wire_length_um,66738.6
+sfu_tile,wire_length_um,71010.2
