@@ -276,15 +276,22 @@ def main():
             fail(f"--block {entry}: expected MASTER=RUN")
         block_runs[master] = read_figures(run)[1]
     counts = {}
-    for instance, cell, *_ in rows:
+    row_power = {}
+    for instance, cell, *values in rows:
         if cell in additions or cell in block_runs:
             counts[cell] = counts.get(cell, 0) + 1
+            row_power[cell] = row_power.get(cell, 0.0) + abs(float(values[-1]))
     for master, count in sorted(counts.items()):
         added_mw = additions.get(master)
         figures = block_runs.get(master)
-        if added_mw is None:
+        if added_mw is None and figures is not None and row_power[master] == 0.0:
+            # Without power.macro_mw, a block whose rows are empty counts at its own run's power, as sign-off takes it
+            added_mw = figures["power_mw"]
+            progress(f"{count} x {master}: {added_mw} mW from its own run")
+        elif added_mw is None:
             continue
-        progress(f"{count} x {master}: {added_mw} mW added by power.macro_mw")
+        else:
+            progress(f"{count} x {master}: {added_mw} mW added by power.macro_mw")
         if master.startswith("fakeram"):
             line = totals.setdefault("SRAM macro_mw", [0, None, None, None, 0.0])
             line[0] += count
