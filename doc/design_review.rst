@@ -277,3 +277,33 @@ reviewed against the measured figures.
      - ``make flat-timing``, ``make top-row-trace``
      - The far tiles' row pins are reached at 415.1 ps, against 616.6 ps
        before (row budget record).
+   * - R5-1
+     - The top's global routes price its clock trees 48 to 84 ps late
+       against extraction and the tile pins 23 ps late, so the repair there
+       pads every path out of a tile (1,706 cells in release 1.0.1) and
+       sizes up cells for setup misses that extraction does not show.
+     - high
+     - The global route estimates of the top read the extraction rules.
+     - ``make hold-trace``, the clock arrivals by stage
+     - The clock estimate lies within -5 to +13 ps of extraction; the top
+       keeps 1,197 hold cells against 4,681 (hold cell record).
+   * - R5-2
+     - Flat timing counts the top's port budgets from a tile register, and
+       sign-off takes its reference register at each corner alone and
+       drives the inputs with its own model. An output that met hold by
+       19.2 ps at the top alone (``out_data[59]``) missed by 2.1 ps flat,
+       and an input repaired to 4 ps (``in_data[40]``) missed by 0.3 ps at
+       sign-off.
+     - medium
+     - The repair on the extracted routes holds the top's compute outputs
+       25 ps and its inputs 8 ps inside their hold budgets.
+     - ``make flat-timing``, top sign-off ``slack``
+     - Flat hold at FF is +4.1 ps, and sign-off's +4.1 ps at the top.
+   * - R5-3
+     - Sign-off extracts the routes again and reads hold up to 5.2 ps worse
+       than the flow on the SRAMs' inputs, so a top repaired to 4 ps met
+       hold there by 0.9 ps.
+     - medium
+     - The top's repair on the extracted routes keeps 7 ps.
+     - top sign-off ``slack``
+     - Sign-off hold at the top is +4.1 ps.

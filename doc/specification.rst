@@ -459,7 +459,8 @@ freeze added 6 um2 of cells and one site, 0.054 um, to the width):
      - 276.426 x 186.300
      - 272.106 x 181.980
      - 49,518
-     - 54.0% of 3,105 um2 of cells and 7,384 um2 of SRAMs
+     - 53.7% of 3,054 um2 of cells and 7,384 um2 of SRAMs (54.0% of
+       3,105 um2 at release 1.0.1, whose netlist set the outline)
 
 The tile's width and height come from its 60% and the 62:100 shape of the
 plan, so its die is 3,761 um2. The top's core height is that of a 3:2 core
@@ -469,7 +470,10 @@ west region holds two SRAM columns (33.4 um), a 4 um channel for the outer
 column's pins, a 5 um pin channel and the logic area, which takes the rest
 of the width, 7.6 um at the freeze. The east region holds the gamma and
 beta column and its 5 um pin channel. The die's area is 51,498 um2, with a
-margin of 2.16 um on each side.
+margin of 2.16 um on each side. Since release 1.0.1 the floorplan keeps
+this outline, 5,039 sites and strips of 29 rows, whatever the netlist, so
+that the die and the bump feed points stay as released. A netlist that
+needs over 1% more area stops the floorplan.
 
 A taller and narrower tile (44.982 x 83.700 um or 47.358 x 79.380 um, at
 the same 60%) would give the west logic area 14 to 20 um, but it takes the
@@ -511,7 +515,26 @@ static IR-drop limit of 3% per rail is shared as 0.5% inside a tile, from
 its M6 straps, and 2.5% at the top, to the tiles' straps. The top's
 analysis gives each 256x128 SRAM 4 mW and the 128x64 at least 1.5 mW.
 
+Hold is repaired at each level to a margin of 4 ps beyond the 8 ps
+uncertainty, at the clock tree and on the global routes, and each repair
+pads only the ends under its margin, with the HB delay cells. The global
+routes of the top are timed with the extraction rules, which put its clock
+within -5 to +13 ps of extraction, where the platform's layer values put
+it 23 to 84 ps late. A last stage on each routed level times the extracted
+wires, gives every SLVT cell whose paths keep 40 ps of setup slack at SS
+its LVT twin (taking the swap back where a path falls under 20 ps),
+repairs hold there and routes what changed. At the top it keeps 7 ps,
+because sign-off's own extraction reads the SRAMs' inputs up to 5.2 ps
+worse, and holds the compute outputs 25 ps and the inputs 8 ps inside
+their hold budgets: flat timing counts the port budgets from a tile
+register, whose clock shares only the root with the top's registers, and
+sign-off takes its reference register at each corner alone. The tile
+keeps no margin for the top, because flat timing reads its own hold paths
+as the tile alone does.
+
 Every register is on a scan chain of at most 450 flops. A chain never
-leaves its tile or its clock domain. Clock gates are ASAP7 ICG cells behind
+leaves its tile or its clock domain. Each level stitches its chains by
+place after global placement and again leaf by leaf after the clock tree,
+so that neighbours on a chain share a clock leaf wherever one holds them. Clock gates are ASAP7 ICG cells behind
 a wrapper with their test enable on ``scan_en``. SLVT cells are at most 28%
 of each level's cells, with LVT as the base.
