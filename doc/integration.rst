@@ -153,15 +153,15 @@ its Liberty power (2.42 mW), the specification's figures or more.
      - Value
      - Run
    * - Static drop, top
-     - 0.81% on VDD, 0.62% on VSS, fed at the bumps [#layout]_
-     - ``top_signoff_1_0_1``
+     - 0.78% on VDD, 0.62% on VSS, fed at the bumps [#layout]_
+     - ``top_signoff_1_1``
    * - Static drop, tile
-     - 0.06% [#layout]_
-     - ``tile_signoff_1_0_1``
+     - 0.07% [#layout]_
+     - ``tile_signoff_1_1``
    * - Power on the bench workload, typical corner
-     - 32.1 mW with the eight tiles (6.9 mW), of it 22.5 mW in the six
+     - 31.9 mW with the eight tiles (6.7 mW), of it 22.5 mW in the six
        SRAMs [#layout]_
-     - ``top_signoff_1_0_1``
+     - ``top_signoff_1_1``
 
 Clocks
 ------
@@ -178,19 +178,19 @@ balanced to the tiles' own insertion delay.
      - Value
      - Run
    * - Insertion delay of ``clk``
-     - 337 ps at SS at the top's registers; 318 to 372 ps at SS and 188
-       to 229 ps at FF over both levels [#layout]_
-     - ``top_signoff_1_0_1``, ``flat_timing_1_0_1``
+     - 327 ps at SS at the top's registers; 310 to 366 ps at SS and 182
+       to 231 ps at FF over both levels [#layout]_
+     - ``top_signoff_1_1``, ``flat_timing_1_1``
    * - Mean arrival at the registers, SS
-     - 312.5 ps at the tiles', 325.6 ps at the top's, on the clock tree
+     - 315.2 ps at the tiles', 325.8 ps at the top's, on the clock tree
        stage's estimate [#layout]_
      - ``make top-cts`` in ``make signoff``
    * - Skew within ``clk``, both levels flat
-     - 53.5 ps at SS, 41.3 ps at FF, against 100 ps [#layout]_
-     - ``flat_timing_1_0_1``
+     - 56.3 ps at SS, 49.2 ps at FF, against 100 ps [#layout]_
+     - ``flat_timing_1_1``
    * - Port skew
-     - 18.9 ps, against 58.8 ps [#layout]_
-     - ``top_signoff_1_0_1``
+     - 21.3 ps, against 58.8 ps [#layout]_
+     - ``top_signoff_1_1``
 
 Because every port budget counts from the mean arrival at the block's
 registers, your registers on the other side of a port must be clocked at
@@ -302,7 +302,10 @@ leaves its tile or its clock domain. Chains 16k to 16k + 15 are those of
 tile k (16 chains of 179 or 180 flops), chains 128 to 140 are the top's on
 ``clk`` (400 or 401 flops) and chain 141 is the top's on ``clk_cfg`` (285
 flops) [#layout]_. All 142 shifted clean on the routed top with its eight
-tiles (``make top-scan`` in ``make signoff`` on 2e2e127).
+tiles (``make top-scan`` in ``make signoff`` on cd33526). Each chain keeps
+its flops from the stitching by place, in the order of the clock leaves
+that the tree gave them, so the chain records of one release do not fit
+another's layout.
 
 In shift mode you hold ``scan_en`` high and run both clocks at 10 ns.
 ``scan_en`` also drives the test enable of every clock gate, so every
@@ -337,9 +340,10 @@ yours:
 The resets need no hold check, because their assertion is asynchronous
 and their release is synchronized in each domain.
 
-Hold inside the block is thin at FF: +6.0 ps at the top alone
-(``top_signoff_1_0_1``) and +6.2 ps with both levels timed flat
-(``flat_timing_1_0_1``) [#layout]_.
+Hold inside the block is thin at FF, by design since release 1.1, which
+repairs hold only where it is missed: +4.1 ps at the top alone
+(``top_signoff_1_1``) and +4.2 ps with both levels timed flat
+(``flat_timing_1_1``), beside the 8 ps of hold uncertainty [#layout]_.
 
 Estimates and what was not checked
 ----------------------------------
@@ -362,5 +366,5 @@ warning. No chip-level placement or routing has yet been made with the
 abstract, and no timing model has been compared with flat timing of the
 same layout.
 
-.. [#layout] Measured on the layouts of commit 2e2e127 in the run named,
+.. [#layout] Measured on the layouts of commit cd33526 in the run named,
    and measured again with each new layout.

@@ -128,3 +128,15 @@ row broadcast reaches every tile within its budget, by 415.1 ps at SS
 (``u_tile7``) and no earlier than 43.8 ps at FF, and ``advance`` by
 347.6 ps and no earlier than 35.8 ps. The row budget record gives the
 figures by tile, and ``flat_timing_1_0_1`` passed in ``make signoff``.
+
+Release 1.1
+-----------
+
+On the layouts of cd33526 (``flat_timing_1_1``) the row broadcast reaches
+every tile by 476.8 ps at SS (``u_tile3``) and no earlier than 34.9 ps at
+FF (``u_tile5``), and ``advance`` by 494.8 ps (``u_tile0``) and no earlier
+than 35.4 ps (``u_tile3``), all inside the tile's 600 ps and 20 ps. The
+worst ends keep +556.3 ps of setup and +28.2 ps of hold for the row
+broadcast and +68.6 ps and +39.5 ps for ``advance``. The pins are reached
+later than in 1.0.1, because the threshold recovery after routing gave
+slack back up to the budgets.

@@ -243,6 +243,116 @@ that decided something have a record of their own below the table.
      - 0
      - same layouts as 2e2e127
 
+   * - ``hold_trace_1_0_1``
+     - e130a86
+     - both
+     - hold cell trace
+     -
+     -
+     - +13.7 / +6.2 (FF)
+     -
+     -
+     - 2,033 / 4,681 hold cells
+
+   * - ``hold_tile_1``
+     - e130a86 + flow
+     - tile
+     - route, repair after it
+     - +22.3
+     - 0
+     - +2.4 (FF)
+     -
+     - 0
+     - 35 hold cells, margin 2 ps
+
+   * - ``hold_top_1``
+     - e130a86 + flow
+     - top
+     - route, repair after it
+     - +13.4
+     - 0
+     - +9.0 (FF)
+     -
+     - 0
+     - 3,114 hold cells
+
+   * - ``hold_top_2``
+     - e130a86 + flow
+     - top
+     - route, repair after it
+     - +0.3
+     - 0
+     - +2.1 (FF)
+     -
+     - 0
+     - 1,973 hold cells
+
+   * - ``hold_top_3``
+     - e130a86 + flow
+     - top
+     - sign-off slack only
+     - +27.4
+     - 0
+     - +0.4 (FF)
+     -
+     -
+     - 672 hold cells, margin 2 ps
+
+   * - ``hold_top_4``
+     - e130a86 + flow
+     - top
+     - sign-off slack only
+     - +31.2
+     - 0
+     - -0.3 (FF)
+     -
+     -
+     - 1,036 hold cells, margin 4 ps
+
+   * - ``tile_signoff_1_1``
+     - cd33526
+     - tile
+     - sign-off, whole
+     - +28.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 12,999, 3,761 um2 die
+
+   * - ``top_signoff_1_1``
+     - cd33526
+     - top
+     - sign-off, whole
+     - +30.7
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 26,004, 51,498 um2 die
+
+   * - ``flat_timing_1_1``
+     - cd33526
+     - both
+     - flat timing
+     - +20.6
+     - 0
+     - +4.2 (FF)
+     -
+     -
+     - 114,843 cells
+
+   * - ``release_1_1``
+     - 074d34d
+     - both
+     - sign-off, release bars
+     - +30.7
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - same layouts as cd33526
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -272,7 +382,16 @@ flat-timing`` on those layouts. ``tile_signoff_1_0_1``,
 ``top_signoff_1_0_1`` and ``flat_timing_1_0_1`` are the steps of one
 ``make signoff`` on a clean checkout of 2e2e127 beside the locked limits,
 and ``release_1_0_1`` is ``RELEASE=1 make signoff`` on a clean checkout of
-a468d1b, which built the same routed DEFs.
+a468d1b, which built the same routed DEFs. ``hold_trace_1_0_1`` is ``make
+hold-trace`` on a build of e130a86, whose routed netlists equal release
+1.0.1's. The ``hold_tile`` and ``hold_top`` runs are the attempts of the
+hold cell record, each on a working tree of e130a86 with the flow changes
+of that attempt; their slacks are the flow's own on extracted wires, but
+for ``hold_top_3`` and ``hold_top_4``, which are sign-off's ``slack``
+check alone. ``tile_signoff_1_1``, ``top_signoff_1_1`` and
+``flat_timing_1_1`` are the steps of one ``make signoff`` on a clean
+checkout of cd33526 beside the locked limits, and ``release_1_1`` is
+``RELEASE=1 make signoff`` on a clean checkout of 074d34d.
 
 Records
 -------
@@ -289,6 +408,8 @@ Records
 - `Row broadcast budget and the top's placed utilization <row_budget.rst>`_
 - `Release 1.0 <release_1_0.rst>`_
 - `Release 1.0.1 <release_1_0_1.rst>`_
+- `Hold cells by cause, release 1.0.1 to 1.1 <hold_cells.rst>`_
+- `Release 1.1 <release_1_1.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_

@@ -8,68 +8,66 @@ clock. It is built in ASAP7 as two hardened levels: eight copies of the
 lane tile `sfu_tile`, and the top `cashel_sfu` with six SRAM macros, the
 reduction, the Newton unit and the stream and register logic.
 
-![Top level after routing](runs/pictures/cashel_sfu_route.png)
+![Top level after routing](runs/pictures/cashel_sfu_route_small.png)
 
-Both levels are signed off: on a clean checkout of 2e2e127 beside the
-locked limits, `make signoff` built both levels, and `signoff run --record`
-gave SIGNOFF PASS for `sfu_tile` (27 passed) and for `cashel_sfu` (29
-passed, with `lock`, `levels` and both die-area goals), runs
-`tile_signoff_1_0_1` and `top_signoff_1_0_1`. Every own check of that run
-passed: flat timing, including the row broadcast within the tile's 600 ps
-input budget at every tile, scan shift, the reset check, the floorplan
-check (the top at 58.7% placed) and the SLVT share. The figures stand in
-[runs/signoff.csv](runs/signoff.csv). The RTL was frozen at a43254c and
-changed twice since, in 04bb19c and 8908e1b, each time for a failure that
-a reset run showed. The design is 115,453 cells with its eight tiles,
-under the 239,000 of the estimate, because the tile came out at 43% of its
-planned size (see below).
-
-Release 1.0.1 (commit a468d1b) is signed off: `RELEASE=1 make signoff`
-ran once on a clean checkout beside the locked limits, `signoff run
+Release 1.1 (commit 074d34d) is signed off: `RELEASE=1 make signoff` ran
+once on a clean checkout of it beside the locked limits, `signoff run
 --release` gave SIGNOFF PASS at both levels with `lock` and the record
-check, and every own step passed (9 passed, 0 open, 0 failed). Its record,
-with a comparison against release 1.0, is
-[runs/release_1_0_1.rst](runs/release_1_0_1.rst). Release 1.0 (c2da805)
+check, and every own step passed. Its record, with a comparison against
+release 1.0.1, is [runs/release_1_1.rst](runs/release_1_1.rst). The
+figures below come from `make signoff` on a clean checkout of cd33526, the
+record run, whose layouts the release run built again, and stand in
+[runs/signoff.csv](runs/signoff.csv). Release 1.1 changes only the layout
+flow: hold is repaired where it is missed, SLVT cells with setup slack go
+back to LVT after routing, and the function, the RTL, the testbench, the
+outline and the die are those of release 1.0.1. The hold cells fell from
+2,033 to 101 in the tile and from 4,681 to 1,197 at the top
+([runs/hold_cells.rst](runs/hold_cells.rst)).
+
+Release 1.0.1 is built from a468d1b and was signed off there
+([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Release 1.0 (c2da805)
 was not signed off, because flat timing missed the row-broadcast budget
 ([runs/release_1_0.rst](runs/release_1_0.rst)); the cause and fix are in
-[runs/row_budget.rst](runs/row_budget.rst).
+[runs/row_budget.rst](runs/row_budget.rst). The RTL was frozen at a43254c
+and changed twice since, in 04bb19c and 8908e1b, each time for a failure
+that a reset run showed.
 
 ## Targets and measured results
 
 Figures name the commit and the run of [runs/index.rst](runs/index.rst)
-that gave them. `tile_signoff_1_0_1`, `top_signoff_1_0_1` and
-`flat_timing_1_0_1` are the sign-off runs and `make flat-timing` inside
-`make signoff` on the clean checkout of 2e2e127. The top's figures that
+that gave them. `tile_signoff_1_1`, `top_signoff_1_1` and
+`flat_timing_1_1` are the sign-off runs and `make flat-timing` inside
+`make signoff` on the clean checkout of cd33526. The top's figures that
 rest on the SRAMs' timing or power are estimates (see below).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +48.0 ps, top +28.4 ps, flat +24.8 ps | 2e2e127 `tile_signoff_1_0_1`, `top_signoff_1_0_1`, `flat_timing_1_0_1` |
-| Hold at FF | >= 0 | tile +13.3 ps, top +6.0 ps, flat +6.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +611.7 ps setup (SS), +44.7 ps hold (FF); `advance` +179.2 ps, +40.4 ps; tile pins reached by 415.1 ps (row broadcast, u_tile7) against 600 ps, and no earlier than 35.8 ps (`advance`, u_tile3) against 20 ps | 2e2e127 `flat_timing_1_0_1` |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row broadcast, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, and no earlier than 34.9 ps (row broadcast, u_tile5) against 20 ps | cd33526 `flat_timing_1_1` |
 | Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds | 8908e1b bench `workload`, `make bench-credits` |
 | Latency | at most 64 cycles | 49 worst over all runs and seeds | 8908e1b bench, all runs |
 | Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` passes at seeds 1 to 8, `reset_transfers` 621 cases with the coefficient read-back | 8908e1b `make bench-reset-random`, `make bench` |
-| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | 2e2e127 `tile_signoff_1_0_1`, `top_signoff_1_0_1` |
-| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan; top 54.0% at floorplan, 58.7% placed | 2e2e127 `make signoff` floorplan check |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48), held as released | cd33526 `tile_signoff_1_1`, `top_signoff_1_1` |
+| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan; top 53.7% at floorplan in the held outline (54.0% at release 1.0.1, which set it), 58.1% placed | cd33526 `make signoff` floorplan check |
 | Channel between tile rows | at most 12 um | 11.88 um | 44acff5 `top_route_54` |
-| Skew within `clk` | 100 ps across both levels | 53.5 ps flat at SS over every register and SRAM clock pin (41.3 ps at FF; 97.6 ps with the 5% derates on both sides); 12.2 ps in the tile, 45.9 ps at the top | 2e2e127 `flat_timing_1_0_1`, `tile_signoff_1_0_1`, `top_signoff_1_0_1` |
+| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS over every register and SRAM clock pin (49.2 ps at FF; 104.9 ps with the 5% derates on both sides); 12.8 ps in the tile, 54.4 ps at the top | cd33526 `flat_timing_1_1`, `tile_signoff_1_1`, `top_signoff_1_1` |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | same runs |
-| SLVT share | at most 28% | tile 7.6%, top 25.9% | 2e2e127 `make signoff` SLVT check |
-| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.06%; top 0.81% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW (1.6 mW added to its Liberty power), the 128x64 at 2.42 mW | `tile_signoff_1_0_1`, `top_signoff_1_0_1` |
-| Power, typical corner | none | 32.1 mW on the bench workload with the eight tiles (6.9 mW), of it 22.5 mW in the SRAMs (estimate) | `top_signoff_1_0_1` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 285 on `clk_cfg`; all 142 shift clean | 2e2e127 `make signoff` scan step |
-| Cells | tile 11,960, top 20,030 of its own (corrected at the freeze); tile limit 24,000 | tile 11,960 synthesized, 14,888 routed; top 19,925 synthesized, 30,659 routed | `tile_signoff_1_0_1`, `top_signoff_1_0_1` |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20 | `tile_signoff_1_0_1`, `top_signoff_1_0_1` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS (with `lock`, `levels` and both die-area goals) | 2e2e127 `tile_signoff_1_0_1`, `top_signoff_1_0_1` |
+| SLVT share | at most 28% | tile 3.7%, top 9.1% | cd33526 `make signoff` SLVT check |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW (1.6 mW added to its Liberty power), the 128x64 at 2.42 mW | `tile_signoff_1_1`, `top_signoff_1_1` |
+| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate); by group in the release record | `top_signoff_1_1` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 285 on `clk_cfg`; all 142 shift clean | cd33526 `make signoff` scan step |
+| Cells | tile 11,960, top 20,030 of its own (corrected at the freeze); tile limit 24,000 | tile 11,960 synthesized, 12,999 routed, of them 101 hold cells; top 19,315 synthesized, 26,004 routed, of them 1,197 hold cells | `tile_signoff_1_1`, `top_signoff_1_1`, `make hold-trace` |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20 | `tile_signoff_1_1`, `top_signoff_1_1` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS (with `lock`, `levels` and both die-area goals) | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 074d34d `release_1_1` |
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
 bits); the exp2 segment count is already at its largest accepted value,
 32. The top is over its first planned 15,000 cells because the reduction
-and the scalar unit alone take about 11,000. The routed top holds 4,681
-hold buffers, most on scan paths between flops of neighbouring clock
-leaves, and the routed tile 2,033, for the same reason.
+and the scalar unit alone take about 11,000. The top's netlist is drawn
+anew whenever the tile's timing view changes, so its synthesized count
+moved from 19,925 to 19,315 with the same RTL.
 
 The SRAM macros have a typical timing view only. The top's timing carries
 a 10% derate on them, and every top figure that rests on the SRAMs'
@@ -104,9 +102,11 @@ is kept in `tools/`.
 | `make bench-credits` | The acceptance run with withheld credits at eight seeds |
 | `make bench-4state` | The same runs in four states |
 | `make tile-place` | Tile synthesis through detailed placement |
-| `make tile-final` | Tile clock tree, routing, GDS and views |
-| `make top-final` | Top scan, clock tree, routing and GDS |
-| `make signoff` | Both levels to GDS, `signoff run --record` on each, flat timing, scan shift, reset, floorplan, SLVT and hand-off, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
+| `make tile-final` | Tile clock tree, routing, the repair after routing, GDS and views |
+| `make top-final` | Top scan, clock tree, routing, the repair after routing and GDS |
+| `make signoff` | Both levels to GDS, `signoff run --record` on each, flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
+| `make hold-trace` | Every hold cell of both routed levels traced to its path, class and stage |
+| `make pictures` | Pictures of both routed levels |
 | `make top-row-trace` | The far tiles' row pin arrivals at each saved stage of the top |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
 | `make flat-timing` | Both levels timed flat at SS and FF in both modes |
