@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# Apply one patch exactly
+
+set -u -o pipefail
+patch_file=$1
+target=$2
+
+# Check first, so that a patch that misses leaves the copy as it was
+output=$(patch -p1 --dry-run --forward --fuzz=0 --no-backup-if-mismatch -d "$target" -i "$(realpath "$patch_file")" 2>&1)
+status=$?
+if [[ $status -ne 0 ]] || grep -qiE 'offset|fuzz|fail|reject|ignor|malformed|garbage' <<< "$output"; then
+  echo "$output" | sed "s|^|apply_patch: $patch_file: |"
+  echo "apply_patch: $patch_file does not apply cleanly to $target"
+  exit 1
+fi
+
+patch -p1 --silent --forward --fuzz=0 --no-backup-if-mismatch -d "$target" -i "$(realpath "$patch_file")" || exit 1
+echo "apply_patch: $patch_file applied to $target"
