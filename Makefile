@@ -13,6 +13,10 @@ TILE := sfu_tile
 TILE_RTL := rtl/sfu_pkg.sv rtl/lib/sfu_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/sfu_tile.sdc
 
+# ECO 1 level, built from a patched copy
+ECO1 := cashel_sfu_eco1
+ECO1_DIR := $(BUILD)/$(ECO1)
+
 include tools/tile.mk
 -include tools/top.mk
 include tools/sim.mk
@@ -21,6 +25,8 @@ include tools/reset.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/hold.mk
+include tools/eco1_layout.mk
+include tools/eco.mk
 
 .PHONY: help
 help:
@@ -47,6 +53,38 @@ help:
 	@echo "make top-groute       run the top's global route trial and count the spine's nets"
 	@echo "make handoff          write the GDS, LEF, Liberty, netlist, SPEF, SDC and scan chains of both levels to build/handoff"
 	@echo "make top-flow         run the top through the route trial and draw the floorplan and placement"
+	@echo "make eco1-copy        apply ECO 1's patches to a copy of the sources and write the copy's cases"
+	@echo "make eco1-synth       synthesize the copy as the top is synthesized, into build/cashel_sfu_eco1/synth.v"
+	@echo "make eco1-bench       build the copy's testbench and run every run on the copy's cases"
+	@echo "make eco1-bench-4state  run every run of the copy's testbench in four states"
+	@echo "make eco1-bench-credits  run the copy's sustained workload with withheld credits, once for each seed"
+	@echo "make eco1-bench-reset-random  run the copy's resets from a random start state, once for each seed"
+	@echo "make eco1-reset-check  check the copy's RTL for unknown outputs after both resets, in four states"
+	@echo "make eco1-final       lay out ECO 1 on the routed top and stream its GDS"
+	@echo "make eco1-scan        shift patterns through every chain of the ECO level and its tiles"
+	@echo "make eco1-flat-timing  time the ECO level and its tiles flat at both corners"
+	@echo "make eco1-hold-trace  trace every hold cell of the ECO level to its path"
+	@echo "make eco1-handoff     write release 1.2's views, the tile's and the ECO level's, to build/handoff/cashel_sfu_eco1"
+
+# ECO 1, RMS normalization
+# The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch
+ECO1_SOURCES := $(shell find rtl model tb sim -type f -not -name '*.pyc')
+
+.PHONY: eco1-copy
+eco1-copy: $(ECO1_DIR)/copy.done
+$(ECO1_DIR)/copy.done: $(ECO1_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
+	@echo "eco1-copy: applying the patches to a copy in $(ECO1_DIR)"
+	@rm -f $@
+	@rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/model $(ECO1_DIR)/tb $(ECO1_DIR)/sim $(ECO1_DIR)/tests
+	@mkdir -p $(ECO1_DIR)/tests
+	@cp -r rtl model tb sim $(ECO1_DIR)/
+	@find $(ECO1_DIR)/model -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO1_PATCHES); do bash scripts/apply_patch.sh $$patch $(ECO1_DIR) || exit 1; done
+	@echo "eco1-copy: writing the copy's cases"
+	@python3 $(ECO1_DIR)/model/gen_cases.py --out $(ECO1_DIR)/tests/cases > $(ECO1_DIR)/gen_cases.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/gen_cases.log; exit 1; }
+	@touch $@
 
 # Continuous integration
 .PHONY: ci

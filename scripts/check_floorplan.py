@@ -427,6 +427,22 @@ def find_instance(components, prefix):
     return [name for name in components if name == prefix or name.startswith(prefix + ".") or name.startswith(prefix + "/")]
 
 
+# Cell area of an ECO level at the placement stage of its start
+# The ECO keeps its start's placement, so its placed area is that of the start's placed DEF and the cells that
+# the ECO added, which are those of its DEF that the start's routed DEF lacks.
+def eco_placed_area(design, masters, arguments):
+    placed = read_def(arguments.start_placed)
+    routed = read_def(arguments.start_routed)
+    start_area = sum(master_area_um2(masters, c) for c in placed["components"].values()
+                     if masters[c["master"]]["class"] not in PHYSICAL_CLASSES and c["master"] != "sfu_tile")
+    added = [c for name, c in design["components"].items() if name not in routed["components"]
+             and masters[c["master"]]["class"] not in PHYSICAL_CLASSES]
+    added_area = sum(master_area_um2(masters, c) for c in added)
+    print(f"check_floorplan: {start_area:.1f} um2 placed at the start and {added_area:.1f} um2 in "
+          f"{len(added)} cells that the ECO added", flush=True)
+    return start_area + added_area
+
+
 def check_top(report, design, masters, sites, settings, arguments):
     split = split_cells(design, masters, report, arguments.stage)
     if split is None:
@@ -443,6 +459,8 @@ def check_top(report, design, masters, sites, settings, arguments):
     tile_area = sum(area_um2(design, component_box(design, masters, c)) for c in tiles.values())
     used = sum(master_area_um2(masters, c) for c in list(cells.values()) + list(rams.values()))
     free = area_um2(design, core) - tile_area
+    if arguments.start_placed:
+        used = eco_placed_area(design, masters, arguments)
     check_utilization(report, "top/utilization", arguments.stage, 100.0 * used / free if free > 0 else 0.0,
                       TOP_UTILIZATION, settings.get("utilization"))
 
@@ -536,8 +554,12 @@ def main():
     parser.add_argument("--chains", help="chain record of the scan stitching: chain position instance")
     parser.add_argument("--package", default="rtl/sfu_pkg.sv")
     parser.add_argument("--pending", help="open items; a failing check listed there by its key is open")
+    parser.add_argument("--start-placed", help="for an ECO level: its start's placed DEF, for utilization")
+    parser.add_argument("--start-routed", help="for an ECO level: its start's routed DEF, to find the added cells")
     arguments = parser.parse_args()
 
+    if bool(arguments.start_placed) != bool(arguments.start_routed):
+        parser.error("--start-placed and --start-routed go together")
     report = Report(read_pending(arguments.pending))
     try:
         print(f"check_floorplan: {arguments.level} at the {arguments.stage} stage from {arguments.def_file}", flush=True)

@@ -151,8 +151,51 @@ slvt() {
   python3 scripts/check_slvt.py --name cashel_sfu "$(make_var TOP_BUILD)"/synth.v
 }
 
+# Apply the ECO 1 patches to a fresh copy of the sources
+eco1_copy() {
+  rm -f "$ECO1_DIR"/copy.done
+  make eco1-copy
+}
+
+eco1_bench() {
+  signoff_step build/ci/eco1_bench.log signoff/cashel_sfu_eco1.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_eco1
+}
+
+eco1_early() {
+  make eco1-synth || return 1
+  signoff_step build/ci/eco1_early.log signoff/cashel_sfu_eco1.toml --early "$ECO1_DIR"/synth.v \
+    --out build/signoff/ci_eco1_early
+}
+
+# Test the copy's model, and check that the copy holds every case of the release and all that its model writes
+eco1_model() {
+  local status=0
+  python3 -m pytest -v -p no:cacheprovider "$ECO1_DIR"/model/test_model.py || status=1
+
+  local file
+  for file in tests/cases/*.hex; do
+    if [[ ! -s $ECO1_DIR/tests/cases/${file##*/} ]]; then
+      echo "ci: the copy has no case file ${file##*/}"
+      status=1
+    fi
+  done
+
+  local fresh
+  fresh=$(mktemp -d)
+  python3 "$ECO1_DIR"/model/gen_cases.py --out "$fresh" > /dev/null || status=1
+  if ! diff -r -q "$fresh" "$ECO1_DIR"/tests/cases; then
+    echo "ci: $ECO1_DIR/tests/cases differs from what the copy's model writes"
+    status=1
+  fi
+  echo "ci: the copy holds $(ls "$ECO1_DIR"/tests/cases | wc -l) case files, $(ls "$fresh" | wc -l) written again"
+  rm -rf "$fresh"
+  return $status
+}
+
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
+ECO1_DIR=$(make_var ECO1_DIR)
 step model model_tests
 step cases cases_current
 step own_checks own_check_tests
@@ -168,6 +211,10 @@ step tile_scan tile_scan
 step reset_check reset_check
 step reset_random reset_random
 step slvt slvt
+step eco1_copy eco1_copy
+step eco1_model eco1_model
+step eco1_bench eco1_bench
+step eco1_early eco1_early
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"

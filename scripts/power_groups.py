@@ -150,7 +150,7 @@ def read_figures(run):
     for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw"):
         if not isinstance(figures.get(key), (int, float)):
             fail(f"{report_path}: no {key} figure")
-    return report.get("name"), figures
+    return report.get("top", report.get("name")), figures
 
 
 # Read the run's figures and instance rows
@@ -201,7 +201,7 @@ def main():
     name, power_mw, rows = read_run(arguments.run)
     progress(f"{arguments.run}: {len(rows)} instance rows, power_mw {power_mw:.5f}")
     if name and name != design:
-        fail(f"the run is of {name} and the DEF of {design}")
+        fail(f"the run's top is {name} and the DEF's design {design}")
 
     # Find the drivers of clock nets
     clock_drivers = set()

@@ -30,6 +30,11 @@ build_levels() {
   make tile-final tile-views top-final
 }
 
+# Apply ECO 1 to a copy of the sources, synthesize the copy and lay the ECO out on the routed top
+build_eco1() {
+  make eco1-copy eco1-synth eco1-final
+}
+
 floorplan_checks() {
   local cells="$LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef"
   cells="$cells $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef"
@@ -39,6 +44,19 @@ floorplan_checks() {
   python3 scripts/check_floorplan.py --level top --def "$TOP_OUT"/place.def \
     --lef $cells "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$TILE_OUT"/views/sfu_tile.lef \
     --settings flow/common/*.tcl flow/top/*.tcl --chains "$TOP_OUT"/scan_chains.txt --pending tb/pending
+}
+
+# Hold the ECO level to the top's floorplan and scan targets
+# The ECO keeps the top's placement and has no placement stage of its own, so its routed DEF is read, and its
+# placed utilization is that of the top's placed DEF with the cells that the ECO added.
+eco1_floorplan() {
+  local cells="$LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef"
+  cells="$cells $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef"
+  python3 scripts/check_floorplan.py --level top --def "$ECO1_LAYOUT"/cashel_sfu_eco1.def \
+    --lef $cells "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$TILE_OUT"/views/sfu_tile.lef \
+    --settings flow/common/*.tcl flow/top/*.tcl eco/eco1/*.tcl --chains "$ECO1_LAYOUT"/scan_chains.txt \
+    --package "$ECO1_DIR"/rtl/sfu_pkg.sv --pending tb/pending \
+    --start-placed "$TOP_OUT"/place.def --start-routed "$TOP_OUT"/cashel_sfu.def
 }
 
 slvt_checks() {
@@ -55,17 +73,35 @@ power_split() {
     | tee build/signoff/cashel_sfu_power.md
 }
 
+eco1_power() {
+  python3 scripts/power_groups.py --run build/signoff/cashel_sfu_eco1 --def "$ECO1_LAYOUT"/cashel_sfu_eco1.def \
+    --lef "$TILE_OUT"/views/sfu_tile.lef --config signoff/cashel_sfu_eco1.toml --block sfu_tile=build/signoff/sfu_tile \
+    | tee build/signoff/cashel_sfu_eco1_power.md
+}
+
 TILE_OUT=$(make_var TILE_OUT)
 TOP_OUT=$(make_var TOP_BUILD)
+ECO1_DIR=$(make_var ECO1_DIR)
+ECO1_LAYOUT=$(make_var ECO1_LAYOUT)
 step build build_levels
+step eco1_build build_eco1
 step tile signoff_pass sfu_tile
 step top signoff_pass cashel_sfu
+step eco1 signoff_pass cashel_sfu_eco1
 step flat_timing make flat-timing
+step eco1_flat_timing make eco1-flat-timing
 step scan make tile-scan top-scan
+step eco1_scan make eco1-scan
 step reset_check make reset-check
+step eco1_reset_check make eco1-reset-check
 step floorplan floorplan_checks
+step eco1_floorplan eco1_floorplan
 step slvt slvt_checks
+step eco1_slvt python3 scripts/check_slvt.py --name cashel_sfu_eco1 "$ECO1_LAYOUT"/cashel_sfu_eco1.v
 step handoff make handoff
+step eco1_handoff make eco1-handoff
 step hold_trace make hold-trace
+step eco1_hold_trace make eco1-hold-trace
 step power power_split
+step eco1_power eco1_power
 step_summary
