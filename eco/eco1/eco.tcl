@@ -46,16 +46,19 @@ set setting_n [new_net "RMS setting, inverted"]
 [$setting_gate findITerm Y] connect $setting_n
 
 # Carry the setting in both settings banks, as bit 90 beside the mode bit
+# The new names escape their brackets, as the start's register names do, so that the DEF and the parasitics name
+# one register and not a bit of a bus.
 set setting_map [dict create [$mode_n getName] $setting_n]
 foreach bank {bank0 bank1} {
-  mirror_register "u_settings.$bank\[89\]\$_DFF_P_" "u_settings.$bank\[90\]\$_DFF_P_" $setting_map "settings $bank bit 90"
+  mirror_register "u_settings.$bank\[89\]\$_DFF_P_" "u_settings.$bank\\\[90\\\]\$_DFF_P_" $setting_map \
+    "settings $bank bit 90"
 }
 
 # Carry it with the row through the feeder and the reduction
 set bank_map [dict create]
 foreach bank {bank0 bank1} {
   dict set bank_map [[pin_net [find_inst "u_settings.$bank\[89\]\$_DFF_P_"] QN] getName] \
-    [pin_net [find_inst "u_settings.$bank\[90\]\$_DFF_P_"] QN]
+    [pin_net [find_inst "u_settings.$bank\\\[90\\\]\$_DFF_P_"] QN]
 }
 mirror_register {u_feeder.row_mode$_DFF_P_} {u_feeder.row_rms$_DFF_P_} $bank_map "feeder row RMS bit"
 set row_map $bank_map
