@@ -20,3 +20,13 @@ $(ECO1_DIR)/final.odb: $(TOP_BUILD)/final.odb $(TOP_BUILD)/scan_chains.txt eco/e
 		-log $(ECO1_DIR)/reports/eco.log eco/eco1/eco.tcl > /dev/null \
 		|| { grep -E 'Error|error' $(ECO1_DIR)/reports/eco.log | tail -5; rm -f $@; exit 1; }
 	@grep '^eco:' $(ECO1_DIR)/reports/eco.log
+
+# Picture of the ECO level with the new cells highlighted
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DIR)/final.odb
+	@mkdir -p $(ECO1_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen $(PICTURE_LEFS) ADDITIONAL_LEFS="$(TOP_SRAM_LEFS) $(TILE_LEF)" RESULTS_DIR=$(ECO1_DIR) \
+		ECO_DESIGN=$(ECO1) PICTURE=$(ECO1_DIR)/pictures/$(ECO1)_route.png PICTURE_RESOLUTION=0.25 \
+		openroad -no_splash -exit eco/eco1/picture.tcl > $(ECO1_DIR)/reports/picture.log 2>&1 \
+		|| { tail -20 $(ECO1_DIR)/reports/picture.log; exit 1; }
+	@grep '^picture:' $(ECO1_DIR)/reports/picture.log
