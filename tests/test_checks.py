@@ -21,12 +21,14 @@ def input_file(name):
     return os.path.join(INPUTS, name)
 
 
-def floorplan(level, layout, settings=None, chains=None, pending=None):
+def floorplan(level, layout, settings=None, chains=None, pending=None, start=None):
     arguments = ["--level", level, "--def", input_file(layout), "--lef", input_file("tiny.lef"),
                  "--settings", input_file(settings or f"{level}_settings.tcl"),
                  "--chains", input_file(chains or f"{level}_chains.txt"), "--package", input_file("tiny_pkg.sv")]
     if pending:
         arguments += ["--pending", pending]
+    if start:
+        arguments += ["--start-placed", input_file(start[0]), "--start-routed", input_file(start[1])]
     return run("check_floorplan.py", *arguments)
 
 
@@ -106,6 +108,20 @@ def test_floorplan_keeps_a_listed_miss_open(tmp_path):
     result = floorplan("tile", "tile_pin_north.def", pending=str(pending))
     assert result.returncode == 0
     assert "OPEN  floorplan/tile/pins/south:" in result.stdout
+
+
+# An ECO level's placed utilization: the start's placed cells and the cells that the ECO added
+def test_eco_utilization_passes_with_nothing_added():
+    result = floorplan("top", "top.def", start=("top.def", "top.def"))
+    assert result.returncode == 0
+    assert "in 0 cells that the ECO added" in result.stdout
+    assert "PASS  floorplan/top/utilization/placed:" in result.stdout
+
+
+def test_eco_utilization_fails_when_the_added_cells_overfill():
+    result = floorplan("top", "top.def", start=("top.def", "tile.def"))
+    assert result.returncode == 1
+    assert "FAIL  floorplan/top/utilization/placed:" in result.stdout
 
 
 # Flow log check
