@@ -307,3 +307,72 @@ reviewed against the measured figures.
      - The top's repair on the extracted routes keeps 7 ps.
      - top sign-off ``slack``
      - Sign-off hold at the top is +4.1 ps.
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1, which adds RMS normalization to the routed top of
+release 1.1, was reviewed in the same way, with cases worked through
+ordinary operation, mode changes, resets and the ECO's own budgets. Each
+row names the run that covers the case at the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The moments unit's mode register loads at step 0, but step 0
+       already multiplies S1 from the reduction. A layer-normalization row
+       followed by an RMS row of eight 1.0 (``LENGTH`` 8) forms D = 0 with
+       the stale bit, so v is epsilon and every output is 316 instead of
+       1.0. An RMS row followed by a layer-normalization row of 1, 1, 1, 1,
+       3, 3, 3, 3 gives a variance of 5 instead of 1, which breaks release
+       1.1's results. The first row after a reset sees an unknown bit.
+     - high
+     - S1 is cleared with the reduction's registered RMS bit, ahead of the
+       step-0 multiplier operands and the S1 capture, and the step-0 path
+       is timed again with the gate in it.
+     - The copy's bench runs ``settings+mode_switch`` (layer-normalization
+       and RMS rows alternating back to back in both orders, bit-exact) and
+       ``registers+mode_resets`` (an RMS row as the first row after each
+       reset alone and after both)
+   * - DR-20
+     - With ``MODE`` = 2 (softmax with bit 1 set), a gate keyed on the RMS
+       bit alone clears the exponential sum, which travels on the S1 path.
+       A row of eight 0.0 then gives about 2.0 per element instead of
+       0.125.
+     - high
+     - The RMS bit is sent as ``MODE[1]`` AND ``MODE[0]``, so ``MODE`` = 2
+       is softmax.
+     - The copy's bench run ``settings+mode_switch``: softmax rows with
+       ``MODE`` = 2 and 0xFFFFFFFE against ``MODE`` = 0, bit-identical
+   * - DR-21
+     - The register cases expect a ``MODE`` write of 0xFFFFFFFF to read
+       back 1, and both benches read ``tests/cases/``. Generated again in
+       place, the cases break release 1.1's bench. Left as they are, they
+       fail release 1.2's bench and hold no RMS case.
+     - medium
+     - The ECO's copy of the sources generates its own cases with its
+       patched model, and its bench reads them. ``tests/cases/`` stays as
+       in release 1.1.
+     - Both benches in CI and in ``make signoff``, release 1.1's on
+       ``tests/cases/`` (``cashel_sfu`` ``bench``) and the copy's on its own
+       generated cases (``cashel_sfu_eco1`` ``bench``), and CI's check that
+       the copy's cases are what its model writes
+   * - DR-22
+     - The list of kept items left out the clock tree, so nothing checked
+       that the tree gains only the new flops. The script's rule of sizing
+       every net it touched would resize clock cells such as the gate of a
+       settings bank (90 flops), and move the clock at existing flops
+       against about 4 ps of hold at FF.
+     - low
+     - The frozen targets keep the clock tree with only the six new
+       registers excepted, by name and with the reason, and the script
+       sizes no clock net.
+     - The frozen check of ``cashel_sfu_eco1`` and hold at FF, at its
+       sign-off

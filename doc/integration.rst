@@ -80,6 +80,33 @@ The top's netlist instantiates ``sfu_tile``, ``fakeram_256x128`` and
 it, and take the SRAMs' abstracts and timing views from the ASAP7 platform
 of the OpenROAD flow scripts.
 
+Release 1.2
+-----------
+
+Release 1.2 adds RMS normalization, which you select with ``MODE`` = 3
+(*Interface*, section Register port). ``MODE`` bit 1 is new, and with it
+at 0 every output is bit-identical to release 1.1. The ports, their pins,
+the port budgets of both modes, the throughput and the latency are those
+of release 1.1, and so are the tile's layout, abstract, timing models,
+netlist and parasitics.
+
+The top is release 1.1's routed top changed by a scripted ECO that keeps
+its placement, clock tree, pins and outline. Its hand-off views (layout,
+abstract, timing models, netlist, parasitics, constraints and scan chain
+records) are those of the ECO level, ``cashel_sfu_eco1``, so take the
+top's views of one release together and never mix them with the other's.
+The top's chains gain six flops, five on ``clk`` and one on ``clk_cfg``.
+The number of chains and their limit of 450 flops stay as they are, but
+the chain records of the two releases differ.
+
+Software written for release 1.1 that sets ``MODE`` bit 1 together with
+bit 0 gets layer normalization there and RMS normalization in release
+1.2, so write ``MODE`` as 0 or 1 for the modes of release 1.1. ``ID``
+reads the same in both releases. A write of 3 to ``MODE`` reads back 3 in
+release 1.2 and 1 in release 1.1, which tells them apart. Release 1.1 is
+built from commit 074d34d, and the figures in this guide were measured on
+its layouts.
+
 Pins and layers
 ---------------
 

@@ -282,7 +282,8 @@ acknowledged once the compute domain holds the new settings. A write of
      - ``MODE``
      - RW
      - 0
-     - Bit 0: 0 softmax, 1 layer normalization
+     - Bits 1:0, the normalization mode (specification, section
+       Normalization modes). Bits 31:2 read 0.
    * - 0x08
      - ``LENGTH``
      - RW
@@ -292,7 +293,7 @@ acknowledged once the compute domain holds the new settings. A write of
      - ``EPSILON``
      - RW
      - 0x3727C5AC
-     - FP32 epsilon of layer normalization (1e-5)
+     - FP32 epsilon of layer and RMS normalization (1e-5)
    * - 0x10
      - ``RECIP_N``
      - RO
@@ -336,9 +337,14 @@ either acknowledged without error, with its word in the store and in every
 tile's copy, or refused with ``cfg_error``, having written nothing.
 
 Denormal epsilon values are accepted, read back as written, and taken as
-zero. ``MODE`` keeps bit 0 and ``COEF_INDEX`` bits 6:0 of a write, and a
+zero. ``MODE`` keeps bits 1:0 and ``COEF_INDEX`` bits 6:0 of a write, and a
 ``STATUS`` write touches bits 2:0 only. ``COEF_DATA_LO`` and
 ``COEF_DATA_HI`` read back the last values written.
+
+``MODE`` reads back bits 1:0 as written, so a write of 0xFFFFFFFF reads
+back 3. A value of 2 reads back as 2 and normalizes by softmax, because
+RMS normalization needs both bits. ``MODE`` bit 1 exists from release 1.2.
+In release 1.1 it reads 0 and a write to it has no effect.
 
 Coefficient store
 -----------------
@@ -400,9 +406,10 @@ Requests that meet
        after it use the new ones. A gamma or beta row shorter than 256
        words replaces only its own words of the store.
    * - Gamma and beta defaults
-     - Softmax rows always use gamma 1 and beta 0. A layer-norm row uses
-       gamma 1 until a gamma row has been stored since the last ``rst_n``,
-       and beta 0 until a beta row has been stored, each on its own.
+     - Softmax rows always use gamma 1 and beta 0. A layer-norm or RMS
+       row uses gamma 1 until a gamma row has been stored since the last
+       ``rst_n``, and beta 0 until a beta row has been stored, each on its
+       own.
    * - ``rst_n`` alone in mid-traffic
      - Rows in flight are lost, both credit counts return to 0, and the
        neighbours of both streams must be reset with it. Register accesses

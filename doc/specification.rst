@@ -3,12 +3,13 @@ Cashel-SFU specification
 
 Cashel-SFU is the softmax and layer-normalization unit of a wafer-scale
 training engine. It takes rows of up to 2,048 BF16 elements on a 128-bit
-credit-based stream, eight elements a cycle, normalizes each row by softmax
-or by layer normalization, and sends the result on a matching stream. It
-runs at 850 MHz in ASAP7 and sustains one 2,048-element row every 256
-cycles. The ports, registers and protocols are in the interface document.
-This document fixes the arithmetic bit by bit, the pipeline, the resets,
-and the floorplan and clocking of the two hardened levels.
+credit-based stream, eight elements a cycle, normalizes each row by
+softmax, layer normalization or RMS normalization, and sends the result on
+a matching stream. It runs at 850 MHz in ASAP7 and sustains one
+2,048-element row every 256 cycles. The ports, registers and protocols
+are in the interface document. This document fixes the arithmetic bit by
+bit, the pipeline, the resets, and the floorplan and clocking of the two
+hardened levels.
 
 The RTL is frozen at commit a43254c. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, written in its
@@ -44,6 +45,48 @@ the eight lanes, forms the row's scale, offset and maximum, and then
 replays the row from its buffer through pass 2, which produces the results.
 Pass 1 of one row overlaps pass 2 of the row before it, and the third row
 buffer takes the next row while an earlier one still replays.
+
+Normalization modes
+-------------------
+
+Every data row is normalized in the mode that ``MODE[1:0]`` selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MODE[1:0]``
+     - Normalization
+   * - 0 or 2
+     - Softmax
+   * - 1
+     - Layer normalization
+   * - 3
+     - RMS normalization
+
+``MODE`` keeps bits 1:0 of a write and reads both back as written, and
+``rst_cfg_n`` clears them to 0. Bit 1 (``rms``) exists from release 1.2.
+In release 1.1 it reads 0 and a write to it has no effect, so a value of
+3 gives layer normalization there.
+
+The register file sends the RMS setting to the compute domain as
+``MODE[1]`` AND ``MODE[0]`` (``settings_rms``), as bit 90 of the settings
+bundle that the handshake already carries. A value of 2 is therefore
+softmax, and bit 1 never reaches a softmax row. This matters because in
+softmax the S1 path of the reduction and the moments unit carries the
+exponential sum, and clearing it would give a row of eight 0.0 about 2.0
+per element instead of 0.125.
+
+The mode is latched with the other settings into the row's descriptor at
+the row's first word, and travels with the row through the feeder
+(``row_rms``, ``reduce_rms``) and the reduction (``rms_q``) to the moments
+unit. A ``MODE`` write between two rows takes effect at the next row's
+first word, and a write during a row never changes that row. The interface
+document gives the outcome when a write and a first word meet.
+
+The RMS bit changes only the arithmetic of the moments unit. RMS
+normalization keeps the throughput and latency of the other modes, the
+credit protocol, the resets and ``STATUS`` are those of release 1.1, and
+with ``MODE[1]`` = 0 every output is bit-identical to release 1.1.
 
 Clocks and modes
 ----------------
@@ -235,6 +278,36 @@ With v = mv * 2^xv and w = xv + 23, the reciprocal square root is::
 The row's scale is ``scale_y = y`` with ``scale_exp = (E - 157) - wh``,
 which folds the units of the offset into the scale, and its maximum is E.
 If v is zero the scale is ``scale_y = 2^25 - 1`` with ``scale_exp = 0``.
+
+RMS normalization
+-----------------
+
+In RMS normalization the row's mean is taken as zero. Pass 1 and the
+reduction form the same sums as in layer normalization, and the moments
+unit takes S1 as zero for both the row offset and the variance::
+
+    row_offset = 0
+    D          = N * S2 * 2^30          (exact, weight 2^(2E - 314))
+
+The variance, epsilon, the reciprocal square root, the scale and the
+maximum then follow the layer-normalization equations above unchanged,
+and D is never negative. Pass 2 runs as in layer normalization with an
+offset of zero, and so gives, rounded once to BF16::
+
+    y = x / sqrt(mean(x^2) + epsilon) * gamma + beta
+
+To pass 2 and to the gamma and beta stores an RMS row is a
+layer-normalization row. It uses the stored gamma and beta under the same
+rules and defaults, and the special cases of pass 2 keep their order. For
+a network without a beta term, leave beta at its default of 0 after
+``rst_n`` or load a beta row of zeros.
+
+The moments unit clears S1 with the reduction's registered RMS bit
+(``red_rms``), ahead of both the step-0 multiplier operands and the S1
+capture. Its own mode register loads only at step 0, after the first
+product of S1 has been formed, so a gate keyed on a bit beside that
+register would use the previous row's setting. A layer-normalization row
+followed by an RMS row of eight 1.0 would then give 316 instead of 1.0.
 
 Pass 2
 ------
@@ -538,3 +611,46 @@ place after global placement and again leaf by leaf after the clock tree,
 so that neighbours on a chain share a clock leaf wherever one holds them. Clock gates are ASAP7 ICG cells behind
 a wrapper with their test enable on ``scan_en``. SLVT cells are at most 28%
 of each level's cells, with LVT as the base.
+
+Release 1.2 and ECO 1
+---------------------
+
+Release 1.2 is release 1.1 with ECO 1, which adds RMS normalization. The
+tile, its layout, abstract, timing models and database are those of
+release 1.1, and only the top changes. Six registers are new: the register
+file's ``mode_rms`` on ``clk_cfg``, and on ``clk`` bit 90 of both settings
+banks, the feeder's ``row_rms`` and ``reduce_rms``, and the reduction's
+``rms_q``. The rest of the change is the S1 gate in the moments unit and
+the wiring between these registers.
+
+The files of release 1.1 stay as they are, so make rebuilds its routed top
+exactly as signed off, and that database is where the ECO starts. The RTL
+change and the matching changes of the reference model and the testbench
+are patches, which make applies to a copy of the sources and never to the
+release's own. The copy's model generates the copy's own test cases,
+because a ``MODE`` write of 0xFFFFFFFF now reads back 3 rather than 1 and
+the RMS cases are new, while the release's cases stay as they are. The
+copy is simulated and synthesized, and its netlist is the reference for
+equivalence.
+
+The change to the layout is a script on the routed top, not a new layout.
+It creates and connects the new cells by query, maps each new flop to a
+scan flop and stitches it into a chain of its own clock domain near its
+place, and legalizes only the new cells into free sites. Every existing
+cell keeps its place, and the placement, clock tree, pins, pin order,
+outline and ports are kept. A new register joins the clock net of a
+neighbour in its domain and gating group. No clock cell is added, resized
+or moved, because a change there would move the clock at existing flops,
+and the top keeps about 4 ps of hold at FF. The script sizes and buffers
+only the signal nets that it touched, routes them incrementally and fills
+the rows again. The step-0 path from the reduction into the shared
+multiplier is timed again with the gate in it. Release 1.1 has no spare
+cells, so the change uses every layer with the placement held rather than
+the metal layers alone.
+
+The ECO level, ``cashel_sfu_eco1``, is signed off with the top's limits
+unchanged and targets of its own: the start database, the kept items with
+only the six new registers excepted from the clock tree, no existing cell
+moved or removed, and a ceiling on the cells added. The ECO was estimated
+at 60 to 200 new cells, 10 to 20 of them flops, and the ceiling is twice
+the upper estimate, 400 cells.
