@@ -18,6 +18,31 @@ cashel_sfu,setup_slack_ns,0.030748
 cashel_sfu,synth_cells,19315
 cashel_sfu,timed_endpoints,27564
 cashel_sfu,wire_length_um,604407
+cashel_sfu_eco1,bench_cycles,12180
+cashel_sfu_eco1,bench_latency_cycles,49
+cashel_sfu_eco1,bench_reset_cases,621
+cashel_sfu_eco1,bench_rms_free_rows,5
+cashel_sfu_eco1,bench_rms_max_latency_cycles,49
+cashel_sfu_eco1,bench_rms_pairs,3
+cashel_sfu_eco1,bench_rms_row_cycles,256
+cashel_sfu_eco1,bench_rms_row_cycles_worst,256
+cashel_sfu_eco1,bench_rms_withheld_rows,9
+cashel_sfu_eco1,bench_row_cycles,256
+cashel_sfu_eco1,bench_traffic_end_ns,14087.9
+cashel_sfu_eco1,bench_traffic_start_ns,11323.1
+cashel_sfu_eco1,cell_area_um2,4187.89
+cashel_sfu_eco1,core_area_um2,49517.8
+cashel_sfu_eco1,die_area_um2,51498.2
+cashel_sfu_eco1,excepted_endpoints,1348
+cashel_sfu_eco1,exceptions,16
+cashel_sfu_eco1,hold_slack_ns,0.004152
+cashel_sfu_eco1,max_delays_ns,1.176
+cashel_sfu_eco1,period_ns,1.176
+cashel_sfu_eco1,power_mw,31.9107
+cashel_sfu_eco1,setup_slack_ns,0.025155
+cashel_sfu_eco1,synth_cells,19677
+cashel_sfu_eco1,timed_endpoints,27588
+cashel_sfu_eco1,wire_length_um,605876
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
