@@ -353,6 +353,83 @@ that decided something have a record of their own below the table.
      - 0
      - same layouts as cd33526
 
+   * - ``eco1_layout_1``
+     - 9f98575 + flow
+     - ECO
+     - change on the routed top
+     - -56.9 (new paths)
+     - 
+     - +13.4
+     - 
+     - 0
+     - 96 cells added, ``rms_q`` beside the mode bit
+
+   * - ``eco1_layout_2``
+     - 9f98575 + flow
+     - ECO
+     - change on the routed top
+     - +3.6 (new paths)
+     - 0
+     - +13.8
+     - 
+     - 0
+     - 94 cells, ``rms_q`` by the moments unit, repair aim 5 ps
+
+   * - ``eco1_layout``
+     - f57a2b0
+     - ECO
+     - change on the routed top
+     - +13.5 (new paths)
+     - 0
+     - +13.8
+     - 
+     - 0
+     - 94 cells, repair aim 40 ps
+
+   * - ``eco1_equivalence``
+     - 7ef978f
+     - ECO
+     - sign-off ``equiv``, three attempts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 174, 175 and 224 points undecided
+
+   * - ``eco1_signoff_1_2``
+     - 7ef978f
+     - ECO
+     - sign-off, whole
+     - +25.2
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 26,098, 51,498 um2 die; ``equiv`` open
+
+   * - ``flat_timing_1_2``
+     - 7ef978f
+     - tile and ECO
+     - flat timing
+     - +13.5
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - 115,205 cells
+
+   * - ``release_1_2``
+     - 96b4efc
+     - all three
+     - sign-off, release bars
+     - +25.2
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - tile and top PASS, ECO level FAIL on ``equiv`` alone
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -392,6 +469,18 @@ check alone. ``tile_signoff_1_1``, ``top_signoff_1_1`` and
 ``flat_timing_1_1`` are the steps of one ``make signoff`` on a clean
 checkout of cd33526 beside the locked limits, and ``release_1_1`` is
 ``RELEASE=1 make signoff`` on a clean checkout of 074d34d.
+The ``eco1_layout`` runs are ``make eco1-layout`` on the routed top of
+release 1.1, the first two on working trees of 9f98575 with the layout
+script as it then stood, their slacks the layout's own on extracted wires for the new
+cells' outputs and register inputs: the first with the reduction's RMS
+bit beside the mode bit, the second with it next to the moments unit on a
+strong register and inverter, the last with the repair aim of 40 ps that
+the ECO keeps. ``eco1_equivalence`` holds the attempts of the equivalence
+record. ``eco1_signoff_1_2`` and ``flat_timing_1_2`` are the ECO level's
+steps of one ``make signoff`` on a clean checkout of 7ef978f beside the
+locked limits, whose tile and top figures equal ``tile_signoff_1_1`` and
+``top_signoff_1_1``, and ``release_1_2`` is ``RELEASE=1 make signoff`` on
+a clean checkout of 96b4efc.
 
 Records
 -------
@@ -410,6 +499,8 @@ Records
 - `Release 1.0.1 <release_1_0_1.rst>`_
 - `Hold cells by cause, release 1.0.1 to 1.1 <hold_cells.rst>`_
 - `Release 1.1 <release_1_1.rst>`_
+- `ECO 1 equivalence <eco1_equivalence.rst>`_
+- `Release 1.2 <release_1_2.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
