@@ -68,32 +68,48 @@ mirror_register {u_feeder.reduce_mode$_DFF_P_} {u_feeder.reduce_rms$_DFF_P_} $ro
 set reduce_map [dict create [[pin_net [find_inst {u_feeder.reduce_mode$_DFF_P_}] QN] getName] \
   [pin_net [find_inst {u_feeder.reduce_rms$_DFF_P_}] QN]]
 
-# Place the reduction's RMS bit beside the moments unit's S1 capture, on a leaf of the ungated clock as the mode bit
-# The bit drives the gates of all 43 S1 bits on the step-0 multiplier path, so it stands next to them rather than
-# beside the mode bit, 90 um away, and takes the earliest leaf there, because its path through the gates and the
-# multiplier is longer than that of S1 itself.
-set mode_clock [[pin_net [find_inst {u_reduction.mode_q$_DFFE_PP_}] CLK] getName]
-if {![regexp {^clknet_leaf_\d+_clk$} $mode_clock]} {
-  error "eco: the reduction's mode bit is clocked by $mode_clock, not by a leaf of the ungated clock"
-}
-set neighbour [earliest_register {*}[mean_place {u_scalar.u_moments.s1_q*}] {^clknet_leaf_\d+_clk$} 30]
-puts "eco: the reduction's RMS bit joins $neighbour"
+# Carry it into the reduction beside the mode bit, on the same clock leaf
 set rms_q [mirror_register {u_reduction.mode_q$_DFFE_PP_} {u_reduction.rms_q$_DFFE_PP_} $reduce_map \
-  "reduction RMS bit" $neighbour SDFHx4_ASAP7_75t_L]
+  "reduction RMS bit"]
 
-# Gate S1 ahead of the moments unit with the reduction's RMS bit
-# The root sum also feeds the reduction's own node units, whose loads keep the ungated bit. The bit reaches the
-# gates of the step-0 operands through one strong register and one strong inverter, and the gates are SLVT, because
-# the operand path kept only 25 ps of setup slack before the change.
-set rms_n [pin_net $rms_q QN]
-lassign [$rms_q getLocation] x y
-set rms_inverter [new_cell INVx11_ASAP7_75t_SL "" $x $y "RMS bit for the S1 gates"]
-[$rms_inverter findITerm A] connect $rms_n
-set rms [new_net "RMS bit for the S1 gates"]
-[$rms_inverter findITerm Y] connect $rms
+# Clear the root's S1 at the tree's last step in RMS normalization
+# Each root S1 register takes its next state ANDed with NOT(level4_q AND rms_q), which is formed as the OR of the two
+# registers' inverted outputs. The gate stands behind the node units and ahead of the register, so the moments unit
+# and the shared multiplier are as released, and the root's S1 reaches them as zero. The D nets of the root carry
+# the next state true, as every register of the start keeps the polarity of the RTL.
+set level4 [find_inst {u_reduction.level4_q$_DFFE_PP_}]
+lassign [mean_place {u_reduction.root_s1_q*}] x y
+set keep_gate [new_cell OR2x2_ASAP7_75t_L "" $x $y "S1 kept, NOT(level4_q AND rms_q)"]
+[$keep_gate findITerm A] connect [pin_net $level4 QN]
+[$keep_gate findITerm B] connect [pin_net $rms_q QN]
+set keep_s1 [new_net "S1 kept, NOT(level4_q AND rms_q)"]
+[$keep_gate findITerm Y] connect $keep_s1
+
+# Place each bit's gate by the strength of the bit's driver
+# Most bits come from a weak gate over a long wire to the register: there the new gate stands beside that driver
+# and, at four times the drive, takes the wire over. A bit whose driver is a strong buffer keeps the buffer on the
+# wire, and the new gate stands beside the register. Tried on the release's routes with every gate at one place or
+# the other, the driver's side gained up to 15 ps on the bits with a weak driver (and lost under 2 ps on two of
+# them), and lost 1 to 3 ps on the three bits that a buffer drives.
+set s1_gates {}
 for {set bit 0} {$bit < 43} {incr bit} {
   set root [find_inst "u_reduction.root_s1_q\[$bit\]\$_DFF_P_"]
-  gate_scalar_loads [pin_net $root QN] 0 $rms_n $rms "S1 bit $bit"
+  set driver [[driver_iterm [pin_net $root D]] getInst]
+  if {[drive_strength [$driver getMaster]] >= 4} {
+    lassign [$root getLocation] x y
+    set cell AND2x2_ASAP7_75t_SL
+  } else {
+    lassign [$driver getLocation] x y
+    set cell AND2x4_ASAP7_75t_SL
+  }
+  set gate [new_cell $cell "" $x $y "S1 bit $bit cleared in RMS normalization"]
+  lappend s1_gates $gate
+  [$gate findITerm A] connect [pin_net $root D]
+  [$gate findITerm B] connect $keep_s1
+  set next [new_net "S1 bit $bit next state"]
+  [$gate findITerm Y] connect $next
+  [$root findITerm D] disconnect
+  [$root findITerm D] connect $next
 }
 
 # Read MODE[1] back as bit 1 of cfg_rdata
@@ -159,13 +175,18 @@ foreach net [$block getNets] {
     incr fixed_nets
   }
 }
+# The S1 gates keep the size that the drive rule gave them: on placement estimates the repair took them back to the
+# smaller size, which lost about 9 ps on the routed wires.
+foreach gate $s1_gates {
+  $gate setDoNotTouch 1
+  incr fixed_cells
+}
 puts "eco: [dict size $touched] touched nets open to repair; $fixed_cells cells and $fixed_nets nets held"
 estimate_parasitics -placement
 repair_design
 
 # Aim 40 ps above the setup requirement on the new paths
-# With a margin of 5 ps the gate of the S1 sign bit, which drives the sign extension of both operands, kept only
-# 3.6 ps. Only new cells can change, so the wider aim costs a few resized gates.
+# Only new cells can change, so the wider aim costs at most a few resized gates.
 repair_timing -setup -setup_margin 40
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]

@@ -5,7 +5,6 @@ set ::eco_nets {}
 set ::eco_count 0
 set ::depends_memo [dict create]
 set ::clone_memo [dict create]
-set ::reach_memo [dict create]
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -39,6 +38,17 @@ proc is_register {inst} {
 
 proc is_buffer {master} {
   return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+# Give a cell's drive strength, the number after x in its name (xp5 counts as 0)
+proc drive_strength {master} {
+  if {[regexp {xp\d+_ASAP7} [$master getName]]} {
+    return 0
+  }
+  if {![regexp {x(\d+)[a-z]*_ASAP7} [$master getName] -> strength]} {
+    error "eco: no drive strength in [$master getName]"
+  }
+  return $strength
 }
 
 # Tell whether a net reaches a clock pin
@@ -164,37 +174,6 @@ proc mirror_register {old_name new_name map purpose {neighbour_name ""} {cell ""
   return $new
 }
 
-# Give the scan register with the earliest slow clock within a distance of a place, among those on clock nets whose
-# names match a pattern
-proc earliest_register {x y pattern radius} {
-  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-  set best ""
-  set best_arrival 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential] || [$inst findITerm SI] eq "NULL"} {
-      continue
-    }
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp $pattern [[$clock getNet] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] cell_x cell_y
-    if {abs($cell_x - $x) + abs($cell_y - $y) > $radius * $unit} {
-      continue
-    }
-    set arrival [clock_arrival [$inst getName]/CLK slow]
-    if {$best eq "" || $arrival < $best_arrival} {
-      set best $inst
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no register within $radius um on a clock net matching $pattern"
-  }
-  puts [format "eco: %s has the earliest slow clock within %d um, %.1f ps" [$best getName] $radius $best_arrival]
-  return [$best getName]
-}
-
 # Give the mean place of the instances whose names match a pattern
 proc mean_place {pattern} {
   set sum_x 0
@@ -212,116 +191,6 @@ proc mean_place {pattern} {
     error "eco: nothing matches $pattern"
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# Give the register prefixes that a net reaches through logic, with SI pins apart
-proc reached_registers {net} {
-  set name [$net getName]
-  if {[dict exists $::reach_memo $name]} {
-    return [dict get $::reach_memo $name]
-  }
-  dict set ::reach_memo $name {}
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      set prefix [join [lrange [split [$inst getName] .] 0 end-1] .]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set prefix "scan"
-      }
-      lappend found $prefix
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[reached_registers [$output getNet]]
-      }
-    }
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    lappend found port
-  }
-  set found [lsort -unique $found]
-  dict set ::reach_memo $name $found
-  return $found
-}
-
-# Sort a load pin by the side of the row moments it feeds
-proc load_side {iterm} {
-  set inst [$iterm getInst]
-  if {[is_register $inst]} {
-    set reached [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : [join [lrange [split [$inst getName] .] 0 end-1] .]}]
-  } else {
-    set reached {}
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend reached {*}[reached_registers [$output getNet]]
-      }
-    }
-  }
-  set scalar 0
-  set other 0
-  foreach prefix [lsort -unique $reached] {
-    if {[string match u_scalar* $prefix]} {
-      incr scalar
-    } elseif {[string match u_reduction* $prefix] || $prefix eq "scan"} {
-      incr other
-    } else {
-      error "eco: [$inst getName] reaches $prefix, outside the reduction and the scalar unit"
-    }
-  }
-  if {$scalar && $other} {
-    return mixed
-  }
-  return [expr {$scalar ? "scalar" : "other"}]
-}
-
-# Gate the loads of an S1 bit that lie on the scalar unit's side
-# A net that carries S1 true is ANDed with rms_n, one that carries it inverted is ORed with rms. Where a buffer or
-# inverter feeds both sides, its own loads are sorted in turn.
-proc gate_scalar_loads {net true_polarity rms_n rms purpose} {
-  set gated {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set side [load_side $iterm]
-    if {$side eq "scalar"} {
-      lappend gated $iterm
-    } elseif {$side eq "mixed"} {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_buffer $master]} {
-        gate_scalar_loads [pin_net $inst Y] $true_polarity $rms_n $rms $purpose
-      } elseif {[string match INV* [$master getName]]} {
-        gate_scalar_loads [pin_net $inst Y] [expr {!$true_polarity}] $rms_n $rms $purpose
-      } else {
-        error "eco: [$inst getName] feeds both the reduction and the scalar unit"
-      }
-    }
-  }
-  if {$gated eq {}} {
-    return
-  }
-  set first [[lindex $gated 0] getInst]
-  lassign [$first getLocation] x y
-  if {$true_polarity} {
-    set gate [new_cell AND2x2_ASAP7_75t_SL "" $x $y "$purpose, S1 gate on [$net getName]"]
-    [$gate findITerm B] connect $rms_n
-  } else {
-    set gate [new_cell OR2x2_ASAP7_75t_SL "" $x $y "$purpose, S1 gate on [$net getName]"]
-    [$gate findITerm B] connect $rms
-  }
-  [$gate findITerm A] connect $net
-  set output [new_net "$purpose, gated S1"]
-  [$gate findITerm Y] connect $output
-  foreach iterm $gated {
-    $iterm disconnect
-    $iterm connect $output
-  }
 }
 
 # Give the net behind a port's input buffer

@@ -16,7 +16,7 @@
    logic [11:0]         desc_length;
    logic [3:0]          desc_pn;
    logic [40:0]         desc_recip_mean;
-@@ -132,12 +134,14 @@
+@@ -132,6 +134,7 @@
    logic [7:0]          part_nan;
    logic [7:0]          part_empty;
    logic                reduce_mode;
@@ -24,14 +24,7 @@
    logic [11:0]         reduce_length;
    logic [3:0]          reduce_pn;
    logic [40:0]         reduce_recip_mean;
-   logic [31:0]         reduce_epsilon;
-   logic                red_valid;
-   logic                red_mode;
-+  logic                red_rms;
-   logic [15:0]         red_max;
-   logic [42:0]         red_s1;
-   logic [42:0]         red_s2;
-@@ -236,6 +240,7 @@
+@@ -236,6 +239,7 @@
      .settings_req(settings_req),
      .settings_ack(settings_ack),
      .settings_mode(settings_mode),
@@ -39,7 +32,7 @@
      .settings_length(settings_length),
      .settings_pn(settings_pn),
      .settings_recip_mean(settings_recip_mean),
-@@ -263,6 +268,7 @@
+@@ -263,6 +267,7 @@
      .settings_req(settings_req),
      .settings_ack(settings_ack),
      .settings_mode(settings_mode),
@@ -47,7 +40,7 @@
      .settings_length(settings_length),
      .settings_pn(settings_pn),
      .settings_recip_mean(settings_recip_mean),
-@@ -272,6 +278,7 @@
+@@ -272,6 +277,7 @@
      .credits_enable(credits_enable),
      .desc_bank(desc_bank),
      .desc_mode(desc_mode),
@@ -55,7 +48,7 @@
      .desc_length(desc_length),
      .desc_pn(desc_pn),
      .desc_recip_mean(desc_recip_mean),
-@@ -314,6 +321,7 @@
+@@ -314,6 +320,7 @@
      .pop(pop),
      .desc_bank(desc_bank),
      .desc_mode(desc_mode),
@@ -63,7 +56,7 @@
      .desc_length(desc_length),
      .desc_pn(desc_pn),
      .desc_recip_mean(desc_recip_mean),
-@@ -344,6 +352,7 @@
+@@ -344,6 +351,7 @@
      .p1_mode(p1_mode),
      .p1_x(p1_x),
      .reduce_mode(reduce_mode),
@@ -71,7 +64,7 @@
      .reduce_length(reduce_length),
      .reduce_pn(reduce_pn),
      .reduce_recip_mean(reduce_recip_mean),
-@@ -731,6 +740,7 @@
+@@ -731,6 +739,7 @@
      .scan_en(scan_en),
      .part_valid(&part_valid),
      .mode(reduce_mode),
@@ -79,22 +72,6 @@
      .part_max(part_max),
      .part_s1(part_s1),
      .part_s2(part_s2),
-@@ -738,6 +748,7 @@
-     .part_empty(part_empty),
-     .red_valid(red_valid),
-     .red_mode(red_mode),
-+    .red_rms(red_rms),
-     .red_max(red_max),
-     .red_s1(red_s1),
-     .red_s2(red_s2),
-@@ -751,6 +762,7 @@
-     .scan_en(scan_en),
-     .red_valid(red_valid),
-     .red_mode(red_mode),
-+    .red_rms(red_rms),
-     .red_max(red_max),
-     .red_s1(red_s1),
-     .red_s2(red_s2),
 --- a/rtl/top/sfu_feeder.sv
 +++ b/rtl/top/sfu_feeder.sv
 @@ -16,6 +16,7 @@
@@ -153,56 +130,6 @@
      reduce_length <= word_length;
      reduce_pn <= head_first ? desc_pn : row_pn;
      reduce_recip_mean <= head_first ? desc_recip_mean : row_recip_mean;
---- a/rtl/top/sfu_moments.sv
-+++ b/rtl/top/sfu_moments.sv
-@@ -10,6 +10,7 @@
-   input  logic [42:0]        red_s2,
-   input  logic               red_nan,
-   input  logic               red_mode,
-+  input  logic               red_rms,
-   input  logic [11:0]        desc_length,
-   input  logic [3:0]         desc_pn,
-   input  logic [40:0]        desc_recip_mean,
-@@ -37,6 +38,7 @@
-   // epsilon. The mean is summed at cycles 8 and 9 and shifted at cycle 10,
-   // late enough that the offset holds until the row leaves at cycle 24.
- 
-+  logic [42:0]        s1_in;
-   logic [42:0]        s1_q;
-   logic [42:0]        s2_q;
-   logic [15:0]        max_q;
-@@ -114,6 +116,11 @@
-     return 24'((word << (~index)) >> 104);
-   endfunction
- 
-+  // Take S1 as zero in RMS normalization
-+  // The gate is keyed on the reduction's bit, which is valid at cycle 0, because mode_q loads only at cycle 0 and
-+  // would still hold the previous row's setting when the first product of S1 is formed.
-+  assign s1_in = red_rms ? 43'd0 : red_s1;
-+
-   // Capture the row and its descriptor
-   sfu_clock_gate u_capture_gate (
-     .clk(clk),
-@@ -123,7 +130,7 @@
-   );
- 
-   always_ff @(posedge capture_clk) begin
--    s1_q <= red_s1;
-+    s1_q <= s1_in;
-     s2_q <= red_s2;
-     max_q <= red_max;
-     nan_q <= red_nan;
-@@ -143,8 +150,8 @@
-     operand_a = {s1_q[42], s1_q};
-     operand_b = {2'b00, recip_n};
-     if (step[0]) begin
--      operand_a = {red_s1[42], red_s1};
--      operand_b = {{10{red_s1[42]}}, red_s1[42:26]};
-+      operand_a = {s1_in[42], s1_in};
-+      operand_b = {{10{s1_in[42]}}, s1_in[42:26]};
-     end
-     if (step[1]) begin
-       operand_a = {1'b0, s2_q};
 --- a/rtl/top/sfu_reduction.sv
 +++ b/rtl/top/sfu_reduction.sv
 @@ -7,6 +7,7 @@
@@ -213,15 +140,7 @@
    input  logic [7:0][15:0] part_max,
    input  logic [7:0][39:0] part_s1,
    input  logic [7:0][39:0] part_s2,
-@@ -14,6 +15,7 @@
-   input  logic [7:0]       part_empty,
-   output logic             red_valid,
-   output logic             red_mode,
-+  output logic             red_rms,
-   output logic [15:0]      red_max,
-   output logic [42:0]      red_s1,
-   output logic [42:0]      red_s2,
-@@ -33,6 +35,7 @@
+@@ -33,6 +34,7 @@
    logic        level4_q;
    logic        valid_q;
    logic        mode_q;
@@ -229,7 +148,7 @@
  
    logic [15:0] root_max_q;
    logic [42:0] root_s1_q;
-@@ -117,6 +120,7 @@
+@@ -117,6 +119,7 @@
    always_ff @(posedge clk) begin
      if (advance && part_valid) begin
        mode_q <= mode;
@@ -237,14 +156,21 @@
      end
    end
  
-@@ -342,6 +346,7 @@
-   // Drive the result
-   assign red_valid = valid_q;
-   assign red_mode = mode_q;
-+  assign red_rms = rms_q;
-   assign red_max = root_max_q;
-   assign red_s1 = root_s1_q;
-   assign red_s2 = root_s2_q;
+@@ -268,10 +271,13 @@
+   );
+ 
+   // Hold tile 0, then the pair (0,1), the four (0 to 3) and the root
++  // In RMS normalization the root's S1 is taken as zero, so that the moments unit forms the row offset and the
++  // variance with S1 of zero. The gate is keyed on the row's own registered bit, loaded with the mode bit when the
++  // tiles' results are captured, and acts only at the root's last step, where the units no longer read S1.
+   always_ff @(posedge root_clk) begin
+     if (level1_q | level3_q | level4_q) begin
+       root_max_q <= first_max;
+-      root_s1_q <= first_s1;
++      root_s1_q <= (level4_q && rms_q) ? 43'd0 : first_s1;
+       root_s2_q <= first_s2;
+       root_nan_q <= first_nan;
+       root_empty_q <= first_empty;
 --- a/rtl/top/sfu_regfile.sv
 +++ b/rtl/top/sfu_regfile.sv
 @@ -18,6 +18,7 @@
@@ -299,24 +225,6 @@
    sfu_recip_divider u_recip_divider (
      .clk_cfg(clk_cfg),
      .clear(clear_data),
---- a/rtl/top/sfu_scalar.sv
-+++ b/rtl/top/sfu_scalar.sv
-@@ -9,6 +9,7 @@
-   input  logic               scan_en,
-   input  logic               red_valid,
-   input  logic               red_mode,
-+  input  logic               red_rms,
-   input  logic [15:0]        red_max,
-   input  logic [42:0]        red_s1,
-   input  logic [42:0]        red_s2,
-@@ -85,6 +86,7 @@
-     .red_s2(red_s2),
-     .red_nan(red_nan),
-     .red_mode(red_mode),
-+    .red_rms(red_rms),
-     .desc_length(desc_length),
-     .desc_pn(desc_pn),
-     .desc_recip_mean(desc_recip_mean),
 --- a/rtl/top/sfu_settings.sv
 +++ b/rtl/top/sfu_settings.sv
 @@ -8,6 +8,7 @@
