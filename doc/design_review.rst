@@ -335,8 +335,9 @@ row names the run that covers the case at the ECO's sign-off.
        1.1's results. The first row after a reset sees an unknown bit.
      - high
      - S1 is cleared with the reduction's registered RMS bit, ahead of the
-       step-0 multiplier operands and the S1 capture, and the step-0 path
-       is timed again with the gate in it.
+       step-0 multiplier operands and the S1 capture: the root register of
+       the reduction's tree takes zero at the tree's last step, and the
+       paths into it are timed again with the gate in them.
      - The copy's bench runs ``settings+mode_switch`` (layer-normalization
        and RMS rows alternating back to back in both orders, bit-exact) and
        ``registers+mode_resets`` (an RMS row as the first row after each

@@ -78,12 +78,12 @@ per element instead of 0.125.
 
 The mode is latched with the other settings into the row's descriptor at
 the row's first word, and travels with the row through the feeder
-(``row_rms``, ``reduce_rms``) and the reduction (``rms_q``) to the moments
-unit. A ``MODE`` write between two rows takes effect at the next row's
+(``row_rms``, ``reduce_rms``) into the reduction (``rms_q``), which hands
+the moments unit an S1 of zero for an RMS row. A ``MODE`` write between two rows takes effect at the next row's
 first word, and a write during a row never changes that row. The interface
 document gives the outcome when a write and a first word meet.
 
-The RMS bit changes only the arithmetic of the moments unit. RMS
+The RMS bit changes only the S1 that the moments unit receives. RMS
 normalization keeps the throughput and latency of the other modes, the
 credit protocol, the resets and ``STATUS`` are those of release 1.1, and
 with ``MODE[1]`` = 0 every output is bit-identical to release 1.1.
@@ -282,9 +282,10 @@ If v is zero the scale is ``scale_y = 2^25 - 1`` with ``scale_exp = 0``.
 RMS normalization
 -----------------
 
-In RMS normalization the row's mean is taken as zero. Pass 1 and the
-reduction form the same sums as in layer normalization, and the moments
-unit takes S1 as zero for both the row offset and the variance::
+In RMS normalization the row's mean is taken as zero. Pass 1 forms the
+same sums as in layer normalization, the reduction adds S1 as zero at the
+last step of its tree, and the moments unit so takes S1 as zero for both
+the row offset and the variance::
 
     row_offset = 0
     D          = N * S2 * 2^30          (exact, weight 2^(2E - 314))
@@ -302,12 +303,26 @@ rules and defaults, and the special cases of pass 2 keep their order. For
 a network without a beta term, leave beta at its default of 0 after
 ``rst_n`` or load a beta row of zeros.
 
-The moments unit clears S1 with the reduction's registered RMS bit
-(``red_rms``), ahead of both the step-0 multiplier operands and the S1
-capture. Its own mode register loads only at step 0, after the first
-product of S1 has been formed, so a gate keyed on a bit beside that
-register would use the previous row's setting. A layer-normalization row
-followed by an RMS row of eight 1.0 would then give 316 instead of 1.0.
+S1 is cleared at the root of the reduction's tree with the reduction's
+own registered RMS bit (``rms_q``), which loads with the mode bit when the
+tiles' results are captured. At the tree's last step (``level4_q``) the
+root register takes zero in place of the sum of the two halves, so the
+moments unit's S1 capture and the step-0 operands of the shared
+multiplier both read zero. The clear is keyed on a bit that travels with
+the row and is valid before the moments unit starts: the moments unit's
+own mode register loads only at step 0, after the first product of S1 has
+been formed, so a gate keyed on a bit beside that register would use the
+previous row's setting, and a layer-normalization row followed by an RMS
+row of eight 1.0 would then give 316 instead of 1.0.
+
+The ECO plan (Cashel-SFU ECO 1: RMS normalization, section "Where the
+change lies") put this gate in the moments unit, ahead of the step-0
+operands and the S1 capture. It stands at the reduction's root register
+instead, which is ahead of both as well: with the gate on the
+multiplier's operands, synthesis of the patched RTL builds the shared
+multiplier anew, and the ECO's netlist, which keeps release 1.1's
+multiplier, could not be proved equal to it. With the gate at the root the
+moments unit and the multiplier are those of release 1.1.
 
 Pass 2
 ------
@@ -620,8 +635,8 @@ tile, its layout, abstract, timing models and database are those of
 release 1.1, and only the top changes. Six registers are new: the register
 file's ``mode_rms`` on ``clk_cfg``, and on ``clk`` bit 90 of both settings
 banks, the feeder's ``row_rms`` and ``reduce_rms``, and the reduction's
-``rms_q``. The rest of the change is the S1 gate in the moments unit and
-the wiring between these registers.
+``rms_q``. The rest of the change is the S1 clear at the reduction's root
+register, the ``MODE`` read-back and the wiring between these registers.
 
 The files of release 1.1 stay as they are, so make rebuilds its routed top
 exactly as signed off, and that database is where the ECO starts. The RTL
@@ -643,8 +658,9 @@ neighbour in its domain and gating group. No clock cell is added, resized
 or moved, because a change there would move the clock at existing flops,
 and the top keeps about 4 ps of hold at FF. The script sizes and buffers
 only the signal nets that it touched, routes them incrementally and fills
-the rows again. The step-0 path from the reduction into the shared
-multiplier is timed again with the gate in it. Release 1.1 has no spare
+the rows again. The paths through the new gates into the root's S1
+register are timed again; the step-0 path into the shared multiplier is
+unchanged. Release 1.1 has no spare
 cells, so the change uses every layer with the placement held rather than
 the metal layers alone.
 
