@@ -7,10 +7,11 @@ levels). The dark box in the middle of the spine of the placement is the
 region that holds the row broadcast registers. The README shows the small
 copy of the routed top. The routed tile and top of release 1.2 are those
 of release 1.1, so their pictures stand. ``eco/eco1/picture.tcl`` draws
-the ECO level with only the SRAMs, the tiles and the 94 cells that ECO 1
-added (``make eco1-picture``): the S1 gates and the reduction's RMS bit
-left of the lower tiles, beside the moments unit, and the register file,
-settings and feeder bits at the north edge.
+the ECO level with only the SRAMs, the tiles and the 70 cells that ECO 1
+added (``make eco1-picture``): the S1 gates and the reduction's RMS bit at
+the west end of the spine, beside the reduction's root registers and the
+drivers of their next states, and the register file, settings and feeder
+bits at the north edge.
 
 ==============================  ==============================================  ==========  =======
 Picture                         Stage                                           um a pixel  Commit
@@ -19,5 +20,5 @@ Picture                         Stage                                           
 ``cashel_sfu_route.png``        top after routing (``make top-final``)          0.25        cd33526
 ``cashel_sfu_route_small.png``  the same, small                                 0.6         cd33526
 ``sfu_tile_route.png``          tile after routing (``make tile-final``)        0.15        cd33526
-``cashel_sfu_eco1_cells.png``   ECO level, new cells only (``eco1-picture``)    0.25        7ef978f
+``cashel_sfu_eco1_cells.png``   ECO level, new cells only (``eco1-picture``)    0.25        54cef31
 ==============================  ==============================================  ==========  =======
