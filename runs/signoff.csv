@@ -30,19 +30,19 @@ cashel_sfu_eco1,bench_rms_withheld_rows,9
 cashel_sfu_eco1,bench_row_cycles,256
 cashel_sfu_eco1,bench_traffic_end_ns,14087.9
 cashel_sfu_eco1,bench_traffic_start_ns,11323.1
-cashel_sfu_eco1,cell_area_um2,4187.89
+cashel_sfu_eco1,cell_area_um2,4188.05
 cashel_sfu_eco1,core_area_um2,49517.8
 cashel_sfu_eco1,die_area_um2,51498.2
 cashel_sfu_eco1,excepted_endpoints,1348
 cashel_sfu_eco1,exceptions,16
-cashel_sfu_eco1,hold_slack_ns,0.004152
+cashel_sfu_eco1,hold_slack_ns,0.004098
 cashel_sfu_eco1,max_delays_ns,1.176
 cashel_sfu_eco1,period_ns,1.176
-cashel_sfu_eco1,power_mw,31.9107
-cashel_sfu_eco1,setup_slack_ns,0.025155
-cashel_sfu_eco1,synth_cells,19677
+cashel_sfu_eco1,power_mw,31.9108
+cashel_sfu_eco1,setup_slack_ns,0.022646
+cashel_sfu_eco1,synth_cells,19413
 cashel_sfu_eco1,timed_endpoints,27588
-cashel_sfu_eco1,wire_length_um,605876
+cashel_sfu_eco1,wire_length_um,605719
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
