@@ -397,7 +397,7 @@ that decided something have a record of their own below the table.
      - 
      - 174, 175 and 224 points undecided
 
-   * - ``eco1_signoff_1_2``
+   * - ``eco1_signoff_moments``
      - 7ef978f
      - ECO
      - sign-off, whole
@@ -408,7 +408,7 @@ that decided something have a record of their own below the table.
      - 0
      - 26,098, 51,498 um2 die; ``equiv`` open
 
-   * - ``flat_timing_1_2``
+   * - ``flat_timing_moments``
      - 7ef978f
      - tile and ECO
      - flat timing
@@ -419,7 +419,7 @@ that decided something have a record of their own below the table.
      - 
      - 115,205 cells
 
-   * - ``release_1_2``
+   * - ``release_moments``
      - 96b4efc
      - all three
      - sign-off, release bars
@@ -429,6 +429,94 @@ that decided something have a record of their own below the table.
      - 0
      - 0
      - tile and top PASS, ECO level FAIL on ``equiv`` alone
+
+   * - ``eco1_operands``
+     - e00de88 + flow
+     - ECO
+     - change on the routed top
+     - -386.8 (new paths, after design repair)
+     - 
+     - 
+     - 
+     - 
+     - 109 cells by the edit, S1 gated on the root's and upper register's loads in the reduction; stopped, a start cell changed in setup repair
+
+   * - ``eco1_root_1``
+     - e00de88 + flow
+     - ECO
+     - change on the routed top
+     - +1.4 (new paths)
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 69 cells, S1 cleared at the root register, each gate beside its register
+
+   * - ``eco1_root_2``
+     - e00de88 + flow
+     - ECO
+     - change on the routed top
+     - +5.2 (new paths)
+     - 0
+     - +15.4
+     - 
+     - 0
+     - 70 cells, each gate beside its driver at four times the drive
+
+   * - ``eco1_layout_root``
+     - 2e54398
+     - ECO
+     - change on the routed top
+     - +6.6 (new paths)
+     - 0
+     - +15.4
+     - 
+     - 0
+     - 70 cells, gate placed by the driver's strength, sizes held in repair
+
+   * - ``eco1_equivalence_root``
+     - 2e54398
+     - ECO
+     - sign-off ``equiv``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed, 6 of 6 items, 36 s
+
+   * - ``eco1_signoff_1_2``
+     - 54cef31
+     - ECO
+     - sign-off, whole
+     - +22.6
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 26,074, 51,498 um2 die; SIGNOFF PASS
+
+   * - ``flat_timing_1_2``
+     - 54cef31
+     - tile and ECO
+     - flat timing
+     - +6.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - 114,940 cells
+
+   * - ``release_1_2``
+     - fc9caf8
+     - all three
+     - sign-off, release bars
+     - +22.6
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at all three levels, 21 own steps passed
 
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
@@ -475,12 +563,25 @@ script as it then stood, their slacks the layout's own on extracted wires for th
 cells' outputs and register inputs: the first with the reduction's RMS
 bit beside the mode bit, the second with it next to the moments unit on a
 strong register and inverter, the last with the repair aim of 40 ps that
-the ECO keeps. ``eco1_equivalence`` holds the attempts of the equivalence
-record. ``eco1_signoff_1_2`` and ``flat_timing_1_2`` are the ECO level's
-steps of one ``make signoff`` on a clean checkout of 7ef978f beside the
-locked limits, whose tile and top figures equal ``tile_signoff_1_1`` and
+the first form of the ECO kept. ``eco1_equivalence`` holds the attempts of the equivalence
+record with the S1 gate in the moments unit. ``eco1_signoff_moments``,
+``flat_timing_moments`` and ``release_moments`` are that first form's
+sign-off, flat timing and release run: the ECO level's steps of one
+``make signoff`` on a clean checkout of 7ef978f beside the locked limits,
+and ``RELEASE=1 make signoff`` on a clean checkout of 96b4efc, whose
+``equiv`` left 174 registers undecided. ``eco1_operands``, ``eco1_root_1``
+and ``eco1_root_2`` are ``make eco1-layout`` on working trees of e00de88
+with the S1 clear moved into the reduction: on the tree's operands, where
+the clear reached the operand paths far too late, and at the root register
+with every gate beside its register or beside its driver; their slacks are
+the layout's own on extracted wires, which read 15 to 16 ps below
+sign-off's on these paths. ``eco1_layout_root`` is the rule that the ECO
+keeps, and ``eco1_equivalence_root`` sign-off's ``equiv`` on it.
+``eco1_signoff_1_2`` and ``flat_timing_1_2`` are the ECO level's steps of
+one ``make signoff`` on a clean checkout of 54cef31 beside the locked
+limits, whose tile and top figures equal ``tile_signoff_1_1`` and
 ``top_signoff_1_1``, and ``release_1_2`` is ``RELEASE=1 make signoff`` on
-a clean checkout of 96b4efc.
+a clean checkout of fc9caf8.
 
 Records
 -------

@@ -15,22 +15,22 @@ Release 1.2 is release 1.1 with ECO 1, which adds RMS normalization
 (`MODE` = 3) as a scripted change to release 1.1's routed top. make
 rebuilds release 1.1 from its locked files, applies the RTL, model and
 testbench patches of [eco/eco1](eco/eco1) to a copy, and runs
-[eco/eco1/eco.tcl](eco/eco1/eco.tcl) on the routed top, which adds 94
+[eco/eco1/eco.tcl](eco/eco1/eco.tcl) on the routed top, which adds 70
 cells and keeps every start cell, the clock tree, the pins and the outline
 in place. The tile is release 1.1's. The hand-off views of release 1.2 are
 the tile's of release 1.1 and the ECO level's, `cashel_sfu_eco1`
-(`make eco1-handoff`). Release 1.2 is built from 96b4efc and is not signed
-off: `RELEASE=1 make signoff` on a clean checkout of it beside the locked
-limits gave SIGNOFF PASS for `sfu_tile` and `cashel_sfu`, with `lock` and
-the record check, and passed every own step of the three levels, but
-`cashel_sfu_eco1` failed on `equiv` alone, which stays open in
-`tb/pending`. Sign-off's equivalence leaves 174 of the ECO level's 5,498
-registers undecided, all behind the shared multiplier, which the copy's
-synthesis builds anew while the ECO keeps release 1.1's
-([runs/eco1_equivalence.rst](runs/eco1_equivalence.rst)); the `rtl` check
-of the same netlist and `gatesim` pass. The record of the release, the
-ECO's cells and paths and a comparison with release 1.1 are in
-[runs/release_1_2.rst](runs/release_1_2.rst).
+(`make eco1-handoff`). Release 1.2 is signed off at fc9caf8: `RELEASE=1 make signoff` on a
+clean checkout of it beside the locked limits gave SIGNOFF PASS for
+`sfu_tile`, `cashel_sfu` and `cashel_sfu_eco1`, with `lock` and the record
+check, and every own step of the three levels passed. The ECO clears S1 at the root
+register of the reduction's tree rather than in the moments unit, where
+the ECO plan had it, so that the shared multiplier stays as released and
+sign-off's equivalence proves the ECO's netlist equal to the patched
+copy's; with the gate in the moments unit 174 registers behind the
+multiplier stayed undecided
+([runs/eco1_equivalence.rst](runs/eco1_equivalence.rst)). The record of
+the release, the ECO's cells and paths and a comparison with release 1.1
+are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
 Release 1.1 (commit 074d34d) is signed off: `RELEASE=1 make signoff` ran
 once on a clean checkout of it beside the locked limits, `signoff run
@@ -58,31 +58,31 @@ that gave them. `tile_signoff_1_1`, `top_signoff_1_1` and
 `flat_timing_1_1` are the sign-off runs and `make flat-timing` inside
 `make signoff` on the clean checkout of cd33526 (release 1.1).
 `eco1_signoff_1_2` and `flat_timing_1_2` are the ECO level's sign-off and
-flat timing inside `make signoff` on the clean checkout of 7ef978f
+flat timing inside `make signoff` on the clean checkout of 54cef31
 (release 1.2), whose tile and top gave release 1.1's figures again. The
 top's figures that rest on the SRAMs' timing or power are estimates (see
 below).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +25.2 ps on its new path (`rms_q` through the S1 gates into the multiplier), flat +13.5 ps | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1`; 7ef978f `eco1_signoff_1_2`, `flat_timing_1_2` |
-| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.2 ps, flat +4.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row broadcast, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, and no earlier than 34.9 ps (row broadcast, u_tile5) against 20 ps; at the ECO level the same pins, with `advance` +68.7 ps | cd33526 `flat_timing_1_1`; 7ef978f `flat_timing_1_2` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 with credits withheld, one seed | 8908e1b bench `workload`, `make bench-credits`; 7ef978f the copy's bench `credits+rms_credits` |
-| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 8908e1b bench, all runs; 7ef978f the copy's bench |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps on its new path (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1`; 54cef31 `eco1_signoff_1_2`, `flat_timing_1_2` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row broadcast, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, and no earlier than 34.9 ps (row broadcast, u_tile5) against 20 ps; at the ECO level the same pins, with `advance` +68.3 ps | cd33526 `flat_timing_1_1`; 54cef31 `flat_timing_1_2` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 with credits withheld, one seed | 8908e1b bench `workload`, `make bench-credits`; 2e54398 the copy's bench `credits+rms_credits` (`make eco1-bench`) |
+| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 8908e1b bench, all runs; 2e54398 the copy's bench |
 | Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` passes at seeds 1 to 8, `reset_transfers` 621 cases with the coefficient read-back | 8908e1b `make bench-reset-random`, `make bench` |
-| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48), held as released, and the ECO level's the same | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 7ef978f `eco1_signoff_1_2` |
-| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan; top 53.7% at floorplan in the held outline (54.0% at release 1.0.1, which set it), 58.1% placed; ECO level 58.2% placed (the top's placed cells and the 94 that the ECO added) | cd33526 and 7ef978f `make signoff` floorplan checks |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48), held as released, and the ECO level's the same | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 54cef31 `eco1_signoff_1_2` |
+| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan; top 53.7% at floorplan in the held outline (54.0% at release 1.0.1, which set it), 58.1% placed; ECO level 58.2% placed (the top's placed cells and the 70 that the ECO added) | cd33526 and 54cef31 `make signoff` floorplan checks |
 | Channel between tile rows | at most 12 um | 11.88 um | 44acff5 `top_route_54` |
-| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS over every register and SRAM clock pin (49.2 ps at FF; 104.9 ps with the 5% derates on both sides); 12.8 ps in the tile, 54.4 ps at the top; ECO level 54.5 ps, flat 56.4 ps (105.0 ps derated) | cd33526 `flat_timing_1_1`, `tile_signoff_1_1`, `top_signoff_1_1`; 7ef978f `eco1_signoff_1_2`, `flat_timing_1_2` |
+| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS over every register and SRAM clock pin (49.2 ps at FF; 104.9 ps with the 5% derates on both sides); 12.8 ps in the tile, 54.4 ps at the top; ECO level 54.5 ps, flat 56.3 ps (104.9 ps derated) | cd33526 `flat_timing_1_1`, `tile_signoff_1_1`, `top_signoff_1_1`; 54cef31 `eco1_signoff_1_2`, `flat_timing_1_2` |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | same runs |
-| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | cd33526 and 7ef978f `make signoff` SLVT checks |
+| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | cd33526 and 54cef31 `make signoff` SLVT checks |
 | Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW (1.6 mW added to its Liberty power), the 128x64 at 2.42 mW; the ECO level the same | `tile_signoff_1_1`, `top_signoff_1_1`, `eco1_signoff_1_2` |
 | Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate), at the top and at the ECO level alike; by group in the release records | `top_signoff_1_1`, `eco1_signoff_1_2` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 285 on `clk_cfg`; ECO level 13 of 400 to 403 and one of 286; all 142 shift clean at both | cd33526 and 7ef978f `make signoff` scan steps |
-| Cells | tile 11,960, top 20,030 of its own (corrected at the freeze); tile limit 24,000; ECO 60 to 200 estimated, at most 400 | tile 11,960 synthesized, 12,999 routed, of them 101 hold cells; top 19,315 synthesized, 26,004 routed, of them 1,197 hold cells; ECO level 19,677 synthesized, 26,098 routed, 94 added by the ECO, none moved or removed | `tile_signoff_1_1`, `top_signoff_1_1`, `make hold-trace`, `eco1_signoff_1_2` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 285 on `clk_cfg`; ECO level 13 of 400 to 403 and one of 286; all 142 shift clean at both | cd33526 and 54cef31 `make signoff` scan steps |
+| Cells | tile 11,960, top 20,030 of its own (corrected at the freeze); tile limit 24,000; ECO 60 to 200 estimated, at most 400 | tile 11,960 synthesized, 12,999 routed, of them 101 hold cells; top 19,315 synthesized, 26,004 routed, of them 1,197 hold cells; ECO level 19,413 synthesized, 26,074 routed, 70 added by the ECO, none moved or removed | `tile_signoff_1_1`, `top_signoff_1_1`, `make hold-trace`, `eco1_signoff_1_2` |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same as the top | `tile_signoff_1_1`, `top_signoff_1_1`, `eco1_signoff_1_2` |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, top PASS (with `lock`, `levels` and both die-area goals); ECO level FAIL under the release bars on `equiv` alone (174 registers undecided), every other check and the ECO goals passed | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 074d34d `release_1_1`; 96b4efc `release_1_2` |
+| Sign-off | SIGNOFF PASS at every level | tile PASS, top PASS (with `lock`, `levels` and both die-area goals), ECO level PASS (with `lock`, `frozen`, `equiv` and the ECO goals: 70 cells added, none moved or removed) | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 074d34d `release_1_1`; fc9caf8 `release_1_2` |
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
