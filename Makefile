@@ -8,6 +8,15 @@ SHELL := bash
 BUILD := build
 THREADS := 4
 
+# Clock grade
+# The period and the tile's budgets come from the grade's file. The 850 MHz
+# grade is release 1.2; the 900 MHz grade's levels set CLOCK_GRADE itself.
+export CLOCK_GRADE ?= 850mhz
+GRADE_FILE = constraints/grade_$(CLOCK_GRADE).tcl
+GRADE_FILES = constraints/grade.tcl $(GRADE_FILE)
+CLOCK_PERIOD_PS = $(shell python3 scripts/grade.py $(GRADE_FILE) clk_period)
+CLOCK_PERIOD_NS = $(shell python3 -c 'print($(CLOCK_PERIOD_PS) / 1000)')
+
 # Lane tile sources and constraints
 TILE := sfu_tile
 TILE_RTL := rtl/sfu_pkg.sv rtl/lib/sfu_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
@@ -95,3 +104,34 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# 900 MHz grade
+# The grade is release 1.2's function laid out again at its own period: the
+# tile from the released RTL on the released core, and the top from ECO 1's
+# patched copy in the released outline, against the grade's tile views.
+GRADE := 900mhz
+GRADE_TILE_OUT := $(BUILD)/sfu_tile_$(GRADE)
+GRADE_TOP_OUT := $(BUILD)/cashel_sfu_$(GRADE)
+
+# Tile settings of the grade
+# The core is release 1.2's 278 rows of 862 sites, so that the tile's outline
+# and pins stay as released, and the floorplan stops beyond 65% of it.
+GRADE_TILE_ENV := TILE_HELD_CORE="278 862" TILE_UTILIZATION_STOP=0.65
+GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(GRADE_TILE_OUT) \
+  TILE_GRADE_ENV='$(GRADE_TILE_ENV)'
+
+# Top settings of the grade
+GRADE_TOP_ENV :=
+GRADE_TOP_MAKE = $(GRADE_TILE_MAKE) TOP_BUILD=$(GRADE_TOP_OUT) \
+  TOP_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_RTL))" TOP_TILE_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_TILE_RTL))" \
+  TOP_GRADE_ENV='$(GRADE_TOP_ENV)'
+
+.PHONY: grade-tile grade-tile-place grade-top grade-top-place
+grade-tile-place:
+	+@$(GRADE_TILE_MAKE) tile-place
+grade-tile:
+	+@$(GRADE_TILE_MAKE) tile-final tile-views
+grade-top-place: $(ECO1_DIR)/copy.done grade-tile
+	+@$(GRADE_TOP_MAKE) top-place
+grade-top: $(ECO1_DIR)/copy.done grade-tile
+	+@$(GRADE_TOP_MAKE) top-final

@@ -1,12 +1,13 @@
 # Cashel-SFU top, scan shift mode
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.tcl]
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
-set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup $clk_setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $clk_hold_uncertainty [all_clocks]
 
 # Hold scan shift on
 set_case_analysis 1 [get_ports scan_en]
@@ -72,13 +73,13 @@ set_output_delay {*}$config -min 0 $cfg_outputs
 # Bound the asynchronous resets
 # Both resets are asserted asynchronously and released through a synchronizer in their own domain, so only a
 # bound on the wire delay to the synchronizers is needed, the same as in the functional mode.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n rst_cfg_n}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
 
 # Bound the crossings between clk and clk_cfg
 # The two trees are not balanced to each other and no chain crosses between them, so the functional crossings
 # keep the bound of the functional mode and no hold check.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks clk_cfg]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk_cfg] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks clk_cfg]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk_cfg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]

@@ -10,14 +10,15 @@ if {$sdc_mode ni {func shift}} {
   error "sfu_tile.sdc: unknown mode $sdc_mode"
 }
 
-# Compute clock
+# Compute clock of the grade
+source [file join [file dirname [info script]] grade.tcl]
 if {$sdc_mode eq "func"} {
-  create_clock -name clk -period 1176 [get_ports clk]
+  create_clock -name clk -period $clk_period [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
 }
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $clk_hold_uncertainty [get_clocks clk]
 
 # Scan enable by mode
 # The shift mode holds scan_en high and the functional mode holds it low.
@@ -54,7 +55,8 @@ set outside [at_mean_arrival clk]
 # between the two levels. The period less the setup uncertainty leaves
 # 1141 ps to share between the levels. The placed top measured 389 ps to the
 # farthest tile's row_scale_y pin and 356 ps to its advance pin, inside the
-# 600 ps given below.
+# 600 ps given below. The figures here are those of the 850 MHz grade, and
+# the 900 MHz grade scales every budget by its own share of the period.
 
 # Row broadcast
 # row_max, row_offset, row_scale_y and row_scale_exp leave one top register
@@ -63,8 +65,8 @@ set outside [at_mean_arrival clk]
 # all. The tile captures these bits straight into registers, which takes a
 # pin buffer, up to 100 um of wire and the register setup, about 120 ps.
 # 600 ps outside leaves the top 345 ps of margin and the tile 420 ps.
-set_input_delay {*}$outside -max 600 [get_ports row_*]
-set_input_delay {*}$outside -min 20 [get_ports row_*]
+set_input_delay {*}$outside -max $tile_row_budget [get_ports row_*]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports row_*]
 
 # Stall enable
 # advance leaves one top register and reaches every clock gate enable in
@@ -74,14 +76,14 @@ set_input_delay {*}$outside -min 20 [get_ports row_*]
 # setup 40 ps, and a gate is clocked up to 60 ps ahead of the registers it
 # feeds, 250 ps in all. 600 ps outside leaves 315 ps to the top and 291 ps
 # to the tile.
-set_input_delay {*}$outside -max 600 [get_ports advance]
-set_input_delay {*}$outside -min 20 [get_ports advance]
+set_input_delay {*}$outside -max $tile_advance_budget [get_ports advance]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports advance]
 
 # Synchronized reset
 # rst_n comes from the compute reset synchronizer in the top and is used
 # synchronously, with the same reach as advance.
-set_input_delay {*}$outside -max 600 [get_ports rst_n]
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
+set_input_delay {*}$outside -max $tile_reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports rst_n]
 
 # Pass 1 and pass 2 lanes
 # p1_ and p2_ come from the last lane register of the spine, which stands
@@ -89,10 +91,10 @@ set_input_delay {*}$outside -min 20 [get_ports rst_n]
 # stores. The top needs 55 ps, up to 70 um with one buffer (50 ps) and 40 ps
 # of skew, 145 ps. 400 ps outside leaves the tile 741 ps, room for logic
 # ahead of its first lane register.
-set_input_delay {*}$outside -max 400 [get_ports p1_*]
-set_input_delay {*}$outside -min 20 [get_ports p1_*]
-set_input_delay {*}$outside -max 400 [get_ports p2_*]
-set_input_delay {*}$outside -min 20 [get_ports p2_*]
+set_input_delay {*}$outside -max $tile_lane_budget [get_ports p1_*]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports p1_*]
+set_input_delay {*}$outside -max $tile_lane_budget [get_ports p2_*]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports p2_*]
 
 # Coefficient load bus
 # coef_ leaves one register of the loader at the west end and runs along the
@@ -101,8 +103,8 @@ set_input_delay {*}$outside -min 20 [get_ports p2_*]
 # and 40 ps of skew, 275 ps. Inside, the index decode and the write enable
 # of 48 flops a segment take about 250 ps. 600 ps outside leaves 325 ps to
 # the top and 291 ps to the tile.
-set_input_delay {*}$outside -max 600 [get_ports coef_*]
-set_input_delay {*}$outside -min 20 [get_ports coef_*]
+set_input_delay {*}$outside -max $tile_coef_budget [get_ports coef_*]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports coef_*]
 
 # Partial results to the reduction
 # The first reduction level stands in the spine between tiles 2k and 2k+1,
@@ -110,13 +112,13 @@ set_input_delay {*}$outside -min 20 [get_ports coef_*]
 # (55 ps, a pin buffer and up to 100 um of wire, about 150 ps), so 600 ps
 # outside leaves it 391 ps of margin, and the top its wire (50 ps), skew
 # (40 ps) and 510 ps for the first node.
-set_output_delay {*}$outside -max 600 [get_ports part_*]
+set_output_delay {*}$outside -max $tile_part_budget [get_ports part_*]
 set_output_delay {*}$outside -min 0 [get_ports part_*]
 
 # Result lane to the collector
 # y_ goes to the collector's lane register in the spine beside the tile, as
 # the part_ outputs do.
-set_output_delay {*}$outside -max 600 [get_ports y_*]
+set_output_delay {*}$outside -max $tile_result_budget [get_ports y_*]
 set_output_delay {*}$outside -min 0 [get_ports y_*]
 
 # Scan ports
@@ -128,8 +130,8 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in*}]
   set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 } else {
-  set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
-  set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+  set_input_delay {*}$outside -max $tile_lane_budget [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max $tile_part_budget [get_ports scan_out*]
 }
-set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min $tile_earliest_input [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -6,8 +6,10 @@ import fnmatch
 import re
 import sys
 
+from grade import TILE_BUDGETS, figure, read_grade, tile_budgets
+
 # Ports whose budgets the top's layout must keep
-BUDGETED = ("row_*", "advance", "rst_n", "p1_*", "p2_*", "coef_*")
+BUDGETED = tuple(TILE_BUDGETS)
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
@@ -17,24 +19,10 @@ def fail(message):
     sys.exit(1)
 
 
-def read_budgets(sdc_text):
-    """Give {pattern: (max, min)} from the functional input delays of the tile's constraints."""
-    budgets = {}
-    for kind, value, ports in re.findall(
-            r"^\s*set_input_delay\s+\{\*\}\$outside\s+-(max|min)\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]}]+)\}?\]",
-            sdc_text, re.M):
-        for pattern in ports.split():
-            budgets.setdefault(pattern, {})[kind] = float(value)
-    return budgets
-
-
-def read_clock(sdc_text):
-    period = re.search(r"create_clock -name clk -period ([0-9.]+)", sdc_text)
-    setup = re.search(r"set_clock_uncertainty -setup ([0-9.]+)", sdc_text)
-    hold = re.search(r"set_clock_uncertainty -hold ([0-9.]+)", sdc_text)
-    if not (period and setup and hold):
-        fail("the tile constraints give no clk period or uncertainty")
-    return float(period.group(1)), float(setup.group(1)), float(hold.group(1))
+def read_clock(path):
+    """Give the grade's clk period and its setup and hold uncertainty."""
+    figures = read_grade(path)
+    return tuple(figure(figures, name, path) for name in ("clk_period", "clk_setup_uncertainty", "clk_hold_uncertainty"))
 
 
 def group_end(text, start):
@@ -75,21 +63,19 @@ def tighten(group, floor):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--view", required=True, help="the tile's timing view of one corner")
-    parser.add_argument("--sdc", required=True, help="the tile's constraints")
+    parser.add_argument("--grade", required=True, help="the clock grade's file of period and budgets")
     parser.add_argument("--setup-margin", type=float, default=0.0,
                         help="ps taken off every budget's latest arrival")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
-    with open(arguments.sdc) as handle:
-        sdc_text = handle.read()
     with open(arguments.view) as handle:
         text = handle.read()
-    period, setup_uncertainty, hold_uncertainty = read_clock(sdc_text)
-    budgets = read_budgets(sdc_text)
-    for pattern in BUDGETED:
-        if set(budgets.get(pattern, {})) != {"max", "min"}:
-            fail(f"the tile constraints give no -max and -min input delay for {pattern}")
+    try:
+        period, setup_uncertainty, hold_uncertainty = read_clock(arguments.grade)
+        budgets = tile_budgets(arguments.grade)
+    except (OSError, ValueError) as error:
+        fail(str(error))
     inside = clock_inside(text)
     print(f"budget_view: {arguments.view}: period {period}, uncertainty {setup_uncertainty}/{hold_uncertainty}, "
           f"insertion delay {inside:.1f} ps")

@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+from grade import tile_budgets
+
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 
@@ -89,23 +91,13 @@ def report_slack(lines):
     return None
 
 
-# Give the tile's input delays by port pattern, in ps
+# Give the tile's input budgets by port pattern, in ps, from the clock grade's file
 def read_budgets(path, patterns):
-    found = {pattern: {} for pattern in patterns}
-    with open(path) as sdc:
-        for number, line in enumerate(sdc, 1):
-            match = re.match(r"\s*set_input_delay\s.*-(max|min)\s+(\S+)\s+\[get_ports\s+\{?([^\]}]+)\}?\]", line)
-            if not match or match.group(3).strip() not in found:
-                continue
-            limit, value, pattern = match.group(1), match.group(2), match.group(3).strip()
-            if limit in found[pattern]:
-                raise ValueError(f"{path}:{number}: second -{limit} input delay on {pattern}")
-            found[pattern][limit] = float(value)
-    for pattern, limits in found.items():
-        for limit in ("max", "min"):
-            if limit not in limits:
-                raise ValueError(f"{path}: no -{limit} input delay on {pattern}")
-    return found
+    budgets = tile_budgets(path)
+    missing = [pattern for pattern in patterns if pattern not in budgets]
+    if missing:
+        raise ValueError(f"{path}: no budget for {', '.join(missing)}")
+    return {pattern: budgets[pattern] for pattern in patterns}
 
 
 # Give the start, the crossing into the tile, the end and the slack of a path report
@@ -131,14 +123,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--skew-limit", type=float, required=True)
-    parser.add_argument("--tile-sdc", required=True)
+    parser.add_argument("--grade", required=True, help="the clock grade's file of period and budgets")
     arguments = parser.parse_args()
 
     # Read the tile's input budgets
     errors = []
     budgets = {}
     try:
-        budgets = read_budgets(arguments.tile_sdc, [pattern for _, _, pattern, _ in CLASSES])
+        budgets = read_budgets(arguments.grade, [pattern for _, _, pattern, _ in CLASSES])
     except (OSError, ValueError) as error:
         errors.append(str(error))
 

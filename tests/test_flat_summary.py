@@ -10,13 +10,17 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TILES = [f"u_tile{index}" for index in range(8)]
 CLASSES = {"row": TILES, "advance": TILES + ["top"]}
 
-TILE_SDC = """\
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 [get_ports row_*]
-set_input_delay {*}$outside -min 20 [get_ports row_*]
-set_input_delay {*}$outside -max 600 [get_ports advance]
-set_input_delay {*}$outside -min 20 [get_ports advance]
-set_input_delay {*}$outside -max 400 [get_ports p1_*]
+GRADE = """\
+# Test grade
+set clk_period 1176
+set clk_setup_uncertainty 35
+set clk_hold_uncertainty 8
+set tile_row_budget 600
+set tile_advance_budget 600
+set tile_reset_budget 600
+set tile_coef_budget 600
+set tile_lane_budget 400
+set tile_earliest_input 20
 """
 
 REPORT = """\
@@ -80,13 +84,13 @@ def write_run(folder):
                 summary.writelines(f"{key} {value}\n" for key, value in figures.items())
             with open(os.path.join(folder, f"{corner}_{mode}.paths"), "w") as paths:
                 paths.write("".join(reports))
-    with open(os.path.join(folder, "sfu_tile.sdc"), "w") as sdc:
-        sdc.write(TILE_SDC)
+    with open(os.path.join(folder, "grade.tcl"), "w") as grade:
+        grade.write(GRADE)
 
 
 def summarize(folder):
     command = [sys.executable, os.path.join(ROOT, "scripts", "flat_summary.py"), "--folder", str(folder),
-               "--skew-limit", "100", "--tile-sdc", os.path.join(folder, "sfu_tile.sdc")]
+               "--skew-limit", "100", "--grade", os.path.join(folder, "grade.tcl")]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
     print(result.stdout)
     return result
@@ -137,7 +141,8 @@ def test_passes_and_prints_each_tile(run):
     ("SS_func.paths", "== path row hold u_tile4", "== path row hold u_tile9\n", "no row hold report for u_tile4"),
     ("FF_func.paths", "                             150.0   slack", "\n", "has no slack"),
     ("FF_func.summary", "row_u_tile0_setup_slack", "row_u_tile0_setup_slack 140.0\n", "the summary 140.0 ps"),
-    ("sfu_tile.sdc", "set_input_delay {*}$outside -min 20 [get_ports advance]", None, "no -min input delay on advance"),
+    ("grade.tcl", "set tile_earliest_input 20", None, "the grade gives no tile_earliest_input"),
+    ("grade.tcl", "set tile_row_budget 600", "set tile_row_budget [expr 600]\n", "not a 'set NAME NUMBER' line"),
 ])
 def test_fails_on_an_unreadable_input(run, file, start, replacement, message):
     edit(os.path.join(run, file), start, replacement)
@@ -147,7 +152,7 @@ def test_fails_on_an_unreadable_input(run, file, start, replacement, message):
     assert "flat-timing: FAIL, the reports could not be read" in result.stdout
 
 
-@pytest.mark.parametrize("file", ["FF_shift.paths", "SS_func.summary", "sfu_tile.sdc"])
+@pytest.mark.parametrize("file", ["FF_shift.paths", "SS_func.summary", "grade.tcl"])
 def test_fails_on_a_missing_file(run, file):
     os.remove(os.path.join(run, file))
     result = summarize(run)

@@ -72,13 +72,11 @@ proc recover_leakage {keep} {
         if {[catch {get_full_name [get_property $pin instance]} name] || ![dict exists $swapped $name]} {
           continue
         }
-        if {1} {
-          lassign [dict get $swapped $name] inst master
-          $inst swapMaster $master
-          dict unset swapped $name
-          incr restored
-          incr found
-        }
+        lassign [dict get $swapped $name] inst master
+        $inst swapMaster $master
+        dict unset swapped $name
+        incr restored
+        incr found
       }
     }
     if {$found == 0} {

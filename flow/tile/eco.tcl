@@ -27,8 +27,13 @@ global_route -start_incremental
 
 # Give spare setup slack back as LVT cells
 # Cells whose paths keep 20 ps of setup slack at SS after the swap take
-# their LVT twins, which leak a fraction of what SLVT cells do.
-recover_leakage 20
+# their LVT twins, which leak a fraction of what SLVT cells do. A grade may
+# keep more slack.
+set recovery_margin 20
+if {[info exists ::env(TILE_RECOVERY_MARGIN)]} {
+  set recovery_margin $::env(TILE_RECOVERY_MARGIN)
+}
+recover_leakage $recovery_margin
 
 # Repair hold on the extracted wires
 # The scan enable is left free, as at the clock tree, and the margin is

@@ -37,6 +37,20 @@ set site_width 0.054
 set core_area [expr {$area / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# Hold a released core where the grade asks for it
+# A faster grade must drop into the same slot of the top, so it keeps the
+# released rows and sites, and stops when its cells outgrow them.
+if {[info exists ::env(TILE_HELD_CORE)]} {
+  puts "floorplan: $rows rows of $sites sites by the netlist at 60%"
+  lassign $::env(TILE_HELD_CORE) rows sites
+  set held [expr {$area / ($rows * $row_height * $sites * $site_width)}]
+  puts [format "floorplan: core held at %d rows of %d sites, %.1f%% utilization" $rows $sites [expr {100 * $held}]]
+  if {$held > $::env(TILE_UTILIZATION_STOP)} {
+    error [format "floorplan: the cells fill %.1f%% of the held core, over the %.0f%% allowed" \
+      [expr {100 * $held}] [expr {100 * $::env(TILE_UTILIZATION_STOP)}]]
+  }
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cell area %.1f um2 after the scan swap, core %.3f x %.3f um (%d rows of %d sites)" \

@@ -123,7 +123,9 @@ set lines [split [read $source_handle] \n]
 close $source_handle
 set view_sdc $views/${design}_$view.sdc
 set copy_handle [open $view_sdc w]
-puts $copy_handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] \n]
+# The copy stands in another folder, so it finds the grade's file beside the original.
+set kept [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] \n]
+puts $copy_handle [string map [list {[info script]} "{[file normalize $::env(SDC_FILE)]}"] $kept]
 close $copy_handle
 
 # Time the extracted wires and write the view
