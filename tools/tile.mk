@@ -49,7 +49,7 @@ $(TILE_SYNTH)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TILE_SYNTH)/synth.sum: $(TILE_SYNTH)/files.f FORCE
-	$(call content_sum,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl $<,$(GATESYN_VERSION))
+	$(call content_sum,$(TILE_RTL) $(TILE_SDC) $(GRADE_FILES) tools/synth.tcl $<,$(GATESYN_VERSION))
 
 # The reference without scan_out, for the placed netlist, is written from
 # the same sources right after synthesis.
@@ -76,11 +76,11 @@ TILE_ROUTER_ARGS := CTS_ARGS="-max_skew 20 -no_gate_clones" HOLD_REPAIR_ARGS="-h
 # $(1): stage, $(2): its input
 define tile_stage
 $(TILE_OUT)/$(1).sum: $(2) FORCE
-	$$(call content_sum,flow/tile/$(1).tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $(2),$$(LAYPNR_VERSION) $$(TILE_ROUTER_ARGS))
+	$$(call content_sum,flow/tile/$(1).tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $(GRADE_FILES) $(2),$$(LAYPNR_VERSION) $$(TILE_ROUTER_ARGS) $$(TILE_GRADE_ENV))
 
 $(TILE_OUT)/$(1).odb: $(TILE_OUT)/$(1).sum
 	$$(call logged,$(TILE_OUT)/logs/$(1).log,FLOW_DESIGN=$(TILE) FLOW_OUT=$(TILE_OUT) FLOW_SDC=$(TILE_SDC) \
-	  FLOW_NETLIST=$(TILE_NETLIST) SDC_MODE=func $(TILE_ROUTER_ARGS) laypnr -threads $(THREADS) -exit flow/tile/$(1).tcl)
+	  FLOW_NETLIST=$(TILE_NETLIST) SDC_MODE=func $(TILE_ROUTER_ARGS) $(TILE_GRADE_ENV) laypnr -threads $(THREADS) -exit flow/tile/$(1).tcl)
 	@test -s $$@
 
 .PHONY: tile-$(subst _,-,$(1))
@@ -126,7 +126,7 @@ TILE_VIEWS_OUT := $(TILE_OUT)/views
 TILE_VIEW_FILES := $(TILE_VIEWS_OUT)/$(TILE).lef $(foreach corner,slow typical fast,$(TILE_VIEWS_OUT)/$(TILE)_$(corner).lib)
 
 $(TILE_VIEWS_OUT)/views.sum: $(TILE_OUT)/final.odb FORCE
-	$(call content_sum,flow/tile/abstract.tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $<,$(LAYPNR_VERSION))
+	$(call content_sum,flow/tile/abstract.tcl $(TILE_FLOW_SHARED) $(TILE_SDC) $(GRADE_FILES) $<,$(LAYPNR_VERSION))
 
 $(TILE_VIEWS_OUT)/$(TILE).lef: $(TILE_VIEWS_OUT)/views.sum
 	$(call logged,$(TILE_OUT)/logs/view_lef.log,FLOW_DESIGN=$(TILE) FLOW_OUT=$(TILE_OUT) FLOW_SDC=$(TILE_SDC) \

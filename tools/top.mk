@@ -10,7 +10,7 @@ ASAP7_LIB ?= $(ASAP7)/lib/NLDM
 # Sources and the tile's views
 TOP_RTL ?= rtl/sfu_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/cashel_sfu.sv,$(wildcard rtl/top/*.sv)) rtl/cashel_sfu.sv
 TOP_TILE_RTL ?= $(wildcard rtl/tile/*.sv)
-TILE_VIEWS ?= $(or $(BUILD),build)/sfu_tile/views
+TILE_VIEWS ?= $(TILE_OUT)/views
 TILE_LEF ?= $(TILE_VIEWS)/sfu_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
 
@@ -19,9 +19,9 @@ TILE_LIB ?= $(TILE_VIEWS)/sfu_tile_slow.lib
 # extracted wires, which added 32 ps to the far tile's row pins on the 1.0 layout.
 TOP_BUDGET = $(TOP_BUILD)/budget
 TOP_BUDGET_VIEWS = $(TOP_BUDGET)/sfu_tile_slow.lib $(TOP_BUDGET)/sfu_tile_fast.lib
-$(TOP_BUDGET)/sfu_tile_%.lib: $(TILE_VIEWS)/sfu_tile_%.lib constraints/sfu_tile.sdc scripts/budget_view.py
+$(TOP_BUDGET)/sfu_tile_%.lib: $(TILE_VIEWS)/sfu_tile_%.lib $(GRADE_FILES) scripts/budget_view.py scripts/grade.py
 	@mkdir -p $(TOP_BUDGET)
-	python3 scripts/budget_view.py --view $< --sdc constraints/sfu_tile.sdc --setup-margin 30 --output $@
+	python3 scripts/budget_view.py --view $< --grade $(GRADE_FILE) --setup-margin 30 --output $@
 
 # Slow corner libraries: LVT is the base, SLVT is allowed, RVT gives only the ports' driver
 TOP_VT_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -61,7 +61,8 @@ TOP_LAYOUT_ENV = \
 	HOLD_REPAIR_ARGS="-hold_missed_only" \
 	STEP_SETTINGS=tools/settings \
 	RESULTS_DIR=$(TOP_BUILD) \
-	REPORTS_DIR=$(TOP_BUILD)/reports
+	REPORTS_DIR=$(TOP_BUILD)/reports \
+	$(TOP_GRADE_ENV)
 TOP_LAYPNR = laypnr -threads $(TOP_THREADS) -no_splash -exit
 
 .PHONY: top-row-trace top-synth top-floorplan top-scan-swap top-place top-scan-stitch top-cts top-route top-eco top-final top-groute top-pictures top-flow
@@ -76,7 +77,7 @@ top-flow: top-groute top-pictures
 TOP_SYNTH = $(TOP_BUILD)/synth
 TOP_NETLIST = $(TOP_BUILD)/synth.v
 top-synth: $(TOP_NETLIST)
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN).func.sdc tools/synth.tcl tools/top.mk
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_TILE_RTL) $(TILE_LIB) constraints/$(TOP_DESIGN).func.sdc $(GRADE_FILES) tools/synth.tcl tools/top.mk
 	@mkdir -p $(TOP_SYNTH) $(TOP_BUILD)/reports
 	@printf '%s\n' $(TOP_RTL) $(TOP_TILE_RTL) > $(TOP_SYNTH)/files.f
 	@echo "top-synth: synthesizing $(TOP_DESIGN) with sfu_tile as a black box, log in $(TOP_SYNTH)/synth.log"
@@ -144,14 +145,14 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl
 		-log $(TOP_BUILD)/reports/final.log flow/top/final.tcl
 
 # Layout stream with the tile's layout; the SRAMs have none in the platform and stay empty cells
-$(TOP_BUILD)/$(TOP_DESIGN).gds: $(TOP_BUILD)/final.odb $(or $(BUILD),build)/sfu_tile/sfu_tile.gds flow/common/stream.py
+$(TOP_BUILD)/$(TOP_DESIGN).gds: $(TOP_BUILD)/final.odb $(TILE_OUT)/sfu_tile.gds flow/common/stream.py
 	@echo "top-final: streaming the layout, log in $(TOP_BUILD)/reports/stream.log"
 	$(or $(PYTHON_EXE),python3) flow/common/stream.py --def $(TOP_BUILD)/$(TOP_DESIGN).def --top $(TOP_DESIGN) \
 		--technology $(ASAP7)/KLayout/asap7.lyt \
 		--lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 			$(TOP_SRAM_LEFS) $(abspath $(TILE_LEF)) \
 		--gds $(foreach vt,L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--block $(or $(BUILD),build)/sfu_tile/sfu_tile.gds --black-box fakeram_256x128 fakeram7_128x64 \
+		--block $(TILE_OUT)/sfu_tile.gds --black-box fakeram_256x128 fakeram7_128x64 \
 		--output $@ > $(TOP_BUILD)/reports/stream.log 2>&1 || { tail -20 $(TOP_BUILD)/reports/stream.log; rm -f $@; exit 1; }
 	@cat $(TOP_BUILD)/reports/stream.log
 
@@ -178,9 +179,9 @@ top-pictures: $(TOP_BUILD)/place.odb
 PICTURE_LEFS = TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	SC_LEF="$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 .PHONY: pictures
-pictures: $(TOP_BUILD)/final.odb $(or $(BUILD),build)/sfu_tile/final.odb
+pictures: $(TOP_BUILD)/final.odb $(TILE_OUT)/final.odb
 	@mkdir -p $(TOP_BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen $(PICTURE_LEFS) ADDITIONAL_LEFS= RESULTS_DIR=$(or $(BUILD),build)/sfu_tile STAGE=sfu_tile \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_LEFS) ADDITIONAL_LEFS= RESULTS_DIR=$(TILE_OUT) STAGE=sfu_tile \
 		PICTURE=$(TOP_BUILD)/pictures/sfu_tile_route.png PICTURE_RESOLUTION=0.15 \
 		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/reports/picture_tile.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/reports/picture_tile.log; exit 1; }
