@@ -121,7 +121,10 @@ GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(G
   TILE_GRADE_ENV='$(GRADE_TILE_ENV)'
 
 # Top settings of the grade
-GRADE_TOP_ENV :=
+# Placement legalizes the global placement ahead of repair. At 1.111 ns the
+# cells that the global placer left over the tiles lost 31 ps of setup when
+# legalization moved them after repair, and none once repair saw legal places.
+GRADE_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1
 GRADE_TOP_MAKE = $(GRADE_TILE_MAKE) TOP_BUILD=$(GRADE_TOP_OUT) \
   TOP_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_RTL))" TOP_TILE_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_TILE_RTL))" \
   TOP_GRADE_ENV='$(GRADE_TOP_ENV)'
@@ -135,3 +138,11 @@ grade-top-place: $(ECO1_DIR)/copy.done grade-tile
 	+@$(GRADE_TOP_MAKE) top-place
 grade-top: $(ECO1_DIR)/copy.done grade-tile
 	+@$(GRADE_TOP_MAKE) top-final
+.PHONY: grade-top-legalize-trace
+grade-top-legalize-trace: $(ECO1_DIR)/copy.done
+	+@$(GRADE_TOP_MAKE) top-legalize-trace
+
+# Any goal of the flow in the grade's folders, for example GOALS=top-cts
+.PHONY: grade-run
+grade-run: $(ECO1_DIR)/copy.done
+	+@$(GRADE_TOP_MAKE) $(GOALS)

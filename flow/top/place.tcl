@@ -73,6 +73,15 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Legalize ahead of repair where the grade asks for it
+# The global placer leaves some hundreds of cells over the tiles and SRAMs, and repair sized and buffered them where
+# they stood. Legalization then moved them 20 um on average into the spine or the strips, and the paths through them
+# lost what repair had won. From legal places repair sees the wires that the layout will have.
+if {[info exists ::env(TOP_LEGALIZE_BEFORE_REPAIR)]} {
+    detailed_placement
+    puts "place: legalized ahead of repair"
+}
+
 # Report timing by placement wire estimates, before and after buffering the long wires
 estimate_parasitics -placement
 puts "place: before repair_design"
