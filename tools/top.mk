@@ -111,6 +111,16 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan_swap.odb flow/top/place.tcl tools/sett
 	@echo "top-place: global placement"
 	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/place.log flow/top/place.tcl
 
+# Placement again with a probe around legalization, into its own folder
+.PHONY: top-legalize-trace
+TRACE_NAME ?= legalize_trace
+top-legalize-trace: $(TOP_BUILD)/scan_swap.odb
+	@mkdir -p $(TOP_BUILD)/$(TRACE_NAME)
+	@echo "top-legalize-trace: placing again with the probe, log in $(TOP_BUILD)/$(TRACE_NAME)/trace.log"
+	$(TOP_LAYOUT_ENV) INPUT_DB=$< TRACE_DIR=$(TOP_BUILD)/$(TRACE_NAME) $(TOP_LAYPNR) \
+		-log $(TOP_BUILD)/$(TRACE_NAME)/trace.log flow/top/legalize_trace.tcl > /dev/null
+	@grep -E '^(trace|place):' $(TOP_BUILD)/$(TRACE_NAME)/trace.log
+
 # Scan chains stitched by place
 top-scan-stitch: $(TOP_BUILD)/scan_stitch.odb
 $(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/place.odb flow/top/scan_stitch.tcl
