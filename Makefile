@@ -36,6 +36,7 @@ include tools/handoff.mk
 include tools/hold.mk
 include tools/eco1_layout.mk
 include tools/eco.mk
+include tools/grade.mk
 
 .PHONY: help
 help:
@@ -74,6 +75,13 @@ help:
 	@echo "make eco1-flat-timing  time the ECO level and its tiles flat at both corners"
 	@echo "make eco1-hold-trace  trace every hold cell of the ECO level to its path"
 	@echo "make eco1-handoff     write release 1.2's views, the tile's and the ECO level's, to build/handoff/cashel_sfu_eco1"
+	@echo "make grade-tile       lay out the 900 MHz grade's tile on release 1.2's core and write its views"
+	@echo "make grade-top        lay out the 900 MHz grade's top from ECO 1's copy against the grade's tile views"
+	@echo "make grade-run GOALS=...  run any flow goal in the 900 MHz grade's folders"
+	@echo "make grade-top-legalize-trace  place the grade's top again with the legalization probe"
+	@echo "make grade-bench      run the copy's bench at the grade's period (also -4state, -credits, -reset-random)"
+	@echo "make grade-flat-timing, grade-scan, grade-reset-check, grade-floorplan, grade-slvt, grade-handoff,"
+	@echo "     grade-hold-trace, grade-power  the own checks and views of the 900 MHz grade"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
@@ -124,7 +132,9 @@ GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(G
 # Placement legalizes the global placement ahead of repair. At 1.111 ns the
 # cells that the global placer left over the tiles lost 31 ps of setup when
 # legalization moved them after repair, and none once repair saw legal places.
-GRADE_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1
+# The repair on extracted routes also mends the slew and load of the hold
+# cells that it adds.
+GRADE_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1 TOP_ECO_REPAIR_DESIGN=1
 GRADE_TOP_MAKE = $(GRADE_TILE_MAKE) TOP_BUILD=$(GRADE_TOP_OUT) \
   TOP_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_RTL))" TOP_TILE_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_TILE_RTL))" \
   TOP_GRADE_ENV='$(GRADE_TOP_ENV)'

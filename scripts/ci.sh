@@ -193,9 +193,26 @@ eco1_model() {
   return $status
 }
 
+# Synthesize the 900 MHz grade's tile and hold its netlist to the grade's constraints
+grade_tile_early() {
+  make grade-tile-synth || return 1
+  signoff_step build/ci/grade_tile_early.log signoff/sfu_tile_900mhz.toml --early "$GRADE_TILE_OUT"/synth/sfu_tile.v \
+    --out build/signoff/ci_grade_tile_early
+}
+
+# Synthesize the grade's top from the copy against the grade's tile views
+# The views come from the routed tile, so this step lays the grade's tile out first.
+grade_top_early() {
+  make grade-top-synth || return 1
+  signoff_step build/ci/grade_top_early.log signoff/cashel_sfu_900mhz.toml --early "$GRADE_TOP_OUT"/synth.v \
+    --out build/signoff/ci_grade_top_early
+}
+
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
 ECO1_DIR=$(make_var ECO1_DIR)
+GRADE_TILE_OUT=$(make_var GRADE_TILE_OUT)
+GRADE_TOP_OUT=$(make_var GRADE_TOP_OUT)
 step model model_tests
 step cases cases_current
 step own_checks own_check_tests
@@ -215,6 +232,8 @@ step eco1_copy eco1_copy
 step eco1_model eco1_model
 step eco1_bench eco1_bench
 step eco1_early eco1_early
+step grade_tile_early grade_tile_early
+step grade_top_early grade_top_early
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"

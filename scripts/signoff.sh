@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
-JOBS=${JOBS:-6}
+JOBS=${JOBS:-3}
 source scripts/signoff_steps.sh
 
 make_var() {
@@ -26,6 +26,26 @@ signoff_pass() {
   grep -qE "^SIGNOFF (PASS|OPEN)" "build/signoff/$name.log"
 }
 
+# Run the sign-off of every level side by side, JOBS threads each
+# A run takes 15 to 40 minutes, and most of a top's run is the rule check on one thread, so five runs in a row
+# took most of the time. Each run writes its own folder and log, and the steps below wait for them one by one.
+signoff_start() {
+  local name=$1
+  mkdir -p build/signoff
+  rm -f "build/signoff/$name.status"
+  echo "signoff: started the sign-off of $name, log in build/signoff/$name.log"
+  ( signoff_pass "$name" > "build/signoff/$name.out" 2>&1; echo $? > "build/signoff/$name.status" ) &
+}
+
+signoff_wait() {
+  local name=$1
+  while [[ ! -e build/signoff/$name.status ]]; do
+    sleep 20
+  done
+  cat "build/signoff/$name.out"
+  return "$(cat "build/signoff/$name.status")"
+}
+
 build_levels() {
   make tile-final tile-views top-final
 }
@@ -33,6 +53,11 @@ build_levels() {
 # Apply ECO 1 to a copy of the sources, synthesize the copy and lay the ECO out on the routed top
 build_eco1() {
   make eco1-copy eco1-synth eco1-final
+}
+
+# Lay out the 900 MHz grade's tile, then its top from the copy
+build_grade() {
+  make grade-tile grade-top
 }
 
 floorplan_checks() {
@@ -85,23 +110,39 @@ ECO1_DIR=$(make_var ECO1_DIR)
 ECO1_LAYOUT=$(make_var ECO1_LAYOUT)
 step build build_levels
 step eco1_build build_eco1
-step tile signoff_pass sfu_tile
-step top signoff_pass cashel_sfu
-step eco1 signoff_pass cashel_sfu_eco1
+step grade_build build_grade
+# The tiles start first, because each top's levels check reads its tile's report at the end of its run. The own
+# steps read only the layouts and run meanwhile, and the power split waits for the runs.
+for level in sfu_tile sfu_tile_900mhz cashel_sfu cashel_sfu_eco1 cashel_sfu_900mhz; do
+  signoff_start $level
+done
 step flat_timing make flat-timing
 step eco1_flat_timing make eco1-flat-timing
+step grade_flat_timing make grade-flat-timing
 step scan make tile-scan top-scan
 step eco1_scan make eco1-scan
+step grade_scan make grade-scan
 step reset_check make reset-check
 step eco1_reset_check make eco1-reset-check
+step grade_reset_check make grade-reset-check
 step floorplan floorplan_checks
 step eco1_floorplan eco1_floorplan
+step grade_floorplan make grade-floorplan
 step slvt slvt_checks
 step eco1_slvt python3 scripts/check_slvt.py --name cashel_sfu_eco1 "$ECO1_LAYOUT"/cashel_sfu_eco1.v
+step grade_slvt make grade-slvt
 step handoff make handoff
 step eco1_handoff make eco1-handoff
+step grade_handoff make grade-handoff
 step hold_trace make hold-trace
 step eco1_hold_trace make eco1-hold-trace
+step grade_hold_trace make grade-hold-trace
+step tile signoff_wait sfu_tile
+step grade_tile signoff_wait sfu_tile_900mhz
+step top signoff_wait cashel_sfu
+step eco1 signoff_wait cashel_sfu_eco1
+step grade_top signoff_wait cashel_sfu_900mhz
 step power power_split
 step eco1_power eco1_power
+step grade_power make grade-power
 step_summary

@@ -58,6 +58,17 @@ puts "eco: [llength $compute_inputs] inputs and [llength $compute_outputs] outpu
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 7 {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# Repair the slew and load of the new hold cells where the grade asks for it
+# In the 900 MHz grade's first layout a hold cell beside the north scan ports drove the wire to a south tile's
+# scan input, 28.8 fF and 540 ps of slew, over both limits. Repair buffers such nets, and a second hold pass
+# mends any end that the stronger drive made early again.
+if {[info exists ::env(TOP_ECO_REPAIR_DESIGN)]} {
+    repair_design
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 7 {*}$::env(HOLD_REPAIR_ARGS)
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
