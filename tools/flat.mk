@@ -6,7 +6,7 @@ FLAT_TOP ?= $(BUILD)/cashel_sfu
 FLAT_TILE ?= $(BUILD)/sfu_tile
 FLAT_TILE_SDC ?= constraints/sfu_tile.sdc
 FLAT_INPUTS = $(FLAT_TOP)/cashel_sfu.v $(FLAT_TOP)/cashel_sfu.spef $(FLAT_TILE)/sfu_tile.v $(FLAT_TILE)/sfu_tile.spef \
-  constraints/cashel_sfu.func.sdc constraints/cashel_sfu.shift.sdc $(FLAT_TILE_SDC)
+  constraints/cashel_sfu.func.sdc constraints/cashel_sfu.shift.sdc $(FLAT_TILE_SDC) $(GRADE_FILES)
 
 # Limits: driven nets without parasitics, and the spread of clk insertion delays in ps
 FLAT_UNANNOTATED_LIMIT := 10
@@ -61,7 +61,7 @@ flat-timing:
 	@sed 1d $(FLAT_OUT)/inputs.txt | cmp -s - <(sed 1d $(FLAT_OUT)/inputs_after.txt) \
 	  || { echo "flat-timing: FAIL, the inputs changed during the run"; diff $(FLAT_OUT)/inputs.txt $(FLAT_OUT)/inputs_after.txt; exit 1; }
 	@{ cat $(FLAT_OUT)/inputs.txt; python3 scripts/flat_summary.py --folder $(FLAT_OUT) --skew-limit $(FLAT_SKEW_LIMIT) \
-	  --tile-sdc $(FLAT_TILE_SDC); } \
+	  --grade $(GRADE_FILE); } \
 	  | tee $(FLAT_OUT)/summary.txt
 
 # Same run with one tile copy left without its SPEF

@@ -5,22 +5,29 @@ RESET_SOURCES = rtl/sfu_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/
   $(sort $(wildcard sim/models/*.sv))
 RESET_SIM = timeout 600 poppy sim --top reset_check_tb --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
+# Reset bench and the clk period that it must run at
+# A grade whose period differs from the bench's gives RESET_BENCH a copy with its own period.
+RESET_BENCH ?= tb/reset_check_tb.sv
+RESET_PERIOD_NS = $(shell printf '%.3f' $(CLOCK_PERIOD_NS))
+
 .PHONY: reset-check reset-check-break
 
 # Run the RTL top from an unknown start through both resets
 # $(1): folder, $(2): sources
 define reset_check
 	@mkdir -p $(1)
-	@printf '%s\n' $(2) tb/reset_check_tb.sv > $(1)/files.f
+	@printf '%s\n' $(2) $(RESET_BENCH) > $(1)/files.f
 	@echo "reset: simulating cashel_sfu in four states, log in $(1)/reset.log"
 	@{ $(RESET_SIM) -f $(1)/files.f 2>&1 && status=0 || status=$$?; echo "exit $$status"; } \
 	  | tee $(1)/reset.log | { grep --line-buffered -E '^(reset|ERROR|Error|exit)' || true; }
 endef
 
-reset-check: $(RESET_SOURCES) tb/reset_check_tb.sv
+reset-check: $(RESET_SOURCES) $(RESET_BENCH)
 	$(call reset_check,$(RESET_OUT),$(RESET_SOURCES))
 	@grep -qx 'reset: 8 passed, 0 failed' $(RESET_OUT)/reset.log && grep -qx 'exit 0' $(RESET_OUT)/reset.log \
 	  || { echo "reset-check: FAIL"; exit 1; }
+	@grep -q '^reset: both resets low .*, clk $(RESET_PERIOD_NS) ns,' $(RESET_OUT)/reset.log \
+	  || { echo "reset-check: FAIL, the bench did not run clk at the grade's $(RESET_PERIOD_NS) ns"; exit 1; }
 	@echo "reset-check: PASS"
 
 # Same run on a copy of the RTL whose input credit count has no reset

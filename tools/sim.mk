@@ -18,7 +18,7 @@ bench-build:
 # Run every run once
 bench: bench-build
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=1.176 > $(BENCH_OUT)/$$run.log 2>&1 || true; \
+	  $(BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OUT)/$$run.log | tail -1); \
 	  echo "bench: $$run $${verdict:-no verdict} $$(grep '^FIGURE' $(BENCH_OUT)/$$run.log | sed 's/FIGURE //' | tr '\n' ' ')"; \
 	  [[ "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
@@ -28,7 +28,7 @@ bench: bench-build
 bench-4state:
 	@mkdir -p $(BENCH_OUT)/poppy
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  status=0; poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=1.176 \
+	  status=0; poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) \
 	    > $(BENCH_OUT)/poppy/$$run.log 2>&1 || status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OUT)/poppy/$$run.log | tail -1); \
 	  echo "bench-4state: $$run $${verdict:-no verdict} (exit $$status)"; \
@@ -40,7 +40,7 @@ bench-credits: bench-build
 	@mkdir -p $(BENCH_OUT)/credits
 	@failed=0; for seed in $(BENCH_SEEDS); do \
 	  log=$(BENCH_OUT)/credits/seed$$seed.log; \
-	  $(BENCH_OUT)/obj/bench +test=acceptance +seed=$$seed +period_ns=1.176 > $$log 2>&1 || true; \
+	  $(BENCH_OUT)/obj/bench +test=acceptance +seed=$$seed +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "bench-credits: seed $$seed $${verdict:-no verdict}"; \
 	  grep -E '^FIGURE|^latency histogram|^first word out' $$log | sed "s/^/bench-credits: seed $$seed /"; \
@@ -60,7 +60,7 @@ bench-reset-random:
 	  start=$$(date +%s%N); status=0; \
 	  timeout 600 poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed $$seed --threads $(THREADS) \
 	    --two-state=random:$$seed --two-state-module cashel_sfu '-DREDRAW_STATE=$$poppy_redraw' \
-	    +test=reset_random +seed=$$seed +period_ns=1.176 > $$log 2>&1 || status=$$?; \
+	    +test=reset_random +seed=$$seed +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - start) / 1e9 }'); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
 	  cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); \
