@@ -18,7 +18,7 @@ bench-build:
 # Run every run once
 bench: bench-build
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1 || true; \
+	  $(BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$$([[ $$run == reset_transfers ]] && echo $(BENCH_SWEEP_PERIOD_NS) || echo $(CLOCK_PERIOD_NS)) > $(BENCH_OUT)/$$run.log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OUT)/$$run.log | tail -1); \
 	  echo "bench: $$run $${verdict:-no verdict} $$(grep '^FIGURE' $(BENCH_OUT)/$$run.log | sed 's/FIGURE //' | tr '\n' ' ')"; \
 	  [[ "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
@@ -28,7 +28,7 @@ bench: bench-build
 bench-4state:
 	@mkdir -p $(BENCH_OUT)/poppy
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  status=0; poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) \
+	  status=0; poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$$([[ $$run == reset_transfers ]] && echo $(BENCH_SWEEP_PERIOD_NS) || echo $(CLOCK_PERIOD_NS)) \
 	    > $(BENCH_OUT)/poppy/$$run.log 2>&1 || status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OUT)/poppy/$$run.log | tail -1); \
 	  echo "bench-4state: $$run $${verdict:-no verdict} (exit $$status)"; \
