@@ -129,8 +129,11 @@ GRADE_TOP_OUT := $(BUILD)/cashel_sfu_$(GRADE)
 
 # Tile settings of the grade
 # The core is release 1.2's 278 rows of 862 sites, so that the tile's outline
-# and pins stay as released, and the floorplan stops beyond 65% of it.
-GRADE_TILE_ENV := TILE_HELD_CORE="278 862" TILE_UTILIZATION_STOP=0.65
+# and pins stay as released, and the floorplan stops beyond 65% of it. SLVT
+# cells go back to LVT after routing where 20 ps of setup stays, as in
+# release 1.2: at 1.111 ns that keeps 532 SLVT cells (4.0%) and the tile's
+# sign-off reads 6 ps more than the flow's last estimate.
+GRADE_TILE_ENV := TILE_HELD_CORE="278 862" TILE_UTILIZATION_STOP=0.65 TILE_RECOVERY_MARGIN=20
 GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(GRADE_TILE_OUT) \
   TILE_GRADE_ENV='$(GRADE_TILE_ENV)'
 
