@@ -377,3 +377,100 @@ row names the run that covers the case at the ECO's sign-off.
        sizes no clock net.
      - The frozen check of ``cashel_sfu_eco1`` and hold at FF, at its
        sign-off
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan of the 900 MHz grade was reviewed in the same way, with release
+1.2's constraints, sign-off configurations and worst setup reports for
+facts. The cases were worked at 1.111 ns against the budgets, the held
+outline and the mode changes. The cross-level budgets, the reset and
+crossing bounds, scan shift, hold, latency and IR drop held at the
+shorter period, and the rows below are the cases that did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The released tile floorplan derives the core from the cell area at
+       60% and rounds it to whole rows and sites. Only 2,093.90 to
+       2,095.85 um2 of cells give release 1.2's 278 rows of 862 sites,
+       about 11 cells of room. A netlist synthesized at 1.111 ns moves
+       further and gets 279 rows, each tile row of the top grows by a row,
+       and the die and bump points move, so neither grade level keeps the
+       released outline and pins.
+     - high
+     - The grade's tile floorplan holds release 1.2's core and stops if the
+       cells after the scan swap fill more than 65% of it. The grade's
+       starting utilization is given beside the 60% and 54% targets with
+       the reason.
+     - The grade's tile floorplan, which holds 278 rows of 862 sites and
+       stops above 65% (60.3% after the scan swap). ``frozen`` with the
+       outline, pins, pin order and ports at both grade levels
+   * - DR-24
+     - The top's layout times the tiles with budget views that a script
+       derives from the tile's constraints by matching literal numbers.
+       With the period in a variable, the script picks up the shift
+       clock's 10,000 ps, every tile pin must then arrive 8,254 ps ahead
+       of the clock, and no top closes in either grade, release 1.2
+       included. With the budgets written as expressions the script
+       stops. With the tile's constraints left at 850 MHz, the grade's top
+       is laid out against the 850 MHz budgets.
+     - high
+     - The period and the tile budgets are set once per grade, in
+       ``constraints/grade_850mhz.tcl`` and ``grade_900mhz.tcl``, which
+       the constraints, the budget views, flat timing, the bench and the
+       power analysis read by name. The top of each grade reads the tile
+       budget views of its own grade.
+     - The grade files, with the budget views read by name. Release 1.2's
+       three routed DEFs, rebuilt on a clean checkout of 76d0eee with the
+       grade files in place, are byte-identical to the released ones
+       (SHA-256 ``sfu_tile`` fcc90fb54aa4, ``cashel_sfu`` eecee996d8d7,
+       ``cashel_sfu_eco1`` ec3399a72659), and so are the tile views and
+       the top's budget views.
+   * - DR-25
+     - Sign-off takes the period of each bench run from the first clock of
+       the design file, and the power and IR drop from the workload run.
+       The released design files and bench targets give 1.176 ns, so the
+       grade's power would miss about 1.3 mW (4%) that scales with the
+       clock, and its recorded bench runs and IR drop would be the
+       850 MHz grade's.
+     - medium
+     - The grade has design files of its own with ``clk`` at 1.111 ns, and
+       the project's bench and power targets take the grade's period.
+     - ``power`` and ``ir`` of the grade's sign-off at 1.111 ns, and the
+       grade's power split
+   * - DR-26
+     - The plan's RTL fallback named the reduction, the Newton unit and the
+       scale multiplier so that they read as excluded. Every path that the
+       reports show short of 1.111 ns lies in them or in the accumulate
+       loop, which left only the rounding stage.
+     - medium
+     - Only the accumulate loop, the row broadcast and ``advance`` stay one
+       cycle, as the statement of work requires. Any other path may gain a
+       stage after three implementation attempts have missed it, with the
+       latency counted again against 64 cycles and the outputs bit-exact.
+     - The latency of the grade's bench, and the run records of the three
+       attempts that a stage needs. No stage was added: every path class
+       met at the first attempt, and the grade's bench measures 49 cycles
+       of latency
+   * - DR-27
+     - The plan took the top's baseline from release 1.1 (+30.7 ps) and
+       called its worst paths SLVT. The grade's top comes from the patched
+       RTL, whose worst path is the S1 gate into ``root_s1_q`` at +22.6 ps
+       (+6.6 ps flat). The ``t_q`` path spends 435 ps in nine LVT cells,
+       and every reported start and end is an LVT SDFHx1 flop.
+     - low
+     - The ECO level is the baseline, so the top needs about 42 ps and the
+       flat paths 58 ps. Sizing and threshold on these paths come before
+       any change of the RTL.
+     - The grade's run record of the top's worst paths against the ECO
+       level's, with their cells: ``root_s1_q`` +6.6 to +29.1 ps,
+       ``pair67_s1_q`` +24.0 to +28.1 ps, ``t_q`` +24.8 to +24.0 ps
+       (1.176 ns against 1.111 ns)

@@ -107,6 +107,53 @@ release 1.2 and 1 in release 1.1, which tells them apart. Release 1.1 is
 built from commit 074d34d, and the figures in this guide were measured on
 its layouts.
 
+Speed grades
+------------
+
+Release 1.3 offers the block in two speed grades, 850 MHz (release 1.2,
+``clk`` at 1.176 ns) and 900 MHz (``clk`` at 1.111 ns). The two grades
+share the outline, pins, pin order, ports, supply pins and bump feed
+points, so either one drops into the same slot of your floorplan and bump
+map. Their function, registers, port budgets and throughput in cycles are
+the same. The specification's section Speed grades gives the budgets and
+the latency of the faster grade.
+
+Each grade has its own hand-off views. Release 1.2's are built by ``make
+handoff`` and ``make eco1-handoff``, with the top's views taken from the
+ECO level as described above. The 900 MHz grade's are built by
+``make grade-handoff`` into ``build/handoff/900mhz/``. The files are named ``sfu_tile`` and
+``cashel_sfu`` in both grades, so keep each grade's views in its own
+folder and never mix the views of two grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - 900 MHz grade, against release 1.2
+   * - ``NAME.lef``
+     - The same size, signal and supply pins and pin order
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Written at 1.111 ns on the grade's own layouts. The tile's models
+       come from its constraints with the grade's budgets (566 ps, and
+       377 ps on the lanes).
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``clk`` at 1.111 ns in functional mode, and a reset has at most
+       1.111 ns from its pin to the synchronizers. The port budgets and
+       the shift mode are unchanged.
+   * - ``NAME.v``, ``NAME.spef``, ``NAME.gds``
+     - A netlist, placement, clock tree and routing of its own, inside the
+       same outline
+   * - ``NAME_scan_chains.txt``
+     - The chain records of the grade's own layout
+   * - Power on the bench workload, typical corner
+     - 33.0 mW, against 31.9 mW at 850 MHz
+
+Your ``clk`` must run at the period of the grade that you place. The
+grade's timing models carry its own insertion delay, so time your clock
+tree's lead on the block's ``clk`` pin (section Clocks) with the views of
+that grade.
+
 Pins and layers
 ---------------
 

@@ -5,9 +5,9 @@ Cashel-SFU is the softmax and layer-normalization unit of a wafer-scale
 training engine. It takes rows of up to 2,048 BF16 elements on a 128-bit
 credit-based stream, eight elements a cycle, normalizes each row by
 softmax, layer normalization or RMS normalization, and sends the result on
-a matching stream. It runs at 850 MHz in ASAP7 and sustains one
-2,048-element row every 256 cycles. The ports, registers and protocols
-are in the interface document. This document fixes the arithmetic bit by
+a matching stream. It runs at 850 MHz in ASAP7, or at 900 MHz in its
+faster speed grade, and sustains one 2,048-element row every 256 cycles.
+The ports, registers and protocols are in the interface document. This document fixes the arithmetic bit by
 bit, the pipeline, the resets, and the floorplan and clocking of the two
 hardened levels.
 
@@ -103,6 +103,9 @@ Clocks and modes
    * - ``clk_cfg``
      - 10 ns
      - the register file, asynchronous to ``clk``
+
+The period of ``clk`` above is that of the 850 MHz grade. The 900 MHz
+grade changes it alone (section Speed grades).
 
 In functional mode (``func``) ``scan_en`` is low. In shift mode
 (``shift``) ``scan_en`` is high and both clocks run at 10 ns. Capture is
@@ -670,3 +673,240 @@ only the six new registers excepted from the clock tree, no existing cell
 moved or removed, and a ceiling on the cells added. The ECO was estimated
 at 60 to 200 new cells, 10 to 20 of them flops, and the ceiling is twice
 the upper estimate, 400 cells.
+
+Speed grades
+------------
+
+The block is built in two speed grades, which differ only in the period
+of ``clk``. The 850 MHz grade is release 1.2. The 900 MHz grade is the
+same function implemented again from synthesis at 1.111 ns. Its tile is
+synthesized from the released tile RTL and its top from the RTL with ECO
+1's patch, the copy that make writes for the ECO level. Both of its
+levels keep the modules ``sfu_tile`` and ``cashel_sfu`` and release 1.2's
+outline, pins, pin order and ports. Release 1.3 is release 1.2 together
+with the 900 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Period of ``clk``
+     - Levels
+   * - 850 MHz (release 1.2)
+     - 1.176 ns
+     - ``sfu_tile``, ``cashel_sfu``, ``cashel_sfu_eco1``
+   * - 900 MHz
+     - 1.111 ns
+     - ``sfu_tile_900mhz``, ``cashel_sfu_900mhz``
+
+Everything else in the clocks and modes is shared by the two grades.
+``clk_cfg`` runs at 10 ns, and so does every clock in shift mode. The
+uncertainty is 35 ps for setup and 8 ps for hold. The stream ports keep
+their budgets of 470 ps input delay and 530 ps output delay, which are
+absolute because the adjacent router sets them, so the 65 ps that the
+faster grade takes from the period are lost inside the block. Each figure
+below is the period less the port budget and the setup uncertainty (for
+example 1111 - 470 - 35 = 606 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path inside the block
+     - 850 MHz
+     - 900 MHz
+   * - West input to its first register
+     - 671 ps
+     - 606 ps
+   * - East output from its register
+     - 611 ps
+     - 546 ps
+
+The period and the tile budgets of each grade are set once, in
+``constraints/grade_850mhz.tcl`` and ``constraints/grade_900mhz.tcl``.
+``CLOCK_GRADE`` selects the file (``850mhz`` when it is unset, and the make
+rules of the 900 MHz levels set it themselves). The constraints of both
+levels, the tile budget views, flat timing, the bench and the power
+analysis read the values by name, and no script takes the period from the
+text of a constraint file.
+
+Cross-level budgets
+~~~~~~~~~~~~~~~~~~~
+
+The tile's port budgets count from the mean clock arrival at the tile's
+registers and are shares of the period. Their derivation at 850 MHz is
+given in the tile's constraints. For the 900 MHz grade each budget is
+scaled by 1076/1141, the period less the setup uncertainty of each grade,
+and rounded to the whole ps. The earliest arrival of every input stays at
+20 ps, because it guards hold, which does not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - 850 MHz
+     - 900 MHz
+     - Release 1.2, measured
+   * - Row broadcast, input
+     - ``row_*``
+     - 600 ps
+     - 566 ps
+     - latest 476.8 ps (``u_tile3``), earliest 34.9 ps (``u_tile5``)
+   * - Stall enable, input
+     - ``advance``
+     - 600 ps
+     - 566 ps
+     - latest 494.8 ps (``u_tile0``), earliest 35.4 ps (``u_tile3``)
+   * - Synchronized reset, input
+     - ``rst_n``
+     - 600 ps
+     - 566 ps
+     - not measured
+   * - Coefficient bus, input
+     - ``coef_*``
+     - 600 ps
+     - 566 ps
+     - not measured
+   * - Lanes, input
+     - ``p1_*``, ``p2_*``
+     - 400 ps
+     - 377 ps
+     - not measured
+   * - Partial results, output
+     - ``part_*``
+     - 600 ps
+     - 566 ps
+     - not measured
+   * - Result lane, output
+     - ``y_*``
+     - 600 ps
+     - 566 ps
+     - not measured
+   * - Earliest arrival, every input
+     -
+     - 20 ps
+     - 20 ps
+     - as above
+
+The measured arrivals come from flat timing of release 1.2, the latest at
+SS and the earliest at FF, at the tile pin that is reached last or first.
+Against 566 ps the farthest row broadcast pin keeps 89 ps and the farthest
+``advance`` pin 71 ps, both more than the 30 ps that the top's layout
+holds back from every budget (section Clock, power and test). The top's
+layout of each grade reads the tile budget views of its own grade, so the
+900 MHz top is placed, repaired and routed against 566 ps and 377 ps.
+
+Die and utilization
+~~~~~~~~~~~~~~~~~~~
+
+Each level of the 900 MHz grade keeps release 1.2's die. The tile is
+48.708 x 77.220 um with a core of 278 rows of 862 sites, and the top is
+276.426 x 186.300 um. These cores were sized for 60% in the tile and 54%
+at the top with release 1.2's own cells, so the grade starts at a higher
+utilization, by as much as its cells grew at the faster clock.
+
+The grade's tile floorplan holds the core rather than sizing it from the
+netlist. It stops with a message if the cells after the scan swap fill
+more than 65% of the held core, 2,271 um2 or 8.5% more than release 1.2's
+2,094 um2. Sized from its own netlist, the grade's tile would have taken
+279 rows of 864 sites, which changes the die and the top's bump points
+(design review, DR-23). The top keeps its outline under the rule given in
+section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - 900 MHz grade
+   * - Tile after synthesis
+     - 11,960 cells, 1,884.1 um2
+     - 12,103 cells, 1,898.6 um2
+   * - Tile cells after the scan swap, share of the held core
+     - 2,094 um2, 60.0%
+     - 2,108.4 um2, 60.3%
+   * - Top after synthesis
+     - 19,315 cells (19,413 in the ECO level's copy)
+     - 19,855 cells
+   * - Top starting utilization, against 54%
+     - 53.7%
+     - 54.0%
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The grade has its own build folders (``build/sfu_tile_900mhz/`` and
+``build/cashel_sfu_900mhz/``) and sign-off configurations, whose limits
+are those of the released levels with ``clk`` at 1.111 ns. Its layout
+scripts are the released ones. A setting that the grade needs differently
+is set for the grade alone, at its stage, namely the held tile core and
+the top's legalization ahead of placement repair. The ``[frozen]`` table
+of each level starts from release 1.2's routed DEF of the same level (the
+ECO level's for the top) and keeps only the outline, pins, pin order and
+ports, so the netlist, placement, clock tree and routing are the grade's
+own.
+
+The testbench is release 1.2's, with ECO 1's patch, because its figures
+count cycles and hold at any period. The grade's design files set ``clk``
+to 1.111 ns, so the bench runs, the activity of the workload, the power
+and the IR drop that sign-off records are those of the grade. The bench
+rounds half a clk period to whole ps, so it simulates the grade at
+1.112 ns. The reset sweep's run is given that period, because its search
+for clk_cfg edges in a chosen half of a clk cycle stalls at 1.111 ns (run
+record *Reset sweep at 1.111 ns*). Release
+1.2's three levels still rebuild from the same checkout, with routed DEFs
+byte-identical to the released ones.
+
+Where the time came from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 850 MHz release 1.2 closes with +28.2 ps of setup in the tile, +22.6 ps
+at the ECO level on the S1 gate into ``root_s1_q``, and +6.6 ps in flat
+timing on the same path. The 900 MHz period is 65 ps shorter, so the grade
+needs about 37 ps in the tile, 42 ps at the top and 58 ps on the flat
+paths. The grade's top is synthesized from the patched RTL, which makes
+the ECO level's paths its baseline rather than release 1.1's.
+
+In the tile the worst paths end in ripple adders, in the pass-2 scale
+multiplier into ``product_s8`` and in the accumulator's shift and 40-bit
+add into ``square_sum``. At the top they start and end at LVT SDFHx1 flops
+(into ``root_s1_q``, the reduction's ``pair67_s1_q`` and the Newton unit's
+``t_q``). SLVT was 3.7% of the tile's cells and 9.2% of the top's, against
+the limit of 28%, so sizing and threshold on these paths come before any
+change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Level
+     - Result at 1.111 ns
+   * - Synthesis at 1.111 ns
+     - tile, top
+     - The adders and multipliers are mapped for the shorter period, at
+       143 more cells in the tile and 442 more at the top than the
+       850 MHz netlists (table above).
+   * - Legalization ahead of placement repair
+     - top
+     - +59.8 ps after placement, against +14.1 ps in the released order,
+       where legalization moved the cells that repair had left over the
+       tiles (run record *Top legalization loss*)
+   * - Repair on extracted routes, with the slew of its hold cells
+       repaired again
+     - top
+     - One hold cell that drove a south tile's scan input from the north
+       edge broke the slew and load limits, and the grade's last repair
+       now mends them (run record *900 MHz grade: implementation*)
+   * - Sign-off
+     - tile, top, flat
+     - Setup +26.4 ps in the tile, +28.5 ps at the top and +20.4 ps flat;
+       hold +1.3 ps, +3.8 ps and +4.2 ps
+
+The accumulate loop, the row broadcast and ``advance`` stay one cycle, as
+the statement of work requires. A pipeline stage may be added on any other
+path, but only once three different implementation attempts have failed
+to close it. The stage is then a patch beside ECO 1's, applied to the
+copy, and it enters the pipeline table. The latency is counted again
+against 64 cycles, and the outputs stay bit-exact. The grade's latency is
+49 cycles, with no stage added, against
+49 cycles in release 1.2.
