@@ -518,6 +518,138 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all three levels, 21 own steps passed
 
+   * - ``release_1_2_rebuild``
+     - 76d0eee
+     - all three
+     - routed DEFs
+     - +22.6
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - DEFs, tile views and budget views byte-identical to ``release_1_2``
+
+   * - ``grade_tile_1``
+     - 76d0eee
+     - grade tile
+     - detailed route, GDS
+     - +20.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 13,181, 2,253 um2, 64.5%, SLVT 4.0%
+
+   * - ``grade_top_place_1``
+     - 76d0eee
+     - grade top
+     - detailed placement
+     - +14.1
+     - 0
+     - 
+     - 
+     - 
+     - 23,777 cells, 58.2%, SLVT 34.2%
+
+   * - ``legalize_trace``
+     - c648fd1
+     - grade top
+     - placement, probe
+     - +14.1
+     - 0
+     - 
+     - 
+     - 
+     - 409 cells over the tiles moved 20.5 um
+
+   * - ``legalize_first``
+     - c648fd1
+     - grade top
+     - placement, probe
+     - +59.8
+     - 0
+     - 
+     - 
+     - 
+     - 23,927 cells, 58.4%, no loss at legalization
+
+   * - ``grade_top_2``
+     - c648fd1
+     - grade top
+     - detailed route, GDS
+     - +20.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 26,195, SLVT 10.9%
+
+   * - ``grade_top_signoff_1``
+     - c648fd1
+     - grade top
+     - sign-off ``timing``
+     - +28.5
+     - 0
+     - +3.8 (FF)
+     - 
+     - 
+     - electrical failed on one hold cell
+
+   * - ``grade_tile_signoff_1``
+     - 3420d74
+     - grade tile
+     - sign-off, whole
+     - +26.4
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 28 passed, ``record`` failed (no row)
+
+   * - ``grade_top_3``
+     - 3420d74
+     - grade top
+     - detailed route, GDS
+     - +20.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 26,196, repair of the hold cells' slew
+
+   * - ``grade_top_signoff_2``
+     - 3420d74
+     - grade top
+     - sign-off, whole
+     - +28.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 25 passed; ``reset_transfers`` stalled
+
+   * - ``grade_bench_sweep``
+     - a2db7bd
+     - grade top
+     - sign-off ``bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, coverage, gatesim, mutants passed
+
+   * - ``grade_flat_trial``
+     - 3420d74
+     - grade tile and top
+     - flat timing
+     - +20.4
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 56.3 ps, 108.0 derated
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -583,6 +715,17 @@ limits, whose tile and top figures equal ``tile_signoff_1_1`` and
 ``top_signoff_1_1``, and ``release_1_2`` is ``RELEASE=1 make signoff`` on
 a clean checkout of fc9caf8.
 
+``release_1_2_rebuild`` is ``make tile-final tile-views top-final
+eco1-copy eco1-synth eco1-final`` on a clean checkout of 76d0eee, the
+first commit with the grade files, and its figures are ``release_1_2``'s.
+The ``grade_`` runs and ``legalize_`` runs are the 900 MHz grade's trial
+layouts and sign-off runs in a working tree, each on the commit named with
+the change that its record describes; their slacks are at 1.111 ns, the
+layouts' own on extracted wires for the layout rows and sign-off's for the
+sign-off rows. ``grade_bench_sweep`` is ``signoff run --only
+bench,coverage,mutants,gatesim`` on ``grade_top_3`` with the reset sweep's
+period.
+
 Records
 -------
 
@@ -602,6 +745,9 @@ Records
 - `Release 1.1 <release_1_1.rst>`_
 - `ECO 1 equivalence <eco1_equivalence.rst>`_
 - `Release 1.2 <release_1_2.rst>`_
+- `Top legalization loss <grade_legalization.rst>`_
+- `900 MHz grade: implementation <grade_900mhz.rst>`_
+- `Reset sweep at 1.111 ns <grade_reset_sweep.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
