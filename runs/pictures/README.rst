@@ -11,14 +11,18 @@ the ECO level with only the SRAMs, the tiles and the 70 cells that ECO 1
 added (``make eco1-picture``): the S1 gates and the reduction's RMS bit at
 the west end of the spine, beside the reduction's root registers and the
 drivers of their next states, and the register file, settings and feeder
-bits at the north edge.
+bits at the north edge. The 900 MHz grade's routed top and tile are drawn
+the same way (``make grade-run GOALS=pictures``), in release 1.2's
+outlines.
 
-==============================  ==============================================  ==========  =======
-Picture                         Stage                                           um a pixel  Commit
-==============================  ==============================================  ==========  =======
-``cashel_sfu_place.png``        top after placement (``make top-place``)        0.25        cd33526
-``cashel_sfu_route.png``        top after routing (``make top-final``)          0.25        cd33526
-``cashel_sfu_route_small.png``  the same, small                                 0.6         cd33526
-``sfu_tile_route.png``          tile after routing (``make tile-final``)        0.15        cd33526
-``cashel_sfu_eco1_cells.png``   ECO level, new cells only (``eco1-picture``)    0.25        54cef31
-==============================  ==============================================  ==========  =======
+=====================================  ==============================================  ==========  =======
+Picture                                Stage                                           um a pixel  Commit
+=====================================  ==============================================  ==========  =======
+``cashel_sfu_place.png``               top after placement (``make top-place``)        0.25        cd33526
+``cashel_sfu_route.png``               top after routing (``make top-final``)          0.25        cd33526
+``cashel_sfu_route_small.png``         the same, small                                 0.6         cd33526
+``sfu_tile_route.png``                 tile after routing (``make tile-final``)        0.15        cd33526
+``cashel_sfu_eco1_cells.png``          ECO level, new cells only (``eco1-picture``)    0.25        54cef31
+``cashel_sfu_900mhz_route_small.png``  900 MHz grade's top after routing               0.6         a2db7bd
+``sfu_tile_900mhz_route.png``          900 MHz grade's tile after routing              0.15        a2db7bd
+=====================================  ==============================================  ==========  =======
