@@ -761,35 +761,43 @@ and rounded to the whole ps. The earliest arrival of every input stays at
      - ``rst_n``
      - 600 ps
      - 566 ps
-     - not measured
+     - latest 484.7 ps (``u_tile3``)
    * - Coefficient bus, input
      - ``coef_*``
      - 600 ps
      - 566 ps
-     - not measured
+     - latest 511.7 ps (``u_tile7``)
    * - Lanes, input
      - ``p1_*``, ``p2_*``
      - 400 ps
      - 377 ps
-     - not measured
+     - latest 323.7 ps (``p1_*``), 357.0 ps (``p2_*``, ``u_tile7``)
    * - Partial results, output
      - ``part_*``
      - 600 ps
      - 566 ps
-     - not measured
+     - the tile drives its pin 215.2 ps after its mean clock arrival
    * - Result lane, output
      - ``y_*``
      - 600 ps
      - 566 ps
-     - not measured
+     - the tile drives its pin 212.6 ps after its mean clock arrival
    * - Earliest arrival, every input
      -
      - 20 ps
      - 20 ps
      - as above
 
-The measured arrivals come from flat timing of release 1.2, the latest at
-SS and the earliest at FF, at the tile pin that is reached last or first.
+The arrivals of the row broadcast and ``advance`` come from flat timing of
+release 1.2, the latest at SS and the earliest at FF, at the tile pin that
+is reached last or first. The other groups come from the routed top's own
+timing at SS on the tiles' views (``make top-row-trace`` with
+``TRACE_GROUPS``), counted from the tile's mean clock arrival, and for an
+output give the time that the tile takes before its pin, which may be
+the period less the setup uncertainty and the budget (541 ps at 850 MHz,
+510 ps at 900 MHz). The same trace on the grade's
+routed top gives every group inside the 900 MHz budgets, the lanes with
+the least room (305.6 ps on ``p2_*`` against 377 ps).
 Against 566 ps the farthest row broadcast pin keeps 89 ps and the farthest
 ``advance`` pin 71 ps, both more than the 30 ps that the top's layout
 holds back from every budget (section Clock, power and test). The top's
