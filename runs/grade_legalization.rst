@@ -39,6 +39,18 @@ cells that moved 22 to 35 um lost 10 to 17 ps, for example::
 Paths whose cells stayed in legal rows moved by less than 1 um and lost 1
 to 3 ps.
 
+The same probe on release 1.2's top (``legalize_release``, its placement
+script and netlist at 1.176 ns) found the same cause behind its loss of
+133 ps: 479 cells over the tiles, 126 of them made by repair, moved 20.8 um
+on average, and the worst path after legalization, ``u_in_fifo``'s read
+pointer into ``owed[0]`` at -78.2 ps, had ten cells that stood over
+``u_tile0`` and moved 20 to 29 um to the tile's west edge or to the north
+strip::
+
+    u_in_fifo._0520_  AO32x1  (77.87, 150.90) -> (76.95, 177.66)  27.7 um
+    _6992_            OR3x2   (77.72, 138.46) -> (49.19, 138.51)  28.6 um
+    u_in_fifo._0512_  OR2x2   (78.04, 151.95) -> (77.81, 177.39)  25.7 um
+
 Fix
 ---
 

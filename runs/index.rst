@@ -573,6 +573,17 @@ that decided something have a record of their own below the table.
      - 
      - 23,927 cells, 58.4%, no loss at legalization
 
+   * - ``legalize_release``
+     - 6f82f71
+     - top
+     - placement, probe
+     - -78.2
+     - -99.5
+     - 
+     - 
+     - 
+     - release 1.2's draw at 1.176 ns, 479 cells over the tiles
+
    * - ``grade_top_2``
      - c648fd1
      - grade top
@@ -724,7 +735,9 @@ the change that its record describes; their slacks are at 1.111 ns, the
 layouts' own on extracted wires for the layout rows and sign-off's for the
 sign-off rows. ``grade_bench_sweep`` is ``signoff run --only
 bench,coverage,mutants,gatesim`` on ``grade_top_3`` with the reset sweep's
-period.
+period. ``legalize_release`` is ``make top-legalize-trace`` on a clean
+checkout of 6f82f71 over ``release_1_2_rebuild``'s build, with its
+synthesized netlist and floorplan kept.
 
 Records
 -------
