@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
-JOBS=${JOBS:-3}
+JOBS=${JOBS:-5}
 source scripts/signoff_steps.sh
 
 make_var() {
@@ -26,9 +26,9 @@ signoff_pass() {
   grep -qE "^SIGNOFF (PASS|OPEN)" "build/signoff/$name.log"
 }
 
-# Run the sign-off of every level side by side, JOBS threads each
-# A run takes 15 to 40 minutes, and most of a top's run is the rule check on one thread, so five runs in a row
-# took most of the time. Each run writes its own folder and log, and the steps below wait for them one by one.
+# Run the sign-offs side by side, JOBS threads each
+# A run takes 15 to 75 minutes, most of a top's in the rule check, so five runs in a row took most of the time. Each
+# run writes its own folder and log, and the steps below wait for them one by one.
 signoff_start() {
   local name=$1
   mkdir -p build/signoff
@@ -111,9 +111,11 @@ ECO1_LAYOUT=$(make_var ECO1_LAYOUT)
 step build build_levels
 step eco1_build build_eco1
 step grade_build build_grade
-# The tiles start first, because each top's levels check reads its tile's report at the end of its run. The own
-# steps read only the layouts and run meanwhile, and the power split waits for the runs.
-for level in sfu_tile sfu_tile_900mhz cashel_sfu cashel_sfu_eco1 cashel_sfu_900mhz; do
+# Sign off the tiles first, then the three tops together
+# A top's levels check needs its tile's run to have ended when the top's run starts: with all five started
+# together every top failed it, though the tiles ended first, and counted no tile power. The own steps read only the layouts and
+# run beside the tiles, and the power split waits for the tops.
+for level in sfu_tile sfu_tile_900mhz; do
   signoff_start $level
 done
 step flat_timing make flat-timing
@@ -139,6 +141,9 @@ step eco1_hold_trace make eco1-hold-trace
 step grade_hold_trace make grade-hold-trace
 step tile signoff_wait sfu_tile
 step grade_tile signoff_wait sfu_tile_900mhz
+for level in cashel_sfu cashel_sfu_eco1 cashel_sfu_900mhz; do
+  signoff_start $level
+done
 step top signoff_wait cashel_sfu
 step eco1 signoff_wait cashel_sfu_eco1
 step grade_top signoff_wait cashel_sfu_900mhz
