@@ -453,7 +453,7 @@ shorter period, and the rows below are the cases that did not.
        loop, which left only the rounding stage.
      - medium
      - Only the accumulate loop, the row broadcast and ``advance`` stay one
-       cycle, as the statement of work requires. Any other path may gain a
+       cycle, because the requirements fix them so. Any other path may gain a
        stage after three implementation attempts have missed it, with the
        latency counted again against 64 cycles and the outputs bit-exact.
      - The latency of the grade's bench, and the run records of the three

@@ -910,8 +910,8 @@ change of the RTL.
      - Setup +26.4 ps in the tile, +28.5 ps at the top and +20.4 ps flat;
        hold +1.3 ps, +3.8 ps and +4.2 ps
 
-The accumulate loop, the row broadcast and ``advance`` stay one cycle, as
-the statement of work requires. A pipeline stage may be added on any other
+The accumulate loop, the row broadcast and ``advance`` stay one cycle,
+because the requirements fix them so. A pipeline stage may be added on any other
 path, but only once three different implementation attempts have failed
 to close it. The stage is then a patch beside ECO 1's, applied to the
 copy, and it enters the pipeline table. The latency is counted again
