@@ -661,6 +661,61 @@ that decided something have a record of their own below the table.
      - 
      - spread 56.3 ps, 108.0 derated
 
+   * - ``record_1_3_first``
+     - 3bb5641
+     - all five
+     - sign-off, whole
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - tiles PASS; every top failed ``levels`` alone and counted no tile power (25.2 mW)
+
+   * - ``grade_tile_signoff_1_3``
+     - 8dead1b
+     - grade tile
+     - sign-off, whole
+     - +26.4
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 13,181, 3,761 um2 die; SIGNOFF PASS
+
+   * - ``grade_top_signoff_1_3``
+     - 8dead1b
+     - grade top
+     - sign-off, whole
+     - +28.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 26,196, 51,498 um2 die; SIGNOFF PASS
+
+   * - ``flat_timing_grade_1_3``
+     - 8dead1b
+     - grade tile and top
+     - flat timing
+     - +20.4
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 56.3 ps
+
+   * - ``release_1_3``
+     - b71bbdc
+     - all five
+     - sign-off, release bars
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all five levels, 32 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -739,6 +794,14 @@ period. ``legalize_release`` is ``make top-legalize-trace`` on a clean
 checkout of 6f82f71 over ``release_1_2_rebuild``'s build, with its
 synthesized netlist and floorplan kept.
 
+``record_1_3_first`` is ``make signoff`` on a clean checkout of 3bb5641,
+which started all five sign-offs together. ``grade_tile_signoff_1_3``,
+``grade_top_signoff_1_3`` and ``flat_timing_grade_1_3`` are the grade's
+steps of ``make signoff`` on a clean checkout of 8dead1b beside the locked
+limits, whose three release 1.2 levels gave release 1.2's figures again,
+and ``release_1_3`` is ``RELEASE=1 make signoff`` on a clean checkout of
+b71bbdc.
+
 Records
 -------
 
@@ -761,6 +824,7 @@ Records
 - `Top legalization loss <grade_legalization.rst>`_
 - `900 MHz grade: implementation <grade_900mhz.rst>`_
 - `Reset sweep at 1.111 ns <grade_reset_sweep.rst>`_
+- `Release 1.3 <release_1_3.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
