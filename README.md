@@ -4,85 +4,100 @@ Cashel-SFU is the softmax and layer-normalization unit of a wafer-scale
 training engine, with RMS normalization from release 1.2. Rows of up to
 2,048 BF16 elements arrive on a 128-bit credit-based stream, eight elements
 a cycle, and leave normalized on a matching stream, at one 2,048-element
-row every 256 cycles of an 850 MHz clock. It is built in ASAP7 as two
-hardened levels: eight copies of the lane tile `sfu_tile`, and the top
-`cashel_sfu` with six SRAM macros, the reduction, the Newton unit and the
-stream and register logic.
+row every 256 cycles. It is built in ASAP7 as two hardened levels: eight
+copies of the lane tile `sfu_tile`, and the top `cashel_sfu` with six SRAM
+macros, the reduction, the Newton unit and the stream and register logic.
+It comes in two speed grades, 850 MHz (release 1.2) and 900 MHz, which
+share the outline, pins, pin order and ports at both levels.
 
 ![Top level after routing](runs/pictures/cashel_sfu_route_small.png)
 
-Release 1.2 is release 1.1 with ECO 1, which adds RMS normalization
-(`MODE` = 3) as a scripted change to release 1.1's routed top. make
-rebuilds release 1.1 from its locked files, applies the RTL, model and
-testbench patches of [eco/eco1](eco/eco1) to a copy, and runs
+Release 1.3 is release 1.2 and its 900 MHz grade, `sfu_tile_900mhz` and
+`cashel_sfu_900mhz` (modules `sfu_tile` and `cashel_sfu`). The grade is
+release 1.2's function implemented again from synthesis with `clk` at
+1.111 ns: the tile from the released tile RTL on release 1.2's core of 278
+rows of 862 sites, and the top from ECO 1's patched copy in release 1.2's
+outline, against the grade's own tile views. The period and the tile's
+budgets are set once per grade in `constraints/grade_850mhz.tcl` and
+`constraints/grade_900mhz.tcl`, and every constraint, view, bench run and
+power analysis reads them by name. With those files in place release
+1.2's three routed DEFs rebuild byte-identical to the released ones. The
+grade closed at its first attempt, with no RTL change: synthesis at the
+shorter period, and at the top the global placement legalized ahead of
+repair, which removed a loss of 31 to 133 ps at legalization that every
+draw of the top had shown ([runs/grade_legalization.rst](runs/grade_legalization.rst)).
+Release 1.3 is signed off at b71bbdc: `RELEASE=1 make signoff` on a clean
+checkout of it beside the locked limits gave SIGNOFF PASS under the
+release bars for all five levels, with `lock`, `frozen`, `equiv`, the
+goals and the record check, and every own step passed. Release 1.2's
+three routed DEFs in that run are byte-identical to release 1.2's.
+The implementation record is
+[runs/grade_900mhz.rst](runs/grade_900mhz.rst), and the release record,
+with each figure beside release 1.2's, [runs/release_1_3.rst](runs/release_1_3.rst).
+The bench's reset sweep is given 1.112 ns, the period that the bench
+simulates, because its phase search stalls at 1.111 ns
+([runs/grade_reset_sweep.rst](runs/grade_reset_sweep.rst)).
+
+Release 1.2 (fc9caf8) is release 1.1 with ECO 1, which adds RMS
+normalization (`MODE` = 3) as a scripted change to release 1.1's routed
+top. make rebuilds release 1.1 from its locked files, applies the RTL,
+model and testbench patches of [eco/eco1](eco/eco1) to a copy, and runs
 [eco/eco1/eco.tcl](eco/eco1/eco.tcl) on the routed top, which adds 70
-cells and keeps every start cell, the clock tree, the pins and the outline
-in place. The tile is release 1.1's. The hand-off views of release 1.2 are
-the tile's of release 1.1 and the ECO level's, `cashel_sfu_eco1`
-(`make eco1-handoff`). Release 1.2 is signed off at fc9caf8: `RELEASE=1 make signoff` on a
-clean checkout of it beside the locked limits gave SIGNOFF PASS for
-`sfu_tile`, `cashel_sfu` and `cashel_sfu_eco1`, with `lock` and the record
-check, and every own step of the three levels passed. The ECO clears S1 at the root
-register of the reduction's tree rather than in the moments unit, where
-the ECO plan had it, so that the shared multiplier stays as released and
-sign-off's equivalence proves the ECO's netlist equal to the patched
-copy's; with the gate in the moments unit 174 registers behind the
-multiplier stayed undecided
-([runs/eco1_equivalence.rst](runs/eco1_equivalence.rst)). The record of
-the release, the ECO's cells and paths and a comparison with release 1.1
-are in [runs/release_1_2.rst](runs/release_1_2.rst).
-
-Release 1.1 (commit 074d34d) is signed off: `RELEASE=1 make signoff` ran
-once on a clean checkout of it beside the locked limits, `signoff run
---release` gave SIGNOFF PASS at both levels with `lock` and the record
-check, and every own step passed. Its record, with a comparison against
-release 1.0.1, is [runs/release_1_1.rst](runs/release_1_1.rst). Release
-1.1 changes only the layout flow of release 1.0.1: hold is repaired where
-it is missed, SLVT cells with setup slack go back to LVT after routing, and
-the function, the RTL, the testbench, the outline and the die are those of
-release 1.0.1. The hold cells fell from 2,033 to 101 in the tile and from
-4,681 to 1,197 at the top ([runs/hold_cells.rst](runs/hold_cells.rst)).
-
-Release 1.0.1 is built from a468d1b and was signed off there
-([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Release 1.0 (c2da805)
-was not signed off, because flat timing missed the row-broadcast budget
-([runs/release_1_0.rst](runs/release_1_0.rst)); the cause and fix are in
-[runs/row_budget.rst](runs/row_budget.rst). The RTL was frozen at a43254c
+cells and keeps every start cell, the clock tree, the pins and the
+outline in place. The ECO clears S1 at the root register of the
+reduction's tree rather than in the moments unit, where the ECO plan had
+it, so that the shared multiplier stays as released and sign-off's
+equivalence passes ([runs/eco1_equivalence.rst](runs/eco1_equivalence.rst),
+[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1 (074d34d) changed
+only the layout flow of release 1.0.1: hold is repaired where it is
+missed, and SLVT cells with setup slack go back to LVT after routing
+([runs/release_1_1.rst](runs/release_1_1.rst),
+[runs/hold_cells.rst](runs/hold_cells.rst)). Release 1.0.1 is built from
+a468d1b ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)); release 1.0
+(c2da805) was not signed off, because flat timing missed the row-broadcast
+budget ([runs/release_1_0.rst](runs/release_1_0.rst),
+[runs/row_budget.rst](runs/row_budget.rst)). The RTL was frozen at a43254c
 and changed twice since, in 04bb19c and 8908e1b, each time for a failure
 that a reset run showed.
 
 ## Targets and measured results
 
 Figures name the commit and the run of [runs/index.rst](runs/index.rst)
-that gave them. `tile_signoff_1_1`, `top_signoff_1_1` and
-`flat_timing_1_1` are the sign-off runs and `make flat-timing` inside
-`make signoff` on the clean checkout of cd33526 (release 1.1).
-`eco1_signoff_1_2` and `flat_timing_1_2` are the ECO level's sign-off and
-flat timing inside `make signoff` on the clean checkout of 54cef31
-(release 1.2), whose tile and top gave release 1.1's figures again. The
-top's figures that rest on the SRAMs' timing or power are estimates (see
-below).
+that gave them. Release 1.2's are those of release 1.1's tile and top
+(`tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1` in `make signoff`
+on a clean checkout of cd33526) and of the ECO level (`eco1_signoff_1_2`,
+`flat_timing_1_2` on 54cef31). The 900 MHz grade's are
+`grade_tile_signoff_1_3`, `grade_top_signoff_1_3` and
+`flat_timing_grade_1_3`, the grade's steps of `make signoff` on a clean
+checkout of 8dead1b, whose release 1.2 levels gave release 1.2's figures
+again. The grade holds every target of release 1.2 with `clk` at 1.111 ns.
+The top's figures that rest on the SRAMs' timing or power are estimates
+(see below).
 
-| Target | Specification | Measured | Commit, run |
-|---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns, WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps on its new path (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1`; 54cef31 `eco1_signoff_1_2`, `flat_timing_1_2` |
-| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row broadcast, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, and no earlier than 34.9 ps (row broadcast, u_tile5) against 20 ps; at the ECO level the same pins, with `advance` +68.3 ps | cd33526 `flat_timing_1_1`; 54cef31 `flat_timing_1_2` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 with credits withheld, one seed | 8908e1b bench `workload`, `make bench-credits`; 2e54398 the copy's bench `credits+rms_credits` (`make eco1-bench`) |
-| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 8908e1b bench, all runs; 2e54398 the copy's bench |
-| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` passes at seeds 1 to 8, `reset_transfers` 621 cases with the coefficient read-back | 8908e1b `make bench-reset-random`, `make bench` |
-| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48), held as released, and the ECO level's the same | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 54cef31 `eco1_signoff_1_2` |
-| Starting utilization | tile 60%, top 54% | tile 60.0% at floorplan; top 53.7% at floorplan in the held outline (54.0% at release 1.0.1, which set it), 58.1% placed; ECO level 58.2% placed (the top's placed cells and the 70 that the ECO added) | cd33526 and 54cef31 `make signoff` floorplan checks |
-| Channel between tile rows | at most 12 um | 11.88 um | 44acff5 `top_route_54` |
-| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS over every register and SRAM clock pin (49.2 ps at FF; 104.9 ps with the 5% derates on both sides); 12.8 ps in the tile, 54.4 ps at the top; ECO level 54.5 ps, flat 56.3 ps (104.9 ps derated) | cd33526 `flat_timing_1_1`, `tile_signoff_1_1`, `top_signoff_1_1`; 54cef31 `eco1_signoff_1_2`, `flat_timing_1_2` |
-| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | same runs |
-| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | cd33526 and 54cef31 `make signoff` SLVT checks |
-| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW (1.6 mW added to its Liberty power), the 128x64 at 2.42 mW; the ECO level the same | `tile_signoff_1_1`, `top_signoff_1_1`, `eco1_signoff_1_2` |
-| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate), at the top and at the ECO level alike; by group in the release records | `top_signoff_1_1`, `eco1_signoff_1_2` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 13 of 400 to 401 on `clk`, one of 285 on `clk_cfg`; ECO level 13 of 400 to 403 and one of 286; all 142 shift clean at both | cd33526 and 54cef31 `make signoff` scan steps |
-| Cells | tile 11,960, top 20,030 of its own (corrected at the freeze); tile limit 24,000; ECO 60 to 200 estimated, at most 400 | tile 11,960 synthesized, 12,999 routed, of them 101 hold cells; top 19,315 synthesized, 26,004 routed, of them 1,197 hold cells; ECO level 19,413 synthesized, 26,074 routed, 70 added by the ECO, none moved or removed | `tile_signoff_1_1`, `top_signoff_1_1`, `make hold-trace`, `eco1_signoff_1_2` |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same as the top | `tile_signoff_1_1`, `top_signoff_1_1`, `eco1_signoff_1_2` |
-| Sign-off | SIGNOFF PASS at every level | tile PASS, top PASS (with `lock`, `levels` and both die-area goals), ECO level PASS (with `lock`, `frozen`, `equiv` and the ECO goals: 70 cells added, none moved or removed) | cd33526 `tile_signoff_1_1`, `top_signoff_1_1`; 074d34d `release_1_1`; fc9caf8 `release_1_2` |
+| Target | Specification | Release 1.2, 850 MHz | 900 MHz grade | Commit, run |
+|---|---|---|---|---|
+| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | tile +26.4 ps, top +28.5 ps, flat +20.4 ps | cd33526, 54cef31 as above; 8dead1b `grade_tile_signoff_1_3`, `grade_top_signoff_1_3`, `flat_timing_grade_1_3` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | tile +1.3 ps, top +3.8 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, no earlier than 34.9 ps against 20 ps; the ECO level's `advance` +68.3 ps | row broadcast +534.4 ps, +23.4 ps; `advance` +82.8 ps, +58.6 ps; tile pins reached by 446.9 ps (row, u_tile7) and 395.1 ps (`advance`, u_tile0) against 566 ps, no earlier than 33.0 ps against 20 ps | `flat_timing_1_1`, `flat_timing_1_2`; `flat_timing_grade_1_3` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 | 256.00 cycles a row, RMS normalization 256.00 with credits withheld; 8 seeds of the withheld-credit run | 8908e1b `make bench-credits`, 2e54398 `make eco1-bench`; 8dead1b sign-off bench; 5d17578 `make grade-bench-credits` |
+| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 49, no pipeline stage added | same runs |
+| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` at seeds 1 to 8, `reset_transfers` 621 cases | `reset_transfers` 621 cases (at the bench's simulated 1.112 ns), `reset_random`, four-state reset check at 1.111 ns | 8908e1b; 8dead1b sign-off bench, `make grade-reset-check` |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | the same at both levels; `frozen` keeps release 1.2's outline, pins, pin order and ports | cd33526, 54cef31; `grade_tile_signoff_1_3`, `grade_top_signoff_1_3` |
+| Starting utilization | tile 60%, top 54% | tile 60.0%, top 53.7% at floorplan in the held outline; top 58.1% placed, ECO level 58.2% | tile 60.3% after the scan swap in the held core (the cells grew with the shorter period; the floorplan stops above 65%), 62.6% placed; top 54.0% at floorplan, 58.4% placed | `make signoff` floorplan checks |
+| Channel between tile rows | at most 12 um | 11.88 um | 11.88 um | 44acff5 `top_route_54`; the held floorplan |
+| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS (104.9 ps with the 5% derates on both sides); tile 12.8 ps, top 54.4 ps, ECO level 54.5 ps | 56.3 ps flat at SS, 42.8 ps at FF (108.0 ps with both derates); tile 11.9 ps, top 37.8 ps | flat timing and sign-off runs above |
+| Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | the same | sign-off runs above |
+| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | tile 4.0%, top 10.9% | `make signoff` SLVT checks |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.09%; top 0.73% (VDD) and 0.65% (VSS), the same feed and SRAM figures | sign-off runs above |
+| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.0 mW on the same workload at 1.111 ns, with the eight tiles (7.0 mW), of it 23.3 mW in the SRAMs (estimate) | sign-off runs above |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; ECO level 13 of 400 to 403 on `clk` and one of 286 on `clk_cfg`; all 142 shift clean | tile 16 of 179 to 180; top 13 of 400 to 401 and one of 286; all 142 shift clean | `make signoff` scan steps |
+| Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,181 routed (117 hold cells); top 19,855 and 26,196 (931) | sign-off runs, `make hold-trace`, `make grade-hold-trace` |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20 | sign-off runs above |
+| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`) | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; b71bbdc `release_1_3` |
+
+CI (`.ci/run` on a clean checkout of b71bbdc with an empty HOME) took 38
+minutes, beside the first 45 minutes of the release run, against a
+bound of 40: 21 steps passed, 0 failed.
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
@@ -119,7 +134,7 @@ is kept in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case files current, bench, coverage and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, the top's floorplan, the floorplan, scan, reset and SLVT checks, one seed of the random-start reset run, and for ECO 1 the patches on a fresh copy, the copy's model tests and cases, its bench with coverage and mutants, and early sign-off of its synthesized netlist |
+| `make ci` | The test command: model tests, case files current, bench, coverage and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, the top's floorplan, the floorplan, scan, reset and SLVT checks, one seed of the random-start reset run, for ECO 1 the patches on a fresh copy, the copy's model tests and cases, its bench with coverage and mutants, and early sign-off of its synthesized netlist, and early sign-off of the 900 MHz grade's synthesized tile and top |
 | `make bench` | All thirteen bench runs in two states |
 | `make bench-reset-random` | The reset run from a random start state at eight seeds |
 | `make bench-credits` | The acceptance run with withheld credits at eight seeds |
@@ -127,7 +142,7 @@ is kept in `tools/`.
 | `make tile-place` | Tile synthesis through detailed placement |
 | `make tile-final` | Tile clock tree, routing, the repair after routing, GDS and views |
 | `make top-final` | Top scan, clock tree, routing, the repair after routing and GDS |
-| `make signoff` | The tile, the top and the ECO level to GDS, `signoff run --record` on each, flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
+| `make signoff` | The tile, the top, the ECO level and the 900 MHz grade's tile and top to GDS, `signoff run --record` on each (the five runs side by side, `JOBS` threads each), flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
 | `make hold-trace` | Every hold cell of both routed levels traced to its path, class and stage |
 | `make pictures` | Pictures of both routed levels |
 | `make top-row-trace` | The far tiles' row pin arrivals at each saved stage of the top |
@@ -138,6 +153,12 @@ is kept in `tools/`.
 | `make eco1-handoff` | Release 1.2's hand-off views: the tile's and the ECO level's |
 | `make flat-timing` | Both levels timed flat at SS and FF in both modes |
 | `make top-flow` | Top synthesis, floorplan, placement and global route trial |
+| `make grade-tile`, `make grade-top` | The 900 MHz grade's tile and top to GDS and views, in `build/sfu_tile_900mhz` and `build/cashel_sfu_900mhz` |
+| `make grade-bench` | The copy's bench runs at the grade's period (also `-4state`, `-credits`, `-reset-random`) |
+| `make grade-flat-timing`, `grade-scan`, `grade-reset-check`, `grade-floorplan`, `grade-slvt`, `grade-hold-trace`, `grade-power` | The own checks of the 900 MHz grade |
+| `make grade-handoff` | The 900 MHz grade's GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/900mhz` |
+| `make grade-top-legalize-trace` | The grade's top placed again with a probe around legalization |
+| `make grade-run GOALS=...` | Any goal of the flow in the grade's folders |
 | `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
 | `python3 tests/cases/checks/make_inputs.py` | Regenerate the small layouts of the check tests in `tests/cases/checks/` |
 
