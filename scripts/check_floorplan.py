@@ -319,6 +319,14 @@ def split_cells(design, masters, report, stage):
     return cells, blocks
 
 
+def spare_figures(cells, masters, used, free):
+    spares = [c for name, c in cells.items() if name.startswith("spare_")]
+    if spares and free > 0:
+        spare_area = sum(master_area_um2(masters, c) for c in spares)
+        print(f"check_floorplan: {len(spares)} spare cells of {spare_area:.1f} um2 are counted; without them "
+              f"{len(cells) - len(spares)} cells and {100.0 * (used - spare_area) / free:.1f}% utilization", flush=True)
+
+
 def check_utilization(report, key, stage, measured, target, setting):
     report.check(f"{key}/setting", setting is not None and abs(setting - target) < 0.05,
                  f"the flow sets {setting if setting is None else format(setting, '.1f') + '%'}, the target is {target:.0f}%")
@@ -372,8 +380,9 @@ def check_chains(report, level, design, chains_path, count):
     listed = Counter(flop for flops in chains.values() for flop in flops)
     # Flops with an asynchronous reset (the reset synchronizers) have no scan twin in the kit
     unscanned = sorted(name for name, c in design["components"].items() if c["master"].startswith("DFFASR"))
+    # Spare flops have their clock and scan pins tied low and stand off the chains
     flops = {name for name, c in design["components"].items()
-             if re.match(r"(SDF|DFF)", c["master"]) and name not in unscanned}
+             if re.match(r"(SDF|DFF)", c["master"]) and name not in unscanned and not name.startswith("spare_")}
     unknown = sorted(set(listed) - set(design["components"]))
     twice = sorted(flop for flop, times in listed.items() if times > 1)
     outside = sorted(flops - set(listed))
@@ -395,6 +404,7 @@ def check_tile(report, design, masters, sites, settings, arguments):
     cells, blocks = split
     core = core_box(design, sites)
     cell_area = sum(master_area_um2(masters, c) for c in cells.values())
+    spare_figures(cells, masters, cell_area, area_um2(design, core))
     check_utilization(report, "tile/utilization", arguments.stage, 100.0 * cell_area / area_um2(design, core),
                       TILE_UTILIZATION, settings.get("utilization"))
 
@@ -459,6 +469,7 @@ def check_top(report, design, masters, sites, settings, arguments):
     tile_area = sum(area_um2(design, component_box(design, masters, c)) for c in tiles.values())
     used = sum(master_area_um2(masters, c) for c in list(cells.values()) + list(rams.values()))
     free = area_um2(design, core) - tile_area
+    spare_figures(cells, masters, used, free)
     if arguments.start_placed:
         used = eco_placed_area(design, masters, arguments)
     check_utilization(report, "top/utilization", arguments.stage, 100.0 * used / free if free > 0 else 0.0,

@@ -18,6 +18,19 @@ FINDINGS = [
 ]
 
 
+# Spare flops have their clock pins tied low, so a warning of unclocked registers that lists only their pins is
+# no finding
+def spare_clocks_only(lines, index):
+    if not re.search(r"[1-9]\d* unclocked register", lines[index]):
+        return False
+    pins = []
+    for line in lines[index + 1:]:
+        if not line.startswith("  "):
+            break
+        pins.append(line.strip())
+    return bool(pins) and all(re.match(r"spare_g\d+_[a-z0-9]+_\d+/", pin) for pin in pins)
+
+
 def check_log(path, done):
     try:
         with open(path, errors="replace") as handle:
@@ -25,7 +38,9 @@ def check_log(path, done):
     except OSError as error:
         return [("missing", str(error))]
     found = []
-    for line in lines:
+    for index, line in enumerate(lines):
+        if spare_clocks_only(lines, index):
+            continue
         for name, pattern in FINDINGS:
             if pattern.search(line):
                 found.append((name, line.strip()))

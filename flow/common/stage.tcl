@@ -123,9 +123,32 @@ proc report_stage {name {wires none} {drop no}} {
   lappend lines [format "setup wns %.1f ps, tns %.1f ps" [expr {min(0, $setup)}] \
     [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
   # Fail on any endpoint that the constraints leave untimed
+  # Spare cells are left out by name, because their clock pins are tied low
+  # so that they stand off the clock tree. A warning is dropped only when
+  # every pin that it lists is a spare's.
   with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
-  if {[string trim $unconstrained] ne ""} {
-    error "report_stage: $name has untimed ends: [string range $unconstrained 0 400]"
+  set sections {}
+  foreach line [split $unconstrained \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![string match "  *" $line] || ![llength $sections]} {
+      lappend sections [list $line]
+    } elseif {![regexp {^\s*spare_g[0-9]+_[a-z0-9]+_[0-9]+/} $line]} {
+      lset sections end [linsert [lindex $sections end] end $line]
+    } else {
+      lset sections end [linsert [lindex $sections end] end spare]
+    }
+  }
+  set untimed {}
+  foreach section $sections {
+    set pins [lrange $section 1 end]
+    if {![llength $pins] || [llength [lsearch -all -inline -not -exact $pins spare]]} {
+      lappend untimed {*}[lsearch -all -inline -not -exact $section spare]
+    }
+  }
+  if {[llength $untimed]} {
+    error "report_stage: $name has untimed ends: [string range [join $untimed \n] 0 400]"
   }
 
   if {$drop eq "drop"} {

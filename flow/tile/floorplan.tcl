@@ -44,6 +44,18 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 if {[info exists ::env(TILE_HELD_CORE)]} {
   puts "floorplan: $rows rows of $sites sites by the netlist at 60%"
   lassign $::env(TILE_HELD_CORE) rows sites
+
+  # Count the spare groups that placement will add
+  if {[info exists ::env(TILE_SPARE_GRID)]} {
+    source [file dirname [info script]]/../common/spares.tcl
+    set groups [expr [join $::env(TILE_SPARE_GRID) *]]
+    set spare_area 0.0
+    for {set number 0} {$number < $groups} {incr number} {
+      set spare_area [expr {$spare_area + [spare_group_area $number]}]
+    }
+    puts [format "floorplan: %d spare groups, %.1f um2, counted with the netlist's %.1f um2" $groups $spare_area $area]
+    set area [expr {$area + $spare_area}]
+  }
   set held [expr {$area / ($rows * $row_height * $sites * $site_width)}]
   puts [format "floorplan: core held at %d rows of %d sites, %.1f%% utilization" $rows $sites [expr {100 * $held}]]
   if {$held > $::env(TILE_UTILIZATION_STOP)} {

@@ -10,9 +10,11 @@ set chain_count 16
 set chain_limit 450
 
 # Collect the scan flops with their places
+# Spare flops are left out by name, because their clock and scan pins are tied
+# low and a chain through one could not shift.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }

@@ -128,9 +128,10 @@ proc ungated {net} {
 # Hang each SRAM on the register tree
 # Its clock pin gets a leaf buffer of its own beside it, fed from the net that feeds the nearest ungated leaf
 # buffer of clk, so it stands as deep in the tree as the registers.
+# Spare flops are left out by name, because their clock pins are tied low and stand on no leaf.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]

@@ -82,6 +82,13 @@ if {[info exists ::env(TOP_LEGALIZE_BEFORE_REPAIR)]} {
     puts "place: legalized ahead of repair"
 }
 
+# Place the spare groups where the grade asks for them
+# They go in once the cells have places, so that the groups stand where the cells are and the reach is measured
+# from cells outside the tiles and SRAMs. The last legalization then moves the cells that they cover.
+if {[info exists ::env(TOP_SPARE_GROUPS)]} {
+    source [file dirname [info script]]/spares.tcl
+}
+
 # Report timing by placement wire estimates, before and after buffering the long wires
 estimate_parasitics -placement
 puts "place: before repair_design"
@@ -100,6 +107,9 @@ report_worst_slack -max -digits 1
 # Legalize, then report timing on the legal placement
 detailed_placement
 check_placement
+if {[info exists ::env(TOP_SPARE_GROUPS)]} {
+    trim_spare_groups $::env(TOP_SPARE_UTILIZATION)
+}
 puts "place: detailed placement is legal"
 estimate_parasitics -placement
 puts "place: after detailed_placement"

@@ -43,9 +43,10 @@ set chain_count [expr {$all_chains - $first_port}]
 set compute_chains [expr {$chain_count - 1}]
 
 # Collect the scan flops by clock, with their places
+# Spare flops are left out by name, because their clock traces to a tie cell and no chain could shift through them.
 set domains [dict create clk {} clk_cfg {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
