@@ -111,6 +111,7 @@ ECO1_LAYOUT=$(make_var ECO1_LAYOUT)
 step build build_levels
 step eco1_build build_eco1
 step grade_build build_grade
+step grade_spares make grade-spares
 # Sign off the tiles first, then the three tops together
 # A top's levels check needs its tile's run to have ended when the top's run starts: with all five started
 # together every top failed it, though the tiles ended first, and counted no tile power. The own steps read only the layouts and

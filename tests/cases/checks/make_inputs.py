@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Small layouts for the floorplan check
+# Small layouts for the floorplan and spare checks
 
 import argparse
 import os
@@ -31,7 +31,7 @@ def lef():
     return "\n".join(lines) + "\n"
 
 
-def write_def(path, design, die, rows, components, pins, blockages=()):
+def write_def(path, design, die, rows, components, pins, blockages=(), nets=None):
     lines = [GENERATOR, "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {um(die[0])} {um(die[1])} ) ;"]
     for index, (x, y, sites) in enumerate(rows):
@@ -55,6 +55,18 @@ def write_def(path, design, die, rows, components, pins, blockages=()):
         for x1, y1, x2, y2 in blockages:
             lines.append(f"    - PLACEMENT + SOFT RECT ( {um(x1)} {um(y1)} ) ( {um(x2)} {um(y2)} ) ;")
         lines.append("END BLOCKAGES")
+    if nets is not None:
+        lines += ["SPECIALNETS 2 ;", "    - VDD ( * VDD ) + USE POWER ;", "    - VSS ( * VSS ) + USE GROUND ;",
+                  "END SPECIALNETS"]
+        lines.append(f"NETS {len(nets)} ;")
+        for name, members in nets.items():
+            connections = [f"( {instance} {pin} )" for instance, pin in members]
+            lines.append(f"    - {name} " + "\n      ".join(" ".join(connections[k:k + 6])
+                                                          for k in range(0, len(connections), 6)) + " + USE SIGNAL")
+            # Add a little wiring, which the spare check must skip
+            lines.append(f"      + ROUTED M1 ( {1000 + 36 * len(lines)} 1135 ) ( * 1405 )")
+            lines.append(f"      NEW M2 ( {1000 + 36 * len(lines)} 1405 ) VIA12 ;")
+        lines.append("END NETS")
     lines.append("END DESIGN")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -134,6 +146,115 @@ def top_chains(path):
         handle.write(f"{GENERATOR}\n# chain position instance\n0 0 u_logic.flop0\n")
 
 
+# Spare cells of the kit: library cell, width, inputs, output
+SPARE_HEIGHT = 0.27
+SPARE_MASTERS = {
+    "inv": ("INVx1_ASAP7_75t_L", 0.162, ("A",), "Y"),
+    "nand2": ("NAND2x1_ASAP7_75t_L", 0.324, ("A", "B"), "Y"),
+    "nor2": ("NOR2x1_ASAP7_75t_L", 0.324, ("A", "B"), "Y"),
+    "aoi22": ("AOI22x1_ASAP7_75t_L", 0.54, ("A1", "A2", "B1", "B2"), "Y"),
+    "oai22": ("OAI22x1_ASAP7_75t_L", 0.54, ("A1", "A2", "B1", "B2"), "Y"),
+    "xor2": ("XOR2x2_ASAP7_75t_L", 0.594, ("A", "B"), "Y"),
+    "ao22": ("AO22x1_ASAP7_75t_L", 0.486, ("A1", "A2", "B1", "B2"), "Y"),
+    "buf": ("BUFx4f_ASAP7_75t_L", 0.432, ("A",), "Y"),
+    "flop": ("SDFHx1_ASAP7_75t_L", 1.35, ("CLK", "D", "SE", "SI"), "QN"),
+    "tielo": ("TIELOx1_ASAP7_75t_L", 0.162, (), "L"),
+    "tiehi": ("TIEHIx1_ASAP7_75t_L", 0.162, (), "H"),
+    "icg": ("ICGx1_ASAP7_75t_L", 0.972, ("CLK", "ENA", "SE"), "GCLK"),
+}
+TIE_NETS = {"tielo": "low", "tiehi": "high"}
+GROUP_CELLS = ("inv", "inv", "nand2", "nand2", "nor2", "nor2", "aoi22", "oai22", "xor2", "ao22", "buf", "flop",
+               "tielo", "tiehi")
+
+
+def spares_lef():
+    lines = [GENERATOR, "VERSION 5.8 ;", ""]
+    classes = {"tielo": "CORE TIELOW", "tiehi": "CORE TIEHIGH"}
+    for cell, (master, width, inputs, output) in SPARE_MASTERS.items():
+        lines += [f"MACRO {master}", f"  CLASS {classes.get(cell, 'CORE')} ;", "  ORIGIN 0 0 ;",
+                  f"  SIZE {width} BY {SPARE_HEIGHT} ;"]
+        for pin, direction, use in ([(pin, "INPUT", "CLOCK" if pin == "CLK" else "SIGNAL") for pin in inputs]
+                                    + [(output, "OUTPUT", "SIGNAL"), ("VDD", "INOUT", "POWER"),
+                                       ("VSS", "INOUT", "GROUND")]):
+            lines += [f"  PIN {pin}", f"    DIRECTION {direction} ;", f"    USE {use} ;", f"  END {pin}"]
+        lines += [f"END {master}", ""]
+    lines += ["MACRO FILLER_TINY", "  CLASS CORE SPACER ;", "  ORIGIN 0 0 ;", "  SIZE 1.0 BY 1.0 ;", "END FILLER_TINY",
+              "", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
+# Spare groups in a 32 x 32 um tile, one in each quarter, among 90 gates and two flops
+# Each fault is applied to both the DEF and the netlist unless it is one of the netlist alone.
+def spares_tile(stem, groups=4, moved=None, rewired=None, dropped=(), loose=(), gates=90, netlist_dropped=(),
+                views=("def", "v")):
+    centres = {0: (8.5, 8.5), 1: (23.5, 8.5), 2: (8.5, 23.5), 3: (23.5, 23.5)}
+    centres.update(moved or {})
+    components = []
+    pins_of = {}
+
+    # Place each group in two rows about its centre, with its inputs on its ties
+    for number in range(groups):
+        cells = GROUP_CELLS + (("icg",) if number % 4 == 3 else ())
+        seen = {}
+        names = []
+        for cell in cells:
+            seen[cell] = seen.get(cell, 0) + 1
+            names.append((f"spare_g{number:02d}_{cell}_{seen[cell]}", cell))
+        half = (len(names) + 1) // 2
+        for row, members in enumerate((names[:half], names[half:])):
+            x = centres[number][0] - sum(SPARE_MASTERS[cell][1] for _, cell in members) / 2
+            y = centres[number][1] - SPARE_HEIGHT * (1 - row)
+            for name, cell in members:
+                master, width, inputs, output = SPARE_MASTERS[cell]
+                if name not in dropped:
+                    components.append((name, master, x, y, "N", "PLACED" if name in loose else "FIXED"))
+                    tie = "high" if cell == "nand2" else "low"
+                    pins_of[name] = {pin: f"spare_g{number:02d}_{tie}" for pin in inputs}
+                    if cell in TIE_NETS:
+                        pins_of[name][output] = f"spare_g{number:02d}_{TIE_NETS[cell]}"
+                x += width
+
+    # Add the logic, taps and fillers, then the faults
+    for k in range(0, 90, 90 // gates):
+        components.append((f"u_lane.gate{k}", "CELL_TINY", 1.0 + 5.0 * (k % 6), 1.0 + 2.0 * (k // 6), "N", "PLACED"))
+        pins_of[f"u_lane.gate{k}"] = {"A": "din" if k == 0 else f"n{k - 1}", "Y": f"n{k}"}
+    for k in range(2):
+        components.append((f"u_lane.flop{k}", "SDFHx1_TINY", 12.0 + 2 * k, 16.0, "N", "PLACED"))
+        pins_of[f"u_lane.flop{k}"] = {"CLK": "clk", "D": f"n{88 + k}", "QN": "dout" if k else "q0"}
+    components += [(f"tap{k}", "TAPCELL_TINY", 30.0, 1.0 + 6 * k, "N", "FIXED") for k in range(5)]
+    components += [(f"filler{k}", "FILLER_TINY", 16.0, 2.0 + 6 * k, "N", "PLACED") for k in range(5)]
+    for (instance, pin), net in (rewired or {}).items():
+        pins_of[instance][pin] = net
+
+    nets = {"clk": [("PIN", "clk")], "din": [("PIN", "din")], "dout": [("PIN", "dout")]}
+    for instance, pins in pins_of.items():
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append((instance, pin))
+    pins = [(pin, "SIGNAL", "M5", 2.0 + 3 * index, 0.1) for index, pin in enumerate(("clk", "din", "dout"))]
+    rows = [(1.0, 1.0 + row, 30) for row in range(30)]
+    if "def" in views:
+        write_def(f"{stem}.def", "sfu_tile", (32.0, 32.0), rows, components, pins, nets=nets)
+    if "v" not in views:
+        return
+
+    # Netlist of the same cells, with a hierarchical name escaped as the router writes it
+    masters = {name: master for name, master, *_ in components}
+    lines = [GENERATOR.replace("#", "//", 1), "module sfu_tile (clk,", "    din,", "    dout);",
+             " input clk;", " input din;", " output dout;", ""]
+    for instance, pins in pins_of.items():
+        if instance in netlist_dropped:
+            continue
+        cell = next((cell for cell, spec in SPARE_MASTERS.items() if spec[0] == masters[instance]), None)
+        outputs = (SPARE_MASTERS[cell][3],) if cell else ()
+        connections = [f".{pin}({net})" for pin, net in pins.items()]
+        connections += [f".{pin}()" for pin in outputs if pin not in pins]
+        name = instance if instance.startswith("spare_") else f"\\{instance} "
+        lines.append(f" {masters[instance]} {name} (" + ",\n    ".join(connections) + ");")
+    lines.append("endmodule")
+    with open(f"{stem}.v", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the small layouts, LEF and chain records of the check tests.")
     parser.add_argument("--out", default=HERE)
@@ -159,6 +280,20 @@ def main():
     top(out("top_floorplan_crowded.def"), floorplan=True, spare_cells=40)
     top(out("top_floorplan_gamma_flipped.def"), floorplan=True, gamma_orient="FN")
     top_chains(out("top_chains.txt"))
+    with open(out("spares.lef"), "w") as handle:
+        handle.write(spares_lef())
+    spares_tile(out("spares_tile"))
+    spares_tile(out("spares_tile_tie_off"), rewired={("spare_g01_aoi22_1", "B2"): "n3"})
+    spares_tile(out("spares_tile_output_loaded"), rewired={("spare_g02_xor2_1", "Y"): "n5"})
+    spares_tile(out("spares_tile_clock"), rewired={("spare_g00_flop_1", "CLK"): "clk"})
+    spares_tile(out("spares_tile_cell_missing"), dropped=("spare_g02_nor2_2",))
+    spares_tile(out("spares_tile_loose"), loose=("spare_g01_buf_1",), views=("def",))
+    spares_tile(out("spares_tile_far"), moved={3: (20.0, 20.0)}, views=("def",))
+    spares_tile(out("spares_tile_sparse"), gates=30, views=("def",))
+    spares_tile(out("spares_tile_netlist_short"), netlist_dropped=("spare_g01_inv_2",), views=("v",))
+    spares_tile(out("spares_tile_none"), groups=0)
+    with open(out("spares_tile_chains_spare.txt"), "w") as handle:
+        handle.write(f"{GENERATOR}\n# chain position instance\n0 0 u_lane.flop0\n0 1 spare_g00_flop_1\n1 0 u_lane.flop1\n")
     print(f"make_inputs: wrote the small layouts to {arguments.out}")
 
 
