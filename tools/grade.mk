@@ -107,11 +107,13 @@ grade-slvt:
 	exit $$status
 
 # Write the hand-off views of both levels to a folder of the grade
+# Both levels hold spare cells, so the views include their spare maps.
 grade-handoff:
-	$(call grade_inputs,$(addprefix $(GRADE_TILE_LAYOUT)/,final.odb sfu_tile.gds sfu_tile.v sfu_tile.spef scan_chains.txt) \
-	  $(addprefix $(GRADE_TOP_LAYOUT)/,final.odb cashel_sfu.gds cashel_sfu.v cashel_sfu.spef scan_chains.txt))
+	$(call grade_inputs,$(addprefix $(GRADE_TILE_LAYOUT)/,final.odb sfu_tile.gds sfu_tile.v sfu_tile.spef sfu_tile.def \
+	  scan_chains.txt) $(addprefix $(GRADE_TOP_LAYOUT)/,final.odb cashel_sfu.gds cashel_sfu.v cashel_sfu.spef \
+	  cashel_sfu.def scan_chains.txt))
 	+@$(GRADE_CHECK_MAKE) handoff HANDOFF_TILE=$(GRADE_TILE_LAYOUT) HANDOFF_TOP=$(GRADE_TOP_LAYOUT) \
-	  HANDOFF_OUT=$(HANDOFF_OUT)/$(GRADE)
+	  HANDOFF_OUT=$(HANDOFF_OUT)/$(GRADE) HANDOFF_SPARE_LEFS="$(GRADE_CELL_LEFS)"
 
 # Trace every hold cell of both levels to its path
 grade-hold-trace:
@@ -133,3 +135,17 @@ grade-power:
 	python3 scripts/power_groups.py --run $(GRADE_TOP_RUN) --def $(GRADE_TOP_LAYOUT)/cashel_sfu.def \
 	  --lef $(GRADE_TILE_LAYOUT)/views/sfu_tile.lef --config signoff/$(GRADE_TOP_LEVEL).toml \
 	  --block sfu_tile=$(GRADE_TILE_RUN) | tee $(GRADE_SIGNOFF_OUT)/$(GRADE_TOP_LEVEL)_power.md
+
+# Show each routed level's spare cells against the plan
+# Both levels run, and either one failing fails the step. The hand-off writes the spare maps.
+.PHONY: grade-spares
+grade-spares:
+	@status=0; \
+	python3 scripts/check_spares.py --level tile --def $(GRADE_TILE_LAYOUT)/sfu_tile.def \
+	  --netlist $(GRADE_TILE_LAYOUT)/sfu_tile.v --chains $(GRADE_TILE_LAYOUT)/scan_chains.txt --lef $(GRADE_CELL_LEFS) \
+	  || status=1; \
+	python3 scripts/check_spares.py --level top --def $(GRADE_TOP_LAYOUT)/cashel_sfu.def \
+	  --netlist $(GRADE_TOP_LAYOUT)/cashel_sfu.v --chains $(GRADE_TOP_LAYOUT)/scan_chains.txt --lef $(GRADE_CELL_LEFS) \
+	  $(GRADE_LEF_DIR)/fakeram_256x128.lef $(GRADE_LEF_DIR)/fakeram7_128x64.lef $(GRADE_TILE_LAYOUT)/views/sfu_tile.lef \
+	  || status=1; \
+	exit $$status

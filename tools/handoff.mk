@@ -20,6 +20,17 @@ handoff_views = $(addprefix $(1)/$(2),.gds .lef $(foreach corner,$(HANDOFF_CORNE
 HANDOFF_TILE_FILES := $(call handoff_views,$(HANDOFF_TILE_OUT),$(TILE))
 HANDOFF_TOP_FILES := $(call handoff_views,$(HANDOFF_TOP_OUT),$(TOP_DESIGN))
 
+# Spare maps of levels that hold spare cells
+# HANDOFF_SPARE_LEFS names the technology and cell LEFs of the spare check, which writes each map from the level's
+# routed DEF and netlist, so a level whose spares fail the check is not handed off. Release 1.2 has no spares and
+# leaves it empty.
+HANDOFF_SPARE_LEFS ?=
+ifneq ($(strip $(HANDOFF_SPARE_LEFS)),)
+HANDOFF_TILE_FILES += $(HANDOFF_TILE_OUT)/$(TILE)_spare_map.txt
+HANDOFF_TOP_FILES += $(HANDOFF_TOP_OUT)/$(TOP_DESIGN)_spare_map.txt
+HANDOFF_MANIFEST_FLAGS := --spare-maps
+endif
+
 $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES): private progress := ^(abstract|sdc|worst slack|Error|ERROR)
 
 # Copy a file of the flow
@@ -53,6 +64,20 @@ $(HANDOFF_TILE_OUT)/$(TILE).%.sdc: $(HANDOFF_TILE)/final.odb $(TILE_SDC) flow/to
 	  INPUT_SPEF=$(HANDOFF_TILE)/$(TILE).spef SDC_FILE=$(TILE_SDC) SDC_MODE=$* OUTPUT=$@ \
 	  $(HANDOFF_LAYPNR) flow/top/mode_sdc.tcl)
 	@test -s $@
+
+# Spare maps from the spare check
+$(HANDOFF_TILE_OUT)/$(TILE)_spare_map.txt: $(HANDOFF_TILE)/final.odb scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --level tile --def $(HANDOFF_TILE)/$(TILE).def --netlist $(HANDOFF_TILE)/$(TILE).v \
+	  --chains $(HANDOFF_TILE)/scan_chains.txt --lef $(HANDOFF_SPARE_LEFS) --map $@
+
+$(HANDOFF_TOP_OUT)/$(TOP_DESIGN)_spare_map.txt: $(HANDOFF_TOP)/final.odb $(HANDOFF_TILE_OUT)/$(TILE).lef \
+  scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --level top --def $(HANDOFF_TOP)/$(TOP_DESIGN).def \
+	  --netlist $(HANDOFF_TOP)/$(TOP_DESIGN).v --chains $(HANDOFF_TOP)/scan_chains.txt --lef $(HANDOFF_SPARE_LEFS) \
+	  $(foreach sram,$(HANDOFF_SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) $(HANDOFF_TILE_OUT)/$(TILE).lef \
+	  --map $@
 
 # Top layout, merged with the tile's, netlist, parasitics and scan chains
 $(HANDOFF_TOP_OUT)/$(TOP_DESIGN).gds: $(HANDOFF_TOP)/$(TOP_DESIGN).gds
@@ -97,7 +122,8 @@ $(HANDOFF_TOP_OUT)/$(TOP_DESIGN).%.sdc: $(HANDOFF_TOP)/final.odb constraints/$(T
 # The manifest is written again on every call, because the checkout may have moved while the views did not.
 $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py FORCE
 	$(PYTHON_EXE) scripts/handoff_manifest.py --folder $(HANDOFF_OUT) --tile $(TILE) --top $(TOP_DESIGN) \
-	  --tile-layout $(HANDOFF_TILE) --top-layout $(HANDOFF_TOP) --black-box $(HANDOFF_SRAMS) --output $@
+	  --tile-layout $(HANDOFF_TILE) --top-layout $(HANDOFF_TOP) --black-box $(HANDOFF_SRAMS) $(HANDOFF_MANIFEST_FLAGS) \
+	  --output $@
 
 .PHONY: handoff
 handoff: $(HANDOFF_OUT)/manifest.txt

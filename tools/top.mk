@@ -107,7 +107,7 @@ $(TOP_BUILD)/scan_swap.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan_swap.tcl fl
 
 # Global placement
 top-place: $(TOP_BUILD)/place.odb
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan_swap.odb flow/top/place.tcl tools/settings/place.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan_swap.odb flow/top/place.tcl flow/top/spares.tcl flow/common/spares.tcl tools/settings/place.tcl
 	@echo "top-place: global placement"
 	$(TOP_LAYOUT_ENV) INPUT_DB=$< $(TOP_LAYPNR) -log $(TOP_BUILD)/reports/place.log flow/top/place.tcl
 
