@@ -132,8 +132,10 @@ GRADE_TOP_OUT := $(BUILD)/cashel_sfu_$(GRADE)
 # and pins stay as released, and the floorplan stops beyond 65% of it. SLVT
 # cells go back to LVT after routing where 20 ps of setup stays, as in
 # release 1.2: at 1.111 ns that keeps 532 SLVT cells (4.0%) and the tile's
-# sign-off reads 6 ps more than the flow's last estimate.
-GRADE_TILE_ENV := TILE_HELD_CORE="278 862" TILE_UTILIZATION_STOP=0.65 TILE_RECOVERY_MARGIN=20
+# sign-off reads 6 ps more than the flow's last estimate. The spare groups
+# stand on a grid of 4 by 6 over the core, which keeps every cell within
+# 12 um of one, and their 39.7 um2 count against the stop.
+GRADE_TILE_ENV := TILE_HELD_CORE="278 862" TILE_UTILIZATION_STOP=0.65 TILE_RECOVERY_MARGIN=20 TILE_SPARE_GRID="4 6"
 GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(GRADE_TILE_OUT) \
   TILE_GRADE_ENV='$(GRADE_TILE_ENV)'
 
@@ -142,8 +144,13 @@ GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(G
 # cells that the global placer left over the tiles lost 31 ps of setup when
 # legalization moved them after repair, and none once repair saw legal places.
 # The repair on extracted routes also mends the slew and load of the hold
-# cells that it adds.
-GRADE_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1 TOP_ECO_REPAIR_DESIGN=1
+# cells that it adds. Up to 36 spare groups are placed: as many as bring
+# every cell within 24 um, 1 um inside the 25 um rule for the cells that
+# legalization still moves, and the rest by region area. Groups of the second
+# kind are taken out again while the placed utilization is over 58.9%, just
+# under the floorplan check's 59%.
+GRADE_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1 TOP_ECO_REPAIR_DESIGN=1 TOP_SPARE_GROUPS=36 TOP_SPARE_REACH=24 \
+  TOP_SPARE_UTILIZATION=58.9
 GRADE_TOP_MAKE = $(GRADE_TILE_MAKE) TOP_BUILD=$(GRADE_TOP_OUT) \
   TOP_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_RTL))" TOP_TILE_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_TILE_RTL))" \
   TOP_GRADE_ENV='$(GRADE_TOP_ENV)'
