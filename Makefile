@@ -148,9 +148,11 @@ GRADE_TILE_MAKE = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) TILE_OUT=$(G
 # every cell within 24 um, 1 um inside the 25 um rule for the cells that
 # legalization still moves, and the rest by region area. Groups of the second
 # kind are taken out again while the placed utilization is over 58.9%, just
-# under the floorplan check's 59%.
+# under the floorplan check's 59%. The outputs on clk are held 40 ps inside
+# their hold budget, where out_data[12] missed by 1.9 ps in flat timing at
+# FF with 25 ps.
 GRADE_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1 TOP_ECO_REPAIR_DESIGN=1 TOP_SPARE_GROUPS=36 TOP_SPARE_REACH=24 \
-  TOP_SPARE_UTILIZATION=58.9
+  TOP_SPARE_UTILIZATION=58.9 TOP_OUTPUT_HOLD_MARGIN=40
 GRADE_TOP_MAKE = $(GRADE_TILE_MAKE) TOP_BUILD=$(GRADE_TOP_OUT) \
   TOP_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_RTL))" TOP_TILE_RTL="$(addprefix $(ECO1_DIR)/,$(TOP_TILE_RTL))" \
   TOP_GRADE_ENV='$(GRADE_TOP_ENV)'
