@@ -366,6 +366,52 @@ foreach tile $tiles {
         figure ${name}_${tile}_pin_early_at $early_pin
     }
 }
+
+# Give each unit's worst setup slack at its registers
+# A metal fix through a spare adds a gate and two short wires, about 40 to 60 ps at the slow corner, so the table
+# gives each unit's worst slack and how many of its register inputs have less than 60 ps. A unit is the instance
+# path of the register up to two levels, with the indices of generated copies folded together and the tile copies
+# taken as one. Spare flops have tied inputs and are left out.
+if {$corner eq "SS" && $mode eq "func"} {
+    set units [dict create]
+    foreach pin [all_registers -data_pins] {
+        set name [get_full_name $pin]
+        if {[string match */SI $name] || [string match */SE $name] || [string match *spare_g* $name]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {![finite $slack]} {
+            continue
+        }
+        set parts [split $name /]
+        set level top
+        if {[lindex $parts 0] in $tiles} {
+            set level tile
+            set parts [lrange $parts 1 end]
+        }
+        set path [regsub -all {\[[0-9]+\]} [lindex $parts 0] {[*]}]
+        set unit [join [lrange [split $path .] 0 end-1] .]
+        set unit [join [lrange [split $unit .] 0 1] .]
+        if {$unit eq ""} {
+            set unit (level)
+        }
+        set key [list $level $unit]
+        if {![dict exists $units $key]} {
+            dict set units $key [list 0 $slack 0]
+        }
+        lassign [dict get $units $key] count worst tight
+        dict set units $key [list [incr count] [expr {min($worst, $slack)}] [expr {$tight + ($slack < 60.0)}]]
+    }
+    set channel [open [file rootname $summary].units.new w]
+    puts $channel "# level unit register_inputs worst_setup_slack_ps inputs_under_60ps"
+    foreach key [lsort -index 1 [lsort -index 0 [dict keys $units]]] {
+        lassign [dict get $units $key] count worst tight
+        puts $channel [format "%s %s %d %.1f %d" {*}$key $count $worst $tight]
+    }
+    close $channel
+    file rename -force [file rootname $summary].units.new [file rootname $summary].units
+    puts "flat: wrote [file rootname $summary].units, [dict size $units] units"
+}
 figure session_seconds [expr {[clock seconds] - $started}]
 
 # Write the worst path reports, then the summary last, so that a stopped run leaves no summary
