@@ -10,12 +10,13 @@ import sys
 import tomllib
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-GROUPS = ["SRAMs", "tiles", "clock tree", "registers", "combinational", "hold cells", "fill and tap"]
+GROUPS = ["SRAMs", "tiles", "clock tree", "registers", "combinational", "hold cells", "spare cells", "fill and tap"]
 THRESHOLDS = [("_ASAP7_75t_L", "LVT"), ("_ASAP7_75t_SL", "SLVT"), ("_ASAP7_75t_R", "RVT")]
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 HOLD = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_g\d+_")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 TOLERANCE = 0.005
 
@@ -237,6 +238,8 @@ def main():
             fail(f"cannot class {instance}: cell {cell} is no block and has no known threshold")
         elif PHYSICAL.match(base):
             group = "fill and tap"
+        elif SPARE.match(instance):
+            group = "spare cells"
         elif instance in clock_drivers or CLOCK_GATE.match(base):
             group = "clock tree"
             if HOLD.match(instance):
