@@ -17,12 +17,6 @@ GRADE_FILES = constraints/grade.tcl $(GRADE_FILE)
 CLOCK_PERIOD_PS = $(shell python3 scripts/grade.py $(GRADE_FILE) clk_period)
 CLOCK_PERIOD_NS = $(shell python3 -c 'print($(CLOCK_PERIOD_PS) / 1000)')
 
-# Period of the reset sweep
-# The bench rounds half a clk period to whole ps, so at 1.111 ns it simulates 1.112 ns. The reset sweep places
-# clk_cfg edges in a chosen half of a clk cycle by the period that it is given, and stalls unless that is the one
-# simulated, so its run gets the simulated period. At 1.176 ns both are the same.
-BENCH_SWEEP_PERIOD_NS = $(shell python3 -c 'import math; print("%g" % (2 * math.floor($(CLOCK_PERIOD_PS) / 2 + 0.5) / 1000))')
-
 # Lane tile sources and constraints
 TILE := sfu_tile
 TILE_RTL := rtl/sfu_pkg.sv rtl/lib/sfu_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))

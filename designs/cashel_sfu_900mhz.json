@@ -87,7 +87,7 @@
       "+test=reset_compute +seed=9",
       "+test=reset_config +seed=10",
       "+test=reset_both +seed=11",
-      "+test=reset_transfers +seed=12 +period_ns=1.112"
+      "+test=reset_transfers +seed=12 +period_ns=1.111"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,9 +1,7 @@
 # Top of the 900 MHz grade, from ECO 1's copy of the sources
 # The outline is release 1.2's, so the bump feed points are those of its floorplan.
 include = ["signoff/cashel_sfu_900mhz.limits.toml", "signoff/cashel_sfu.supply.toml"]
-# The bench rounds half a clk period to whole ps, so every run simulates clk at 1.112 ns. The reset sweep looks
-# for clk_cfg edges in a chosen half of a clk cycle with the period that it is given, and at 1.111 ns that search
-# drifts from the clock that it simulates until the run stalls, so its run is given the period that it simulates.
+# Every bench run simulates clk at exactly 1.111 ns, the reset sweep's included.
 design = "designs/cashel_sfu_900mhz.json"
 
 [files]

@@ -1,6 +1,6 @@
 // Cashel-SFU top-level testbench
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module cashel_sfu_tb;
 
@@ -110,6 +110,9 @@ module cashel_sfu_tb;
   real period_ns;
   real clk_half_ns;
   real cfg_phase_ns;
+  real cfg_phase_wanted;
+  real cfg_early_ns;
+  real cfg_late_ns;
   int gap_percent;
   int gap_length_max;
   bit drive_junk;
@@ -479,14 +482,41 @@ module cashel_sfu_tb;
     end
   endtask
 
+  // A phase set in cfg_phase_wanted stretches the next low half of clk_cfg, so that its rising edge falls that long
+  // after a clk rising edge. The clock is only ever slowed, by less than one clk period, and its later edges follow
+  // the new one at the full period. cfg_phase_ns always holds the time of an edge that the later ones follow.
   task automatic run_clk_cfg();
+    real rise;
     #(cfg_phase_ns);
     forever begin
       clk_cfg = 1'b1;
       #(CFG_PERIOD_NS / 2.0);
       clk_cfg = 1'b0;
-      #(CFG_PERIOD_NS / 2.0);
+      rise = $realtime + CFG_PERIOD_NS / 2.0;
+      if (cfg_phase_wanted >= 0.0) begin
+        rise = rise + cfg_phase_wanted - clk_phase(rise);
+        if (rise < $realtime + CFG_PERIOD_NS / 2.0) begin
+          rise = rise + period_ns;
+        end
+        cfg_phase_ns = rise;
+        cfg_phase_wanted = -1.0;
+      end
+      #(rise - $realtime);
     end
+  endtask
+
+  // Check that clk runs at exactly the period given
+  task automatic check_clk_period();
+    real first_rise;
+    real measured;
+    @(posedge clk);
+    first_rise = $realtime;
+    @(posedge clk);
+    measured = $realtime - first_rise;
+    if (measured - period_ns > 0.5e-6 || period_ns - measured > 0.5e-6) begin
+      finish_fail($sformatf("clk rising edges are %0.6f ns apart, not the %0.6f ns given", measured, period_ns));
+    end
+    $display("[%0.1f ns] clk rising edges %0.6f ns apart", $realtime, measured);
   endtask
 
   function automatic real edge_distance(real time_ns, real first_edge, real period);
@@ -494,6 +524,24 @@ module cashel_sfu_tb;
     offset = time_ns - first_edge;
     offset = offset - period * $floor(offset / period);
     return (offset < period - offset) ? offset : period - offset;
+  endfunction
+
+  // Time since the last clk rising edge, which is 0 on the edge itself
+  function automatic real clk_phase(real time_ns);
+    real offset;
+    offset = time_ns - clk_half_ns;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    return (offset > period_ns - 1.0e-6) ? 0.0 : offset;
+  endfunction
+
+  // Print a time to the fs, with at least three decimals
+  function automatic string time_text(real time_ns);
+    string text;
+    text = $sformatf("%0.6f", time_ns);
+    while (text[text.len() - 1] == "0" && text[text.len() - 4] != ".") begin
+      text = text.substr(0, text.len() - 2);
+    end
+    return text;
   endfunction
 
   // Place a reset clear of clock edges at both ends
@@ -1712,6 +1760,9 @@ module cashel_sfu_tb;
   endtask
 
   // Reset sweep across the clock-domain transfers
+  // The windows are counted in clk cycles at 1.176 ns. Each transfer waits on clk_cfg flops, so at a shorter clk
+  // period their far ends move out in proportion, and at a longer one they stay.
+  localparam real WINDOW_PERIOD_NS = 1.176;
   localparam int SETTINGS_FIRST = 47;
   localparam int SETTINGS_LAST = 11;
   localparam int COEFFICIENT_FIRST = 38;
@@ -1729,6 +1780,12 @@ module cashel_sfu_tb;
   logic [63:0] coef_table [COEF_WORDS];
   int marker_word;
   int readback_cases;
+
+  function automatic int window_cycles(int cycles);
+    int scaled;
+    scaled = int'($ceil(cycles * WINDOW_PERIOD_NS / period_ns - 1.0e-6));
+    return (scaled > cycles) ? scaled : cycles;
+  endfunction
 
   task automatic load_probe();
     string path;
@@ -1921,33 +1978,36 @@ module cashel_sfu_tb;
     request_start_edge = 0;
   endtask
 
-  // Start an access for a clk_cfg edge that falls in the chosen half of a clk cycle, and return at that edge.
+  // Move the next clk_cfg edge but one to the chosen half of a clk cycle, a quarter period into the high half or
+  // seven eighths into the low half, and return at the edge before it
+  task automatic place_clk_cfg(bit late_half);
+    @(posedge clk_cfg);
+    cfg_phase_wanted = late_half ? cfg_late_ns : cfg_early_ns;
+  endtask
+
+  // Start an access for a clk_cfg edge placed in the chosen half of a clk cycle, and return at that edge.
   // An access started at one phase reaches its clk-side request a fixed number of clk edges later, so offsets
   // counted from it step through the transfer one clk cycle at a time. The two halves between them reach every
   // cycle, whichever phase the request crossing rounds at.
   task automatic start_in_phase(bit late_half, bit write, logic [7:0] address, logic [31:0] data, output int slot);
-    real phase;
-    forever begin
-      @(posedge clk_cfg);
-      phase = $realtime + CFG_PERIOD_NS - clk_half_ns;
-      phase = phase - period_ns * $floor(phase / period_ns);
-      if ((phase >= clk_half_ns) == late_half && phase > 0.1 && phase < period_ns - 0.1) begin
-        break;
-      end
-    end
+    place_clk_cfg(late_half);
     #(0.1);
     start_access_now(write, address, data, 32'd0, 0, 0, slot);
     @(posedge clk_cfg);
   endtask
 
-  // Assert a reset late in this clk cycle, so that it can also fall between a request edge and the clk edge after
-  // it, and clear of clk_cfg edges. A compute reset loses the rows in flight.
+  // Assert a reset three quarters into this clk cycle, after a clk_cfg edge placed in the early half and before one
+  // placed in the late half, and clear of clk_cfg edges. A compute reset loses the rows in flight.
   task automatic sweep_assert(int kind);
-    if (edge_distance($realtime + 0.9, cfg_phase_ns, CFG_PERIOD_NS) < 0.1) begin
-      #(0.7);
-    end else begin
-      #(0.9);
+    real delay;
+    delay = 0.75 * period_ns - clk_phase($realtime);
+    if (delay <= 0.0) begin
+      delay = delay + period_ns;
     end
+    if (edge_distance($realtime + delay, cfg_phase_ns, CFG_PERIOD_NS) < 0.1) begin
+      delay = delay - 0.2;
+    end
+    #(delay);
     if (kind != RESET_CONFIG) begin
       rst_n = 1'b0;
       drop_upstream();
@@ -2214,7 +2274,7 @@ module cashel_sfu_tb;
   endtask
 
   // STATUS events of a reserved row, which sets type_error and, at the reset length, length_error
-  task automatic sweep_status(int kind, int offset);
+  task automatic sweep_status(int kind, int offset, bit late_half);
     int row;
     int post_row;
     int read_slot;
@@ -2225,7 +2285,7 @@ module cashel_sfu_tb;
     string label;
 
     held = (offset % 2 == 1);
-    label = case_label("status", kind, offset, -1);
+    label = case_label("status", kind, offset, late_half);
 
     push_setting(ADDR_STATUS, 32'd7);
     push_read(ADDR_STATUS, 32'd0);
@@ -2234,6 +2294,8 @@ module cashel_sfu_tb;
       push_setting(ADDR_COEF_LOW, segment_word[1 - sweep_table][31:0]);
     end
     wait_requests_done();
+    place_clk_cfg(late_half);
+    @(posedge clk_cfg);
     add_probe_row(2'b11, 1 << table_variant(sweep_table), row);
     wait (row_seen_first[row]);
     repeat (offset) @(posedge clk);
@@ -2359,7 +2421,7 @@ module cashel_sfu_tb;
     push_setting(ADDR_MODE, 32'd1);
     measure_transfer(ADDR_LENGTH, 32'(probe_short_length), cycles);
     sweep_length = probe_short_length;
-    first = cycles - SETTINGS_FIRST;
+    first = cycles - window_cycles(SETTINGS_FIRST);
     last = cycles - SETTINGS_LAST;
     $display("sweep: LENGTH write acknowledged %0d cycles after its start, offsets %0d to %0d", cycles, first, last);
     for (int k = 0; k < 3; k++) begin
@@ -2372,18 +2434,21 @@ module cashel_sfu_tb;
       end
     end
 
-    // Sweep the STATUS events in softmax at the reset length
+    // Sweep the STATUS events in softmax at the reset length, from both clock phases
     wait_idle();
     push_setting(ADDR_MODE, 32'd0);
     push_setting(ADDR_LENGTH, LENGTH_DEFAULT);
     wait_requests_done();
     sweep_length = int'(LENGTH_DEFAULT);
-    $display("sweep: STATUS events, offsets 0 to %0d", STATUS_LAST);
+    last = window_cycles(STATUS_LAST);
+    $display("sweep: STATUS events, offsets 0 to %0d", last);
     for (int k = 0; k < 3; k++) begin
-      for (int offset = 0; offset <= STATUS_LAST; offset++) begin
-        wait_idle();
-        sweep_status(kinds[k], offset);
-        sweep_cases++;
+      for (int half = 0; half < 2; half++) begin
+        for (int offset = 0; offset <= last; offset++) begin
+          wait_idle();
+          sweep_status(kinds[k], offset, half == 1);
+          sweep_cases++;
+        end
       end
     end
 
@@ -2396,7 +2461,7 @@ module cashel_sfu_tb;
     wait_idle();
     expect_row_done(row, "coefficient load without a reset");
     sweep_table = 1;
-    first = (cycles > COEFFICIENT_FIRST) ? cycles - COEFFICIENT_FIRST : 0;
+    first = (cycles > window_cycles(COEFFICIENT_FIRST)) ? cycles - window_cycles(COEFFICIENT_FIRST) : 0;
     last = cycles - COEFFICIENT_LAST;
     $display("sweep: COEF_DATA_HI write acknowledged %0d cycles after its start, offsets %0d to %0d", cycles, first, last);
     for (int k = 0; k < 3; k++) begin
@@ -3069,15 +3134,20 @@ module cashel_sfu_tb;
       void'(random_next(s));
     end
 
-    // Set clock periods
-    clk_half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    if (clk_half_ns <= 0.0) begin
-      finish_fail($sformatf("bad period_ns %f", period_ns));
+    // Set clock periods and the two placed clk_cfg phases, each to the fs
+    clk_half_ns = $floor(period_ns * 5.0e5 + 0.5) / 1.0e6;
+    if (clk_half_ns <= 0.0 || 2.0 * clk_half_ns - period_ns > 1.0e-9 || period_ns - 2.0 * clk_half_ns > 1.0e-9) begin
+      finish_fail($sformatf("period_ns %0.9f is not a whole number of fs in each half", period_ns));
     end
+    period_ns = 2.0 * clk_half_ns;
+    cfg_early_ns = $floor(period_ns * 0.25e6 + 0.5) / 1.0e6;
+    cfg_late_ns = $floor(period_ns * 0.875e6 + 0.5) / 1.0e6;
+    cfg_phase_wanted = -1.0;
     cfg_phase_ns = (1 + random_below(RANDOM_SETUP, 9999)) / 1000.0;
     fork
       run_clk();
       run_clk_cfg();
+      check_clk_period();
     join_none
 
     // Choose the run
@@ -3166,7 +3236,7 @@ module cashel_sfu_tb;
         finish_fail($sformatf("unknown test %s", test_name));
       end
     endcase
-    $display("test %s, seed %0d, clk period %0.3f ns, clk_cfg phase %0.3f ns", test_name, seed, 2.0 * clk_half_ns,
+    $display("test %s, seed %0d, clk period %s ns, clk_cfg phase %0.3f ns", test_name, seed, time_text(period_ns),
              cfg_phase_ns);
 
     if (test_name == "reset_random") begin

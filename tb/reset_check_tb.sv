@@ -1,5 +1,7 @@
 // Reset unknown-state testbench
 
+`timescale 1ns/1fs
+
 module reset_check_tb;
 
   localparam realtime CLK_PERIOD = 1.176ns;
@@ -63,6 +65,20 @@ module reset_check_tb;
   // Clocks
   always #(CLK_PERIOD / 2) clk = ~clk;
   always #(CFG_PERIOD / 2) clk_cfg = ~clk_cfg;
+
+  // Check that clk runs at exactly CLK_PERIOD
+  initial begin
+    realtime first_rise;
+    realtime measured;
+    @(posedge clk);
+    first_rise = $realtime;
+    @(posedge clk);
+    measured = $realtime - first_rise;
+    $display("reset: clk rising edges %0.6f ns apart", measured / 1ns);
+    if ((measured - CLK_PERIOD) / 1fs > 0.5 || (CLK_PERIOD - measured) / 1fs > 0.5) begin
+      $error("reset: clk runs at %0.6f ns, not at the %0.6f ns set, FAIL", measured / 1ns, CLK_PERIOD / 1ns);
+    end
+  end
 
   // Both resets at their shortest, from time 0
   initial begin

@@ -8,7 +8,7 @@
    string case_name;
    string cases_dir;
    int seed;
-@@ -203,6 +204,7 @@
+@@ -206,6 +207,7 @@
    bit row_blocked_before [ROW_MAX];
    int row_epoch [ROW_MAX];
    int row_mode [ROW_MAX];
@@ -16,7 +16,7 @@
    int row_barrier [ROW_MAX];
    int row_count;
    int data_row_count;
-@@ -369,6 +371,7 @@
+@@ -372,6 +374,7 @@
              row_barrier[row] = barrier;
              row_variants[row] = 0;
              row_mode[row] = int'(mode[0]);
@@ -24,7 +24,7 @@
              case (event_value[129:128])
                2'b01: row_kind[row] = KIND_GAMMA;
                2'b10: row_kind[row] = KIND_BETA;
-@@ -591,6 +594,15 @@
+@@ -639,6 +642,15 @@
    int mode_pair_worst [2];
    int withheld_rows;
    int withheld_latency_worst;
@@ -40,7 +40,7 @@
    int withheld_pairs;
    int withheld_pair_worst;
    longint pair_cycles_total;
-@@ -675,6 +687,16 @@
+@@ -723,6 +735,16 @@
        if (row_latency[row] > latency_worst) begin
          latency_worst = row_latency[row];
        end
@@ -57,7 +57,7 @@
        mode_rows[row_mode[row]]++;
        if (row_latency[row] > mode_latency_worst[row_mode[row]]) begin
          mode_latency_worst[row_mode[row]] = row_latency[row];
-@@ -689,6 +711,9 @@
+@@ -737,6 +759,9 @@
        mode_arrival_count[row_mode[row]][(arrival < LATENCY_BINS) ? arrival : LATENCY_BINS - 1]++;
      end else begin
        withheld_rows++;
@@ -67,7 +67,7 @@
        if (row_latency[row] > withheld_latency_worst) begin
          withheld_latency_worst = row_latency[row];
        end
-@@ -718,6 +743,13 @@
+@@ -766,6 +791,13 @@
        if (int'(cycle - row_first_out[previous]) > mode_pair_worst[row_mode[row]]) begin
          mode_pair_worst[row_mode[row]] = int'(cycle - row_first_out[previous]);
        end
@@ -81,7 +81,7 @@
      end
    endtask
  
-@@ -1666,7 +1698,7 @@
+@@ -1714,7 +1746,7 @@
        restore_end = request_tail;
      end else begin
        push_read(ADDR_ID, ID_VALUE);
@@ -90,7 +90,7 @@
      end
  
      if (compute) begin
-@@ -1856,6 +1888,7 @@
+@@ -1913,6 +1945,7 @@
      row_first_event[row] = -1;
      row_last_event[row] = -1;
      row_mode[row] = 0;
@@ -98,7 +98,7 @@
      row_variants[row] = mask;
      row_variants_left[row] = mask;
      row_lost[row] = 0;
-@@ -2863,6 +2896,88 @@
+@@ -2928,6 +2961,88 @@
      end
    endtask
  
@@ -187,7 +187,7 @@
    // Reset both domains between cases
    task automatic reset_both_domains();
      real start;
-@@ -2932,6 +3047,7 @@
+@@ -2997,6 +3112,7 @@
      int plus_seed;
      real plus_period;
      string plus_cases;
@@ -195,7 +195,7 @@
      string case_list [8];
      int plus_passes;
      int case_total;
-@@ -2992,6 +3108,13 @@
+@@ -3057,6 +3173,13 @@
      latency_rows = 0;
      withheld_rows = 0;
      withheld_latency_worst = 0;
@@ -209,7 +209,7 @@
      withheld_pairs = 0;
      withheld_pair_worst = 0;
      for (int m = 0; m < 2; m++) begin
-@@ -3045,9 +3168,10 @@
+@@ -3110,9 +3233,10 @@
      hold_request_in_reset = 0;
  
      // Read plusargs
@@ -222,7 +222,7 @@
      plus_seed = 1;
      if ($value$plusargs("seed=%d", plus_seed)) begin
      end
-@@ -3056,7 +3180,7 @@
+@@ -3121,7 +3245,7 @@
      if ($value$plusargs("period_ns=%f", plus_period)) begin
      end
      period_ns = plus_period;
@@ -231,7 +231,7 @@
      if ($value$plusargs("cases=%s", plus_cases)) begin
      end
      cases_dir = plus_cases;
-@@ -3166,6 +3290,11 @@
+@@ -3236,6 +3360,11 @@
          finish_fail($sformatf("unknown test %s", test_name));
        end
      endcase
@@ -240,10 +240,10 @@
 +        finish_fail($sformatf("unknown test %s", follow_tests[t]));
 +      end
 +    end
-     $display("test %s, seed %0d, clk period %0.3f ns, clk_cfg phase %0.3f ns", test_name, seed, 2.0 * clk_half_ns,
+     $display("test %s, seed %0d, clk period %s ns, clk_cfg phase %0.3f ns", test_name, seed, time_text(period_ns),
               cfg_phase_ns);
  
-@@ -3190,7 +3319,6 @@
+@@ -3260,7 +3389,6 @@
      if (test_name == "reset_random") begin
        reset_random_run();
      end
@@ -251,7 +251,7 @@
  
      // Print figures
      $display("FIGURE cycles %0d", cycle);
-@@ -3216,6 +3344,18 @@
+@@ -3286,6 +3414,18 @@
        end
      end
  
