@@ -55,7 +55,7 @@ eco1-bench-build: $(ECO1_BENCH_FILES)
 # Run every run once
 eco1-bench: eco1-bench-build
 	@failed=0; for run in $(ECO1_BENCH_RUNS); do \
-	  $(ECO1_BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$$([[ $$run == reset_transfers ]] && echo $(BENCH_SWEEP_PERIOD_NS) || echo $(CLOCK_PERIOD_NS)) $(ECO1_CASES) > $(ECO1_BENCH_OUT)/$$run.log 2>&1 || true; \
+	  $(ECO1_BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) $(ECO1_CASES) > $(ECO1_BENCH_OUT)/$$run.log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_OUT)/$$run.log | tail -1); \
 	  echo "eco1-bench: $$run $${verdict:-no verdict} $$(grep '^FIGURE' $(ECO1_BENCH_OUT)/$$run.log | sed 's/FIGURE //' | tr '\n' ' ')"; \
 	  [[ "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
@@ -65,7 +65,7 @@ eco1-bench: eco1-bench-build
 eco1-bench-4state: $(ECO1_BENCH_FILES)
 	@mkdir -p $(ECO1_BENCH_OUT)/poppy
 	@failed=0; for run in $(ECO1_BENCH_RUNS); do \
-	  status=0; poppy sim -f $(ECO1_BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$$([[ $$run == reset_transfers ]] && echo $(BENCH_SWEEP_PERIOD_NS) || echo $(CLOCK_PERIOD_NS)) \
+	  status=0; poppy sim -f $(ECO1_BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) \
 	    $(ECO1_CASES) > $(ECO1_BENCH_OUT)/poppy/$$run.log 2>&1 || status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO1_BENCH_OUT)/poppy/$$run.log | tail -1); \
 	  echo "eco1-bench-4state: $$run $${verdict:-no verdict} (exit $$status)"; \

@@ -5,7 +5,7 @@ BENCH_RUNS := workload credits settings coef_reload gamma_beta short_rows specia
 BENCH_OUT := $(BUILD)/bench
 BENCH_SEEDS := 1 2 3 4 5 6 7 8
 
-.PHONY: bench bench-build bench-4state bench-credits bench-reset-random
+.PHONY: bench bench-build bench-4state bench-credits bench-reset-random bench-sweep-periods
 
 # Build the bench in two states
 bench-build:
@@ -18,17 +18,35 @@ bench-build:
 # Run every run once
 bench: bench-build
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$$([[ $$run == reset_transfers ]] && echo $(BENCH_SWEEP_PERIOD_NS) || echo $(CLOCK_PERIOD_NS)) > $(BENCH_OUT)/$$run.log 2>&1 || true; \
+	  $(BENCH_OUT)/obj/bench +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) > $(BENCH_OUT)/$$run.log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OUT)/$$run.log | tail -1); \
 	  echo "bench: $$run $${verdict:-no verdict} $$(grep '^FIGURE' $(BENCH_OUT)/$$run.log | sed 's/FIGURE //' | tr '\n' ' ')"; \
 	  [[ "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
 	done; echo "bench: $$failed runs failed"; test $$failed -eq 0
 
+# Run the reset sweep at both grades' periods and at 10:1 and 8:1 to clk_cfg
+SWEEP_PERIODS := 1.111 1.176 1.000 1.250
+SWEEP_OUT := $(BENCH_OUT)/reset_sweep
+
+bench-sweep-periods: bench-build
+	@mkdir -p $(SWEEP_OUT)
+	@failed=0; for period in $(SWEEP_PERIODS); do \
+	  log=$(SWEEP_OUT)/period_$$period.log; \
+	  $(BENCH_OUT)/obj/bench +test=reset_transfers +seed=1 +period_ns=$$period > $$log 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "bench-sweep-periods: $$period ns $${verdict:-no verdict}, $$(sed -n 's/^FIGURE reset_cases //p' $$log) cases," \
+	    "$$(sed -n 's/^FIGURE cycles //p' $$log) cycles"; \
+	  grep -m 3 'ERROR:' $$log | sed "s/^/bench-sweep-periods: $$period ns /" || true; \
+	  grep -q "^test reset_transfers, seed 1, clk period $$period ns," $$log \
+	    || { echo "bench-sweep-periods: $$period ns, the run did not start at that period"; verdict=; }; \
+	  [[ "$$verdict" == "BENCH PASS" ]] || failed=$$((failed + 1)); \
+	done; echo "bench-sweep-periods: $$failed periods failed"; test $$failed -eq 0
+
 # Run every run in four states, from reset with no start value
 bench-4state:
 	@mkdir -p $(BENCH_OUT)/poppy
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  status=0; poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$$([[ $$run == reset_transfers ]] && echo $(BENCH_SWEEP_PERIOD_NS) || echo $(CLOCK_PERIOD_NS)) \
+	  status=0; poppy sim -f $(BENCH_FILES) --top cashel_sfu_tb --seed 1 +test=$$run +seed=1 +period_ns=$(CLOCK_PERIOD_NS) \
 	    > $(BENCH_OUT)/poppy/$$run.log 2>&1 || status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_OUT)/poppy/$$run.log | tail -1); \
 	  echo "bench-4state: $$run $${verdict:-no verdict} (exit $$status)"; \
