@@ -149,3 +149,28 @@ grade-spares:
 	  $(GRADE_LEF_DIR)/fakeram_256x128.lef $(GRADE_LEF_DIR)/fakeram7_128x64.lef $(GRADE_TILE_LAYOUT)/views/sfu_tile.lef \
 	  || status=1; \
 	exit $$status
+
+# Write the per-unit slack table of the specification from the grade's flat timing
+# It reads the SS func session of make grade-flat-timing, which must have run on the same layouts.
+GRADE_UNITS = $(FLAT_OUT)/$(GRADE_TOP_LEVEL)/SS_func.units
+
+.PHONY: grade-slack-table grade-pictures
+grade-slack-table:
+	$(call grade_inputs,$(GRADE_UNITS))
+	python3 scripts/spare_slack_table.py --units $(GRADE_UNITS) \
+	  --source "make grade-flat-timing at $$(git rev-parse --short HEAD)" --output doc/spare_slack.rst
+
+# Draw the grade's routed tile and top with their spare groups, and the small floorplan of the README
+GRADE_PICTURE_LEFS = $(GRADE_LEF_DIR)/asap7_tech_1x_201209.lef $(GRADE_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(GRADE_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+GRADE_PICTURES = $(BUILD)/pictures/$(GRADE)
+
+grade-pictures:
+	$(call grade_inputs,$(GRADE_TILE_LAYOUT)/sfu_tile.def $(GRADE_TOP_LAYOUT)/cashel_sfu.def)
+	@mkdir -p $(GRADE_PICTURES)
+	$(PYTHON_EXE) scripts/draw_floorplan.py --def $(GRADE_TILE_LAYOUT)/sfu_tile.def --lef $(GRADE_PICTURE_LEFS) \
+	  --output $(GRADE_PICTURES)/sfu_tile_900mhz_spares.png --width 500 --title sfu_tile_900mhz
+	$(PYTHON_EXE) scripts/draw_floorplan.py --def $(GRADE_TOP_LAYOUT)/cashel_sfu.def --lef $(GRADE_PICTURE_LEFS) \
+	  $(GRADE_LEF_DIR)/fakeram_256x128.lef $(GRADE_LEF_DIR)/fakeram7_128x64.lef $(GRADE_TILE_LAYOUT)/views/sfu_tile.lef \
+	  --output $(GRADE_PICTURES)/cashel_sfu_900mhz_floorplan.png --width 700 --title cashel_sfu_900mhz \
+	  --label=152,94,spine --label=-12,93,in --label=289,93,out --label="138,193,register port, clk_cfg, resets, scan"
