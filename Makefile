@@ -82,6 +82,10 @@ help:
 	@echo "make grade-bench      run the copy's bench at the grade's period (also -4state, -credits, -reset-random)"
 	@echo "make grade-flat-timing, grade-scan, grade-reset-check, grade-floorplan, grade-slvt, grade-handoff,"
 	@echo "     grade-hold-trace, grade-power  the own checks and views of the 900 MHz grade"
+	@echo "make grade-spares     check the spare cells of both routed grade levels against the plan"
+	@echo "make grade-slack-table  write the specification's per-unit slack table from the grade's flat timing"
+	@echo "make grade-pictures   draw the grade's routed tile and top with their spare groups"
+	@echo "make bench-sweep-periods  run the reset sweep at 1.111, 1.176, 1.000 and 1.250 ns"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
