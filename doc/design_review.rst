@@ -474,3 +474,88 @@ shorter period, and the rows below are the cases that did not.
        level's, with their cells: ``root_s1_q`` +6.6 to +29.1 ps,
        ``pair67_s1_q`` +24.0 to +28.1 ps, ``t_q`` +24.8 to +24.0 ps
        (1.176 ns against 1.111 ns)
+
+Review of the spare cells
+-------------------------
+
+The plan for spare cells in the 900 MHz grade, with the testbench's clock
+change, was reviewed in the same way, with the grade's layout scripts,
+checks, testbench, cell libraries and release 1.3's figures for facts.
+The spares were worked through each stage of the tile and top flows, the
+project's own checks and sign-off, the area against the held tile core and
+the top's placed utilization, the cost of a fix against the grade's slacks,
+and the bench change against ECO 1's patch. The reach rule held against
+the geometry, and the rows below are the cases that did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The flow collects flops by cell and traces their clocks. The tile's
+       stitching takes every scan flop, so the spare flops join chains
+       whose shift then stops at their tied clocks. The top's stitching
+       stops on a flop clocked from no clock, the stage reports fail on
+       unclocked registers, and the floorplan check finds flops in no
+       chain.
+     - high
+     - Stitching at both levels, the top's leaf collection, the stage
+       reports' check for unclocked registers, the flow log check and the
+       floorplan check's chain count leave ``spare_*`` out by name, each
+       with its reason. The chain rebalance and the scan enable's
+       regrouping read the chains that stitching wrote, so no spare reaches
+       them. The spare check after routing shows each spare input on its
+       group's tie.
+     - Scan shift through every chain of both grade levels
+       (``make grade-scan``), the grade's stage reports, the flow log
+       check's case ``flow_spare_clocks.txt`` (passes) and
+       ``flow_unclocked.txt`` (fails), and ``make grade-spares``
+   * - DR-29
+     - ECO 1's testbench patch is locked and applied with no offset
+       allowed. A clock change in the bench moves its hunks, so the ECO
+       copy is not made, and the ECO level and the grade's top, whose bench
+       is the copy's, do not build.
+     - high
+     - ECO 1's testbench patch is made again on the new bench, with ECO 1's
+       own test lines unchanged, and all five levels are signed off again
+       with the new bench.
+     - The ECO copy's patch step in CI, and sign-off of all five levels in
+       the release run
+   * - DR-30
+     - The spare gates were xp cells, which synthesis and placement bar for
+       their pin access. 168 of them in each tile and about 250 at the top,
+       routed to ties now and rewired later, risk routing markers that
+       sign-off does not allow.
+     - medium
+     - The gates are the x1 and x2 cells that the flow already uses. A group
+       is 1.59 um2, and 1.85 um2 with the clock gate.
+     - ``routing`` and ``drc`` of both grade levels, and the spare check's
+       cell count against the plan
+   * - DR-31
+     - The plan said that a fix through a spare costs at most about 20 ps,
+       inside 26 ps of slack. The grade's flat setup is +20.4 ps, leakage
+       recovery leaves the tile's path classes within 20 ps of the limit,
+       and the spare gate itself takes 35 to 40 ps at SS, so a fix costs 40
+       to 60 ps and fails on the datapath at 1.111 ns whatever the reach.
+     - medium
+     - A metal fix at 900 MHz serves the control logic, the register port
+       and paths with that slack, and the specification gives per unit the
+       slack that a fix can use.
+     - The per-unit slack table in the specification, written by
+       ``make grade-flat-timing`` from the grade's routed layouts
+   * - DR-32
+     - The tile's 65% stop runs on the netlist before the spares exist, and
+       the top's placed utilization, 58.4% against the check's 59%, gains
+       about 0.4 points with spares.
+     - low
+     - The floorplan stops count the planned spare area. The top's groups
+       beyond those at the control units and those for the reach are taken
+       out again while its placed utilization is over 58.9%, and the reach
+       that results is stated.
+     - ``make grade-floorplan`` on both grade levels with spares, and the
+       top's placement log

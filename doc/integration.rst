@@ -154,6 +154,42 @@ grade's timing models carry its own insertion delay, so time your clock
 tree's lead on the block's ``clk`` pin (section Clocks) with the views of
 that grade.
 
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to both levels of the 900 MHz grade, for
+changes in metal alone after the base layers are made. Each level holds
+groups of unconnected gates, a scan flop and, in every fourth group, a
+clock gate, with their inputs on the group's own tie cells and their
+outputs open (specification, section Spare cells). The spares are part of
+every view of the grade: the netlist, DEF, SPEF, LEF and GDS. They draw
+only leakage, and the power figures of the grade count it. The 850 MHz
+grade has no spares.
+
+``make grade-handoff`` writes a spare map beside each level's views,
+``build/handoff/900mhz/sfu_tile/sfu_tile_spare_map.txt`` and
+``build/handoff/900mhz/cashel_sfu/cashel_sfu_spare_map.txt``. Each line
+gives a spare's instance, library cell, group, and placed lower-left corner
+and orientation, as the spare check read them from the routed DEF. The
+manifest lists both maps.
+
+A metal-only change is meant to use them as follows:
+
+- Find the group nearest the logic that the change touches in the map.
+  Every standard cell has a group within 15 um in the tile and 25 um at
+  the top.
+- Rewire the inputs of the chosen cells from the tie net to the nets of
+  the fix, and connect their outputs, in metal alone. Leave every cell
+  that the fix does not use on its tie.
+- Connect a spare flop's ``CLK`` to a nearby leaf of ``clk`` and leave its
+  scan pins tied, so that it stays off the chains. Give a spare clock
+  gate ``scan_en`` on ``SE``.
+- Time the change again at both corners, in flat timing too, and check
+  that its paths have the slack that a spare gate and its wires take,
+  about 60 ps at SS. The specification gives this slack for every unit.
+- A tile change reaches all eight tile instances, because the spares are
+  in the tile's own layout.
+
 Pins and layers
 ---------------
 

@@ -858,12 +858,12 @@ The testbench is release 1.2's, with ECO 1's patch, because its figures
 count cycles and hold at any period. The grade's design files set ``clk``
 to 1.111 ns, so the bench runs, the activity of the workload, the power
 and the IR drop that sign-off records are those of the grade. The bench
-rounds half a clk period to whole ps, so it simulates the grade at
-1.112 ns. The reset sweep's run is given that period, because its search
-for clk_cfg edges in a chosen half of a clk cycle stalls at 1.111 ns (run
-record *Reset sweep at 1.111 ns*). Release
-1.2's three levels still rebuild from the same checkout, with routed DEFs
-byte-identical to the released ones.
+runs at 1 fs and simulates exactly the period that it is given, 1.111 ns
+in every run of the grade. Its reset sweep places each access at the
+clk_cfg phase that it wants by stretching one low half of clk_cfg, so it
+runs at any ratio of the two clocks (run record *Testbench clocks*).
+Release 1.2's three levels still rebuild from the same checkout, with
+routed DEFs byte-identical to the released ones.
 
 Where the time came from
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,3 +918,161 @@ copy, and it enters the pipeline table. The latency is counted again
 against 64 cycles, and the outputs stay bit-exact. The grade's latency is
 49 cycles, with no stage added, against
 49 cycles in release 1.2.
+
+Spare cells
+-----------
+
+Both levels of the 900 MHz grade carry spare cells, so that a later change
+can be made in metal alone once the base layers are made. A spare group is
+a cluster of unconnected cells in two neighbouring rows, with its own tie
+cells. Every input of a group is tied to one of its two tie cells and every
+output is left open. The groups are part of each level's netlist, DEF, LEF
+and GDS, and the tile's groups are in all eight tile instances, so a tile
+fix in metal changes all eight alike. Release 1.2 has no spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Cells in a group
+     - Library cell (LVT)
+     - Use
+   * - 2 inverters
+     - ``INVx1``
+     - Polarity fixes, and with a NAND or NOR any function
+   * - 2 NAND2, 2 NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - Enable and qualify terms
+   * - 1 AOI22, 1 OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - Two-way selects and and-or terms
+   * - 1 XOR2
+     - ``XOR2x2``
+     - Compare and parity fixes, which take four NAND gates otherwise
+   * - 1 AO22
+     - ``AO22x1``
+     - A select that does not invert
+   * - 1 buffer
+     - ``BUFx4f``
+     - Drive for a rerouted long wire
+   * - 1 flop
+     - ``SDFHx1``, the design's scan flop
+     - A missed register or a pipeline fix
+   * - 1 tie-low, 1 tie-high
+     - ``TIELOx1``, ``TIEHIx1``
+     - The group's own ties, so that no tie wire leaves the group
+   * - 1 clock gate, in every fourth group
+     - ``ICGx1``
+     - A missed enable
+
+The gates are the x1 and x2 cells that the flow already uses. The xp cells
+are barred in synthesis and placement for their pin access, and a spare
+must route cleanly twice, to its ties now and to its new nets later. The
+NAND inputs are tied high and every other input low, so that each gate
+holds a known state. A group is 1.59 um2 and 14 cells, and 1.85 um2 with
+the clock gate.
+
+Names
+~~~~~
+
+A spare is named ``spare_<group>_<cell>_<n>`` at the level's top module,
+for example ``spare_g07_nand2_2``. Groups are numbered ``g00``, ``g01`` and
+on, and the clock gate is in groups ``g03``, ``g07`` and every fourth after.
+The tie nets are ``spare_<group>_low`` and ``spare_<group>_high``. Scripts
+find the spares by this pattern.
+
+Placement
+~~~~~~~~~
+
+Two rules size and place the spares. Every standard cell of the level has
+the centre of a spare group within a Manhattan distance of 15 um in the
+tile and 25 um at the top, which bounds the wire that a fix adds. The
+spares take between 1% and 2% of the level's other standard-cell area, not
+counting taps and fillers.
+
+The tile's logic fills its whole core, so its groups stand on a regular
+grid of 4 columns by 6 rows, one at the middle of each grid cell, about
+11.6 um by 12.5 um apart. At the top the standard cells stand only in the
+west and east ends, the spine and the row strips above and below the
+tiles. Each control unit gets a group at the median place of its cells,
+found from its hierarchy after placement: the register file with its
+synchronizers, the feeder, the collector, the coefficient loader, the
+reduction's root registers and the Newton unit. Further groups go, one at
+a time, to the cell furthest from every group, each then centred on the
+cells nearest to it, until every cell is within 24 um, which leaves 1 um
+for the cells that the last legalization moves. The rest go to the region
+whose share of the groups falls furthest below its share of the top's
+cell area, so that the spine, where the lanes and the reduction crowd, is
+not made denser than the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Area, share of the other cells
+     - Largest distance to a group
+   * - ``sfu_tile_900mhz``
+     - 24, on a 4 x 6 grid
+     - 342
+     - 39.7 um2, 1.76%
+     - 12.0 um, limit 15 um
+   * - ``cashel_sfu_900mhz``
+     - 36: 6 at the control units, 21 for the reach, 9 by region area
+     - 513
+     - 59.6 um2, 1.37%
+     - 24.3 um, limit 25 um
+
+The groups are made after global placement, in the tile, and after the
+legalization ahead of repair, at the top, so that they stand where the
+cells are. Each group takes the free place nearest its point, on two
+neighbouring rows, clear of taps, macros, halos and blockages, and is then
+fixed. Stitching, the chain rebalance, repair, hold repair, leakage
+recovery and detailed placement leave the spares as they are. The gates,
+the ties and the tie nets are kept from repair and resizing. The flop and
+the clock gate are not, because the clock tree builder stops on a kept
+flop, and nothing resizes them since their clocks are tied.
+
+The floorplan stops count the planned spare area. In the tile the 24
+groups add 39.7 um2 to the cells after the scan swap, which fill 61.5% of
+the held core against the 65% stop. At the top the groups placed for the
+region area are taken out again, last first, while the placed utilization
+is over 58.9%, so that the top stays inside the floorplan check's 59%. The
+groups at the control units and those for the reach are always kept.
+
+Using a spare in a metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change disconnects the spare's inputs from the tie net in metal and
+connects them and its output to the nets of the fix. Use the group nearest
+to the logic that the change touches, and the unused cells of the same
+group for further terms.
+
+A spare flop is not a sink of the clock tree and is in no scan chain,
+because its clock, data, scan input and scan enable are tied low. To use
+it, connect its ``CLK`` in metal to the nearest leaf net of ``clk`` of the
+right gating, its ``D`` to the new logic, and leave ``SE`` and ``SI`` on the
+tie, so that the flop holds its data in shift mode and stays off the
+chains. The leaf then has one more sink, about 0.6 fF, and the change must
+be timed again with the arrival of that leaf. A spare clock gate takes a
+leaf net of ``clk`` on ``CLK``, the new enable on ``ENA`` and the nearest
+buffer of ``scan_en`` on ``SE``, and its ``GCLK`` drives the flops that it
+gates. Both need the new wire's skew to stay within the 100 ps budget
+across both levels.
+
+Setup slack that a fix can use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix through a spare costs the spare gate, about 35 to 40 ps at SS for a
+loaded x1 gate, and two wires of up to the reach, roughly 40 to 60 ps in
+all. The table gives, for each unit of both levels, the worst setup slack
+at SS of the paths into its registers, from the grade's routed flat timing
+in functional mode, and how many of its register inputs have less than
+60 ps. The tile's units are counted over its eight instances. A unit with 60 ps or more everywhere takes a fix through a spare on
+any of its paths. A unit below that takes one only on its paths with that
+much slack. At 1.111 ns a metal fix serves the control units and the
+register port, and not the tile's multipliers, adders and accumulate loop
+nor the top's reduction and moments unit (design review, DR-31).
+
+.. include:: spare_slack.rst
