@@ -716,6 +716,116 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all five levels, 32 own steps passed
 
+   * - ``spares_tile``
+     - 5c3accb
+     - grade tile
+     - sign-off, working tree
+     - +27.5
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 13,528, 24 spare groups, reach 11.98 um
+
+   * - ``spares_top_1``
+     - da47d33
+     - grade top
+     - detailed route, GDS
+     - +8.5
+     - 0
+     - +7.1
+     - 
+     - 
+     - 48 groups, 59.1% placed, reach 28.66 um
+
+   * - ``spares_top_2``
+     - da47d33
+     - grade top
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36 groups for 22 um, 58.97% placed
+
+   * - ``spares_top_3``
+     - 5c3accb
+     - grade top
+     - sign-off, working tree
+     - +32.7
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 36 groups, 58.88%, reach 24.29 um; flat hold -1.9
+
+   * - ``spares_top_4``
+     - 28a6cc2
+     - grade top
+     - eco, flat timing
+     - +20.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - flat timing PASS
+
+   * - ``bench_sweep_periods``
+     - 648b558
+     - bench
+     - reset sweep
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 858, 798, 960 and 798 cases at 1.111, 1.176, 1.000, 1.250 ns
+
+   * - ``grade_tile_signoff_1_4``
+     - 9c16931
+     - grade tile
+     - sign-off, whole
+     - +27.5
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 13,528 with 342 spares; SIGNOFF PASS
+
+   * - ``grade_top_signoff_1_4``
+     - 9c16931
+     - grade top
+     - sign-off, whole
+     - +33.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 28,313 with 513 spares; SIGNOFF PASS
+
+   * - ``flat_timing_grade_1_4``
+     - 9c16931
+     - grade tile and top
+     - flat timing
+     - +20.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 74.7 ps
+
+   * - ``record_1_4``
+     - 9c16931
+     - all five
+     - sign-off, whole
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all five levels, 33 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -802,6 +912,17 @@ limits, whose three release 1.2 levels gave release 1.2's figures again,
 and ``release_1_3`` is ``RELEASE=1 make signoff`` on a clean checkout of
 b71bbdc.
 
+The ``spares_`` runs are the grade's layouts with spare cells in a working
+tree of da47d33, each from synthesis in a build folder of its own, with the
+flow of the commit named or, on da47d33, the earlier placement of the
+groups that the spare cell record describes; their slacks
+are the layout's own on extracted wires, but for the sign-off rows.
+``bench_sweep_periods`` is ``make bench-sweep-periods``.
+``grade_tile_signoff_1_4``, ``grade_top_signoff_1_4`` and
+``flat_timing_grade_1_4`` are the grade's steps of ``record_1_4``, ``make
+signoff`` on a clean checkout of 9c16931 beside the locked limits, whose
+three release 1.2 levels gave release 1.2's figures again.
+
 Records
 -------
 
@@ -825,6 +946,9 @@ Records
 - `900 MHz grade: implementation <grade_900mhz.rst>`_
 - `Reset sweep at 1.111 ns <grade_reset_sweep.rst>`_
 - `Release 1.3 <release_1_3.rst>`_
+- `Testbench clocks <bench_clocks.rst>`_
+- `Spare cells in the 900 MHz grade <spare_cells.rst>`_
+- `Release 1.4 <release_1_4.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_

@@ -1,7 +1,7 @@
 name,figure,value
 cashel_sfu,bench_cycles,12180
 cashel_sfu,bench_latency_cycles,49
-cashel_sfu,bench_reset_cases,621
+cashel_sfu,bench_reset_cases,798
 cashel_sfu,bench_row_cycles,256
 cashel_sfu,bench_traffic_end_ns,14087.9
 cashel_sfu,bench_traffic_start_ns,11323.1
@@ -18,9 +18,9 @@ cashel_sfu,setup_slack_ns,0.030748
 cashel_sfu,synth_cells,19315
 cashel_sfu,timed_endpoints,27564
 cashel_sfu,wire_length_um,604407
-cashel_sfu_900mhz,bench_cycles,12734
+cashel_sfu_900mhz,bench_cycles,12743
 cashel_sfu_900mhz,bench_latency_cycles,49
-cashel_sfu_900mhz,bench_reset_cases,621
+cashel_sfu_900mhz,bench_reset_cases,858
 cashel_sfu_900mhz,bench_rms_free_rows,5
 cashel_sfu_900mhz,bench_rms_max_latency_cycles,49
 cashel_sfu_900mhz,bench_rms_pairs,3
@@ -28,24 +28,24 @@ cashel_sfu_900mhz,bench_rms_row_cycles,256
 cashel_sfu_900mhz,bench_rms_row_cycles_worst,256
 cashel_sfu_900mhz,bench_rms_withheld_rows,9
 cashel_sfu_900mhz,bench_row_cycles,256
-cashel_sfu_900mhz,bench_traffic_end_ns,13937.3
-cashel_sfu_900mhz,bench_traffic_start_ns,11322.9
-cashel_sfu_900mhz,cell_area_um2,4236.67
+cashel_sfu_900mhz,bench_traffic_end_ns,13934.7
+cashel_sfu_900mhz,bench_traffic_start_ns,11322.8
+cashel_sfu_900mhz,cell_area_um2,4404.5
 cashel_sfu_900mhz,core_area_um2,49517.8
 cashel_sfu_900mhz,die_area_um2,51498.2
 cashel_sfu_900mhz,excepted_endpoints,1348
 cashel_sfu_900mhz,exceptions,16
-cashel_sfu_900mhz,hold_slack_ns,0.003804
+cashel_sfu_900mhz,hold_slack_ns,0.002971
 cashel_sfu_900mhz,max_delays_ns,1.111
 cashel_sfu_900mhz,period_ns,1.111
-cashel_sfu_900mhz,power_mw,32.9762
-cashel_sfu_900mhz,setup_slack_ns,0.028478
-cashel_sfu_900mhz,synth_cells,19855
+cashel_sfu_900mhz,power_mw,33.183
+cashel_sfu_900mhz,setup_slack_ns,0.033071
+cashel_sfu_900mhz,synth_cells,20042
 cashel_sfu_900mhz,timed_endpoints,27588
-cashel_sfu_900mhz,wire_length_um,613497
+cashel_sfu_900mhz,wire_length_um,605485
 cashel_sfu_eco1,bench_cycles,12180
 cashel_sfu_eco1,bench_latency_cycles,49
-cashel_sfu_eco1,bench_reset_cases,621
+cashel_sfu_eco1,bench_reset_cases,798
 cashel_sfu_eco1,bench_rms_free_rows,5
 cashel_sfu_eco1,bench_rms_max_latency_cycles,49
 cashel_sfu_eco1,bench_rms_pairs,3
@@ -85,20 +85,20 @@ sfu_tile,setup_slack_ns,0.028208
 sfu_tile,synth_cells,11960
 sfu_tile,timed_endpoints,11884
 sfu_tile,wire_length_um,71010.2
-sfu_tile_900mhz,bench_cycles,12734
+sfu_tile_900mhz,bench_cycles,12743
 sfu_tile_900mhz,bench_latency_cycles,49
 sfu_tile_900mhz,bench_row_cycles,256
-sfu_tile_900mhz,bench_traffic_end_ns,13937.3
-sfu_tile_900mhz,bench_traffic_start_ns,11322.9
-sfu_tile_900mhz,cell_area_um2,2252.87
+sfu_tile_900mhz,bench_traffic_end_ns,13934.7
+sfu_tile_900mhz,bench_traffic_start_ns,11322.8
+sfu_tile_900mhz,cell_area_um2,2290.52
 sfu_tile_900mhz,core_area_um2,3493.89
 sfu_tile_900mhz,die_area_um2,3761.23
 sfu_tile_900mhz,excepted_endpoints,0
 sfu_tile_900mhz,exceptions,2
-sfu_tile_900mhz,hold_slack_ns,0.001306
+sfu_tile_900mhz,hold_slack_ns,0.003633
 sfu_tile_900mhz,period_ns,1.111
-sfu_tile_900mhz,power_mw,0.869518
-sfu_tile_900mhz,setup_slack_ns,0.026436
+sfu_tile_900mhz,power_mw,0.900457
+sfu_tile_900mhz,setup_slack_ns,0.027478
 sfu_tile_900mhz,synth_cells,12103
 sfu_tile_900mhz,timed_endpoints,11884
-sfu_tile_900mhz,wire_length_um,71122.3
+sfu_tile_900mhz,wire_length_um,71381.2

@@ -13,7 +13,10 @@ the west end of the spine, beside the reduction's root registers and the
 drivers of their next states, and the register file, settings and feeder
 bits at the north edge. The 900 MHz grade's routed top and tile are drawn
 the same way (``make grade-run GOALS=pictures``), in release 1.2's
-outlines.
+outlines. ``make grade-pictures`` draws release 1.4's grade from its routed
+DEFs with ``scripts/draw_floorplan.py``: the tiles, SRAMs, placed cells,
+spare groups (red, drawn a little larger than they are) and pins, without
+wires. The README shows its top.
 
 =====================================  ==============================================  ==========  =======
 Picture                                Stage                                           um a pixel  Commit
@@ -25,4 +28,6 @@ Picture                                Stage                                    
 ``cashel_sfu_eco1_cells.png``          ECO level, new cells only (``eco1-picture``)    0.25        54cef31
 ``cashel_sfu_900mhz_route_small.png``  900 MHz grade's top after routing               0.6         a2db7bd
 ``sfu_tile_900mhz_route.png``          900 MHz grade's tile after routing              0.15        a2db7bd
+``cashel_sfu_900mhz_floorplan.png``    release 1.4's grade top, routed, with spares    0.39        9c16931
+``sfu_tile_900mhz_spares.png``         release 1.4's grade tile, routed, with spares   0.10        9c16931
 =====================================  ==============================================  ==========  =======

@@ -10,33 +10,48 @@ macros, the reduction, the Newton unit and the stream and register logic.
 It comes in two speed grades, 850 MHz (release 1.2) and 900 MHz, which
 share the outline, pins, pin order and ports at both levels.
 
-![Top level after routing](runs/pictures/cashel_sfu_route_small.png)
+![Floorplan of the 900 MHz grade's top](runs/pictures/cashel_sfu_900mhz_floorplan.png)
 
-Release 1.3 is release 1.2 and its 900 MHz grade, `sfu_tile_900mhz` and
-`cashel_sfu_900mhz` (modules `sfu_tile` and `cashel_sfu`). The grade is
-release 1.2's function implemented again from synthesis with `clk` at
-1.111 ns: the tile from the released tile RTL on release 1.2's core of 278
-rows of 862 sites, and the top from ECO 1's patched copy in release 1.2's
-outline, against the grade's own tile views. The period and the tile's
-budgets are set once per grade in `constraints/grade_850mhz.tcl` and
-`constraints/grade_900mhz.tcl`, and every constraint, view, bench run and
-power analysis reads them by name. With those files in place release
-1.2's three routed DEFs rebuild byte-identical to the released ones. The
-grade closed at its first attempt, with no RTL change: synthesis at the
-shorter period, and at the top the global placement legalized ahead of
-repair, which removed a loss of 31 to 133 ps at legalization that every
-draw of the top had shown ([runs/grade_legalization.rst](runs/grade_legalization.rst)).
-Release 1.3 is signed off at b71bbdc: `RELEASE=1 make signoff` on a clean
-checkout of it beside the locked limits gave SIGNOFF PASS under the
-release bars for all five levels, with `lock`, `frozen`, `equiv`, the
-goals and the record check, and every own step passed. Release 1.2's
-three routed DEFs in that run are byte-identical to release 1.2's.
-The implementation record is
-[runs/grade_900mhz.rst](runs/grade_900mhz.rst), and the release record,
-with each figure beside release 1.2's, [runs/release_1_3.rst](runs/release_1_3.rst).
-The bench's reset sweep is given 1.112 ns, the period that the bench
-simulates, because its phase search stalls at 1.111 ns
-([runs/grade_reset_sweep.rst](runs/grade_reset_sweep.rst)).
+*The 900 MHz grade's routed top: the eight tiles (blue) in two rows about
+the spine, the six SRAMs (green) at the west and east ends, the placed
+cells (grey), the spare groups (red) and the pins (orange) on the west,
+east and north edges.*
+
+Release 1.4 is release 1.2 and the 900 MHz grade, `sfu_tile_900mhz` and
+`cashel_sfu_900mhz`, laid out again with spare cells for changes in metal
+alone. Each spare group holds two INVx1, two NAND2x1, two NOR2x1, an
+AOI22x1, an OAI22x1, an XOR2x2, an AO22x1, a BUFx4f, an SDFHx1 scan flop
+and its own tie cells, and every fourth group a clock gate, with every
+input tied and every output open. The tile holds 24 groups on a 4 x 6 grid
+(342 cells, 39.7 um2, every cell within 12.0 um of a group), which are in
+all eight tile instances, and the top 36 groups at its control units and
+where its cells stand (513 cells, 59.6 um2, within 24.3 um). `make
+grade-spares` checks them on the routed DEFs, and the hand-off views of
+the grade carry a spare map of each level (specification, section Spare
+cells; [runs/spare_cells.rst](runs/spare_cells.rst)). The function, RTL,
+outline, pins and ports are release 1.3's, and every target of the grade
+holds at 1.111 ns. The testbench now simulates exactly the period that it
+is given, 1.111 ns in every run of the grade, and its reset sweep places
+each access at the clk_cfg phase that it wants, so it runs at any ratio of
+the two clocks (858 cases at 1.111 ns, 798 at 1.176 ns, 960 at 1.000 ns
+and 798 at 1.250 ns; [runs/bench_clocks.rst](runs/bench_clocks.rst)).
+Release 1.2's three routed DEFs rebuild byte-identical to the released
+ones. `make signoff` on a clean checkout of 9c16931 beside the locked limits gave SIGNOFF PASS at all five levels, with every own step passed, the spare check among them. The release record, with each
+figure beside release 1.3's grade, is [runs/release_1_4.rst](runs/release_1_4.rst).
+
+Release 1.3, the 900 MHz grade without spare cells, is signed off at
+b71bbdc and stays buildable from that commit, whose routed DEFs are those
+of its record ([runs/release_1_3.rst](runs/release_1_3.rst); tile
+3fb42221042c, top 1f1aa771370c). The grade is release 1.2's function
+implemented again from synthesis with `clk` at 1.111 ns: the tile from the
+released tile RTL on release 1.2's core of 278 rows of 862 sites, and the
+top from ECO 1's patched copy in release 1.2's outline, against the
+grade's own tile views. The period and the tile's budgets are set once per
+grade in `constraints/grade_850mhz.tcl` and `constraints/grade_900mhz.tcl`.
+The grade closed at its first attempt, with no RTL change: synthesis at
+the shorter period, and at the top the global placement legalized ahead
+of repair ([runs/grade_legalization.rst](runs/grade_legalization.rst),
+[runs/grade_900mhz.rst](runs/grade_900mhz.rst)).
 
 Release 1.2 (fc9caf8) is release 1.1 with ECO 1, which adds RMS
 normalization (`MODE` = 3) as a scripted change to release 1.1's routed
@@ -66,38 +81,36 @@ Figures name the commit and the run of [runs/index.rst](runs/index.rst)
 that gave them. Release 1.2's are those of release 1.1's tile and top
 (`tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1` in `make signoff`
 on a clean checkout of cd33526) and of the ECO level (`eco1_signoff_1_2`,
-`flat_timing_1_2` on 54cef31). The 900 MHz grade's are
-`grade_tile_signoff_1_3`, `grade_top_signoff_1_3` and
-`flat_timing_grade_1_3`, the grade's steps of `make signoff` on a clean
-checkout of 8dead1b, whose release 1.2 levels gave release 1.2's figures
-again. The grade holds every target of release 1.2 with `clk` at 1.111 ns.
-The top's figures that rest on the SRAMs' timing or power are estimates
-(see below).
+`flat_timing_1_2` on 54cef31). The 900 MHz grade's are those of release
+1.4, with its spare cells: `grade_tile_signoff_1_4`,
+`grade_top_signoff_1_4` and `flat_timing_grade_1_4`, the grade's steps of
+`make signoff` on a clean checkout of 9c16931, whose release 1.2 levels
+gave release 1.2's figures again. Release 1.3's grade, without spares, is
+given beside them in [runs/release_1_4.rst](runs/release_1_4.rst). The
+grade holds every target of release 1.2 with `clk` at 1.111 ns. The top's
+figures that rest on the SRAMs' timing or power are estimates (see below).
 
-| Target | Specification | Release 1.2, 850 MHz | 900 MHz grade | Commit, run |
+| Target | Specification | Release 1.2, 850 MHz | 900 MHz grade, release 1.4 | Commit, run |
 |---|---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | tile +26.4 ps, top +28.5 ps, flat +20.4 ps | cd33526, 54cef31 as above; 8dead1b `grade_tile_signoff_1_3`, `grade_top_signoff_1_3`, `flat_timing_grade_1_3` |
-| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | tile +1.3 ps, top +3.8 ps, flat +4.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, no earlier than 34.9 ps against 20 ps; the ECO level's `advance` +68.3 ps | row broadcast +534.4 ps, +23.4 ps; `advance` +82.8 ps, +58.6 ps; tile pins reached by 446.9 ps (row, u_tile7) and 395.1 ps (`advance`, u_tile0) against 566 ps, no earlier than 33.0 ps against 20 ps | `flat_timing_1_1`, `flat_timing_1_2`; `flat_timing_grade_1_3` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 | 256.00 cycles a row, RMS normalization 256.00 with credits withheld; 8 seeds of the withheld-credit run | 8908e1b `make bench-credits`, 2e54398 `make eco1-bench`; 8dead1b sign-off bench; 5d17578 `make grade-bench-credits` |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | tile +27.5 ps, top +33.1 ps, flat +20.6 ps | cd33526, 54cef31 as above; 9c16931 `grade_tile_signoff_1_4`, `grade_top_signoff_1_4`, `flat_timing_grade_1_4` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | tile +3.6 ps, top +3.0 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, no earlier than 34.9 ps against 20 ps; the ECO level's `advance` +68.3 ps | row broadcast +495.3 ps, +27.3 ps; `advance` +41.4 ps, +27.2 ps; tile pins reached by 470.9 ps (row, u_tile0) and 462.9 ps (`advance`, u_tile0) against 566 ps, no earlier than 30.5 ps against 20 ps | `flat_timing_1_1`, `flat_timing_1_2`; `flat_timing_grade_1_4` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 | 256.00 cycles a row, RMS normalization 256.00 with credits withheld; 8 seeds of the withheld-credit run | 8908e1b `make bench-credits`, 2e54398 `make eco1-bench`; 9c16931 sign-off bench; 648b558 `make grade-bench-credits` |
 | Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 49, no pipeline stage added | same runs |
-| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` at seeds 1 to 8, `reset_transfers` 621 cases | `reset_transfers` 621 cases (at the bench's simulated 1.112 ns), `reset_random`, four-state reset check at 1.111 ns | 8908e1b; 8dead1b sign-off bench, `make grade-reset-check` |
-| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | the same at both levels; `frozen` keeps release 1.2's outline, pins, pin order and ports | cd33526, 54cef31; `grade_tile_signoff_1_3`, `grade_top_signoff_1_3` |
-| Starting utilization | tile 60%, top 54% | tile 60.0%, top 53.7% at floorplan in the held outline; top 58.1% placed, ECO level 58.2% | tile 60.3% after the scan swap in the held core (the cells grew with the shorter period; the floorplan stops above 65%), 62.6% placed; top 54.0% at floorplan, 58.4% placed | `make signoff` floorplan checks |
+| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` at seeds 1 to 8, `reset_transfers` 621 cases | `reset_transfers` 858 cases at 1.111 ns exactly, and at 1.176, 1.000 and 1.250 ns; `reset_random`; four-state reset check at 1.111 ns | 8908e1b; 9c16931 sign-off bench, `make grade-reset-check`; 648b558 `make bench-sweep-periods` |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | the same at both levels; `frozen` keeps release 1.2's outline, pins, pin order and ports | cd33526, 54cef31; `grade_tile_signoff_1_4`, `grade_top_signoff_1_4` |
+| Starting utilization | tile 60%, top 54% | tile 60.0%, top 53.7% at floorplan in the held outline; top 58.1% placed, ECO level 58.2% | tile 61.5% in the held core with the planned spares (60.3% without; the floorplan stops above 65%), 63.7% placed (62.6% without); top 54.1% at floorplan, 58.9% placed (58.6% without) | `make signoff` floorplan checks |
 | Channel between tile rows | at most 12 um | 11.88 um | 11.88 um | 44acff5 `top_route_54`; the held floorplan |
-| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS (104.9 ps with the 5% derates on both sides); tile 12.8 ps, top 54.4 ps, ECO level 54.5 ps | 56.3 ps flat at SS, 42.8 ps at FF (108.0 ps with both derates); tile 11.9 ps, top 37.8 ps | flat timing and sign-off runs above |
+| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS (104.9 ps with the 5% derates on both sides); tile 12.8 ps, top 54.4 ps, ECO level 54.5 ps | 74.7 ps flat at SS, 56.5 ps at FF (123.4 ps with both derates); tile 13.1 ps, top 53.7 ps | flat timing and sign-off runs above |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | the same | sign-off runs above |
-| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | tile 4.0%, top 10.9% | `make signoff` SLVT checks |
-| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.09%; top 0.73% (VDD) and 0.65% (VSS), the same feed and SRAM figures | sign-off runs above |
-| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.0 mW on the same workload at 1.111 ns, with the eight tiles (7.0 mW), of it 23.3 mW in the SRAMs (estimate) | sign-off runs above |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; ECO level 13 of 400 to 403 on `clk` and one of 286 on `clk_cfg`; all 142 shift clean | tile 16 of 179 to 180; top 13 of 400 to 401 and one of 286; all 142 shift clean | `make signoff` scan steps |
-| Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,181 routed (117 hold cells); top 19,855 and 26,196 (931) | sign-off runs, `make hold-trace`, `make grade-hold-trace` |
+| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | tile 4.1%, top 11.5% | `make signoff` SLVT checks |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.78% (VDD) and 0.66% (VSS), the same feed and SRAM figures | sign-off runs above |
+| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.2 mW on the same workload at 1.111 ns, with the eight tiles (7.2 mW), of it 23.3 mW in the SRAMs (estimate); the spare cells leak 0.4 uW in each tile and 0.6 uW at the top | sign-off runs above, `make grade-power` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; ECO level 13 of 400 to 403 on `clk` and one of 286 on `clk_cfg`; all 142 shift clean | tile 16 of 179 to 180; top 13 of 400 to 401 and one of 286; all 142 shift clean; no spare flop in a chain | `make signoff` scan and spare steps |
+| Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,528 routed with 342 spares (128 hold cells); top 20,042 and 28,313 with 513 spares (1,913) | sign-off runs, `make grade-hold-trace` |
+| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.37%), within 24.3 um; all ties, open outputs and no clock or chain | `make signoff` step `grade_spares` |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20 | sign-off runs above |
-| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`) | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; b71bbdc `release_1_3` |
-
-CI (`.ci/run` on a clean checkout of b71bbdc with an empty HOME) took 38
-minutes, beside the first 45 minutes of the release run, against a
-bound of 40: 21 steps passed, 0 failed.
+| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS in the record run; under the release bars see below | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; 9c16931 `record_1_4` |
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
@@ -142,7 +155,7 @@ is kept in `tools/`.
 | `make tile-place` | Tile synthesis through detailed placement |
 | `make tile-final` | Tile clock tree, routing, the repair after routing, GDS and views |
 | `make top-final` | Top scan, clock tree, routing, the repair after routing and GDS |
-| `make signoff` | The tile, the top, the ECO level and the 900 MHz grade's tile and top to GDS, `signoff run --record` on each (the five runs side by side, `JOBS` threads each), flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
+| `make signoff` | The tile, the top, the ECO level and the 900 MHz grade's tile and top to GDS, `signoff run --record` on each (the five runs side by side, `JOBS` threads each), flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, the spare check on the grade levels, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
 | `make hold-trace` | Every hold cell of both routed levels traced to its path, class and stage |
 | `make pictures` | Pictures of both routed levels |
 | `make top-row-trace` | The far tiles' row pin arrivals at each saved stage of the top |
@@ -156,7 +169,10 @@ is kept in `tools/`.
 | `make grade-tile`, `make grade-top` | The 900 MHz grade's tile and top to GDS and views, in `build/sfu_tile_900mhz` and `build/cashel_sfu_900mhz` |
 | `make grade-bench` | The copy's bench runs at the grade's period (also `-4state`, `-credits`, `-reset-random`) |
 | `make grade-flat-timing`, `grade-scan`, `grade-reset-check`, `grade-floorplan`, `grade-slvt`, `grade-hold-trace`, `grade-power` | The own checks of the 900 MHz grade |
-| `make grade-handoff` | The 900 MHz grade's GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/900mhz` |
+| `make grade-handoff` | The 900 MHz grade's GDS, LEF, Liberty, netlist, SPEF, SDC and spare maps of both levels in `build/handoff/900mhz` |
+| `make grade-spares` | The spare check on both routed grade levels: every spare's cell, group and place, ties, open outputs, no chain or clock, counts, area and reach |
+| `make grade-slack-table`, `make grade-pictures` | The specification's per-unit slack table from the grade's flat timing, and the pictures of the grade's routed levels with their spare groups |
+| `make bench-sweep-periods` | The reset sweep at 1.111, 1.176, 1.000 and 1.250 ns |
 | `make grade-top-legalize-trace` | The grade's top placed again with a probe around legalization |
 | `make grade-run GOALS=...` | Any goal of the flow in the grade's folders |
 | `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
