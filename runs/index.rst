@@ -826,6 +826,17 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all five levels, 33 own steps passed
 
+   * - ``release_1_4``
+     - a3c0b2c
+     - all five
+     - sign-off, release bars
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all five levels, 33 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -921,7 +932,9 @@ are the layout's own on extracted wires, but for the sign-off rows.
 ``grade_tile_signoff_1_4``, ``grade_top_signoff_1_4`` and
 ``flat_timing_grade_1_4`` are the grade's steps of ``record_1_4``, ``make
 signoff`` on a clean checkout of 9c16931 beside the locked limits, whose
-three release 1.2 levels gave release 1.2's figures again.
+three release 1.2 levels gave release 1.2's figures again, and
+``release_1_4`` is ``RELEASE=1 make signoff`` on a clean checkout of
+a3c0b2c.
 
 Records
 -------

@@ -36,7 +36,11 @@ each access at the clk_cfg phase that it wants, so it runs at any ratio of
 the two clocks (858 cases at 1.111 ns, 798 at 1.176 ns, 960 at 1.000 ns
 and 798 at 1.250 ns; [runs/bench_clocks.rst](runs/bench_clocks.rst)).
 Release 1.2's three routed DEFs rebuild byte-identical to the released
-ones. `make signoff` on a clean checkout of 9c16931 beside the locked limits gave SIGNOFF PASS at all five levels, with every own step passed, the spare check among them. The release record, with each
+ones. Release 1.4 is signed off at a3c0b2c: `RELEASE=1 make signoff` on a
+clean checkout of it beside the locked limits gave SIGNOFF PASS under the
+release bars for all five levels, with `lock`, `frozen`, `equiv`, the
+goals and the record check, and all 33 own steps passed, the spare check
+among them. The release record, with each
 figure beside release 1.3's grade, is [runs/release_1_4.rst](runs/release_1_4.rst).
 
 Release 1.3, the 900 MHz grade without spare cells, is signed off at
@@ -110,7 +114,12 @@ figures that rest on the SRAMs' timing or power are estimates (see below).
 | Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,528 routed with 342 spares (128 hold cells); top 20,042 and 28,313 with 513 spares (1,913) | sign-off runs, `make grade-hold-trace` |
 | Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.37%), within 24.3 um; all ties, open outputs and no clock or chain | `make signoff` step `grade_spares` |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20 | sign-off runs above |
-| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS in the record run; under the release bars see below | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; 9c16931 `record_1_4` |
+| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`) | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; a3c0b2c `release_1_4` |
+
+CI (`.ci/run` on a clean checkout of a3c0b2c with an empty HOME) took 27
+minutes, beside the first 34 minutes of the release run, against a bound
+of 40: 21 steps passed, 0 failed, the spare check's failing cases among
+the check tests.
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
