@@ -26,6 +26,10 @@ TILE_SDC := constraints/sfu_tile.sdc
 ECO1 := cashel_sfu_eco1
 ECO1_DIR := $(BUILD)/$(ECO1)
 
+# ECO 2 level, built from a patched copy of the grade's sources
+ECO2 := cashel_sfu_900mhz_eco2
+ECO2_DIR := $(BUILD)/$(ECO2)
+
 include tools/tile.mk
 -include tools/top.mk
 include tools/sim.mk
@@ -37,6 +41,8 @@ include tools/hold.mk
 include tools/eco1_layout.mk
 include tools/eco.mk
 include tools/grade.mk
+-include tools/eco2.mk
+-include tools/eco2_layout.mk
 
 .PHONY: help
 help:
@@ -105,6 +111,26 @@ $(ECO1_DIR)/copy.done: $(ECO1_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
 	@echo "eco1-copy: writing the copy's cases"
 	@python3 $(ECO1_DIR)/model/gen_cases.py --out $(ECO1_DIR)/tests/cases > $(ECO1_DIR)/gen_cases.log 2>&1 \
 	  || { tail -20 $(ECO1_DIR)/gen_cases.log; exit 1; }
+	@touch $@
+
+# ECO 2, the reserved MODE value refused
+# ECO 2's patches follow ECO 1's on a copy of its own, since the grade's sources
+# are ECO 1's copy, and the copy's model writes ECO 2's own cases.
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch
+
+.PHONY: eco2-copy
+eco2-copy: $(ECO2_DIR)/copy.done
+$(ECO2_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
+	@echo "eco2-copy: applying ECO 1's and ECO 2's patches to a copy in $(ECO2_DIR)"
+	@rm -f $@
+	@rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/model $(ECO2_DIR)/tb $(ECO2_DIR)/sim $(ECO2_DIR)/tests
+	@mkdir -p $(ECO2_DIR)/tests
+	@cp -r rtl model tb sim $(ECO2_DIR)/
+	@find $(ECO2_DIR)/model -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do bash scripts/apply_patch.sh $$patch $(ECO2_DIR) || exit 1; done
+	@echo "eco2-copy: writing the copy's cases"
+	@python3 $(ECO2_DIR)/model/gen_cases.py --out $(ECO2_DIR)/tests/cases > $(ECO2_DIR)/gen_cases.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/gen_cases.log; exit 1; }
 	@touch $@
 
 # Continuous integration
