@@ -29,6 +29,10 @@ TIE_CELLS = {"tielo": "low", "tiehi": "high"}
 CLOCKED = ("flop", "icg")
 SPARE = re.compile(r"spare_(g(\d+))_([a-z0-9]+)_(\d+)")
 TIE_NET = re.compile(r"spare_(g\d+)_(low|high)")
+TIE_CLASSES = {"CORE TIELOW", "CORE TIEHIGH"}
+CONSTANT = re.compile(r"\d*'[bBhHdD][0-9a-fA-F]+")
+NAME = re.compile(r"[A-Za-z_\\][\w.$/\[\]\\]*")
+PIN_NAME = re.compile(r"[A-Za-z_]\w*")
 
 # Filler and decap cells are CORE SPACER, tap cells CORE WELLTAP
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
@@ -205,6 +209,28 @@ def read_chains(path):
     return flops
 
 
+# Used spares: instance, library cell and the input pins taken off the ties
+# A bad line is kept as a fault, so that the rest of the list is still checked.
+def read_used(path):
+    entries = {}
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            pins = words[2:]
+            if (len(words) < 3 or not NAME.fullmatch(words[0]) or not PIN_NAME.fullmatch(words[1])
+                    or not all(PIN_NAME.fullmatch(pin) for pin in pins) or len(set(pins)) != len(pins)):
+                faults.append(f"line {number} not 'instance cell pin ...': {text[:60]}")
+            elif words[0].replace("\\", "") in entries:
+                faults.append(f"line {number} lists {words[0]} again")
+            else:
+                entries[words[0].replace("\\", "")] = {"master": words[1], "pins": pins}
+    return entries, faults
+
+
 def centre(component, master, units):
     x, y, orient = component["place"]
     width, height = master["size"]
@@ -215,10 +241,12 @@ def centre(component, master, units):
 
 # Tie and load faults of one view: pins of each spare, and the pins on each net
 # A tie-high whose group needs no high input may have no net.
-def connection_faults(spares, masters, pins_of, nets, outside=()):
+def connection_faults(spares, masters, pins_of, nets, outside=(), used=()):
     tie_faults = []
     load_faults = []
     for name, spare in spares.items():
+        if name in used:
+            continue
         group, cell = spare["group"], spare["cell"]
         connected = pins_of.get(name, {})
         for pin, info in masters[spare["master"]]["pins"].items():
@@ -234,9 +262,7 @@ def connection_faults(spares, masters, pins_of, nets, outside=()):
                 if net != wanted:
                     tie_faults.append(f"{name}/{pin} on {net or 'no net'}")
             elif net is not None:
-                others = [f"{instance}/{other}" for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
-                if net in outside or net.split("[")[0] in outside:
-                    others.append("a port")
+                others = loads(name, pin, net, nets, outside)
                 if others:
                     load_faults.append(f"{name}/{pin} drives {', '.join(others[:2])}")
     for net, members in nets.items():
@@ -254,16 +280,82 @@ def connection_faults(spares, masters, pins_of, nets, outside=()):
     return tie_faults, load_faults
 
 
-def write_map(path, design, spares, units, source):
-    rows = [("instance", "cell", "group", "x_um", "y_um", "orient")]
+# Other pins and ports on a net
+def loads(name, pin, net, nets, outside=()):
+    others = [f"{instance}/{other}" for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
+    if net in outside or net.split("[")[0] in outside:
+        others.append("a port")
+    return others
+
+
+# A net held at a constant: a group's tie, a net of any tie cell, or a constant of the netlist
+def on_tie(net, nets, master_of, masters):
+    if TIE_NET.fullmatch(net) or CONSTANT.fullmatch(net):
+        return True
+    return any(masters.get(master_of(instance), {}).get("class") in TIE_CLASSES for instance, _ in nets.get(net, []))
+
+
+# Faults of the used spares in one view: listed pins, the pins left on the ties, and the outputs
+def used_faults(used, spares, masters, pins_of, nets, master_of, outside=()):
+    pin_faults = []
+    tie_faults = []
+    load_faults = []
+    counts = Counter()
+    for name, entry in used.items():
+        group = spares[name]["group"]
+        connected = pins_of.get(name, {})
+        for pin, info in masters[spares[name]["master"]]["pins"].items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = connected.get(pin)
+            if info["direction"] == "INPUT" and pin in entry["pins"]:
+                counts["listed"] += 1
+                if net is None:
+                    pin_faults.append(f"{name}/{pin} on no net")
+                elif on_tie(net, nets, master_of, masters):
+                    pin_faults.append(f"{name}/{pin} on the tie net {net}")
+                elif not loads(name, pin, net, nets, outside):
+                    pin_faults.append(f"{name}/{pin} on {net}, which reaches nothing else")
+            elif info["direction"] == "INPUT":
+                counts["tied"] += 1
+                if net not in (f"spare_{group}_low", f"spare_{group}_high"):
+                    tie_faults.append(f"{name}/{pin} on {net or 'no net'}")
+            else:
+                counts["outputs"] += 1
+                if net is None or not loads(name, pin, net, nets, outside):
+                    load_faults.append(f"{name}/{pin} drives nothing")
+    return pin_faults, tie_faults, load_faults, counts
+
+
+# Distance from the farthest cell to the nearest of some points
+def farthest_cell(cells, masters, units, middles):
+    farthest = None
+    reach = 0.0
+    unplaced = 0
+    for name, component in cells.items():
+        if component["place"] is None or not middles:
+            unplaced += 1
+            continue
+        x, y = centre(component, masters[component["master"]], units)
+        distance = min(abs(x - gx) + abs(y - gy) for gx, gy in middles.values())
+        if farthest is None or distance > reach:
+            farthest, reach = name, distance
+    return farthest, reach, unplaced
+
+
+def write_map(path, design, spares, units, source, used=None):
+    rows = [("instance", "cell", "group", "x_um", "y_um", "orient") + (("used",) if used is not None else ())]
     for name, spare in sorted(spares.items(), key=lambda item: (item[1]["number"], item[0])):
         x, y, orient = spare["place"] or (None, None, "-")
+        marker = () if used is None else (",".join(used[name]["pins"]) if name in used else "-",)
         rows.append((name, spare["master"], spare["group"], "-" if x is None else f"{x / units:.3f}",
-                     "-" if y is None else f"{y / units:.3f}", orient))
+                     "-" if y is None else f"{y / units:.3f}", orient) + marker)
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     with open(path, "w") as handle:
         handle.write(f"# Spare map of {design}, generated by scripts/check_spares.py from {source}\n")
         handle.write("# x and y are the lower left corner of the placed cell\n")
+        if used is not None:
+            handle.write("# used gives the input pins that the change takes off the ties, - marks an unused spare\n")
         for row in rows:
             handle.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
 
@@ -279,6 +371,9 @@ def check(arguments, report):
     components = design["components"]
     print(f"check_spares: {len(masters)} LEF masters, {len(components)} DEF instances, "
           f"{len(netlist['instances'])} netlist instances, {len(chained)} flops in chains", flush=True)
+    if arguments.used:
+        entries, list_faults = read_used(arguments.used)
+        print(f"check_spares: {len(entries)} used spares listed in {arguments.used}", flush=True)
 
     # Find every master in the LEFs
     unknown = {component["master"] for component in components.values()} - set(masters)
@@ -307,8 +402,38 @@ def check(arguments, report):
     report.check("names", spares and not misnamed, text)
     if not spares:
         return
+
+    # Match the list of used spares to the design
+    # A listed spare of another cell still counts as used, so that its pins are checked as listed.
+    used = {}
+    if arguments.used:
+        pins = sum(len(entry["pins"]) for entry in entries.values())
+        report.check("used/list", entries and not list_faults,
+                     f"{len(entries)} spares and {pins} pins taken off the ties in {arguments.used}"
+                     + (f"; {listed(list_faults, 3)}" if list_faults else ""))
+        mismatched = []
+        for name, entry in entries.items():
+            if name not in spares:
+                mismatched.append(f"{name} is not a spare of the DEF")
+                continue
+            if spares[name]["cell"] in TIE_CELLS:
+                mismatched.append(f"{name} is a tie cell")
+                continue
+            used[name] = entry
+            master = spares[name]["master"]
+            inputs = {pin for pin, info in masters[master]["pins"].items()
+                      if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")}
+            in_netlist = netlist["instances"].get(name, {}).get("master")
+            if master != entry["master"] or in_netlist not in (None, entry["master"]):
+                mismatched.append(f"{name} is {master if master != entry['master'] else in_netlist}, "
+                                 f"listed as {entry['master']}")
+            mismatched += [f"{name} has no input {pin}" for pin in entry["pins"] if pin not in inputs]
+        report.check("used/cells", not mismatched,
+                     f"{len(used)} of {len(entries)} listed spares in the DEF with the listed library cell and inputs"
+                     + (f"; not so: {listed(mismatched, 3)}" if mismatched else ""))
     if arguments.map:
-        write_map(arguments.map, design["name"], spares, units, arguments.def_file)
+        write_map(arguments.map, design["name"], spares, units, arguments.def_file,
+                  used if arguments.used else None)
         print(f"check_spares: wrote the spare map {arguments.map}", flush=True)
 
     # Compare the spares of the DEF and the netlist
@@ -335,17 +460,20 @@ def check(arguments, report):
             def_pins[instance][pin] = net
     # A spare missing from the netlist is reported above, so only the others are held to their ties there.
     netlist_pins = {name: netlist["instances"][name]["pins"] for name in spares if name in netlist["instances"]}
-    def_ties, def_loads = connection_faults(spares, masters, def_pins, design["nets"])
+    def_ties, def_loads = connection_faults(spares, masters, def_pins, design["nets"], used=used)
     netlist_ties, netlist_loads = connection_faults({name: spares[name] for name in netlist_pins}, masters,
-                                                    netlist_pins, netlist["nets"], netlist["outside"])
-    inputs = sum(1 for spare in spares.values() for info in masters[spare["master"]]["pins"].values()
+                                                    netlist_pins, netlist["nets"], netlist["outside"], used)
+    inputs = sum(1 for name, spare in spares.items() if name not in used
+                 for info in masters[spare["master"]]["pins"].values()
                  if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND"))
+    unused = "inputs of unused spares" if arguments.used else "spare inputs"
     report.check("ties", not def_ties and not netlist_ties,
-                 f"{inputs} spare inputs, each on its group's tie net, NAND2 inputs high and the rest low"
+                 f"{inputs} {unused}, each on its group's tie net, NAND2 inputs high and the rest low"
                  + (f"; DEF: {listed(def_ties, 3)}" if def_ties else "")
                  + (f"; netlist: {listed(netlist_ties, 3)}" if netlist_ties else ""))
+    exempt = "the ties' and the listed spares'" if arguments.used else "the ties'"
     report.check("outputs", not def_loads and not netlist_loads,
-                 "every spare output other than the ties' without a load"
+                 f"every spare output other than {exempt} without a load"
                  + (f"; DEF: {listed(def_loads, 3)}" if def_loads else "")
                  + (f"; netlist: {listed(netlist_loads, 3)}" if netlist_loads else ""))
 
@@ -353,12 +481,31 @@ def check(arguments, report):
     stitched = sorted(set(spares) & chained)
     report.check("chains", not stitched,
                  f"spares in the chain record {arguments.chains}: {listed(stitched) if stitched else 'none'}")
-    clocked = [name for name, spare in spares.items() if spare["cell"] in CLOCKED]
+    clocked = [name for name, spare in spares.items() if spare["cell"] in CLOCKED and name not in used]
     untied = {name for name in clocked
               if def_pins[name].get("CLK") != f"spare_{spares[name]['group']}_low"
               or name in netlist_pins and netlist_pins[name].get("CLK") != f"spare_{spares[name]['group']}_low"}
-    report.check("clock", not untied, f"{len(clocked)} spare flops and clock gates with CLK on their group's low tie"
-                 + (f"; not so: {listed(untied)}" if untied else ""))
+    report.check("clock", not untied, f"{len(clocked)} {'unused ' if arguments.used else ''}spare flops and clock "
+                 f"gates with CLK on their group's low tie" + (f"; not so: {listed(untied)}" if untied else ""))
+
+    # Hold the used spares to their list in the DEF and the netlist
+    if arguments.used:
+        def_faults = used_faults(used, spares, masters, def_pins, design["nets"],
+                                 lambda instance: components.get(instance, {}).get("master"))
+        in_netlist = {name: entry for name, entry in used.items() if name in netlist_pins}
+        netlist_faults = used_faults(in_netlist, spares, masters, netlist_pins, netlist["nets"],
+                                     lambda instance: netlist["instances"].get(instance, {}).get("master"),
+                                     netlist["outside"])
+        counts = def_faults[3]
+        texts = (f"{counts['listed']} listed pins of the used spares each off every tie net and on a net "
+                 f"that reaches another pin",
+                 f"{counts['tied']} other inputs of the used spares each on one of its group's tie nets",
+                 f"{counts['outputs']} outputs of the used spares each driving at least one pin")
+        for item, text, def_list, netlist_list in zip(("used/pins", "used/ties", "used/outputs"), texts,
+                                                      def_faults, netlist_faults):
+            report.check(item, used and not def_list and not netlist_list, text
+                         + (f"; DEF: {listed(def_list, 3)}" if def_list else "")
+                         + (f"; netlist: {listed(netlist_list, 3)}" if netlist_list else ""))
 
     # Count the cells of each group against the plan
     groups = defaultdict(Counter)
@@ -415,21 +562,37 @@ def check(arguments, report):
     for group in sorted(middles):
         print(f"check_spares: {group} of {len(members[group])} cells, centre "
               f"({middles[group][0]:.2f}, {middles[group][1]:.2f}) um", flush=True)
-    farthest = None
-    reach = 0.0
-    unplaced = 0
-    for name, component in cells.items():
-        if component["place"] is None or not middles:
-            unplaced += 1
-            continue
-        x, y = centre(component, masters[component["master"]], units)
-        distance = min(abs(x - gx) + abs(y - gy) for gx, gy in middles.values())
-        if farthest is None or distance > reach:
-            farthest, reach = name, distance
+    farthest, reach, unplaced = farthest_cell(cells, masters, units, middles)
     limit = REACH_UM[level]
     report.check("reach", farthest is not None and not unplaced and reach <= limit,
                  f"farthest standard cell {farthest} is {reach:.2f} um from the nearest group's centre, "
                  f"limit {limit:g} um" + (f"; {unplaced} cells not measured" if unplaced else ""))
+    if not arguments.used:
+        return
+
+    # Count the spares left for the next change
+    # Tie cells are never used, so they are left out of the counts and of the groups that still hold a spare.
+    print(f"check_spares: {'cell':6} {'library cell':20} {'total':>6} {'used':>5} {'left':>5}", flush=True)
+    gates = {name: spare for name, spare in spares.items() if spare["cell"] not in TIE_CELLS}
+    left = Counter(spare["cell"] for name, spare in gates.items() if name not in used)
+    for cell, (master, _) in PLAN.items():
+        if cell in TIE_CELLS:
+            continue
+        total = sum(1 for spare in gates.values() if spare["cell"] == cell)
+        print(f"check_spares: {cell:6} {master:20} {total:6d} {total - left[cell]:5d} {left[cell]:5d}", flush=True)
+    print(f"check_spares: left {sum(left.values())} of {len(gates)} spare gates, flops and clock gates: "
+          + ", ".join(f"{cell} {left[cell]}" for cell in PLAN if cell not in TIE_CELLS), flush=True)
+
+    # Measure the reach of the groups that still hold an unused spare
+    # The group centres are those of the reach item, so a group keeps its centre while any gate of it is left.
+    open_groups = {spare["group"] for name, spare in gates.items() if name not in used}
+    middles = {group: middle for group, middle in middles.items() if group in open_groups}
+    farthest, reach, unplaced = farthest_cell(cells, masters, units, middles)
+    if farthest is None:
+        print(f"check_spares: left reach not measured, {len(middles)} groups hold an unused spare", flush=True)
+    else:
+        print(f"check_spares: left reach {reach:.2f} um from {farthest} to the nearest centre of the {len(middles)} "
+              f"of {len(members)} groups with an unused spare (the reach item allows {limit:g} um)", flush=True)
 
 
 def main():
@@ -440,6 +603,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain record of the scan stitching: chain position instance")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--map", help="write the spare map to this file")
+    parser.add_argument("--used", help="list of the spares that a metal change uses: instance cell pin ...")
     arguments = parser.parse_args()
 
     report = Report(arguments.level)

@@ -170,11 +170,14 @@ def test_slvt_share_fails_without_cells():
 
 
 # Spare check
-def spares(layout, netlist, chains="tile_chains.txt", level="tile", lefs=("tiny.lef", "spares.lef"), spare_map=None):
+def spares(layout, netlist, chains="tile_chains.txt", level="tile", lefs=("tiny.lef", "spares.lef"), spare_map=None,
+           used=None):
     arguments = ["--level", level, "--def", input_file(layout), "--netlist", input_file(netlist),
                  "--chains", input_file(chains), "--lef", *map(input_file, lefs)]
     if spare_map:
         arguments += ["--map", spare_map]
+    if used:
+        arguments += ["--used", input_file(used)]
     return run("check_spares.py", *arguments)
 
 
@@ -223,3 +226,81 @@ def test_spares_reach_by_level():
     result = spares("spares_tile_far.def", "spares_tile.v", level="top")
     assert result.returncode == 0
     assert "limit 25 um" in result.stdout
+
+
+# Spare check after a metal change
+def test_used_spares_pass_and_map(tmp_path):
+    spare_map = tmp_path / "spare_map.txt"
+    result = spares("spares_tile_eco.def", "spares_tile_eco.v", spare_map=str(spare_map),
+                    used="spares_tile_eco_used.txt")
+    assert result.returncode == 0
+    assert "FAIL" not in result.stdout
+    assert "check_spares: 16 passed, 0 failed" in result.stdout
+    assert "PASS  spares/tile/used/list: 5 spares and 11 pins taken off the ties" in result.stdout
+    assert "PASS  spares/tile/used/pins: 11 listed pins" in result.stdout
+    assert "PASS  spares/tile/used/ties: 3 other inputs" in result.stdout
+    assert "PASS  spares/tile/used/outputs: 5 outputs" in result.stdout
+    assert "PASS  spares/tile/clock: 4 unused spare flops" in result.stdout
+    assert ("check_spares: left 44 of 49 spare gates, flops and clock gates: inv 8, nand2 6, nor2 7, aoi22 4, "
+            "oai22 4, xor2 4, ao22 3, buf 4, flop 3, icg 1") in result.stdout
+    assert "check_spares: left reach 13.52 um from u_lane.flop1 to the nearest centre of the 4 of 4 groups" \
+        in result.stdout
+    lines = spare_map.read_text().splitlines()
+    assert lines[3].split() == ["instance", "cell", "group", "x_um", "y_um", "orient", "used"]
+    rows = {line.split()[0]: line.split()[1:] for line in lines[4:]}
+    assert rows["spare_g00_ao22_1"][-1] == "A1,A2,B1,B2"
+    assert rows["spare_g01_nand2_2"][-1] == "A"
+    assert rows["spare_g01_nand2_1"][-1] == "-"
+
+
+# Without the list, the release rules refuse the same layout
+def test_used_spares_fail_without_the_list():
+    result = spares("spares_tile_eco.def", "spares_tile_eco.v")
+    assert result.returncode == 1
+    for key in ("ties", "outputs", "clock"):
+        assert f"FAIL  spares/tile/{key}:" in result.stdout
+
+
+@pytest.mark.parametrize("layout, used, key, finding", [
+    ("spares_tile_eco_pin_on_tie", "spares_tile_eco_used.txt", "used/pins",
+     "spare_g00_ao22_1/B1 on the tie net spare_g00_low"),
+    ("spares_tile_eco_extra_load", "spares_tile_eco_used.txt", "outputs",
+     "spare_g03_buf_1/Y drives u_lane.gate85/A"),
+    ("spares_tile_eco_output_open", "spares_tile_eco_used.txt", "used/outputs", "spare_g00_ao22_1/Y drives nothing"),
+    ("spares_tile_eco", "spares_tile_eco_used_unparsed.txt", "used/list", "line 8 not 'instance cell pin ...'"),
+    ("spares_tile_eco", "spares_tile_eco_used_not_spare.txt", "used/cells", "u_lane.gate5 is not a spare"),
+])
+def test_used_spares_fail_on_a_fault(layout, used, key, finding):
+    result = spares(f"{layout}.def", f"{layout}.v", used=used)
+    assert result.returncode == 1
+    failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    assert len(failures) == 1
+    assert failures[0].startswith(f"FAIL  spares/tile/{key}:")
+    assert finding in failures[0]
+
+
+# The list on a layout that the change has not reached
+def test_used_spares_fail_before_the_change():
+    result = spares("spares_tile.def", "spares_tile.v", used="spares_tile_eco_used.txt")
+    assert result.returncode == 1
+    assert "FAIL  spares/tile/used/pins:" in result.stdout
+    assert "FAIL  spares/tile/used/outputs:" in result.stdout
+    assert "check_spares: 14 passed, 2 failed" in result.stdout
+
+
+# A group whose every gate is listed leaves the reach of the unused groups
+def test_used_spares_reach_leaves_out_a_used_group():
+    result = spares("spares_tile_eco.def", "spares_tile_eco.v", used="spares_tile_eco_used_g03.txt")
+    assert result.returncode == 1
+    assert "FAIL  spares/tile/used/pins:" in result.stdout
+    assert "check_spares: left 31 of 49 spare gates" in result.stdout
+    assert "icg 0" in result.stdout
+    assert "check_spares: left reach 26.02 um from u_lane.gate89 to the nearest centre of the 3 of 4 groups" \
+        in result.stdout
+    assert "PASS  spares/tile/reach: farthest standard cell u_lane.flop1 is 13.52 um" in result.stdout
+
+
+def test_used_spares_fail_on_a_missing_list():
+    result = spares("spares_tile_eco.def", "spares_tile_eco.v", used="no_such.txt")
+    assert result.returncode == 1
+    assert "FAIL  spares/tile/read:" in result.stdout

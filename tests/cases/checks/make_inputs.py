@@ -255,6 +255,40 @@ def spares_tile(stem, groups=4, moved=None, rewired=None, dropped=(), loose=(), 
         handle.write("\n".join(lines) + "\n")
 
 
+# A metal change on the spares of the small tile
+# Three gates of g00 form one term, a NAND2 of g01 is an inverter with B left high, and the flop of g02 takes clk.
+ECO_WIRES = {
+    ("spare_g00_nand2_1", "A"): "n10", ("spare_g00_nand2_1", "B"): "n11", ("spare_g00_nand2_1", "Y"): "eco_nand",
+    ("spare_g00_nor2_1", "A"): "n20", ("spare_g00_nor2_1", "B"): "eco_nand", ("spare_g00_nor2_1", "Y"): "eco_nor",
+    ("spare_g00_ao22_1", "A1"): "n30", ("spare_g00_ao22_1", "A2"): "n31", ("spare_g00_ao22_1", "B1"): "n32",
+    ("spare_g00_ao22_1", "B2"): "eco_nor", ("spare_g00_ao22_1", "Y"): "eco_ao22", ("u_lane.gate40", "A"): "eco_ao22",
+    ("spare_g01_nand2_2", "A"): "n50", ("spare_g01_nand2_2", "Y"): "eco_inv", ("u_lane.gate60", "A"): "eco_inv",
+    ("spare_g02_flop_1", "CLK"): "clk", ("spare_g02_flop_1", "D"): "n70", ("spare_g02_flop_1", "QN"): "eco_q",
+    ("u_lane.gate80", "A"): "eco_q",
+}
+ECO_USED = [
+    ("spare_g00_nand2_1", "NAND2x1_ASAP7_75t_L", "A B"),
+    ("spare_g00_nor2_1", "NOR2x1_ASAP7_75t_L", "A B"),
+    ("spare_g00_ao22_1", "AO22x1_ASAP7_75t_L", "A1 A2 B1 B2"),
+    ("spare_g01_nand2_2", "NAND2x1_ASAP7_75t_L", "A"),
+    ("spare_g02_flop_1", "SDFHx1_ASAP7_75t_L", "CLK D"),
+]
+
+
+def eco_wires(dropped=(), added=None):
+    wires = {key: net for key, net in ECO_WIRES.items() if key not in dropped}
+    wires.update(added or {})
+    return wires
+
+
+def used_list(path, extra=()):
+    lines = [GENERATOR, "# instance, library cell, input pins taken off the group's tie nets"]
+    lines += [" ".join(entry) for entry in ECO_USED]
+    lines += list(extra)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the small layouts, LEF and chain records of the check tests.")
     parser.add_argument("--out", default=HERE)
@@ -292,6 +326,23 @@ def main():
     spares_tile(out("spares_tile_sparse"), gates=30, views=("def",))
     spares_tile(out("spares_tile_netlist_short"), netlist_dropped=("spare_g01_inv_2",), views=("v",))
     spares_tile(out("spares_tile_none"), groups=0)
+    spares_tile(out("spares_tile_eco"), rewired=eco_wires())
+    spares_tile(out("spares_tile_eco_pin_on_tie"), rewired=eco_wires(dropped=[("spare_g00_ao22_1", "B1")]))
+    spares_tile(out("spares_tile_eco_output_open"),
+                rewired=eco_wires(dropped=[("spare_g00_ao22_1", "Y"), ("u_lane.gate40", "A")]))
+    spares_tile(out("spares_tile_eco_extra_load"),
+                rewired=eco_wires(added={("spare_g03_buf_1", "Y"): "eco_buf", ("u_lane.gate85", "A"): "eco_buf"}))
+    used_list(out("spares_tile_eco_used.txt"))
+    used_list(out("spares_tile_eco_used_unparsed.txt"), extra=["spare_g03_buf_1: BUFx4f_ASAP7_75t_L A"])
+    used_list(out("spares_tile_eco_used_not_spare.txt"), extra=["u_lane.gate5 CELL_TINY A"])
+    # List every gate of g03 besides the change's spares
+    group_three = []
+    seen = {}
+    for cell in GROUP_CELLS + ("icg",):
+        seen[cell] = seen.get(cell, 0) + 1
+        if cell not in TIE_NETS:
+            group_three.append(f"spare_g03_{cell}_{seen[cell]} {SPARE_MASTERS[cell][0]} {SPARE_MASTERS[cell][2][-1]}")
+    used_list(out("spares_tile_eco_used_g03.txt"), extra=group_three)
     with open(out("spares_tile_chains_spare.txt"), "w") as handle:
         handle.write(f"{GENERATOR}\n# chain position instance\n0 0 u_lane.flop0\n0 1 spare_g00_flop_1\n1 0 u_lane.flop1\n")
     print(f"make_inputs: wrote the small layouts to {arguments.out}")
