@@ -23,8 +23,9 @@ HANDOFF_TOP_FILES := $(call handoff_views,$(HANDOFF_TOP_OUT),$(TOP_DESIGN))
 # Spare maps of levels that hold spare cells
 # HANDOFF_SPARE_LEFS names the technology and cell LEFs of the spare check, which writes each map from the level's
 # routed DEF and netlist, so a level whose spares fail the check is not handed off. Release 1.2 has no spares and
-# leaves it empty.
+# leaves it empty. HANDOFF_SPARE_USED names the list of spares that a metal change uses, which the map marks.
 HANDOFF_SPARE_LEFS ?=
+HANDOFF_SPARE_USED ?=
 ifneq ($(strip $(HANDOFF_SPARE_LEFS)),)
 HANDOFF_TILE_FILES += $(HANDOFF_TILE_OUT)/$(TILE)_spare_map.txt
 HANDOFF_TOP_FILES += $(HANDOFF_TOP_OUT)/$(TOP_DESIGN)_spare_map.txt
@@ -77,7 +78,7 @@ $(HANDOFF_TOP_OUT)/$(TOP_DESIGN)_spare_map.txt: $(HANDOFF_TOP)/final.odb $(HANDO
 	python3 scripts/check_spares.py --level top --def $(HANDOFF_TOP)/$(TOP_DESIGN).def \
 	  --netlist $(HANDOFF_TOP)/$(TOP_DESIGN).v --chains $(HANDOFF_TOP)/scan_chains.txt --lef $(HANDOFF_SPARE_LEFS) \
 	  $(foreach sram,$(HANDOFF_SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) $(HANDOFF_TILE_OUT)/$(TILE).lef \
-	  --map $@
+	  $(if $(HANDOFF_SPARE_USED),--used $(HANDOFF_SPARE_USED)) --map $@
 
 # Top layout, merged with the tile's, netlist, parasitics and scan chains
 $(HANDOFF_TOP_OUT)/$(TOP_DESIGN).gds: $(HANDOFF_TOP)/$(TOP_DESIGN).gds
