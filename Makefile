@@ -92,6 +92,17 @@ help:
 	@echo "make grade-slack-table  write the specification's per-unit slack table from the grade's flat timing"
 	@echo "make grade-pictures   draw the grade's routed tile and top with their spare groups"
 	@echo "make bench-sweep-periods  run the reset sweep at 1.111, 1.176, 1.000 and 1.250 ns"
+	@echo "make eco2-copy        apply ECO 1's and ECO 2's patches to a copy of the sources and write ECO 2's cases"
+	@echo "make eco2-bench       run every run of ECO 2's bench at the grade's period (also -4state, -credits, -reset-random)"
+	@echo "make eco2-reset-check  check ECO 2's RTL for unknown outputs after both resets, in four states"
+	@echo "make eco2-mutants     show the bench failing on copies with the MODE refusal dropped, on another value or in one place"
+	@echo "make eco2-synth       synthesize ECO 2's copy as the grade's top is synthesized"
+	@echo "make eco2-final       make ECO 2 in metal on the grade's routed top and stream the level's GDS"
+	@echo "make eco2-spares      check the level's spares against the list of used spares"
+	@echo "make eco2-scan, eco2-flat-timing, eco2-hold-trace, eco2-slvt, eco2-floorplan, eco2-power  the level's own checks"
+	@echo "make eco2-handoff     write the level's views with the grade's tile views to build/handoff/cashel_sfu_900mhz_eco2"
+	@echo "make eco2-mask-list   write the level's mask list from its sign-off run"
+	@echo "make eco2-picture     draw the register file's area before and after ECO 2"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.

@@ -72,7 +72,8 @@ cases_current() {
 }
 
 own_check_tests() {
-  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py tests/test_signoff_steps.py
+  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py tests/test_signoff_steps.py \
+    tests/test_mask_list.py tests/test_eco_window.py
 }
 
 top_bench() {
@@ -168,14 +169,15 @@ eco1_early() {
     --out build/signoff/ci_eco1_early
 }
 
-# Test the copy's model, and check that the copy holds every case of the release and all that its model writes
-eco1_model() {
+# Test a copy's model, and check that the copy holds every case of the release and all that its model writes
+copy_model() {
+  local copy=$1
   local status=0
-  python3 -m pytest -v -p no:cacheprovider "$ECO1_DIR"/model/test_model.py || status=1
+  python3 -m pytest -v -p no:cacheprovider "$copy"/model/test_model.py || status=1
 
   local file
   for file in tests/cases/*.hex; do
-    if [[ ! -s $ECO1_DIR/tests/cases/${file##*/} ]]; then
+    if [[ ! -s $copy/tests/cases/${file##*/} ]]; then
       echo "ci: the copy has no case file ${file##*/}"
       status=1
     fi
@@ -183,12 +185,12 @@ eco1_model() {
 
   local fresh
   fresh=$(mktemp -d)
-  python3 "$ECO1_DIR"/model/gen_cases.py --out "$fresh" > /dev/null || status=1
-  if ! diff -r -q "$fresh" "$ECO1_DIR"/tests/cases; then
-    echo "ci: $ECO1_DIR/tests/cases differs from what the copy's model writes"
+  python3 "$copy"/model/gen_cases.py --out "$fresh" > /dev/null || status=1
+  if ! diff -r -q "$fresh" "$copy"/tests/cases; then
+    echo "ci: $copy/tests/cases differs from what the copy's model writes"
     status=1
   fi
-  echo "ci: the copy holds $(ls "$ECO1_DIR"/tests/cases | wc -l) case files, $(ls "$fresh" | wc -l) written again"
+  echo "ci: the copy holds $(ls "$copy"/tests/cases | wc -l) case files, $(ls "$fresh" | wc -l) written again"
   rm -rf "$fresh"
   return $status
 }
@@ -208,9 +210,28 @@ grade_top_early() {
     --out build/signoff/ci_grade_top_early
 }
 
+# Apply ECO 1's and ECO 2's patches to a fresh copy of the sources
+eco2_copy() {
+  rm -f "$ECO2_DIR"/copy.done
+  make eco2-copy
+}
+
+eco2_bench() {
+  signoff_step build/ci/eco2_bench.log signoff/cashel_sfu_900mhz_eco2.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_eco2
+}
+
+# Synthesize ECO 2's copy against the grade's tile views and hold its netlist to the level's constraints
+eco2_early() {
+  make eco2-synth || return 1
+  signoff_step build/ci/eco2_early.log signoff/cashel_sfu_900mhz_eco2.toml --early "$ECO2_DIR"/synth.v \
+    --out build/signoff/ci_eco2_early
+}
+
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
 ECO1_DIR=$(make_var ECO1_DIR)
+ECO2_DIR=$(make_var ECO2_DIR)
 GRADE_TILE_OUT=$(make_var GRADE_TILE_OUT)
 GRADE_TOP_OUT=$(make_var GRADE_TOP_OUT)
 step model model_tests
@@ -229,11 +250,15 @@ step reset_check reset_check
 step reset_random reset_random
 step slvt slvt
 step eco1_copy eco1_copy
-step eco1_model eco1_model
+step eco1_model copy_model "$ECO1_DIR"
 step eco1_bench eco1_bench
 step eco1_early eco1_early
 step grade_tile_early grade_tile_early
 step grade_top_early grade_top_early
+step eco2_copy eco2_copy
+step eco2_model copy_model "$ECO2_DIR"
+step eco2_bench eco2_bench
+step eco2_early eco2_early
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"

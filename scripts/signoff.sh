@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 LEF_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
-JOBS=${JOBS:-5}
+JOBS=${JOBS:-4}
 source scripts/signoff_steps.sh
 
 make_var() {
@@ -60,6 +60,11 @@ build_grade() {
   make grade-tile grade-top
 }
 
+# Apply ECO 2 to its own copy, synthesize the copy and make the metal change on the grade's routed top
+build_eco2() {
+  make eco2-copy eco2-synth eco2-final
+}
+
 floorplan_checks() {
   local cells="$LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef"
   cells="$cells $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef"
@@ -112,7 +117,9 @@ step build build_levels
 step eco1_build build_eco1
 step grade_build build_grade
 step grade_spares make grade-spares
-# Sign off the tiles first, then the three tops together
+step eco2_build build_eco2
+step eco2_spares make eco2-spares
+# Sign off the tiles first, then the four tops together
 # A top's levels check needs its tile's run to have ended when the top's run starts: with all five started
 # together every top failed it, though the tiles ended first, and counted no tile power. The own steps read only the layouts and
 # run beside the tiles, and the power split waits for the tops.
@@ -122,33 +129,44 @@ done
 step flat_timing make flat-timing
 step eco1_flat_timing make eco1-flat-timing
 step grade_flat_timing make grade-flat-timing
+step eco2_flat_timing make eco2-flat-timing
 step scan make tile-scan top-scan
 step eco1_scan make eco1-scan
 step grade_scan make grade-scan
+step eco2_scan make eco2-scan
 step reset_check make reset-check
 step eco1_reset_check make eco1-reset-check
 step grade_reset_check make grade-reset-check
+step eco2_reset_check make eco2-reset-check
+step eco2_mutants make eco2-mutants
 step floorplan floorplan_checks
 step eco1_floorplan eco1_floorplan
 step grade_floorplan make grade-floorplan
+step eco2_floorplan make eco2-floorplan
 step slvt slvt_checks
 step eco1_slvt python3 scripts/check_slvt.py --name cashel_sfu_eco1 "$ECO1_LAYOUT"/cashel_sfu_eco1.v
 step grade_slvt make grade-slvt
+step eco2_slvt make eco2-slvt
 step handoff make handoff
 step eco1_handoff make eco1-handoff
 step grade_handoff make grade-handoff
+step eco2_handoff make eco2-handoff
 step hold_trace make hold-trace
 step eco1_hold_trace make eco1-hold-trace
 step grade_hold_trace make grade-hold-trace
+step eco2_hold_trace make eco2-hold-trace
 step tile signoff_wait sfu_tile
 step grade_tile signoff_wait sfu_tile_900mhz
-for level in cashel_sfu cashel_sfu_eco1 cashel_sfu_900mhz; do
+for level in cashel_sfu cashel_sfu_eco1 cashel_sfu_900mhz cashel_sfu_900mhz_eco2; do
   signoff_start $level
 done
 step top signoff_wait cashel_sfu
 step eco1 signoff_wait cashel_sfu_eco1
 step grade_top signoff_wait cashel_sfu_900mhz
+step eco2 signoff_wait cashel_sfu_900mhz_eco2
 step power power_split
 step eco1_power eco1_power
 step grade_power make grade-power
+step eco2_power make eco2-power
+step eco2_mask_list make eco2-mask-list
 step_summary
