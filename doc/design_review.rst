@@ -559,3 +559,90 @@ the geometry, and the rows below are the cases that did not.
        that results is stated.
      - ``make grade-floorplan`` on both grade levels with spares, and the
        top's placement log
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2, which makes the 900 MHz grade's top refuse the
+reserved ``MODE`` value in metal alone, was reviewed in the same way, with
+the register file, the interface document, ECO 1's files, the sign-off
+configurations, the spare scripts and release 1.4's figures for facts. The
+refusal was worked through the register file's decode, the acknowledge
+and both resets, the spare rewire through the database and the router,
+and the ``[frozen]`` table, the bench and the spare check against
+sign-off. The logic of the change, the read path, the writes of 0, 1 and
+3, ECO 1's bit 1, both resets and the register file's slack held, and the
+rows below are the cases that did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The change taps ``cfg_wdata[1]``, ``cfg_wdata[0]`` and the refusal
+       net. Destroying and rerouting each touched net, as ECO 1 did, draws
+       again a route of about 90 um from the north pins over the west
+       region to the register file, on whatever layers the router picks,
+       and the router also moves untouched neighbours and clock leaves
+       (ECO 1 changed the pins of 157 nets and rerouted 219). M5 and V4
+       shapes change, the held layers fail ``frozen``, and moved
+       ``clk_cfg`` leaves eat into the top's 3 ps of hold at FF.
+     - high
+     - A tapped net keeps its wiring, and its new branch joins it at the
+       pin of its load nearest the spare group. Every other net is held as
+       special wiring in a scratch session from the patched DEF while only
+       the change's nets are routed, and their wiring is spliced into the
+       patched DEF. A goal bounds ``nets_rerouted`` to the nets that the
+       change connects.
+     - ``frozen`` of ``cashel_sfu_900mhz_eco2`` with the held layers and
+       the ``nets_rerouted`` goal, and hold at FF at the ECO level
+   * - DR-34
+     - The flow set dont_touch on every spare gate and on both tie nets of
+       each group, and the database refuses to connect or disconnect a pin
+       of a dont_touch cell or net, so the change script stops at its
+       first rewire.
+     - medium
+     - The script clears dont_touch on the spares that it uses and on
+       their group's tie nets only, says why, and sets it again after the
+       change.
+     - The change script's run in ``make signoff``
+   * - DR-35
+     - ECO 1's bench patch points the bench at ECO 1's cases and file
+       list. A copy that stacks ECO 2's patches on ECO 1's runs ECO 2's
+       RTL on ECO 1's mode cases, which write 2 and 0xFFFFFFFE and expect
+       them accepted with softmax rows, so the bench fails, or simulates
+       ECO 1's register file.
+     - medium
+     - ECO 2's patched model writes ECO 2's cases into the ECO level's own
+       folder, and the level's bench and file list name ECO 2's copy and
+       cases.
+     - ``bench`` of ``cashel_sfu_900mhz_eco2`` with the new refusal cases
+   * - DR-36
+     - The plan's mask list compared every GDS layer of the changed top
+       with release 1.4's in a script of the project's own, a second copy
+       of sign-off's ``frozen`` layer check on another source, which can
+       disagree with it.
+     - medium
+     - The held layers are named in ``[frozen]``. The mask list names the
+       layers that are not held, beside the ``frozen`` verdict, and the
+       project compares no layer itself.
+     - ``frozen`` of ``cashel_sfu_900mhz_eco2``, and the mask list in the
+       hand-off views
+   * - DR-37
+     - The spare check would fail any used spare with an input on a tie,
+       but a NAND2 used as an inverter keeps one input on the high tie,
+       and a used spare flop keeps ``SE`` and ``SI`` low, as the
+       specification says.
+     - low
+     - The list of used spares names the pins taken off the ties. The
+       check holds those off the ties, the other pins of a used spare on
+       them and its output loaded, and fails an unlisted spare with a
+       load.
+     - The spare check on the ECO level, and its failing cases in
+       ``tests/test_checks.py`` (a listed pin left on its tie, an unlisted
+       spare with a load, a used spare with its output open)

@@ -190,6 +190,65 @@ A metal-only change is meant to use them as follows:
 - A tile change reaches all eight tile instances, because the spares are
   in the tile's own layout.
 
+The specification's section Using a spare in a metal change adds what the
+first such change, ECO 2, showed about the database and the router.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ECO 2 on the top of the 900 MHz grade. Its
+register file refuses a ``MODE`` write whose bits 1:0 are 2, the reserved
+value, with ``cfg_error`` and without writing anything (*Interface*,
+section Register port). The 850 MHz grade and the 900 MHz grade of
+release 1.4 accept that write, read back 2 and normalize by softmax. Your
+software should write only 0, 1 and 3 to ``MODE`` on every part, and then
+sees no difference between them.
+
+ECO 2 is made in metal alone with three spare gates of the group at the
+register file. No cell is added, removed, moved or resized, and the ports,
+pins, pin order, outline, supply pins, clock tree and chain records are
+those of release 1.4's grade. The change is drawn on M2 to M4 with V1 to
+V3, and M1 changes only by the enclosures of the new V1 vias on cell
+pins, so the foundry makes seven new masks (M1, V1, M2, V2, M3, V3 and
+M4) and keeps every other mask of release 1.4. The top keeps 438 of its
+441 spare gates, flops and clock gates unused, and each of its 36 groups
+keeps some, so every cell still has unused spares within 24.29 um.
+
+``make eco2-handoff`` writes the views of release 1.5 into
+``build/handoff/cashel_sfu_900mhz_eco2/``, under the names of the table
+in section Hand-off views, with a spare map beside each level's views.
+The top's views come from the ECO level, ``cashel_sfu_900mhz_eco2``, and
+the tile's are those of release 1.4's grade tile, unchanged. Take the top's
+views of one release together, as for release 1.2. The top's spare map
+also gives, for each spare that the change uses, the pins that it took off
+the ties.
+
+``make eco2-mask-list`` writes
+``cashel_sfu_900mhz_eco2_mask_list.txt`` into the same folder from the
+level's sign-off. It names the masks that change, which are the layers
+that the level's ``[frozen]`` table does not hold, beside the verdict of
+sign-off's ``frozen`` check, which shows every held layer unchanged
+against release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, both levels timed flat
+     - Release 1.4, 900 MHz grade
+     - Release 1.5
+   * - Setup at SS
+     - +20.6 ps
+     - +20.6 ps
+   * - Hold at FF
+     - +4.2 ps
+     - +4.2 ps
+   * - Insertion spread of ``clk`` at SS
+     - 74.7 ps
+     - 74.7 ps
+
+The figures come from ``make grade-flat-timing`` and ``make
+eco2-flat-timing`` in ``make signoff``.
+
 Pins and layers
 ---------------
 

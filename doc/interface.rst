@@ -330,6 +330,8 @@ An access is refused with ``cfg_error`` high, and writes nothing, when:
 - it writes ``LENGTH`` with a value of 0 or above 2,048;
 - it writes ``EPSILON`` with its sign bit set (-0 too), or with an
   infinite or NaN value;
+- it writes ``MODE`` with bits 1:0 of 2, on the 900 MHz grade from
+  release 1.5 (see below);
 - it writes ``COEF_DATA_HI`` while the compute domain is in reset.
 
 A ``COEF_DATA_HI`` write that meets ``rst_n`` while it is in progress is
@@ -342,9 +344,44 @@ zero. ``MODE`` keeps bits 1:0 and ``COEF_INDEX`` bits 6:0 of a write, and a
 ``COEF_DATA_HI`` read back the last values written.
 
 ``MODE`` reads back bits 1:0 as written, so a write of 0xFFFFFFFF reads
-back 3. A value of 2 reads back as 2 and normalizes by softmax, because
-RMS normalization needs both bits. ``MODE`` bit 1 exists from release 1.2.
-In release 1.1 it reads 0 and a write to it has no effect.
+back 3. ``MODE`` bit 1 exists from release 1.2. In release 1.1 it reads 0
+and a write to it has no effect.
+
+The value 2 in ``MODE`` bits 1:0 is reserved. The 900 MHz grade of
+release 1.5, which carries ECO 2, refuses a ``MODE`` write whose bits 1:0
+are 2 (2, 6, 0xFFFFFFFE and so on) like any other refused access. It is
+acknowledged in the second cycle after ``cfg_req`` rises, with
+``cfg_error`` high and ``cfg_rdata`` 0, and ``MODE``, the compute domain's
+settings and every row stay as they were. The other parts accept the
+write and normalize by softmax, because RMS normalization needs both bits.
+On the grade with ECO 2, writes with bits 1:0 of 0, 1 or 3 and every read
+behave as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``MODE`` write of 2
+     - ``MODE`` reads back
+     - Later rows
+   * - Release 1.1
+     - accepted
+     - 0
+     - softmax
+   * - 850 MHz grade, from release 1.2
+     - accepted
+     - 2
+     - softmax
+   * - 900 MHz grade, releases 1.3 and 1.4
+     - accepted
+     - 2
+     - softmax
+   * - 900 MHz grade, from release 1.5
+     - refused with ``cfg_error``
+     - its value before the write
+     - in the mode before the write
+
+Software should write only 0, 1 and 3 to ``MODE``, on every part.
 
 Coefficient store
 -----------------

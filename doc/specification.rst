@@ -66,7 +66,9 @@ Every data row is normalized in the mode that ``MODE[1:0]`` selects.
 ``MODE`` keeps bits 1:0 of a write and reads both back as written, and
 ``rst_cfg_n`` clears them to 0. Bit 1 (``rms``) exists from release 1.2.
 In release 1.1 it reads 0 and a write to it has no effect, so a value of
-3 gives layer normalization there.
+3 gives layer normalization there. The value 2 is reserved. The 900 MHz
+grade refuses a ``MODE`` write of it from release 1.5 (section Release 1.5
+and ECO 2), and every other part takes it as softmax.
 
 The register file sends the RMS setting to the compute domain as
 ``MODE[1]`` AND ``MODE[0]`` (``settings_rms``), as bit 90 of the settings
@@ -697,7 +699,8 @@ with the 900 MHz grade.
      - ``sfu_tile``, ``cashel_sfu``, ``cashel_sfu_eco1``
    * - 900 MHz
      - 1.111 ns
-     - ``sfu_tile_900mhz``, ``cashel_sfu_900mhz``
+     - ``sfu_tile_900mhz``, ``cashel_sfu_900mhz``, and from release 1.5
+       ``cashel_sfu_900mhz_eco2``
 
 Everything else in the clocks and modes is shared by the two grades.
 ``clk_cfg`` runs at 10 ns, and so does every clock in shift mode. The
@@ -1049,6 +1052,48 @@ connects them and its output to the nets of the fix. Use the group nearest
 to the logic that the change touches, and the unused cells of the same
 group for further terms.
 
+The flow sets dont_touch on every spare gate and tie net, so that repair
+leaves them alone, and the database refuses to connect or disconnect a pin
+of a dont_touch cell or net. The change script therefore clears the flag on
+the spares that it uses and on their group's two tie nets only, and sets
+it again once the pins are moved (design review, DR-34).
+
+Find the nets of the fix by what they do, from the ports and registers
+around them, whose names survive synthesis. A name that synthesis made up
+differs from one netlist to the next and is only reported. A net that the
+fix taps keeps every wire that it has. Take the branch from the load of
+the net's buffer tree that stands nearest the group, and join it at that
+load's pin, so that the net is not drawn again from its driver. A net
+that gives up pins, such as a tie net or a net whose loads the spare's
+output takes over, is drawn again within the group and the logic beside
+it.
+
+Route the change in a scratch session read from the patched DEF. Every
+net that the change does not connect is made special wiring there, so that
+the router keeps its shapes and neither moves nor reroutes it. Only the
+change's nets are routed, on M2 to M4, and their wiring is spliced into
+the patched DEF, whose every other line stays as it was. In the full
+database the router would also move neighbours and clock leaves and draw
+the tapped nets again from their ports on whatever layers it picks
+(design review, DR-33).
+
+A new connection reaches a cell's pin on M1 through a V1 via, whose M1
+enclosure is a new M1 shape. A change routed on M2 to M4 therefore needs
+new masks for M1, V1, M2, V2, M3, V3 and M4 even without an M1 wire, and
+its level's ``[frozen]`` table holds M5 to M9 and V4 to V9. Sign-off's
+``frozen`` check shows the held layers unchanged, and the project does not
+compare the layers again itself (design review, DR-36).
+
+The spare check of a changed level reads the list of the spares that the
+change uses, with each spare's instance, library cell and the pins that it
+takes off the ties. A used spare may keep other pins on a tie by design.
+For example, a NAND2 used as an inverter keeps one input high, and a spare
+flop keeps ``SE`` and ``SI`` low. The check holds each listed pin off the
+ties, every other pin of a used spare on its group's tie and the output of
+a used spare loaded, and every unused spare to the rules above. A spare
+that drives a load and is not listed fails (design review, DR-37). The
+changed level's spare map marks the used spares with the pins taken off.
+
 A spare flop is not a sink of the clock tree and is in no scan chain,
 because its clock, data, scan input and scan enable are tied low. To use
 it, connect its ``CLK`` in metal to the nearest leaf net of ``clk`` of the
@@ -1076,3 +1121,150 @@ register port, and not the tile's multipliers, adders and accumulate loop
 nor the top's reduction and moments unit (design review, DR-31).
 
 .. include:: spare_slack.rst
+
+Release 1.5 and ECO 2
+---------------------
+
+Release 1.5 is release 1.4 with ECO 2 on the top of the 900 MHz grade.
+ECO 2 makes the register file refuse a ``MODE`` write whose
+``cfg_wdata[1:0]`` is 2, the reserved value, and it is made in metal alone
+on the grade's spare cells. The tile and the 850 MHz grade are those of
+release 1.4.
+
+The RTL change adds one term to the register file's refusal of a write,
+namely a ``MODE`` write with ``cfg_wdata[1:0]`` of 2. Like every other
+refusal it keeps the settings write from starting and gives the local
+acknowledge ``cfg_error``. No register is added and no crossing changes.
+The change and the matching changes of the model and the testbench are
+patches, which make applies after ECO 1's to a copy of the grade's
+sources, so the files of release 1.4 stay as they are and its routed grade
+top is where the change starts. The copy's model writes ECO 2's cases into
+the ECO level's folder, and the level's bench and file list name ECO 2's
+copy of the sources and its cases rather than ECO 1's, whose mode cases
+expect a write of 2 to be accepted (design review, DR-35).
+
+Logic on the spares
+~~~~~~~~~~~~~~~~~~~
+
+The register file refuses every access whose address is not one of its
+words through one net, the address refusal, and ``cfg_addr[1:0]`` reach
+nothing else. A reserved ``MODE`` write that is made to look misaligned on
+that net is therefore refused in full. No settings write starts, and the
+acknowledge carries ``cfg_error``. Reads are not touched, because the new
+term includes ``cfg_write``. ECO 2 uses three spares of group ``g00``, the
+group at the register file's median place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_g00_nand2_1``
+     - A ``cfg_write``, B ``cfg_wdata[1]``
+     - NOT (``cfg_write`` AND ``cfg_wdata[1]``)
+   * - ``spare_g00_nor2_1``
+     - A the NAND2's output, B ``cfg_wdata[0]``
+     - The reserved ``MODE`` write, ``cfg_write`` AND ``cfg_wdata[1]`` AND
+       NOT ``cfg_wdata[0]``
+   * - ``spare_g00_ao22_1``
+     - A1 and A2 the address refusal, B1 the reserved ``MODE`` write, B2
+       the ``MODE`` word decode
+     - The address refusal, or the reserved write to the ``MODE`` word. It
+       takes over all four loads of the old refusal.
+
+The change script finds the address refusal and the ``MODE`` word decode
+by evaluating the nets near the ``cfg_addr`` ports over all 256
+addresses. The refusal is the net that is high for the addresses that are
+not a word of the file and low for the others, and the decode is the net
+that is high for word 1 alone. The script checks that ``cfg_addr[1:0]``
+reach registers and ports only through the refusal, and it taps
+``cfg_write`` and ``cfg_wdata[1:0]`` at the load of their buffer trees
+nearest the spares. Their names come from synthesis and are only
+reported. The list of used spares, ``eco/eco2/spares_used.txt``, names
+the three spares and their eight input pins.
+
+Layout
+~~~~~~
+
+No cell is added, removed, moved or resized. The spare flops and clock
+gates stay unused, so the clock tree and the scan chains are those of
+release 1.4's grade top. The change connects ten nets and reroutes no
+other:
+
+- The four tapped nets, ``cfg_write``, ``cfg_wdata[1]``, ``cfg_wdata[0]``
+  and the ``MODE`` word decode, keep every wire. Each gains a branch from
+  its load nearest the group to the spare's pin, joined at that load's
+  pin.
+- The address refusal and the two tie nets of ``g00`` are drawn again
+  within the group and the register file.
+- The three nets between and out of the spares are new.
+
+The new wiring lies on M2, M3 and M4 with V1, V2 and V3. M1 gains no
+wire. Sign-off's ``frozen`` check counts ten M1 changes against release
+1.4, each the M1 enclosure of a V1 via on a cell pin at the spares or at
+the loads where the branches join. In the
+scratch routing session, 1,676 nets with wires near the change keep their
+shapes as special wiring. M5 to M9 and V4 to V9 are unchanged. The mask
+list in the hand-off names the seven new masks (M1, V1, M2, V2, M3, V3
+and M4) from the level's ``[frozen]`` table and the verdict of its
+sign-off, and every other mask is release 1.4's.
+
+Sign-off
+~~~~~~~~
+
+The ECO level, ``cashel_sfu_900mhz_eco2``, is signed off with the grade
+top's limits and the grade's tile as its macro. Its ``[frozen]`` table
+starts from release 1.4's routed grade top and keeps the ports, pins, pin
+order, outline, placement, base layers and clock tree, and the layers M5
+to M9 and V4 to V9. Its goals allow no cell added, removed, moved or
+resized, and at most ten nets rerouted. Equivalence compares its routed
+netlist with the netlist synthesized from the copy's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Bound
+   * - Cells added, removed, moved and resized
+     - 0 of each
+     - 0
+   * - Nets rerouted
+     - 10
+     - 10
+   * - Setup at SS, both levels flat
+     - +20.6 ps, as release 1.4's grade
+     - 0 ps
+   * - Hold at FF, both levels flat
+     - +4.2 ps, as release 1.4's grade
+     - 0 ps
+   * - Insertion spread of ``clk`` at SS, flat
+     - 74.7 ps, as release 1.4's grade
+     - 100 ps
+   * - Setup at SS of the register file's ``clk_cfg`` paths
+     - more than 4.9 ns
+     - 0 ns
+   * - Spare gates, flops and clock gates of the top used
+     - 3 of 441
+     -
+   * - Largest distance from a cell to a group with unused spares
+     - 24.29 um
+     - 25 um
+
+438 spares are left: 72 inverters, 71 NAND2, 71 NOR2, 36 AOI22, 36 OAI22,
+36 XOR2, 35 AO22, 36 buffers, 36 flops and 9 clock gates. Every one of
+the 36 groups keeps unused spares, so the next change has the same reach.
+
+The bench of the ECO level runs the grade's runs on ECO 2's cases, and
+its run ``registers+mode_resets+mode_refusal`` ends with directed cases of
+the refusal. ``MODE`` writes of 2, 6 and 0xFFFFFFFE are refused with
+``cfg_error`` in the second cycle and leave ``MODE`` and the rows that
+follow in the old mode, while writes of 0, 1, 3 and 0xFFFFFFFF are
+accepted as before. A refused write is also made in mid-traffic, in the
+first cycle after ``rst_cfg_n`` ends, behind an accepted settings write
+while rows of the older settings wait in the input FIFO, and while
+``rst_n`` holds the compute domain. ``make eco2-mutants``
+shows the bench killing copies whose new term is dropped, refuses another
+value, or reaches only one of the settings write and the acknowledge.
