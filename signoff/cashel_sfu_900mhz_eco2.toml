@@ -164,13 +164,14 @@ macro_mw.fakeram_256x128 = 1.6
 
 # Kept from the routed top of the 900 MHz grade in release 1.4
 # The change rewires spare gates that the base layers already hold, so every
-# cell, place and clock sink stays, and so does every wire above M4. M1 is
-# not held: each new connection lands on a cell's M1 pin through a V1 via,
-# whose M1 enclosure is a new M1 shape, and there are no M1 wires.
+# cell, place and clock sink stays, and so does every wire above M4 and the
+# empty Pad layer. M1 is not held: each new connection lands on a cell's M1
+# pin through a V1 via, whose M1 enclosure is a new M1 shape, though no M1
+# wire is drawn.
 [frozen]
 start = "build/cashel_sfu_900mhz/cashel_sfu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M5", "M6", "M7", "M8", "M9", "Pad", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "ECO 2 is a metal-only change on the spare gates of the grade's top, drawn on M2 to M4 with V1 to V3"
 
 # ECO goals
