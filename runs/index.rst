@@ -837,6 +837,72 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all five levels, 33 own steps passed
 
+   * - ``eco2_try1``
+     - 2ce92ee (tree)
+     - ECO 2 level
+     - sign-off: frozen, goals, equiv, structure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - frozen failed: 10 M1 changes, each a V1 via enclosure; equiv PASS
+
+   * - ``eco2_try2``
+     - 2ce92ee (tree)
+     - ECO 2 level
+     - sign-off, all but the bench groups
+     - +33.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 28,313, 0 added; frozen PASS; levels failed on a tile GDS streamed again
+
+   * - ``eco2_try4``
+     - 2ce92ee (tree)
+     - ECO 2 level
+     - sign-off, bench groups, equiv, rtl, power, ir
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench, coverage, mutants, gatesim, equiv, rtl PASS
+
+   * - ``eco2_signoff_1_5``
+     - 2ce92ee
+     - ECO 2 level
+     - sign-off, whole
+     - +33.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 28,313, 0 added, removed, moved or resized, 10 nets rerouted; SIGNOFF PASS
+
+   * - ``flat_timing_eco2_1_5``
+     - 2ce92ee
+     - grade tile and ECO 2 level
+     - flat timing
+     - +20.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 74.7 ps, as the grade
+
+   * - ``record_1_5``
+     - 2ce92ee
+     - all six
+     - sign-off, whole
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all six levels, 46 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -936,6 +1002,14 @@ three release 1.2 levels gave release 1.2's figures again, and
 ``release_1_4`` is ``RELEASE=1 make signoff`` on a clean checkout of
 a3c0b2c.
 
+The ``eco2_try`` runs are sign-off runs of the ECO 2 level on its layout in
+a working build of the commits from 391b45d to 2ce92ee, whose layout
+scripts that commit holds; the grade's layouts under them are release
+1.4's. ``eco2_signoff_1_5`` and ``flat_timing_eco2_1_5`` are the ECO
+level's steps of ``record_1_5``, ``make signoff`` on a clean checkout of
+2ce92ee beside the locked limits, whose five other levels gave release
+1.4's routed DEFs and figures again.
+
 Records
 -------
 
@@ -962,6 +1036,8 @@ Records
 - `Testbench clocks <bench_clocks.rst>`_
 - `Spare cells in the 900 MHz grade <spare_cells.rst>`_
 - `Release 1.4 <release_1_4.rst>`_
+- `ECO 2 on the grade's routed top <eco2.rst>`_
+- `Release 1.5 <release_1_5.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_

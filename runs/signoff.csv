@@ -43,6 +43,35 @@ cashel_sfu_900mhz,setup_slack_ns,0.033071
 cashel_sfu_900mhz,synth_cells,20042
 cashel_sfu_900mhz,timed_endpoints,27588
 cashel_sfu_900mhz,wire_length_um,605485
+cashel_sfu_900mhz_eco2,bench_cycles,12743
+cashel_sfu_900mhz_eco2,bench_latency_cycles,49
+cashel_sfu_900mhz_eco2,bench_mode_refused,50
+cashel_sfu_900mhz_eco2,bench_mode_refused_in_rst_n,4
+cashel_sfu_900mhz_eco2,bench_mode_refused_timed,48
+cashel_sfu_900mhz_eco2,bench_release_accesses,1
+cashel_sfu_900mhz_eco2,bench_reset_cases,858
+cashel_sfu_900mhz_eco2,bench_rms_free_rows,5
+cashel_sfu_900mhz_eco2,bench_rms_max_latency_cycles,49
+cashel_sfu_900mhz_eco2,bench_rms_pairs,3
+cashel_sfu_900mhz_eco2,bench_rms_row_cycles,256
+cashel_sfu_900mhz_eco2,bench_rms_row_cycles_worst,256
+cashel_sfu_900mhz_eco2,bench_rms_withheld_rows,9
+cashel_sfu_900mhz_eco2,bench_row_cycles,256
+cashel_sfu_900mhz_eco2,bench_traffic_end_ns,13934.7
+cashel_sfu_900mhz_eco2,bench_traffic_start_ns,11322.8
+cashel_sfu_900mhz_eco2,cell_area_um2,4404.5
+cashel_sfu_900mhz_eco2,core_area_um2,49517.8
+cashel_sfu_900mhz_eco2,die_area_um2,51498.2
+cashel_sfu_900mhz_eco2,excepted_endpoints,1348
+cashel_sfu_900mhz_eco2,exceptions,16
+cashel_sfu_900mhz_eco2,hold_slack_ns,0.002971
+cashel_sfu_900mhz_eco2,max_delays_ns,1.111
+cashel_sfu_900mhz_eco2,period_ns,1.111
+cashel_sfu_900mhz_eco2,power_mw,33.183
+cashel_sfu_900mhz_eco2,setup_slack_ns,0.033071
+cashel_sfu_900mhz_eco2,synth_cells,19925
+cashel_sfu_900mhz_eco2,timed_endpoints,27588
+cashel_sfu_900mhz_eco2,wire_length_um,605501
 cashel_sfu_eco1,bench_cycles,12180
 cashel_sfu_eco1,bench_latency_cycles,49
 cashel_sfu_eco1,bench_reset_cases,798

@@ -17,6 +17,37 @@ the spine, the six SRAMs (green) at the west and east ends, the placed
 cells (grey), the spare groups (red) and the pins (orange) on the west,
 east and north edges.*
 
+Release 1.5 is release 1.4 with ECO 2 on the 900 MHz grade's top, the
+level `cashel_sfu_900mhz_eco2`. ECO 2 makes the register file refuse a
+`MODE` write whose bits 1:0 are 2, the reserved value, with `cfg_error`
+and without writing anything. Only the 900 MHz grade from release 1.5
+refuses it; release 1.2 and release 1.4's grade accept it and normalize by
+softmax, so software should write only 0, 1 and 3 to `MODE` on every part
+(interface, section Register port). The change is made in metal alone, the
+way a production part is changed after its base layers are made:
+[eco/eco2/eco.tcl](eco/eco2/eco.tcl) rewires a NAND2, a NOR2 and an AO22
+of the spare group at the register file on release 1.4's routed grade top,
+adds, removes, moves and resizes no cell, and draws 30 um of new wire on M2
+to M4. Every other net keeps its wiring, and M5 to M9 and V4 to V9 are
+unchanged, so the part needs seven new masks (M1, V1, M2, V2, M3, V3 and
+M4; M1 changes only by the enclosures of V1 vias on cell pins). The top
+keeps 438 of its 441 spares for later changes, within 24.29 um of every
+cell ([runs/eco2.rst](runs/eco2.rst), specification, section Release 1.5
+and ECO 2). The picture shows the register file's area before and after
+the change, with the three used spares hatched and the new wires bright:
+
+![ECO 2 at the register file](runs/pictures/cashel_sfu_900mhz_eco2_regfile.png)
+
+`make signoff` on a clean checkout of 2ce92ee beside the locked limits
+built and signed off all six levels, release 1.2's three, release 1.4's
+grade tile and top and the ECO 2 level, in 61 minutes: SIGNOFF PASS at
+every level, with `frozen`, `equiv` and the ECO goals at the ECO level,
+and all 46 own steps passed, the spare check of the changed level, its
+mask list and the mutants of the new term among them. The five routed
+DEFs of release 1.4 came out byte-identical to its record, and the ECO
+level's DEF is 902e58ca0aac. The release run under the release bars is
+recorded in [runs/release_1_5.rst](runs/release_1_5.rst).
+
 Release 1.4 is release 1.2 and the 900 MHz grade, `sfu_tile_900mhz` and
 `cashel_sfu_900mhz`, laid out again with spare cells for changes in metal
 alone. Each spare group holds two INVx1, two NAND2x1, two NOR2x1, an
@@ -94,26 +125,27 @@ given beside them in [runs/release_1_4.rst](runs/release_1_4.rst). The
 grade holds every target of release 1.2 with `clk` at 1.111 ns. The top's
 figures that rest on the SRAMs' timing or power are estimates (see below).
 
-| Target | Specification | Release 1.2, 850 MHz | 900 MHz grade, release 1.4 | Commit, run |
+| Target | Specification | Release 1.2, 850 MHz | 900 MHz grade, release 1.4, and its top with ECO 2 (release 1.5) | Commit, run |
 |---|---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | tile +27.5 ps, top +33.1 ps, flat +20.6 ps | cd33526, 54cef31 as above; 9c16931 `grade_tile_signoff_1_4`, `grade_top_signoff_1_4`, `flat_timing_grade_1_4` |
-| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | tile +3.6 ps, top +3.0 ps, flat +4.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, no earlier than 34.9 ps against 20 ps; the ECO level's `advance` +68.3 ps | row broadcast +495.3 ps, +27.3 ps; `advance` +41.4 ps, +27.2 ps; tile pins reached by 470.9 ps (row, u_tile0) and 462.9 ps (`advance`, u_tile0) against 566 ps, no earlier than 30.5 ps against 20 ps | `flat_timing_1_1`, `flat_timing_1_2`; `flat_timing_grade_1_4` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 | 256.00 cycles a row, RMS normalization 256.00 with credits withheld; 8 seeds of the withheld-credit run | 8908e1b `make bench-credits`, 2e54398 `make eco1-bench`; 9c16931 sign-off bench; 648b558 `make grade-bench-credits` |
-| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 49, no pipeline stage added | same runs |
-| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` at seeds 1 to 8, `reset_transfers` 621 cases | `reset_transfers` 858 cases at 1.111 ns exactly, and at 1.176, 1.000 and 1.250 ns; `reset_random`; four-state reset check at 1.111 ns | 8908e1b; 9c16931 sign-off bench, `make grade-reset-check`; 648b558 `make bench-sweep-periods` |
-| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | the same at both levels; `frozen` keeps release 1.2's outline, pins, pin order and ports | cd33526, 54cef31; `grade_tile_signoff_1_4`, `grade_top_signoff_1_4` |
-| Starting utilization | tile 60%, top 54% | tile 60.0%, top 53.7% at floorplan in the held outline; top 58.1% placed, ECO level 58.2% | tile 61.5% in the held core with the planned spares (60.3% without; the floorplan stops above 65%), 63.7% placed (62.6% without); top 54.1% at floorplan, 58.9% placed (58.6% without) | `make signoff` floorplan checks |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | tile +27.5 ps, top +33.1 ps, flat +20.6 ps; ECO 2 level +33.1 ps, flat +20.6 ps | cd33526, 54cef31 as above; 9c16931 `grade_tile_signoff_1_4`, `grade_top_signoff_1_4`, `flat_timing_grade_1_4`; 2ce92ee `eco2_signoff_1_5`, `flat_timing_eco2_1_5` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | tile +3.6 ps, top +3.0 ps, flat +4.2 ps; ECO 2 level +3.0 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, no earlier than 34.9 ps against 20 ps; the ECO level's `advance` +68.3 ps | row broadcast +495.3 ps, +27.3 ps; `advance` +41.4 ps, +27.2 ps; tile pins reached by 470.9 ps (row, u_tile0) and 462.9 ps (`advance`, u_tile0) against 566 ps, no earlier than 30.5 ps against 20 ps; the ECO 2 level the same | `flat_timing_1_1`, `flat_timing_1_2`; `flat_timing_grade_1_4`; `flat_timing_eco2_1_5` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 | 256.00 cycles a row, RMS normalization 256.00 with credits withheld; 8 seeds of the withheld-credit run; the ECO 2 level 256.00 and 256.00 with 50 refused `MODE` writes in its bench, 8 seeds of its withheld-credit run | 8908e1b `make bench-credits`, 2e54398 `make eco1-bench`; 9c16931 sign-off bench; 648b558 `make grade-bench-credits`; 2ce92ee sign-off bench, `make eco2-bench-credits` |
+| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 49, no pipeline stage added; the ECO 2 level 49 | same runs |
+| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` at seeds 1 to 8, `reset_transfers` 621 cases | `reset_transfers` 858 cases at 1.111 ns exactly, and at 1.176, 1.000 and 1.250 ns; `reset_random`; four-state reset check at 1.111 ns; the ECO 2 level the same runs on its own cases, with refused `MODE` writes at the `rst_cfg_n` release and under `rst_n` | 8908e1b; 9c16931 sign-off bench, `make grade-reset-check`; 648b558 `make bench-sweep-periods`; `make eco2-reset-check` |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | the same at both levels; `frozen` keeps release 1.2's outline, pins, pin order and ports; the ECO 2 level keeps release 1.4's ports, pins, pin order, outline, placement, base layers and clock tree | cd33526, 54cef31; `grade_tile_signoff_1_4`, `grade_top_signoff_1_4`; `eco2_signoff_1_5` |
+| Starting utilization | tile 60%, top 54% | tile 60.0%, top 53.7% at floorplan in the held outline; top 58.1% placed, ECO level 58.2% | tile 61.5% in the held core with the planned spares (60.3% without; the floorplan stops above 65%), 63.7% placed (62.6% without); top 54.1% at floorplan, 58.9% placed (58.6% without); the ECO 2 level the same (no cell added) | `make signoff` floorplan checks |
 | Channel between tile rows | at most 12 um | 11.88 um | 11.88 um | 44acff5 `top_route_54`; the held floorplan |
-| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS (104.9 ps with the 5% derates on both sides); tile 12.8 ps, top 54.4 ps, ECO level 54.5 ps | 74.7 ps flat at SS, 56.5 ps at FF (123.4 ps with both derates); tile 13.1 ps, top 53.7 ps | flat timing and sign-off runs above |
+| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS (104.9 ps with the 5% derates on both sides); tile 12.8 ps, top 54.4 ps, ECO level 54.5 ps | 74.7 ps flat at SS, 56.5 ps at FF (123.4 ps with both derates); tile 13.1 ps, top 53.7 ps; the ECO 2 level the same | flat timing and sign-off runs above |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | the same | sign-off runs above |
-| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | tile 4.1%, top 11.5% | `make signoff` SLVT checks |
-| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.78% (VDD) and 0.66% (VSS), the same feed and SRAM figures | sign-off runs above |
-| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.2 mW on the same workload at 1.111 ns, with the eight tiles (7.2 mW), of it 23.3 mW in the SRAMs (estimate); the spare cells leak 0.4 uW in each tile and 0.6 uW at the top | sign-off runs above, `make grade-power` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; ECO level 13 of 400 to 403 on `clk` and one of 286 on `clk_cfg`; all 142 shift clean | tile 16 of 179 to 180; top 13 of 400 to 401 and one of 286; all 142 shift clean; no spare flop in a chain | `make signoff` scan and spare steps |
-| Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,528 routed with 342 spares (128 hold cells); top 20,042 and 28,313 with 513 spares (1,913) | sign-off runs, `make grade-hold-trace` |
-| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.37%), within 24.3 um; all ties, open outputs and no clock or chain | `make signoff` step `grade_spares` |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20 | sign-off runs above |
+| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | tile 4.1%, top 11.5%; the ECO 2 level 11.5% | `make signoff` SLVT checks |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.78% (VDD) and 0.66% (VSS), the same feed and SRAM figures; the ECO 2 level 0.78% (VDD) and 0.66% (VSS) | sign-off runs above |
+| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.2 mW on the same workload at 1.111 ns, with the eight tiles (7.2 mW), of it 23.3 mW in the SRAMs (estimate); the spare cells leak 0.4 uW in each tile and 0.6 uW at the top; the ECO 2 level 33.2 mW | sign-off runs above, `make grade-power` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; ECO level 13 of 400 to 403 on `clk` and one of 286 on `clk_cfg`; all 142 shift clean | tile 16 of 179 to 180; top 13 of 400 to 401 and one of 286; all 142 shift clean; no spare flop in a chain; the ECO 2 level's chains are the top's, and all 142 shift clean | `make signoff` scan and spare steps |
+| Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,528 routed with 342 spares (128 hold cells); top 20,042 and 28,313 with 513 spares (1,913); the ECO 2 level 28,313, none added, removed, moved or resized | sign-off runs, `make grade-hold-trace` |
+| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.37%), within 24.3 um; all ties, open outputs and no clock or chain; the ECO 2 level uses 3 of the top's 441 spare gates, flops and clock gates and keeps 438, every group with unused spares, within 24.29 um | `make signoff` step `grade_spares`; step `eco2_spares` |
+| Metal-only change (ECO 2) | no cell added, removed, moved or resized; at most the nets that the change connects rerouted; layers above M4 held | - | 0 cells added, removed, moved and resized; 10 nets rerouted (goal at most 10); M5 to M9, V4 to V9 and Pad unchanged by `frozen`; 30 um of new wire on M2 to M4; seven new masks (M1, V1 to V3, M2 to M4) | 2ce92ee `eco2_signoff_1_5`, mask list |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO 2 level 99.65%, 99.09%, 27 of 30, 19 of 20, and five hand-made mutants of the new term all killed | sign-off runs above; `make eco2-mutants` |
 | Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`) | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; a3c0b2c `release_1_4` |
 
 CI (`.ci/run` on a clean checkout of a3c0b2c with an empty HOME) took 27
