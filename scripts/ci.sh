@@ -216,8 +216,11 @@ eco2_copy() {
   make eco2-copy
 }
 
+# Run the level's bench, and show the new term's mutants killed
+# The level's coverage and sign-off mutants equal the grade top's and run in make signoff, which keeps CI under
+# 40 minutes.
 eco2_bench() {
-  signoff_step build/ci/eco2_bench.log signoff/cashel_sfu_900mhz_eco2.toml --only lock,design,bench,mutants,coverage \
+  signoff_step build/ci/eco2_bench.log signoff/cashel_sfu_900mhz_eco2.toml --only lock,design,bench \
     --out build/signoff/ci_eco2
 }
 
@@ -258,6 +261,7 @@ step grade_top_early grade_top_early
 step eco2_copy eco2_copy
 step eco2_model copy_model "$ECO2_DIR"
 step eco2_bench eco2_bench
+step eco2_mutants make eco2-mutants
 step eco2_early eco2_early
 
 if [[ $failed -gt 0 ]]; then
