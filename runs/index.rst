@@ -903,6 +903,17 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all six levels, 46 own steps passed
 
+   * - ``release_1_5``
+     - 0bef620
+     - all six
+     - sign-off, release bars
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all six levels, 46 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -1008,7 +1019,8 @@ scripts that commit holds; the grade's layouts under them are release
 1.4's. ``eco2_signoff_1_5`` and ``flat_timing_eco2_1_5`` are the ECO
 level's steps of ``record_1_5``, ``make signoff`` on a clean checkout of
 2ce92ee beside the locked limits, whose five other levels gave release
-1.4's routed DEFs and figures again.
+1.4's routed DEFs and figures again, and ``release_1_5`` is ``RELEASE=1
+make signoff`` on a clean checkout of 0bef620.
 
 Records
 -------

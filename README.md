@@ -45,8 +45,13 @@ every level, with `frozen`, `equiv` and the ECO goals at the ECO level,
 and all 46 own steps passed, the spare check of the changed level, its
 mask list and the mutants of the new term among them. The five routed
 DEFs of release 1.4 came out byte-identical to its record, and the ECO
-level's DEF is 902e58ca0aac. The release run under the release bars is
-recorded in [runs/release_1_5.rst](runs/release_1_5.rst).
+level's DEF is 902e58ca0aac. Release 1.5 is signed off at 0bef620:
+`RELEASE=1 make signoff` on a clean checkout of it beside the locked
+limits gave SIGNOFF PASS under the release bars for all six levels, with
+`lock`, `frozen`, `equiv`, the goals and the record check, all 46 own
+steps passed, and the same six routed DEFs. The release record, with the
+ECO level's figures beside release 1.4's grade top and the mask list, is
+[runs/release_1_5.rst](runs/release_1_5.rst).
 
 Release 1.4 is release 1.2 and the 900 MHz grade, `sfu_tile_900mhz` and
 `cashel_sfu_900mhz`, laid out again with spare cells for changes in metal
@@ -122,6 +127,9 @@ on a clean checkout of cd33526) and of the ECO level (`eco1_signoff_1_2`,
 `make signoff` on a clean checkout of 9c16931, whose release 1.2 levels
 gave release 1.2's figures again. Release 1.3's grade, without spares, is
 given beside them in [runs/release_1_4.rst](runs/release_1_4.rst). The
+ECO 2 level's are `eco2_signoff_1_5` and `flat_timing_eco2_1_5`, its steps
+of `make signoff` on a clean checkout of 2ce92ee (`record_1_5`), whose five
+other levels gave release 1.4's routed DEFs and figures again. The
 grade holds every target of release 1.2 with `clk` at 1.111 ns. The top's
 figures that rest on the SRAMs' timing or power are estimates (see below).
 
@@ -146,12 +154,15 @@ figures that rest on the SRAMs' timing or power are estimates (see below).
 | Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.37%), within 24.3 um; all ties, open outputs and no clock or chain; the ECO 2 level uses 3 of the top's 441 spare gates, flops and clock gates and keeps 438, every group with unused spares, within 24.29 um | `make signoff` step `grade_spares`; step `eco2_spares` |
 | Metal-only change (ECO 2) | no cell added, removed, moved or resized; at most the nets that the change connects rerouted; layers above M4 held | - | 0 cells added, removed, moved and resized; 10 nets rerouted (goal at most 10); M5 to M9, V4 to V9 and Pad unchanged by `frozen`; 30 um of new wire on M2 to M4; seven new masks (M1, V1 to V3, M2 to M4) | 2ce92ee `eco2_signoff_1_5`, mask list |
 | Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO 2 level 99.65%, 99.09%, 27 of 30, 19 of 20, and five hand-made mutants of the new term all killed | sign-off runs above; `make eco2-mutants` |
-| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`) | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; a3c0b2c `release_1_4` |
+| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`); the ECO 2 level PASS under the release bars, with `frozen` on placement, base layers, clock tree and the layers above M4, and the ECO goals | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; a3c0b2c `release_1_4`; 0bef620 `release_1_5` |
 
-CI (`.ci/run` on a clean checkout of a3c0b2c with an empty HOME) took 27
-minutes, beside the first 34 minutes of the release run, against a bound
-of 40: 21 steps passed, 0 failed, the spare check's failing cases among
-the check tests.
+CI (`.ci/run` on a clean checkout of 523b8f1 with an empty HOME) took 35
+minutes, beside the last 29 minutes of the release run, against a bound of
+40: 26 steps passed, 0 failed, ECO 2's patch step, its bench, the mutants
+of its new term, its early sign-off and the spare check's failing cases
+for a metal change among them. With the ECO level's coverage and sign-off
+mutants in CI as well, it had taken 43 minutes on 0bef620, so those run in
+`make signoff` only.
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
@@ -188,7 +199,7 @@ is kept in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case files current, bench, coverage and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, the top's floorplan, the floorplan, scan, reset and SLVT checks, one seed of the random-start reset run, for ECO 1 the patches on a fresh copy, the copy's model tests and cases, its bench with coverage and mutants, and early sign-off of its synthesized netlist, and early sign-off of the 900 MHz grade's synthesized tile and top |
+| `make ci` | The test command: model tests, case files current, bench, coverage and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, the top's floorplan, the floorplan, scan, reset and SLVT checks, one seed of the random-start reset run, for ECO 1 the patches on a fresh copy, the copy's model tests and cases, its bench with coverage and mutants, and early sign-off of its synthesized netlist, early sign-off of the 900 MHz grade's synthesized tile and top, and for ECO 2 the patches on a fresh copy, the copy's model tests and cases, its bench, the mutants of the new term and early sign-off of its synthesized netlist; the check tests include the spare check's failing cases for a metal change and the mask list's |
 | `make bench` | All thirteen bench runs in two states |
 | `make bench-reset-random` | The reset run from a random start state at eight seeds |
 | `make bench-credits` | The acceptance run with withheld credits at eight seeds |
@@ -196,7 +207,7 @@ is kept in `tools/`.
 | `make tile-place` | Tile synthesis through detailed placement |
 | `make tile-final` | Tile clock tree, routing, the repair after routing, GDS and views |
 | `make top-final` | Top scan, clock tree, routing, the repair after routing and GDS |
-| `make signoff` | The tile, the top, the ECO level and the 900 MHz grade's tile and top to GDS, `signoff run --record` on each (the five runs side by side, `JOBS` threads each), flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, the spare check on the grade levels, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
+| `make signoff` | The tile, the top, the ECO level, the 900 MHz grade's tile and top and the ECO 2 level to GDS, `signoff run --record` on each (the tiles, then the four tops side by side, `JOBS` threads each), flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, the spare check on the grade levels and the ECO 2 level, ECO 2's mutants and mask list, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
 | `make hold-trace` | Every hold cell of both routed levels traced to its path, class and stage |
 | `make pictures` | Pictures of both routed levels |
 | `make top-row-trace` | The far tiles' row pin arrivals at each saved stage of the top |
@@ -214,6 +225,11 @@ is kept in `tools/`.
 | `make grade-spares` | The spare check on both routed grade levels: every spare's cell, group and place, ties, open outputs, no chain or clock, counts, area and reach |
 | `make grade-slack-table`, `make grade-pictures` | The specification's per-unit slack table from the grade's flat timing, and the pictures of the grade's routed levels with their spare groups |
 | `make bench-sweep-periods` | The reset sweep at 1.111, 1.176, 1.000 and 1.250 ns |
+| `make eco2-copy`, `make eco2-bench` | Apply ECO 1's and ECO 2's patches to a copy in `build/cashel_sfu_900mhz_eco2` and write ECO 2's cases; run the copy's bench at 1.111 ns (also `-4state`, `-credits`, `-reset-random`) |
+| `make eco2-mutants` | The bench on five copies with the `MODE` refusal dropped, on another value or in one place, each of which must fail |
+| `make eco2-final` | ECO 2 on the grade's routed top: the spare rewire, the routing with every other net held, the splice, the level's views and GDS |
+| `make eco2-spares`, `eco2-scan`, `eco2-flat-timing`, `eco2-hold-trace`, `eco2-slvt`, `eco2-floorplan`, `eco2-power` | The own checks of the ECO 2 level, the spare check with the list of used spares among them |
+| `make eco2-handoff`, `make eco2-mask-list`, `make eco2-picture` | The ECO 2 level's views with the grade tile's in `build/handoff/cashel_sfu_900mhz_eco2`, its mask list from its sign-off run, and the picture of the register file before and after |
 | `make grade-top-legalize-trace` | The grade's top placed again with a probe around legalization |
 | `make grade-run GOALS=...` | Any goal of the flow in the grade's folders |
 | `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
