@@ -1220,7 +1220,8 @@ starts from release 1.4's routed grade top and keeps the ports, pins, pin
 order, outline, placement, base layers and clock tree, and the layers M5
 to M9 and V4 to V9. Its goals allow no cell added, removed, moved or
 resized, and at most ten nets rerouted. Equivalence compares its routed
-netlist with the netlist synthesized from the copy's RTL.
+netlist with the netlist synthesized from the copy's RTL. The figures
+below come from ``make signoff`` on 2ce92ee (run record *Release 1.5*).
 
 .. list-table::
    :header-rows: 1
