@@ -69,8 +69,15 @@ buffer_ports -inputs -outputs
 # The placer is kept from repairing while the cells are still spread. Its early repairs took the top to 31,900
 # cells, over its ceiling of 30,000, and left 175 ps of setup missed after repair_timing, against 24,200 cells and
 # 56 ps to spare without them.
+# Where the level asks for it, the placer makes no room for wires of its own accord. On ECO 3's netlists its route
+# estimate swelled cells for three more rounds, which added 10% of wire length and left the reduction and the scalar
+# unit 15 to 75 ps short after repair, while the tops route without violation without it.
 set start [clock seconds]
-global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
+set placement_options {}
+if {[info exists ::env(TOP_PLACE_SKIP_ROUTABILITY)]} {
+    lappend placement_options -skip_routability
+}
+global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0 {*}$placement_options
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # Legalize ahead of repair where the grade asks for it

@@ -267,14 +267,21 @@ proc trim_spare_groups {limit} {
     set block [ord::get_db_block]
     while {[top_utilization] > $limit && [llength $spare_groups] > $spare_reach_groups} {
         set number [expr {[llength $spare_groups] - 1}]
+        # Clear the hold that keeps repair off the group's cells and tie nets before taking them out
+        set group [format g%02d $number]
+        set nets [lmap name [list spare_${group}_low spare_${group}_high] {$block findNet $name}]
+        foreach net $nets {
+            $net setDoNotTouch 0
+        }
         foreach row [spare_cells $number] {
             foreach entry $row {
-                odb::dbInst_destroy [$block findInst [lindex $entry 0]]
+                set inst [$block findInst [lindex $entry 0]]
+                $inst setDoNotTouch 0
+                odb::dbInst_destroy $inst
             }
         }
-        set group [format g%02d $number]
-        foreach net [list spare_${group}_low spare_${group}_high] {
-            odb::dbNet_destroy [$block findNet $net]
+        foreach net $nets {
+            odb::dbNet_destroy $net
         }
         set spare_groups [lrange $spare_groups 0 end-1]
         puts [format "spares: took out group %s, utilization %.2f%%" $group [top_utilization]]
