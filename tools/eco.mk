@@ -27,22 +27,23 @@ eco1-synth: $(ECO1_DIR)/copy.done
 
 # Bench of the copy
 # The copy's file list names its sources from the checkout's root, either in the release's folders or in the
-# copy's default folder, so they are listed again under the copy's folder, and every run reads the copy's cases.
-# The tests that ECO 1 adds follow a release test in the same run.
+# default folder of a copy, so they are listed again under the copy's folder, and every run reads the copy's cases.
+# The tests that ECO 1 adds follow a release test in the same run. ECO1_BENCH_DIR can name a later change's copy.
+ECO1_BENCH_DIR ?= $(ECO1_DIR)
 ECO1_BENCH_OUT = $(BENCH_OUT)/$(ECO1)
 ECO1_BENCH_FILES = $(ECO1_BENCH_OUT)/files.f
 ECO1_BENCH_RUNS ?= workload credits+rms_credits settings+mode_switch coef_reload gamma_beta short_rows special+rms_rows \
   registers+mode_resets reset_compute reset_config reset_both reset_transfers reset_random
-ECO1_CASES = +cases=$(ECO1_DIR)/tests/cases
+ECO1_CASES = +cases=$(ECO1_BENCH_DIR)/tests/cases
 
-$(ECO1_BENCH_FILES): $(ECO1_DIR)/copy.done
+$(ECO1_BENCH_FILES): $(ECO1_BENCH_DIR)/copy.done
 	@mkdir -p $(@D)
-	@awk -v dir=$(ECO1_DIR) -v home=$(BUILD)/$(ECO1) '/^[[:space:]]*($$|\/\/|[-+])/ { print; next } \
-	  index($$1, home "/") == 1 { $$1 = substr($$1, length(home) + 2) } \
+	@awk -v dir=$(ECO1_BENCH_DIR) -v home='^$(BUILD)/[^/]+/' '/^[[:space:]]*($$|\/\/|[-+])/ { print; next } \
+	  index($$1, dir "/") != 1 && match($$1, home) { $$1 = substr($$1, RLENGTH + 1) } \
 	  index($$1, "/") == 1 || index($$1, dir "/") == 1 { print $$1; next } { print dir "/" $$1 }' \
-	  $(ECO1_DIR)/tb/cashel_sfu_tb.f > $@.new
+	  $(ECO1_BENCH_DIR)/tb/cashel_sfu_tb.f > $@.new
 	@awk '!/^[[:space:]]*($$|\/\/|[-+])/ { print $$1 }' $@.new | while read -r file; do \
-	  [[ $$file == $(ECO1_DIR)/* && -s $$file ]] || { echo "eco1-bench: FAIL, $$file is not a source of the copy"; exit 1; }; \
+	  [[ $$file == $(ECO1_BENCH_DIR)/* && -s $$file ]] || { echo "eco1-bench: FAIL, $$file is not a source of the copy"; exit 1; }; \
 	done
 	@mv $@.new $@
 

@@ -3,11 +3,14 @@
 # Levels and layouts of the grade
 # The checks read the grade's build folders. GRADE_TILE_LAYOUT or GRADE_TOP_LAYOUT can name another folder that
 # holds the same files, which is then read as it stands. These variables are set in the Makefile after the
-# includes, so this file uses them in recipes only.
+# includes, so this file uses them in recipes only. A later top of the grade gives its level, layout, copy of the
+# sources and hand-off folder.
 GRADE_TILE_LEVEL = sfu_tile_$(GRADE)
 GRADE_TOP_LEVEL = cashel_sfu_$(GRADE)
 GRADE_TILE_LAYOUT ?= $(GRADE_TILE_OUT)
 GRADE_TOP_LAYOUT ?= $(GRADE_TOP_OUT)
+GRADE_SOURCE_DIR ?= $(ECO1_DIR)
+GRADE_HANDOFF_OUT ?= $(HANDOFF_OUT)/$(GRADE)
 GRADE_PERIOD_NS = $(shell python3 scripts/grade.py constraints/grade_$(GRADE).tcl clk_period | awk '{ printf "%.3f", $$1 / 1000 }')
 
 # Release rules with the grade's folders and period
@@ -68,8 +71,8 @@ grade-scan: grade-tile-scan grade-top-scan
 GRADE_RESET_OUT = $(BUILD)/dft/$(GRADE_TOP_LEVEL)/reset
 GRADE_RESET_BENCH = $(GRADE_RESET_OUT)/reset_check_tb.sv
 
-grade-reset-check: $(ECO1_DIR)/copy.done
-	@cmp -s tb/reset_check_tb.sv $(ECO1_DIR)/tb/reset_check_tb.sv \
+grade-reset-check: $(GRADE_SOURCE_DIR)/copy.done
+	@cmp -s tb/reset_check_tb.sv $(GRADE_SOURCE_DIR)/tb/reset_check_tb.sv \
 	  || { echo "$@: FAIL, the copy's tb/reset_check_tb.sv differs from the checkout's"; exit 1; }
 	@mkdir -p $(GRADE_RESET_OUT)
 	@sed -E 's/^(  localparam realtime CLK_PERIOD = )[0-9.]+ns;$$/\1$(GRADE_PERIOD_NS)ns;/' tb/reset_check_tb.sv \
@@ -79,7 +82,7 @@ grade-reset-check: $(ECO1_DIR)/copy.done
 	  || { echo "$@: FAIL, the bench's clk period line was not found or more than it changed"; exit 1; }
 	@echo "$@: the reset bench with clk at $(GRADE_PERIOD_NS) ns, from $(GRADE_RESET_BENCH)"
 	+@$(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) reset-check RESET_OUT=$(GRADE_RESET_OUT) \
-	  RESET_BENCH=$(GRADE_RESET_BENCH) RESET_SOURCES="$(addprefix $(ECO1_DIR)/,$(RESET_SOURCES))"
+	  RESET_BENCH=$(GRADE_RESET_BENCH) RESET_SOURCES="$(addprefix $(GRADE_SOURCE_DIR)/,$(RESET_SOURCES))"
 
 # Hold each placed level to the floorplan and scan targets
 # The tile's core is release 1.2's, held, so its utilization is reported against the 60% target with the usual
@@ -96,7 +99,7 @@ grade-floorplan:
 	python3 scripts/check_floorplan.py --level top --def $(GRADE_TOP_LAYOUT)/place.def --lef $(GRADE_CELL_LEFS) \
 	  $(GRADE_LEF_DIR)/fakeram_256x128.lef $(GRADE_LEF_DIR)/fakeram7_128x64.lef $(GRADE_TILE_LAYOUT)/views/sfu_tile.lef \
 	  --settings $(wildcard flow/common/*.tcl flow/top/*.tcl) --chains $(GRADE_TOP_LAYOUT)/scan_chains.txt \
-	  --package $(ECO1_DIR)/rtl/sfu_pkg.sv --pending tb/pending || status=1; \
+	  --package $(GRADE_SOURCE_DIR)/rtl/sfu_pkg.sv --pending tb/pending || status=1; \
 	exit $$status
 
 # Hold each routed netlist to the SLVT share
@@ -113,7 +116,7 @@ grade-handoff:
 	  scan_chains.txt) $(addprefix $(GRADE_TOP_LAYOUT)/,final.odb cashel_sfu.gds cashel_sfu.v cashel_sfu.spef \
 	  cashel_sfu.def scan_chains.txt))
 	+@$(GRADE_CHECK_MAKE) handoff HANDOFF_TILE=$(GRADE_TILE_LAYOUT) HANDOFF_TOP=$(GRADE_TOP_LAYOUT) \
-	  HANDOFF_OUT=$(HANDOFF_OUT)/$(GRADE) HANDOFF_SPARE_LEFS="$(GRADE_CELL_LEFS)"
+	  HANDOFF_OUT=$(GRADE_HANDOFF_OUT) HANDOFF_SPARE_LEFS="$(GRADE_CELL_LEFS)"
 
 # Trace every hold cell of both levels to its path
 grade-hold-trace:
