@@ -92,7 +92,7 @@ if {[info exists ::env(TOP_LEGALIZE_BEFORE_REPAIR)]} {
 # Place the spare groups where the grade asks for them
 # They go in once the cells have places, so that the groups stand where the cells are and the reach is measured
 # from cells outside the tiles and SRAMs. The last legalization then moves the cells that they cover.
-if {[info exists ::env(TOP_SPARE_GROUPS)]} {
+if {[info exists ::env(TOP_SPARE_GROUPS)] && ![info exists ::env(TOP_SPARES_LATE)]} {
     source [file dirname [info script]]/spares.tcl
 }
 
@@ -110,6 +110,13 @@ repair_timing -setup
 estimate_parasitics -placement
 puts "place: after repair_timing"
 report_worst_slack -max -digits 1
+
+# Place the spare groups after repair where the level asks for it
+# Repair adds some thousand buffers, and on ECO 3's grade top one that drives the gamma and beta stores' write data
+# stood 29 um from the nearest group, which was placed before it. After repair the reach counts them.
+if {[info exists ::env(TOP_SPARE_GROUPS)] && [info exists ::env(TOP_SPARES_LATE)]} {
+    source [file dirname [info script]]/spares.tcl
+}
 
 # Legalize, then report timing on the legal placement
 detailed_placement

@@ -60,6 +60,20 @@ foreach cell $cells {
     }
 }
 
+# Count the SRAMs' clock pins where the level asks for it
+# The clock tree puts a leaf buffer of its own beside each SRAM's clock pin, after the groups stand, and on ECO 3's
+# grade top the gamma store's stood 26.5 um from the nearest group.
+if {[info exists ::env(TOP_SPARES_LATE)]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "sfu_tile"} {
+            continue
+        }
+        set box [[$inst findITerm clk] getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+    }
+}
+
 # Give each point's distance to the nearest of some places
 proc nearest_distances {points places} {
     lmap point $points {
