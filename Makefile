@@ -103,6 +103,16 @@ help:
 	@echo "make eco2-handoff     write the level's views with the grade's tile views to build/handoff/cashel_sfu_900mhz_eco2"
 	@echo "make eco2-mask-list   write the level's mask list from its sign-off run"
 	@echo "make eco2-picture     draw the register file's area before and after ECO 2"
+	@echo "make eco3-copy        apply ECO 3's patches to the copies of both parts, after ECO 1's (and ECO 2's at 900 MHz)"
+	@echo "make eco3-top         lay out the 850 MHz part's top anew from its copy, in build/cashel_sfu_eco3"
+	@echo "make eco3-grade-top   lay out the 900 MHz grade's top anew from its copy, in build/cashel_sfu_900mhz_eco3"
+	@echo "make eco3-run GOALS=..., eco3-grade-run GOALS=...  run any flow goal in a part's folders"
+	@echo "make eco3-bench, eco3-grade-bench  run every run of a part's bench at its period (also -4state, -credits,"
+	@echo "     -reset-random)"
+	@echo "make eco3-flat-timing, eco3-scan, eco3-reset-check, eco3-floorplan, eco3-slvt, eco3-handoff, eco3-hold-trace,"
+	@echo "     eco3-power  the own checks and views of the 850 MHz part's level"
+	@echo "make eco3-grade-flat-timing, ...-scan, ...-reset-check, ...-floorplan, ...-slvt, ...-handoff, ...-hold-trace,"
+	@echo "     ...-power, ...-spares  the same for the 900 MHz grade's level"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
@@ -143,6 +153,51 @@ $(ECO2_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO1_SOURCES) scripts/a
 	@python3 $(ECO2_DIR)/model/gen_cases.py --out $(ECO2_DIR)/tests/cases > $(ECO2_DIR)/gen_cases.log 2>&1 \
 	  || { tail -20 $(ECO2_DIR)/gen_cases.log; exit 1; }
 	@touch $@
+
+# ECO 3, the port faults and the latency count
+# ECO 3's patches follow ECO 1's in the copy of the 850 MHz part and ECO 2's in the copy of the 900 MHz grade, so a
+# hunk may sit at other lines in the two copies, though its context must match exactly. Each copy's model writes
+# its own cases, and each copy is laid out anew as its part's top.
+ECO3_PATCHES := eco/eco3/rtl.patch eco/eco3/model.patch eco/eco3/tb.patch
+ECO3 := cashel_sfu_eco3
+ECO3_DIR := $(BUILD)/$(ECO3)
+ECO3_GRADE := cashel_sfu_900mhz_eco3
+ECO3_GRADE_DIR := $(BUILD)/$(ECO3_GRADE)
+
+# Top settings of both parts
+# The 850 MHz part takes the grade's placement and repair: placement legalizes ahead of repair, and the repair on
+# extracted routes mends the hold cells' slew and load. With release 1.1's settings its netlist lost 194 ps of
+# setup at legalization. At both grades the placer makes no room for wires of its own accord (flow/top/place.tcl).
+# At the grade the spare groups go in after repair and count the SRAMs' clock pins, aiming at 22 um, because the
+# buffers that repair and the clock tree added after the groups stood up to 29 um from the nearest one.
+ECO3_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1 TOP_ECO_REPAIR_DESIGN=1 TOP_PLACE_SKIP_ROUTABILITY=1
+ECO3_GRADE_TOP_ENV = $(subst TOP_SPARE_REACH=24,TOP_SPARE_REACH=22,$(GRADE_TOP_ENV)) TOP_PLACE_SKIP_ROUTABILITY=1 \
+  TOP_SPARES_LATE=1
+
+# $(1): the copy's folder, $(2): the patches before ECO 3's
+define eco3_copy
+	@echo "$(notdir $(1)): applying the patches to a copy in $(1)"
+	@rm -f $@
+	@rm -rf $(1)/rtl $(1)/model $(1)/tb $(1)/sim $(1)/tests
+	@mkdir -p $(1)/tests
+	@cp -r rtl model tb sim $(1)/
+	@find $(1)/model -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(2); do bash scripts/apply_patch.sh $$patch $(1) || exit 1; done
+	@for patch in $(ECO3_PATCHES); do bash scripts/apply_patch.sh $$patch $(1) --offset || exit 1; done
+	@echo "$(notdir $(1)): writing the copy's cases"
+	@python3 $(1)/model/gen_cases.py --out $(1)/tests/cases > $(1)/gen_cases.log 2>&1 \
+	  || { tail -20 $(1)/gen_cases.log; exit 1; }
+	@touch $@
+endef
+
+.PHONY: eco3-copy
+eco3-copy: $(ECO3_DIR)/copy.done $(ECO3_GRADE_DIR)/copy.done
+$(ECO3_DIR)/copy.done: $(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
+	$(call eco3_copy,$(ECO3_DIR),$(ECO1_PATCHES))
+$(ECO3_GRADE_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
+	$(call eco3_copy,$(ECO3_GRADE_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES))
+
+include tools/eco3.mk
 
 # Continuous integration
 .PHONY: ci
