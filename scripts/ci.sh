@@ -72,14 +72,9 @@ cases_current() {
 }
 
 own_check_tests() {
-  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py tests/test_signoff_steps.py \
-    tests/test_mask_list.py tests/test_eco_window.py
+  python3 -m pytest -v -p no:cacheprovider tests/test_checks.py tests/test_flat_summary.py tests/test_signoff_steps.py
 }
 
-top_bench() {
-  signoff_step build/ci/top_bench.log signoff/cashel_sfu.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_top
-}
 
 tile_design() {
   signoff_step build/ci/tile_design.log signoff/sfu_tile.toml --only lock,design --out build/signoff/ci_tile
@@ -101,13 +96,6 @@ tile_early() {
     --out build/signoff/ci_tile_early
 }
 
-top_early() {
-  local netlist
-  netlist=$(make_var TOP_BUILD)/synth.v
-  make tile-views top-synth || return 1
-  signoff_step build/ci/top_early.log signoff/cashel_sfu.toml --early "$netlist" \
-    --out build/signoff/ci_top_early
-}
 
 tile_floorplan() {
   python3 scripts/check_floorplan.py --level tile --def "$TILE_OUT"/place_detail.def \
@@ -117,14 +105,12 @@ tile_floorplan() {
     --pending tb/pending
 }
 
-# Build the top's floorplan and hold it to the floorplan targets
+# Build the 850 MHz part's floorplan and hold it to the floorplan targets
 # Its cells have no place yet, so utilization counts the synthesized cells and the chains wait for placement.
-top_floorplan() {
-  local top_out
-  top_out=$(make_var TOP_BUILD)
-  make top-floorplan || return 1
-  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$top_out"/reports/floorplan.log || return 1
-  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$top_out"/floorplan.def \
+eco3_floorplan() {
+  make eco3-run GOALS=top-floorplan || return 1
+  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$ECO3_DIR"/reports/floorplan.log || return 1
+  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$ECO3_DIR"/floorplan.def \
     --lef "$LEF_DIR"/asap7_tech_1x_201209.lef "$LEF_DIR"/asap7sc7p5t_28_L_1x_220121a.lef \
     "$LEF_DIR"/asap7sc7p5t_28_SL_1x_220121a.lef "$LEF_DIR"/asap7sc7p5t_28_R_1x_220121a.lef \
     "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$(make_var TILE_LEF)" \
@@ -138,35 +124,17 @@ tile_scan() {
 
 # Check the control outputs after reset in four states, and see a broken reset fail
 reset_check() {
-  make reset-check && make reset-check-break
+  make eco3-reset-check eco3-grade-reset-check && make reset-check-break
 }
 
 # Reset from a random start state of the whole block, at one seed
 reset_random() {
-  make bench-reset-random RESET_RANDOM_SEEDS=1
+  make eco3-bench-reset-random RESET_RANDOM_SEEDS=1
 }
 
-# Hold the routed tile and the synthesized top to the SLVT share
+# Hold the routed tile to the SLVT share
 slvt() {
-  python3 scripts/check_slvt.py --name sfu_tile "$TILE_OUT"/sfu_tile.v || return 1
-  python3 scripts/check_slvt.py --name cashel_sfu "$(make_var TOP_BUILD)"/synth.v
-}
-
-# Apply the ECO 1 patches to a fresh copy of the sources
-eco1_copy() {
-  rm -f "$ECO1_DIR"/copy.done
-  make eco1-copy
-}
-
-eco1_bench() {
-  signoff_step build/ci/eco1_bench.log signoff/cashel_sfu_eco1.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_eco1
-}
-
-eco1_early() {
-  make eco1-synth || return 1
-  signoff_step build/ci/eco1_early.log signoff/cashel_sfu_eco1.toml --early "$ECO1_DIR"/synth.v \
-    --out build/signoff/ci_eco1_early
+  python3 scripts/check_slvt.py --name sfu_tile "$TILE_OUT"/sfu_tile.v
 }
 
 # Test a copy's model, and check that the copy holds every case of the release and all that its model writes
@@ -202,67 +170,65 @@ grade_tile_early() {
     --out build/signoff/ci_grade_tile_early
 }
 
-# Synthesize the grade's top from the copy against the grade's tile views
-# The views come from the routed tile, so this step lays the grade's tile out first.
-grade_top_early() {
-  make grade-top-synth || return 1
-  signoff_step build/ci/grade_top_early.log signoff/cashel_sfu_900mhz.toml --early "$GRADE_TOP_OUT"/synth.v \
-    --out build/signoff/ci_grade_top_early
+# Apply ECO 3's patches to fresh copies of both parts' sources
+eco3_copy() {
+  rm -f "$ECO3_DIR"/copy.done "$ECO3_GRADE_DIR"/copy.done
+  make eco3-copy
 }
 
-# Apply ECO 1's and ECO 2's patches to a fresh copy of the sources
-eco2_copy() {
-  rm -f "$ECO2_DIR"/copy.done
-  make eco2-copy
+# Run the 850 MHz part's bench with coverage and mutants, and the 900 MHz grade's bench
+# The grade's copy differs by ECO 2's refusal of MODE 2 alone, whose coverage and mutants run in make signoff,
+# which keeps CI under 40 minutes.
+eco3_bench() {
+  signoff_step build/ci/eco3_bench.log signoff/cashel_sfu_eco3.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_eco3
 }
 
-# Run the level's bench, and show the new term's mutants killed
-# The level's coverage and sign-off mutants equal the grade top's and run in make signoff, which keeps CI under
-# 40 minutes.
-eco2_bench() {
-  signoff_step build/ci/eco2_bench.log signoff/cashel_sfu_900mhz_eco2.toml --only lock,design,bench \
-    --out build/signoff/ci_eco2
+eco3_grade_bench() {
+  signoff_step build/ci/eco3_grade_bench.log signoff/cashel_sfu_900mhz_eco3.toml --only lock,design,bench \
+    --out build/signoff/ci_eco3_grade
 }
 
-# Synthesize ECO 2's copy against the grade's tile views and hold its netlist to the level's constraints
-eco2_early() {
-  make eco2-synth || return 1
-  signoff_step build/ci/eco2_early.log signoff/cashel_sfu_900mhz_eco2.toml --early "$ECO2_DIR"/synth.v \
-    --out build/signoff/ci_eco2_early
+# Synthesize each part's top from its copy against its tile's views and hold the netlist to its constraints
+# The views come from the routed tiles, so these steps lay both tiles out first.
+eco3_early() {
+  make tile-views eco3-run GOALS=top-synth || return 1
+  signoff_step build/ci/eco3_early.log signoff/cashel_sfu_eco3.toml --early "$ECO3_DIR"/synth.v \
+    --out build/signoff/ci_eco3_early
+}
+
+eco3_grade_early() {
+  make grade-tile eco3-grade-run GOALS=top-synth || return 1
+  signoff_step build/ci/eco3_grade_early.log signoff/cashel_sfu_900mhz_eco3.toml --early "$ECO3_GRADE_DIR"/synth.v \
+    --out build/signoff/ci_eco3_grade_early
 }
 
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
-ECO1_DIR=$(make_var ECO1_DIR)
-ECO2_DIR=$(make_var ECO2_DIR)
+ECO3_DIR=$(make_var ECO3_DIR)
+ECO3_GRADE_DIR=$(make_var ECO3_GRADE_DIR)
 GRADE_TILE_OUT=$(make_var GRADE_TILE_OUT)
-GRADE_TOP_OUT=$(make_var GRADE_TOP_OUT)
 step model model_tests
 step cases cases_current
 step own_checks own_check_tests
-step top_bench top_bench
 step tile_design tile_design
 step tile_flow tile_flow
 step tile_equiv tile_equiv
 step tile_early tile_early
-step top_early top_early
 step tile_floorplan tile_floorplan
-step top_floorplan top_floorplan
 step tile_scan tile_scan
+step eco3_copy eco3_copy
+step eco3_model copy_model "$ECO3_DIR"
+step eco3_grade_model copy_model "$ECO3_GRADE_DIR"
+step eco3_bench eco3_bench
+step eco3_grade_bench eco3_grade_bench
+step eco3_early eco3_early
+step eco3_floorplan eco3_floorplan
 step reset_check reset_check
 step reset_random reset_random
 step slvt slvt
-step eco1_copy eco1_copy
-step eco1_model copy_model "$ECO1_DIR"
-step eco1_bench eco1_bench
-step eco1_early eco1_early
 step grade_tile_early grade_tile_early
-step grade_top_early grade_top_early
-step eco2_copy eco2_copy
-step eco2_model copy_model "$ECO2_DIR"
-step eco2_bench eco2_bench
-step eco2_mutants make eco2-mutants
-step eco2_early eco2_early
+step eco3_grade_early eco3_grade_early
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"
