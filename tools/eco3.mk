@@ -102,3 +102,37 @@ ECO3_GRADE_CHECKS = flat-timing scan reset-check floorplan slvt handoff hold-tra
 .PHONY: $(addprefix eco3-grade-,$(ECO3_GRADE_CHECKS))
 $(addprefix eco3-grade-,$(ECO3_GRADE_CHECKS)): eco3-grade-%:
 	+@$(ECO3_GRADE_CHECK) grade-$*
+
+# Show port_faults failing on each part's copy without ECO 3's RTL
+# The copy keeps ECO 3's model, bench and cases and takes its RTL patch back, so the bench must fail with every
+# fault that the patch mends: STATUS reads 1 after gamma and beta rows, in_credit and cfg_ack stay high after their
+# reset falls, and rows behind gamma or beta rows miss the latency bound. ECO3_FAULTS_REVERT=0 keeps the mended RTL,
+# on which the step must fail.
+ECO3_FAULTS_REVERT ?= 1
+ECO3_FAULTS_OUT = $(BENCH_OUT)/eco3_faults
+ECO3_FAULT_SIGNS = register read of STATUS: 00000001, expected 00000000|after rst_n fell: in_credit 1|after rst_cfg_n fell: cfg_ack 1|cycles with credits free since its first word, bound 64
+
+.PHONY: eco3-faults
+eco3-faults: $(ECO3_DIR)/copy.done $(ECO3_GRADE_DIR)/copy.done
+	+@$(ECO3_BENCH) $(BENCH_OUT)/$(ECO3)/files.f
+	+@$(ECO3_GRADE_BENCH) $(BENCH_OUT)/$(ECO3_GRADE)/files.f
+	@failed=0; for part in $(ECO3):$(ECO3_DIR):$(CLOCK_PERIOD_NS) $(ECO3_GRADE):$(ECO3_GRADE_DIR):$(GRADE_PERIOD_NS); do \
+	  IFS=: read -r level copy period <<< "$$part"; \
+	  out=$(ECO3_FAULTS_OUT)/$$level; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  cp -r $$copy/rtl $$out/rtl; \
+	  [[ $(ECO3_FAULTS_REVERT) == 0 ]] || patch -R -p1 --fuzz=0 --silent -d $$out -i $(abspath eco/eco3/rtl.patch) \
+	    || { echo "$@: $$level, ECO 3's RTL patch does not come off the copy"; failed=$$((failed + 1)); continue; }; \
+	  sed "s|^$$copy/rtl/|$$out/rtl/|" $(BENCH_OUT)/$$level/files.f > $$out/files.f; \
+	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module cashel_sfu_tb \
+	    -Mdir $$out/obj -f $$out/files.f -o bench > $$out/build.log 2>&1 || { tail -5 $$out/build.log; failed=$$((failed + 1)); continue; }; \
+	  $$out/obj/bench +test=port_faults +seed=1 +period_ns=$$period +cases=$$copy/tests/cases > $$out/port_faults.log 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$out/port_faults.log | tail -1); \
+	  missing=0; while IFS= read -r sign; do \
+	    count=$$(grep -cF "$$sign" $$out/port_faults.log || true); \
+	    echo "$@: $$level without ECO 3's RTL, $$count errors '$$sign'"; \
+	    [[ $$count -gt 0 ]] || missing=$$((missing + 1)); \
+	  done <<< "$$(tr '|' '\n' <<< '$(ECO3_FAULT_SIGNS)')"; \
+	  echo "$@: $$level without ECO 3's RTL, $${verdict:-no verdict}, $$missing faults not shown"; \
+	  [[ "$$verdict" == "BENCH FAIL" && $$missing -eq 0 ]] || failed=$$((failed + 1)); \
+	done; echo "$@: $$failed parts did not show every fault"; test $$failed -eq 0
