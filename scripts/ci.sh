@@ -222,6 +222,7 @@ step eco3_model copy_model "$ECO3_DIR"
 step eco3_grade_model copy_model "$ECO3_GRADE_DIR"
 step eco3_bench eco3_bench
 step eco3_grade_bench eco3_grade_bench
+step eco3_faults make eco3-faults
 step eco3_early eco3_early
 step eco3_floorplan eco3_floorplan
 step reset_check reset_check

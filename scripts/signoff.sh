@@ -82,6 +82,7 @@ step eco3_handoff make eco3-handoff
 step eco3_grade_handoff make eco3-grade-handoff
 step eco3_hold_trace make eco3-hold-trace
 step eco3_grade_hold_trace make eco3-grade-hold-trace
+step eco3_faults make eco3-faults
 step tile signoff_wait sfu_tile
 step grade_tile signoff_wait sfu_tile_900mhz
 for level in cashel_sfu_eco3 cashel_sfu_900mhz_eco3; do
