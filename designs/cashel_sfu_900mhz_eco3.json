@@ -80,15 +80,14 @@
       "+test=credits+rms_credits +seed=2 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=settings+mode_switch +seed=3 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=coef_reload +seed=4 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
-      "+test=gamma_beta +seed=5 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
+      "+test=gamma_beta+port_faults +seed=5 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=short_rows +seed=6 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=special+rms_rows +seed=7 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=registers+mode_resets+mode_refusal +seed=8 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=reset_compute +seed=9 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=reset_config +seed=10 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
       "+test=reset_both +seed=11 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
-      "+test=reset_transfers +seed=12 +period_ns=1.111 +cases=build/cashel_sfu_900mhz_eco3/tests/cases",
-      "+test=port_faults +seed=13 +period_ns=1.111 +cases=build/cashel_sfu_900mhz_eco3/tests/cases"
+      "+test=reset_transfers +seed=12 +period_ns=1.111 +cases=build/cashel_sfu_900mhz_eco3/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,7 +108,7 @@
      end
  
      // Row interval of a back-to-back pair
-@@ -2527,6 +2527,175 @@
+@@ -2527,6 +2527,183 @@
      $display("FIGURE reset_cases %0d", sweep_cases);
    endtask
  
@@ -124,6 +124,7 @@
 +  int port_config_drops;
 +  int port_error_drops;
 +  int port_data_drops;
++  bit port_faults_follows;
 +
 +  task automatic check_compute_ports(string when);
 +    if (in_credit !== 1'b0 || out_valid !== 1'b0) begin
@@ -281,10 +282,44 @@
 +    end
 +  endtask
 +
++  // Report the parameter rows and sweep the port resets after the port_faults case
++  task automatic end_port_faults();
++    $display("FIGURE parameter_rows_latency_worst %0d", parameter_latency_worst);
++    $display("FIGURE parameter_rows_latency_rows %0d", parameter_latency_rows);
++    port_reset_sweep();
++  endtask
++
    // Resets at their minimum length from a random start state
    localparam int REDRAW_SEED_OFFSET = 1000;
  
-@@ -3328,6 +3497,15 @@
+@@ -2997,6 +3174,9 @@
+         end
+         if (test_name == "") begin
+           test_name = list.substr(start, k - 1);
++        end else if (list.substr(start, k - 1) == "port_faults") begin
++          // Hold port_faults apart, because it runs ahead of the other tests that follow
++          port_faults_follows = 1;
+         end else begin
+           follow_tests.push_back(list.substr(start, k - 1));
+         end
+@@ -3037,6 +3217,16 @@
+         rms_figures = 1;
+         case_name = "rms_workload";
+       end
++      "port_faults": begin
++        // Match port_faults run first, and count only its own parameter rows
++        gap_percent = 0;
++        downstream_buffer = 16;
++        first_credit_delay = 3;
++        single_first_credit = 0;
++        error_limit = 256;
++        parameter_latency_worst = 0;
++        parameter_latency_rows = 0;
++      end
+       default: begin
+         finish_fail($sformatf("unknown test %s", name));
+       end
+@@ -3328,6 +3518,15 @@
        end
        "settings", "coef_reload", "gamma_beta", "short_rows", "special", "registers": begin
        end
@@ -300,15 +335,28 @@
        "reset_compute": begin
          case_list[0] = "reset";
          reset_kind = RESET_COMPUTE;
-@@ -3385,6 +3563,11 @@
+@@ -3385,6 +3584,9 @@
        if (test_name == "reset_transfers") begin
          reset_transfer_sweep();
        end
 +      if (test_name == "port_faults") begin
-+        $display("FIGURE parameter_rows_latency_worst %0d", parameter_latency_worst);
-+        $display("FIGURE parameter_rows_latency_rows %0d", parameter_latency_rows);
-+        port_reset_sweep();
++        end_port_faults();
 +      end
      end
      if (test_name == "reset_random") begin
        reset_random_run();
+@@ -3414,6 +3616,14 @@
+       end
+     end
+ 
++    // Run port_faults ahead of the other tests that follow
++    if (port_faults_follows) begin
++      choose_follow_test("port_faults");
++      $display("[%0.1f ns] test port_faults follows with case %s", $realtime, case_name);
++      run_case();
++      end_port_faults();
++    end
++
+     // Run the tests that follow, each from both resets with its own case
+     foreach (follow_tests[t]) begin
+       choose_follow_test(follow_tests[t]);
