@@ -32,8 +32,8 @@ eco3-grade-run: $(ECO3_GRADE_DIR)/copy.done
 
 # Bench of each copy at its part's period
 # ECO 1's bench rules run on the copy's sources and cases, with the file list written anew for the copy.
-ECO3_BENCH_RUNS ?= $(ECO1_BENCH_RUNS) port_faults
-ECO3_GRADE_BENCH_RUNS ?= $(ECO2_BENCH_RUNS) port_faults
+ECO3_BENCH_RUNS ?= $(subst gamma_beta,gamma_beta+port_faults,$(ECO1_BENCH_RUNS))
+ECO3_GRADE_BENCH_RUNS ?= $(subst gamma_beta,gamma_beta+port_faults,$(ECO2_BENCH_RUNS))
 ECO3_BENCH = $(MAKE) --no-print-directory ECO1_BENCH_DIR=$(ECO3_DIR) ECO1_BENCH_OUT=$(BENCH_OUT)/$(ECO3) \
   ECO1_BENCH_RUNS="$(ECO3_BENCH_RUNS)"
 ECO3_GRADE_BENCH = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) ECO1_BENCH_DIR=$(ECO3_GRADE_DIR) \
@@ -136,3 +136,19 @@ eco3-faults: $(ECO3_DIR)/copy.done $(ECO3_GRADE_DIR)/copy.done
 	  echo "$@: $$level without ECO 3's RTL, $${verdict:-no verdict}, $$missing faults not shown"; \
 	  [[ "$$verdict" == "BENCH FAIL" && $$missing -eq 0 ]] || failed=$$((failed + 1)); \
 	done; echo "$@: $$failed parts did not show every fault"; test $$failed -eq 0
+
+# Draw both parts' routed tops, with the grade's spare groups
+ECO3_PICTURES = $(BUILD)/pictures/eco3
+
+.PHONY: eco3-pictures
+eco3-pictures:
+	$(call grade_inputs,$(ECO3_LAYOUT)/cashel_sfu.def $(ECO3_GRADE_LAYOUT)/cashel_sfu.def)
+	@mkdir -p $(ECO3_PICTURES)
+	$(PYTHON_EXE) scripts/draw_floorplan.py --def $(ECO3_LAYOUT)/cashel_sfu.def --lef $(GRADE_PICTURE_LEFS) \
+	  $(GRADE_LEF_DIR)/fakeram_256x128.lef $(GRADE_LEF_DIR)/fakeram7_128x64.lef $(TILE_OUT)/views/sfu_tile.lef \
+	  --output $(ECO3_PICTURES)/$(ECO3).png --width 700 --title $(ECO3) \
+	  --label=152,94,spine --label=-12,93,in --label=289,93,out --label="138,193,register port, clk_cfg, resets, scan"
+	$(PYTHON_EXE) scripts/draw_floorplan.py --def $(ECO3_GRADE_LAYOUT)/cashel_sfu.def --lef $(GRADE_PICTURE_LEFS) \
+	  $(GRADE_LEF_DIR)/fakeram_256x128.lef $(GRADE_LEF_DIR)/fakeram7_128x64.lef $(GRADE_TILE_LAYOUT)/views/sfu_tile.lef \
+	  --output $(ECO3_PICTURES)/$(ECO3_GRADE).png --width 700 --title $(ECO3_GRADE) \
+	  --label=152,94,spine --label=-12,93,in --label=289,93,out --label="138,193,register port, clk_cfg, resets, scan"
