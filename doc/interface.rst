@@ -171,9 +171,13 @@ high returns one credit.
 
 After ``rst_n`` is released the block copies its current settings into the
 compute domain and then returns 8 credits in 8 consecutive cycles, one for
-each word of its input FIFO. From then on it returns one credit for each
-word that leaves the FIFO. A credit loop of up to 8 cycles therefore runs
-at one word per cycle.
+each word of its input FIFO. While ``rst_cfg_n`` is low, the copy of the
+settings after ``rst_n``, and so the 8 credits, wait for its release. From
+then on the block returns one credit for each word that leaves the FIFO.
+While the FIFO drains, a word's credit returns at the third rising edge
+after the edge that accepts it, so a loop of up to 8 cycles, from a word's
+transfer to the transfer that its credit allows, runs at one word per
+cycle.
 
 A row is a sequence of words that ends with the word carrying
 ``in_last``. The row type is taken from ``in_type`` of its first word.
@@ -194,11 +198,13 @@ A row is a sequence of words that ends with the word carrying
 
 Element i of a row is element i mod 8 of word i div 8. With N the row
 length setting, the elements with i < N are valid. Invalid elements take
-no part in the row's maximum and sums, and their results are +0. A row may
-have at most 256 words. Words after the 256th are dropped without output,
-their credits are still returned, and ``STATUS.length_error`` is set. A
-data row whose word count is not ceil(N/8) also sets
-``STATUS.length_error`` and is computed from the elements it has.
+no part in the row's maximum, sums and NaN flag, and their results are +0.
+A row may have at most 256 words. Words after the 256th are dropped
+without output, their credits are still returned, and
+``STATUS.length_error`` is set. A data row (type 00 or 11) whose word
+count is not ceil(N/8) also sets ``STATUS.length_error`` and is computed
+from the elements it has. A gamma or beta row of 1 to 256 words never sets
+``STATUS.length_error``.
 
 Output stream
 -------------
@@ -215,9 +221,13 @@ release can move by one edge. In simulation a credit returned at the first
 or second of these edges is lost, and one returned at the third is
 counted.
 
-A data row of W words produces exactly W result words, in the order of the
-input, the last with ``out_last``. Rows leave in the order in which they
-arrived. Gamma and beta rows produce no output.
+The block counts its output credits in 12 bits, and 4,096 credits
+outstanding stop the stream for good. The downstream neighbour may hold at
+most 4,095 of the block's credits at once.
+
+A data row of W words produces exactly min(W, 256) result words, in the
+order of the input, the last with ``out_last``. Rows leave in the order in
+which they arrived. Gamma and beta rows produce no output.
 
 Throughput and latency
 ----------------------
@@ -225,25 +235,22 @@ Throughput and latency
 Back-to-back data rows of 2,048 elements run at one row every 256 cycles
 while output credits allow.
 
-The latency of a data row is counted to the first cycle in which its first
-result word is on ``out_valid``, from the later of two edges: the edge at
-which its last word is accepted, and the end of the work that must come
-before it. That end is the edge at which the previous data row's last
-result word left, and, when gamma or beta rows stand between the two data
-rows, the end of their store writes. Each of these rows is written after
-the end before it and after its own last word has arrived, one word per
-cycle, so with E0 the previous data row's last word out::
+The latency of a data row is counted in rising edges of ``clk``, from the
+edge that accepts its last word, or, when the data row before it is still
+being sent, from the edge that transfers that row's last result word, to
+the edge that transfers its first result word. It is at most 64 cycles
+whenever output credits are available. A row that enters an empty block
+takes 49 cycles. The bound does not apply to a row that waits for a
+coefficient load.
 
-    Ei = max(E(i-1), last word in of parameter row i) + its word count
-
-The latency is at most 64 cycles whenever output credits are available.
-With no stall it is 49 cycles. A parameter row that no earlier row still
-reads is written as it arrives and adds nothing.
+A gamma or beta row can wait at the head of the input FIFO for earlier
+layer-norm and RMS rows to read its store, and holds back the input stream
+and its credits meanwhile (specification, section Pipeline and latency).
 
 Short rows hold their row buffer and the scalar unit for longer than they
 take to arrive, so a stream of short rows runs at a lower element rate.
-The block starts at most one row every 16 cycles, lets data rows end at
-least 16 cycles apart, and holds at most three rows in its row buffers.
+The block starts at most one data row every 16 cycles, lets data rows end
+at least 16 cycles apart, and holds at most three rows in its row buffers.
 
 ``out_data`` and ``out_last`` change only to the next word to be sent, and
 ``out_last`` is 0 after ``rst_n``.
@@ -258,9 +265,14 @@ with ``cfg_rdata`` and ``cfg_error`` valid in that cycle. You may keep
 ``cfg_req`` high in the next cycle to start the next access, with its own
 address and data.
 
-Reads and writes of local registers are acknowledged in the second cycle
-after ``cfg_req`` rises. ``cfg_rdata`` and ``cfg_error`` are 0 while
-``cfg_ack`` is low, and ``cfg_rdata`` is 0 when a write is acknowledged. A write of ``MODE``, ``LENGTH`` or ``EPSILON`` is
+The register file leaves its reset at the second rising edge of
+``clk_cfg`` after ``rst_cfg_n`` is released. A local access (any read, any
+refused access, and a write of ``COEF_INDEX``, ``COEF_DATA_LO`` or
+``STATUS``) raises ``cfg_ack`` in the cycle after the rising edge of
+``clk_cfg`` that takes it, which is the first edge that samples
+``cfg_req`` high while ``cfg_ack`` is low. ``cfg_rdata`` and ``cfg_error``
+are 0 while ``cfg_ack`` is low, and ``cfg_rdata`` is 0 when a write is
+acknowledged. A write of ``MODE``, ``LENGTH`` or ``EPSILON`` is
 acknowledged once the compute domain holds the new settings. A write of
 ``COEF_DATA_HI`` is acknowledged once the coefficient word is written.
 
@@ -320,40 +332,48 @@ acknowledged once the compute domain holds the new settings. A write of
      - RO, write 1 to clear
      - 0
      - Bit 0 ``length_error``, bit 1 ``type_error``, bit 2 ``nan_row``
-       (a data row had a NaN or infinite input), all sticky
+       (a data row had a NaN input, plus infinity in softmax, or an
+       infinity in layer or RMS normalization), all sticky
 
 An access is refused with ``cfg_error`` high, and writes nothing, when:
 
 - the address is not in the table, or ``cfg_addr[1:0]`` is not 0 (read
   data is 0);
 - it writes ``ID`` or ``RECIP_N``;
-- it writes ``LENGTH`` with a value of 0 or above 2,048;
+- it writes ``LENGTH`` with a value, over all 32 bits, of 0 or above
+  2,048;
 - it writes ``EPSILON`` with its sign bit set (-0 too), or with an
   infinite or NaN value;
 - it writes ``MODE`` with bits 1:0 of 2, on the 900 MHz grade from
   release 1.5 (see below);
 - it writes ``COEF_DATA_HI`` while the compute domain is in reset.
 
-A ``COEF_DATA_HI`` write that meets ``rst_n`` while it is in progress is
-either acknowledged without error, with its word in the store and in every
-tile's copy, or refused with ``cfg_error``, having written nothing.
+A ``COEF_DATA_HI`` write while the compute domain is in reset is refused at
+the time of a local access. One that meets ``rst_n`` while it is in
+progress is either acknowledged without error, with its word in the store
+and in every tile's copy, or refused with ``cfg_error``, having written
+nothing.
 
 Denormal epsilon values are accepted, read back as written, and taken as
 zero. ``MODE`` keeps bits 1:0 and ``COEF_INDEX`` bits 6:0 of a write, and a
 ``STATUS`` write touches bits 2:0 only. ``COEF_DATA_LO`` and
 ``COEF_DATA_HI`` read back the last values written.
 
+A row's events are in ``STATUS`` within 8 cycles of ``clk_cfg`` after its
+last result word leaves, and a gamma or beta row's within 17 cycles after
+its last word leaves the input FIFO.
+
 ``MODE`` reads back bits 1:0 as written, so a write of 0xFFFFFFFF reads
 back 3. ``MODE`` bit 1 exists from release 1.2. In release 1.1 it reads 0
 and a write to it has no effect.
 
-The value 2 in ``MODE`` bits 1:0 is reserved. The 900 MHz grade of
+The value 2 in ``MODE`` bits 1:0 is reserved. The 900 MHz grade from
 release 1.5, which carries ECO 2, refuses a ``MODE`` write whose bits 1:0
 are 2 (2, 6, 0xFFFFFFFE and so on) like any other refused access. It is
-acknowledged in the second cycle after ``cfg_req`` rises, with
-``cfg_error`` high and ``cfg_rdata`` 0, and ``MODE``, the compute domain's
-settings and every row stay as they were. The other parts accept the
-write and normalize by softmax, because RMS normalization needs both bits.
+acknowledged at the time of a local access, with ``cfg_error`` high and
+``cfg_rdata`` 0, and ``MODE``, the compute domain's settings and every row
+stay as they were. The other parts accept the write and normalize by
+softmax, because RMS normalization needs both bits.
 On the grade with ECO 2, writes with bits 1:0 of 0, 1 or 3 and every read
 behave as before.
 
@@ -368,7 +388,7 @@ behave as before.
      - accepted
      - 0
      - softmax
-   * - 850 MHz grade, from release 1.2
+   * - 850 MHz grade, releases 1.2 and 1.6
      - accepted
      - 2
      - softmax
@@ -376,7 +396,7 @@ behave as before.
      - accepted
      - 2
      - softmax
-   * - 900 MHz grade, from release 1.5
+   * - 900 MHz grade, releases 1.5 and 1.6
      - refused with ``cfg_error``
      - its value before the write
      - in the mode before the write
@@ -406,12 +426,14 @@ copies have no reset. They keep their contents through ``rst_n`` and
      - Reciprocal square root seed j = word - 64 in bits 15:0, j below 32
        for even exponents and from 32 for odd ones
 
-A load waits until every row in flight has left the block, then writes the
+A load waits until every started row has left the block, then writes the
 store word and, for an exp2 segment, every tile's copy, and then lets rows
 start again. Rows that arrive during a load wait in the input FIFO.
 
 Requests that meet
 ------------------
+
+A write counts as acknowledged from the rise of ``cfg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +455,11 @@ Requests that meet
        A row whose first word is accepted after the load's ``cfg_ack``
        uses the new word. A row whose last result word left before
        ``cfg_req`` rose used the old one. For rows in between, the table is
-       either.
+       either. You must not hold back the rest of a started row until a
+       load's ``cfg_ack``.
    * - Two settings writes inside one row
-     - A second settings write waits until the row whose first word was
-       accepted under the first write has been fed completely, so you must
-       not hold back the rest of that row until the second ``cfg_ack``.
+     - A row uses the settings of its first word. A write acknowledged
+       while its later words arrive applies from the next row.
    * - Gamma or beta row and the data rows around it
      - Data rows before the gamma or beta row use the old values, data rows
        after it use the new ones. A gamma or beta row shorter than 256
@@ -451,22 +473,28 @@ Requests that meet
      - Rows in flight are lost, both credit counts return to 0, and the
        neighbours of both streams must be reset with it. Register accesses
        continue. The coefficient store, the tiles' copies and the register
-       settings are kept.
+       settings are kept. A settings write while ``rst_n`` is low is
+       acknowledged without waiting for the compute domain, and the compute
+       domain takes it with the copy after the release.
    * - ``rst_cfg_n`` alone in mid-traffic
      - Rows in flight complete with the settings they started with. The
        register file returns to its reset values, which are then copied to
-       the compute domain like a write. An access in progress is dropped
-       without ``cfg_ack``. A dropped settings write may already have
-       reached the compute domain, and then applies to the rows whose first
-       word is accepted before the reset values arrive. A dropped
+       the compute domain like a write. With no row of the older settings
+       waiting in the input FIFO, the reset values reach the compute domain
+       within 9 cycles of ``clk_cfg`` after ``rst_cfg_n`` is released. An
+       access in progress is dropped without ``cfg_ack``. A dropped
+       settings write may already have reached the compute domain, and then
+       applies to the rows whose first word is accepted before the reset
+       values arrive. A dropped
        coefficient load may already have written its word to the store and
        to every tile's copy. ``STATUS`` events that are crossing, or raised,
        while ``rst_cfg_n`` is low are lost, and ``STATUS`` keeps its bits
        through ``rst_n`` alone.
    * - First access after a reset
      - The first ``clk_cfg`` cycle after ``rst_cfg_n`` is released may carry
-       a request. The first input word may be sent at the first returned
-       credit after ``rst_n``.
+       a request. A local access sampled at the first or second edge after
+       the release is acknowledged at the fourth. The first input word may
+       be sent at the first returned credit after ``rst_n``.
 
 Resets
 ------
@@ -475,9 +503,10 @@ Both resets are asserted asynchronously and released through a
 synchronizer in their own clock domain. ``rst_n`` must stay low for at
 least 40 ns and ``rst_cfg_n`` for at least 40 ns, which covers four cycles
 of ``clk_cfg``, the slower clock, and every synchronizer and handshake that
-the reset must clear. While ``rst_n`` is low the block drives
-``in_credit`` and ``out_valid`` low. While ``rst_cfg_n`` is low it drives
-``cfg_ack`` low.
+the reset must clear. From the moment ``rst_n`` falls, and for as long as
+it is low, the block drives ``in_credit`` and ``out_valid`` low. From the
+moment ``rst_cfg_n`` falls, and for as long as it is low, it drives
+``cfg_ack``, ``cfg_error`` and ``cfg_rdata`` to 0.
 
 Scan
 ----
@@ -485,3 +514,31 @@ Scan
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
 tile has 16 chains and the top has 14. A chain holds at most 450 flops, and
 never leaves its tile or its clock domain.
+
+Parts before release 1.6
+------------------------
+
+The parts of release 1.6 (both grades) behave as this document says. The
+parts of releases 1.1 to 1.5 differ in three places, and the bench shows
+each of them on those parts' sources (``port_faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.6
+     - Releases 1.1 to 1.5
+   * - A gamma or beta row of 1 to 256 words whose count is not ceil(N/8)
+     - leaves ``STATUS.length_error`` clear
+     - sets ``STATUS.length_error``
+   * - ``rst_n`` or ``rst_cfg_n`` falls while ``in_credit`` or ``cfg_ack``
+       is high
+     - the output falls with the reset
+     - the output, with ``cfg_error`` and ``cfg_rdata``, stays until the
+       next rising edge of its clock
+   * - A gamma or beta row behind a data row
+     - written as it arrives unless an earlier layer-norm or RMS row still
+       has to read its store, when it waits at the head of the input FIFO
+     - kept in a row buffer behind any data row and written in its own
+       replay slot, so a later data row can leave over 250 cycles after its
+       last word in

@@ -267,7 +267,8 @@ so that var = mvar * 2^xvar. Epsilon ``{0, ee, ef}`` is zero for ee = 0,
 and otherwise ``meps = 2^23 + ef`` with ``xeps = ee - 150``. The sum
 v = var + eps is formed by aligning the operand of smaller exponent to the
 other (on a tie var is the larger), adding, and taking one more bit into
-the exponent when the sum reaches 2^24. If both are zero, v is zero.
+the exponent when the sum reaches 2^24. For D = 0 the variance is zero
+and v = eps. If both are zero, v is zero.
 
 With v = mv * 2^xv and w = xv + 23, the reciprocal square root is::
 
@@ -373,7 +374,6 @@ its own.
 
 Special cases of pass 2 take precedence in this order:
 
-#. A gamma or beta row passes its elements through unchanged.
 #. An element with i >= N gives +0 (16'h0000).
 #. Every valid element of a row with the NaN flag gives 16'h7FC0.
 #. A gamma or beta that is infinite or NaN gives 16'h7FC0.
@@ -383,9 +383,9 @@ Standard coefficient table
 
 The model generates the standard table, which the testbench loads after
 reset. For segment s of h = 1/EXP2_SEGMENTS, c0, c1 and c2 are a
-least-squares quadratic q0 + q1 u + q2 u^2 of 2^(s h + u h) over u in
-[0, 1), stored as round(2^15 q0), round(2^16 q1) and round(2^16 q2). The
-seeds are::
+least-squares quadratic q0 + q1 u + q2 u^2 of 2^(s h + u h) over the 2^W
+fraction codes of the segment, u = dx / 2^W, stored as round(2^15 q0),
+round(2^16 q1) and round(2^16 q2). The seeds are::
 
     RSEED[i] = round(2^16 / (1 + (i + 0.5)/32))
     QSEED[j] = round(2^16 / sqrt(1 + (j + 0.5)/32))             j < 32
@@ -461,23 +461,21 @@ in pass 2 each see their own values.
    * - beta
      - 9
 
-A gamma or beta row is written into its store one word per cycle. When no
-earlier layer-norm row still has to read that store, the feeder writes the
-row straight into it as it arrives. Otherwise the row is kept in a row
-buffer and written during its replay slot, after the last earlier
-layer-norm row has read the store, so no store is read and written in one
-cycle and every data row sees the values that were stored before it. The
-stores are read only when the tile stage needs the value.
+A gamma or beta row is written into its store as it arrives when no
+earlier layer-norm or RMS row still has to read that store and no earlier
+row for that store waits to be written. Otherwise the row waits at the
+head of the input FIFO, which holds back the input stream and its credits,
+until the last earlier layer-norm or RMS row has read the store. The row
+is then written one word per cycle. Gamma and beta rows never take a row
+buffer or a replay slot, and softmax rows never read the stores. No store
+is read and written in one cycle, and every data row sees the values that
+were stored before it. The stores are read only when the tile stage needs
+the value.
 
-The feeder starts at most one row every 16 cycles and lets data rows end
-at least 16 cycles apart, the initiation interval of the scalar unit. The
-three row buffers hold at most three rows between their first word in and
-their last word read in pass 2.
-
-A buffered gamma or beta row is written in its replay slot, which starts
-once the row has arrived completely and the previous replay has ended. The
-latency of a data row is therefore counted from the later of its last word
-in and the end of that work, as the interface document defines.
+The feeder starts at most one data row every 16 cycles and lets data rows
+end at least 16 cycles apart, the initiation interval of the scalar unit.
+The three row buffers hold at most three rows between their first word in
+and their last word read in pass 2.
 
 The throughput of one row every 256 cycles and the bound of 64 cycles hold
 while output credits allow, that is, while the block holds at least one
@@ -492,7 +490,11 @@ Resets
 Each clock domain has its own reset. A reset is asserted asynchronously
 and released through a two-flop synchronizer in its own domain. Only the
 synchronizers have asynchronous flops. Control registers are reset
-synchronously and datapath registers are not reset.
+synchronously and datapath registers are not reset. The port outputs that
+a neighbour reads during a reset, ``in_credit`` and ``out_valid`` in the
+compute domain and ``cfg_ack``, ``cfg_error`` and ``cfg_rdata`` in the
+register domain, are gated with their domain's synchronized reset, so they
+fall as the reset falls.
 
 ``rst_n`` resets the compute domain and is also the reset of both stream
 links, so the upstream and downstream neighbours clear their credit state
@@ -1122,6 +1124,115 @@ nor the top's reduction and moments unit (design review, DR-31).
 
 .. include:: spare_slack.rst
 
+Release 1.6 and ECO 3
+---------------------
+
+Release 1.6 mends three faults at the ports and counts the latency as
+the requirements count it, at both speed grades. It is release 1.5 with
+both parts' tops laid out anew from ECO 3's copies of the sources, for new
+base masks: ``cashel_sfu_eco3`` from the sources, ECO 1's patches and
+ECO 3's at 850 MHz, and ``cashel_sfu_900mhz_eco3`` from the sources and
+ECO 1's, ECO 2's and ECO 3's patches at 900 MHz, so that the grade still
+refuses a ``MODE`` write of 2 and the 850 MHz part accepts it. The tiles
+are those of release 1.2 and release 1.4, and each top keeps its part's
+outline, ports, pins and pin order.
+
+The change
+~~~~~~~~~~
+
+- The feeder compares the word count of a data row (type 00 or 11) with
+  ceil(N/8), and of no other row. Any row past 256 words sets
+  ``STATUS.length_error`` as before.
+- ``in_credit`` is the FIFO's credit register gated with the compute
+  domain's synchronized reset, and ``cfg_ack``, ``cfg_error`` and
+  ``cfg_rdata`` are the register file's registers gated with the register
+  domain's. Each synchronizer asserts its output at once, so each output
+  falls with its reset, as ``out_valid`` does.
+- Gamma and beta rows never take a row buffer. The replay counts, from
+  each data row's first word, the layer-norm and RMS rows that still have
+  to read the stores, whether or not the stores hold rows yet, and keeps
+  the stores taken for BETA_OFFSET - 1 cycles after the last of them ends
+  its replay, which is the distance from its last buffer read to its last
+  beta read, less the cycle between the feeder taking a word and writing
+  it. While the stores are taken, a gamma or beta row at the head of the
+  input FIFO waits, and the rows behind it wait with it.
+- The replay has no parameter slots and the parameter store no write path
+  from the replay. The top has 5,477 registers, 21 fewer than release
+  1.5's.
+
+The patches apply after ECO 1's, or after ECO 1's and ECO 2's, with exact
+context at whatever lines the earlier patches leave. Each copy's model
+writes its own cases, with the case file of ``port_faults``, and the
+model's rule for ``STATUS.length_error`` is the RTL's.
+
+Layout
+~~~~~~
+
+Both tops are synthesized from their copy with the recipe of the
+released tops and laid out from the floorplan on. The 850 MHz part's top
+takes the 900 MHz grade's placement and repair settings, without spare
+cells, as release 1.2 had none. At both grades global placement makes no
+room for wires of its own accord, because the room that it made on these
+netlists cost the reduction and the scalar unit 15 to 75 ps after repair
+while both tops route without it. The grade's 36 spare groups go in after
+placement's repair and count the SRAMs' clock pins among the places that
+they must reach, aiming at 22 um, because buffers that repair, stitching
+and the clock tree added after the groups stood up to 31 um from the
+nearest one. The run record *ECO 3* gives the trials.
+
+The layout scripts of ECO 1 and ECO 2 (``eco/eco1/eco.tcl``,
+``eco/eco1/edit.tcl``, ``eco/eco2/eco.tcl``, ``eco/eco2/route.tcl``,
+``eco/eco2/splice.py`` and ``eco/eco2/database.tcl``) build the ECO
+levels of releases 1.2 and 1.5 on their routed starts. Release 1.6 needs
+none of them, and ``make signoff`` runs them at f978513.
+
+Sign-off
+~~~~~~~~
+
+Each ECO 3 top is signed off with its part's top limits and its part's
+tile as macro. Its ``[frozen]`` table starts from the released top of its
+part (release 1.1's, whose outline and pins release 1.2's kept, and
+release 1.4's grade top) and keeps the ports, pins, pin order and outline.
+Equivalence compares its routed netlist with the netlist synthesized from
+its copy. The figures come from ``make signoff`` on f6d8de5 (run record
+*Release 1.6*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz part
+     - 900 MHz grade
+     - Bound
+   * - Setup at SS, sign-off and both levels flat
+     - +21.2 ps, +8.4 ps
+     - +35.0 ps, +20.6 ps
+     - 0 ps
+   * - Hold at FF, sign-off and both levels flat
+     - +3.8 ps, +4.1 ps
+     - +1.4 ps, +4.2 ps
+     - 0 ps
+   * - Insertion spread of ``clk``, flat, SS and FF
+     - 71.6 ps, 58.8 ps
+     - 55.8 ps, 45.7 ps
+     - 100 ps
+   * - Latency of a data row behind gamma and beta rows, bench
+     - 53 cycles
+     - 53 cycles
+     - 64 cycles
+   * - Placed utilization of the top
+     - 57.3%
+     - 57.8% with the spares
+     - 59%
+   * - Hold cells at the top
+     - 1,309
+     - 1,108
+     -
+   * - Farthest cell from a spare group
+     - no spares
+     - 21.86 um
+     - 25 um
+
 Release 1.5 and ECO 2
 ---------------------
 
@@ -1261,9 +1372,9 @@ the 36 groups keeps unused spares, so the next change has the same reach.
 The bench of the ECO level runs the grade's runs on ECO 2's cases, and
 its run ``registers+mode_resets+mode_refusal`` ends with directed cases of
 the refusal. ``MODE`` writes of 2, 6 and 0xFFFFFFFE are refused with
-``cfg_error`` in the second cycle and leave ``MODE`` and the rows that
-follow in the old mode, while writes of 0, 1, 3 and 0xFFFFFFFF are
-accepted as before. A refused write is also made in mid-traffic, in the
+``cfg_error`` at the time of a local access and leave ``MODE`` and the
+rows that follow in the old mode, while writes of 0, 1, 3 and 0xFFFFFFFF
+are accepted as before. A refused write is also made in mid-traffic, in the
 first cycle after ``rst_cfg_n`` ends, behind an accepted settings write
 while rows of the older settings wait in the input FIFO, and while
 ``rst_n`` holds the compute domain. ``make eco2-mutants``
