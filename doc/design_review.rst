@@ -186,8 +186,8 @@ Second review
        replay slot, or straight from the feeder when no earlier row still
        reads the store, and never cross the tiles. The stores are read only
        when the tile stage needs them.
-     - ``gamma_beta`` (latency printed)
-     - Fixed for the case as given (full rows back to back, 49 cycles). A short row behind buffered gamma and beta rows waits for their store writes, so its latency is counted from their end.
+     - ``gamma_beta`` (latency printed), ``port_faults``
+     - Met from release 1.6 (DR-40, DR-41). A data row behind gamma and beta rows leaves within 53 cycles of its last word, counted as the requirements count it. Releases 1.1 to 1.5 miss it: their bench counted such a row from the end of the store writes, and counted as the requirements do a short row there leaves 257 to 310 cycles after its last word.
 
    * - R2-5
      - After a gamma row alone, layer norm adds whatever the beta store
@@ -646,3 +646,88 @@ rows below are the cases that did not.
      - The spare check on the ECO level, and its failing cases in
        ``tests/test_checks.py`` (a listed pin left on its tie, an unlisted
        spare with a load, a used spare with its output open)
+
+Review of ECO 3
+---------------
+
+ECO 3 was found from the interface and the requirements, by sending the
+block legal input that the bench did not send and reading its ports. The
+rows below are the faults, each with the run that failed before the
+change and passes after it, and the two layout faults that the new tops
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-38
+     - A gamma or beta row whose word count is not ceil(N/8), such as a
+       one-word gamma row under ``LENGTH`` 2,048, sets
+       ``STATUS.length_error``, although such a row replaces only its own
+       words of the store. The model had the same rule.
+     - medium
+     - The feeder compares the word count of data rows (type 00 and 11)
+       alone with ceil(N/8), and any row past 256 words still sets the
+       bit. The model's rule is the same.
+     - ``port_faults`` (gamma and beta rows of 1, 2, 255 and 256 words),
+       the model test of parameter row lengths, ``make eco3-faults``
+   * - DR-39
+     - ``in_credit``, ``cfg_ack``, ``cfg_error`` and ``cfg_rdata`` are
+       registers reset from the synchronized reset, which asserts at once
+       but clears them only at the next edge of their clock, so a
+       neighbour samples a credit or an acknowledge with the reset low.
+     - high
+     - Each is gated with its domain's synchronized reset, as
+       ``out_valid`` was.
+     - ``port_faults`` (30 falls of each reset inside an active cycle,
+       checked 5 ps after the fall and 5 ps before the next edge),
+       ``make eco3-faults``
+   * - DR-40
+     - A gamma or beta row is written straight into its store only while
+       the replay and the row register are idle. Behind any data row,
+       softmax too, it takes a row buffer and its own replay slot, one
+       after the other, and a one-word row behind a 256-word beta row
+       leaves 304 cycles after the softmax row before it.
+     - high
+     - The replay counts, from the first word, the layer-norm and RMS
+       rows that still have to read the stores. A gamma or beta row is
+       written from the feeder as it arrives when none is left, and
+       otherwise waits at the head of the input FIFO. It never takes a
+       row buffer or a replay slot.
+     - ``port_faults``, ``gamma_beta``, ``workload``,
+       ``make eco3-faults``
+   * - DR-41
+     - The bench counted the latency of a data row behind gamma or beta
+       rows from the end of their store writes, an allowance that the
+       requirements do not give, and held to the bound only rows whose
+       credits had been withheld until ECO 1 added the other branch.
+     - high
+     - The bench counts from the row's last word in, or from the previous
+       data row's last word out when that is later (DR-5), with no
+       allowance, and holds every row with free credits to 64 cycles.
+     - Every run; ``port_faults`` prints each row behind parameter rows
+   * - DR-42
+     - Laid out anew, both ECO 3 tops missed setup by 15 to 75 ps after
+       placement, where release 1.4's grade top had 22 ps to spare. The
+       global placer swelled cells for three more rounds of its own
+       accord, which added 10% of wire length.
+     - medium
+     - ECO 3's tops place without route swelling. They route without
+       violation.
+     - Sign-off of ``cashel_sfu_eco3`` and ``cashel_sfu_900mhz_eco3``
+   * - DR-43
+     - The grade's spare groups are placed before placement's repair,
+       and the buffers that repair, stitching and the clock tree add
+       later stood up to 31 um from the nearest group on ECO 3's grade
+       top, over the 25 um rule. Trimming a group, once utilization
+       passed its bound, also stopped the flow, because the groups are
+       held with dont_touch.
+     - medium
+     - ECO 3's grade top places its groups after repair and counts the
+       SRAMs' clock pins, aiming at 22 um. Trimming clears the hold first.
+     - The spare check on ``cashel_sfu_900mhz_eco3``

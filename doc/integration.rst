@@ -249,6 +249,45 @@ against release 1.4.
 The figures come from ``make grade-flat-timing`` and ``make
 eco2-flat-timing`` in ``make signoff``.
 
+Release 1.6
+-----------
+
+Release 1.6 lays out both parts' tops again, for new base masks, with
+ECO 3 in their sources: ``cashel_sfu_eco3`` at 850 MHz and
+``cashel_sfu_900mhz_eco3`` at 900 MHz. Their tiles are those of release
+1.2 and of release 1.4's grade. Each top keeps its part's outline, ports,
+pins, pin order and bump feed points, so it drops into the same slot of
+your floorplan, and the 900 MHz grade's top still refuses a ``MODE``
+write of 2 while the 850 MHz part accepts it. Parts on release 1.2's or
+release 1.5's base layers stay as they are (*Interface*, section Parts
+before release 1.6).
+
+Three things at the ports differ from the parts before release 1.6:
+
+- A gamma or beta row of 1 to 256 words leaves ``STATUS.length_error``
+  clear.
+- ``in_credit`` falls as soon as ``rst_n`` falls, and ``cfg_ack``,
+  ``cfg_error`` and ``cfg_rdata`` as soon as ``rst_cfg_n`` falls, where
+  the earlier parts held them to the next edge of their clock. These
+  paths run from the reset synchronizers to the ports like that of
+  ``out_valid``.
+- A gamma or beta row behind a layer-norm or RMS row that still has to
+  read its store waits at the head of the input FIFO, so the block
+  returns no input credit for up to about 300 cycles while the earlier
+  row is replayed. Your upstream neighbour sees this as a stall of the
+  credit loop, and every data row still leaves within 64 cycles of its
+  last word, or of the previous data row's last word out.
+
+``make eco3-handoff`` writes the 850 MHz part's views into
+``build/handoff/cashel_sfu_eco3/`` and ``make eco3-grade-handoff`` the
+900 MHz grade's, with the spare maps, into
+``build/handoff/cashel_sfu_900mhz_eco3/``, each beside its tile's
+unchanged views. Each top has a netlist, placement, clock tree and routing
+of its own, so its timing models and chain records differ from those of
+the release before it. Take the top's views of one release together and
+time your chip again with them: the clock-tree path of ``clk`` in the
+Liberty views moves with the new trees.
+
 Pins and layers
 ---------------
 
