@@ -72,6 +72,42 @@ cashel_sfu_900mhz_eco2,setup_slack_ns,0.033071
 cashel_sfu_900mhz_eco2,synth_cells,19925
 cashel_sfu_900mhz_eco2,timed_endpoints,27588
 cashel_sfu_900mhz_eco2,wire_length_um,605501
+cashel_sfu_900mhz_eco3,bench_cycles,12743
+cashel_sfu_900mhz_eco3,bench_latency_cycles,49
+cashel_sfu_900mhz_eco3,bench_mode_refused,50
+cashel_sfu_900mhz_eco3,bench_mode_refused_in_rst_n,4
+cashel_sfu_900mhz_eco3,bench_mode_refused_timed,48
+cashel_sfu_900mhz_eco3,bench_parameter_rows_latency_rows,16
+cashel_sfu_900mhz_eco3,bench_parameter_rows_latency_worst,53
+cashel_sfu_900mhz_eco3,bench_port_rst_cfg_n_falls,30
+cashel_sfu_900mhz_eco3,bench_port_rst_cfg_n_falls_cfg_error,15
+cashel_sfu_900mhz_eco3,bench_port_rst_cfg_n_falls_cfg_rdata,15
+cashel_sfu_900mhz_eco3,bench_port_rst_n_falls,30
+cashel_sfu_900mhz_eco3,bench_port_rst_n_falls_out_valid,20
+cashel_sfu_900mhz_eco3,bench_release_accesses,1
+cashel_sfu_900mhz_eco3,bench_reset_cases,858
+cashel_sfu_900mhz_eco3,bench_rms_free_rows,5
+cashel_sfu_900mhz_eco3,bench_rms_max_latency_cycles,49
+cashel_sfu_900mhz_eco3,bench_rms_pairs,3
+cashel_sfu_900mhz_eco3,bench_rms_row_cycles,256
+cashel_sfu_900mhz_eco3,bench_rms_row_cycles_worst,256
+cashel_sfu_900mhz_eco3,bench_rms_withheld_rows,9
+cashel_sfu_900mhz_eco3,bench_row_cycles,256
+cashel_sfu_900mhz_eco3,bench_traffic_end_ns,13934.7
+cashel_sfu_900mhz_eco3,bench_traffic_start_ns,11322.8
+cashel_sfu_900mhz_eco3,cell_area_um2,4106.56
+cashel_sfu_900mhz_eco3,core_area_um2,49517.8
+cashel_sfu_900mhz_eco3,die_area_um2,51498.2
+cashel_sfu_900mhz_eco3,excepted_endpoints,1348
+cashel_sfu_900mhz_eco3,exceptions,16
+cashel_sfu_900mhz_eco3,hold_slack_ns,0.001448
+cashel_sfu_900mhz_eco3,max_delays_ns,1.111
+cashel_sfu_900mhz_eco3,period_ns,1.111
+cashel_sfu_900mhz_eco3,power_mw,32.9822
+cashel_sfu_900mhz_eco3,setup_slack_ns,0.035014
+cashel_sfu_900mhz_eco3,synth_cells,19654
+cashel_sfu_900mhz_eco3,timed_endpoints,27504
+cashel_sfu_900mhz_eco3,wire_length_um,539647
 cashel_sfu_eco1,bench_cycles,12180
 cashel_sfu_eco1,bench_latency_cycles,49
 cashel_sfu_eco1,bench_reset_cases,798
@@ -97,6 +133,38 @@ cashel_sfu_eco1,setup_slack_ns,0.022646
 cashel_sfu_eco1,synth_cells,19413
 cashel_sfu_eco1,timed_endpoints,27588
 cashel_sfu_eco1,wire_length_um,605719
+cashel_sfu_eco3,bench_cycles,12180
+cashel_sfu_eco3,bench_latency_cycles,49
+cashel_sfu_eco3,bench_parameter_rows_latency_rows,16
+cashel_sfu_eco3,bench_parameter_rows_latency_worst,53
+cashel_sfu_eco3,bench_port_rst_cfg_n_falls,30
+cashel_sfu_eco3,bench_port_rst_cfg_n_falls_cfg_error,15
+cashel_sfu_eco3,bench_port_rst_cfg_n_falls_cfg_rdata,15
+cashel_sfu_eco3,bench_port_rst_n_falls,30
+cashel_sfu_eco3,bench_port_rst_n_falls_out_valid,20
+cashel_sfu_eco3,bench_reset_cases,798
+cashel_sfu_eco3,bench_rms_free_rows,5
+cashel_sfu_eco3,bench_rms_max_latency_cycles,49
+cashel_sfu_eco3,bench_rms_pairs,3
+cashel_sfu_eco3,bench_rms_row_cycles,256
+cashel_sfu_eco3,bench_rms_row_cycles_worst,256
+cashel_sfu_eco3,bench_rms_withheld_rows,9
+cashel_sfu_eco3,bench_row_cycles,256
+cashel_sfu_eco3,bench_traffic_end_ns,14087.9
+cashel_sfu_eco3,bench_traffic_start_ns,11323.1
+cashel_sfu_eco3,cell_area_um2,4042.12
+cashel_sfu_eco3,core_area_um2,49517.8
+cashel_sfu_eco3,die_area_um2,51498.2
+cashel_sfu_eco3,excepted_endpoints,1348
+cashel_sfu_eco3,exceptions,16
+cashel_sfu_eco3,hold_slack_ns,0.003802
+cashel_sfu_eco3,max_delays_ns,1.176
+cashel_sfu_eco3,period_ns,1.176
+cashel_sfu_eco3,power_mw,31.573
+cashel_sfu_eco3,setup_slack_ns,0.021215
+cashel_sfu_eco3,synth_cells,18899
+cashel_sfu_eco3,timed_endpoints,27504
+cashel_sfu_eco3,wire_length_um,544223
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
