@@ -114,6 +114,7 @@ help:
 	@echo "make eco3-grade-flat-timing, ...-scan, ...-reset-check, ...-floorplan, ...-slvt, ...-handoff, ...-hold-trace,"
 	@echo "     ...-power, ...-spares  the same for the 900 MHz grade's level"
 	@echo "make eco3-faults      show port_faults failing on both copies with ECO 3's RTL patch taken back"
+	@echo "make eco3-pictures    draw both parts' routed ECO 3 tops with the grade's spare groups"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
