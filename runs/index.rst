@@ -914,6 +914,193 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all six levels, 46 own steps passed
 
+   * - ``eco3_try1``
+     - working tree
+     - 850 MHz ECO 3 top
+     - flow to GDS, release 1.1 settings
+     - -11.7
+     - 
+     - -1.8
+     - 
+     - 
+     - setup -155.7 after placement repair, -349.8 after legalization
+
+   * - ``eco3_try1``
+     - working tree
+     - 900 MHz ECO 3 top
+     - flow to placement, grade settings
+     - -31.1 (placement)
+     - 
+     - 
+     - 
+     - 
+     - stopped: spare trim on dont_touch
+
+   * - ``eco3_try2``
+     - working tree
+     - 850 MHz ECO 3 top
+     - flow to GDS, legalized ahead of repair
+     - -11.8
+     - 
+     - +7.0
+     - 
+     - 
+     - -74.8 after placement
+
+   * - ``eco3_try3``
+     - working tree
+     - both ECO 3 tops
+     - flow to GDS, synthesis 60 ps inside clk
+     - +20.8; +10.6
+     - 
+     - +7.0; -0.9
+     - 
+     - 
+     - grade at 59.45% placed, 7 spare groups trimmed
+
+   * - ``eco3_place``
+     - working tree
+     - both ECO 3 tops
+     - flow to GDS, no route swelling
+     - +8.4; +20.3
+     - 0
+     - +6.7; +7.1
+     - 
+     - 0
+     - placement +60.1 and +51.9 after repair; grade spare reach 31.17 um
+
+   * - ``eco3_spares1``
+     - working tree
+     - 900 MHz ECO 3 top
+     - cells pulled toward groups after stitching
+     - +6.9
+     - 
+     - +7.1
+     - 
+     - 
+     - spare reach 26.53 um
+
+   * - ``eco3_spares2``
+     - working tree
+     - 900 MHz ECO 3 top
+     - groups before repair, aim 20 um
+     - +22.4
+     - 
+     - +7.0
+     - 
+     - 
+     - spare reach 28.77 um
+
+   * - ``eco3_spares3``
+     - working tree
+     - 900 MHz ECO 3 top
+     - groups after repair, aim 22 um
+     - +22.7
+     - 
+     - +1.4
+     - 
+     - 
+     - spare reach 26.53 um
+
+   * - ``eco3_spares4``
+     - working tree
+     - 900 MHz ECO 3 top
+     - groups after repair, SRAM clock pins counted
+     - +21.8
+     - 
+     - +6.8
+     - 
+     - 0
+     - spare reach 21.86 um
+
+   * - ``eco3_bench_1_6``
+     - 0299836
+     - both ECO 3 copies
+     - withheld-credit runs, 8 seeds each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 256.00 cycles a row, latency 53 worst
+
+   * - ``tile_signoff_1_6``
+     - f6d8de5
+     - tile
+     - sign-off, whole
+     - +28.2
+     - 0
+     - +3.9 (FF)
+     - 
+     - 0
+     - 12,999, as release 1.5
+
+   * - ``grade_tile_signoff_1_6``
+     - f6d8de5
+     - grade tile
+     - sign-off, whole
+     - +27.5
+     - 0
+     - +3.6 (FF)
+     - 
+     - 0
+     - 13,528, as release 1.5
+
+   * - ``eco3_signoff_1_6``
+     - f6d8de5
+     - 850 MHz ECO 3 top
+     - sign-off, whole
+     - +21.2
+     - 0
+     - +3.8 (FF)
+     - 
+     - 0
+     - 24,480 (1,309 hold cells); SIGNOFF PASS
+
+   * - ``eco3_grade_signoff_1_6``
+     - f6d8de5
+     - 900 MHz ECO 3 top
+     - sign-off, whole
+     - +35.0
+     - 0
+     - +1.4 (FF)
+     - 
+     - 0
+     - 25,045 with 513 spares (1,108 hold cells); SIGNOFF PASS
+
+   * - ``flat_timing_eco3_1_6``
+     - f6d8de5
+     - tile and 850 MHz ECO 3 top
+     - flat timing
+     - +8.4
+     - 0
+     - +4.1 (FF)
+     - 
+     - 
+     - spread 71.6 ps SS, 58.8 ps FF
+
+   * - ``flat_timing_eco3_grade_1_6``
+     - f6d8de5
+     - grade tile and 900 MHz ECO 3 top
+     - flat timing
+     - +20.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 55.8 ps SS, 45.7 ps FF
+
+   * - ``record_1_6``
+     - f6d8de5
+     - both tiles, both ECO 3 tops
+     - sign-off, whole
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels, 26 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -1022,6 +1209,14 @@ level's steps of ``record_1_5``, ``make signoff`` on a clean checkout of
 1.4's routed DEFs and figures again, and ``release_1_5`` is ``RELEASE=1
 make signoff`` on a clean checkout of 0bef620.
 
+The ``eco3_try``, ``eco3_place`` and ``eco3_spares`` runs are layouts of
+the ECO 3 copies in a working build between f978513 and 0299836, with the
+settings that the run names on the command line and ECO 3's RTL patch;
+the figures of two tops are given 850 MHz first. ``tile_signoff_1_6`` to
+``flat_timing_eco3_grade_1_6`` are steps of ``record_1_6``, ``make
+signoff`` on a clean checkout of f6d8de5, whose two tiles and two released
+tops rebuilt byte-identical to release 1.5's.
+
 Records
 -------
 
@@ -1050,6 +1245,8 @@ Records
 - `Release 1.4 <release_1_4.rst>`_
 - `ECO 2 on the grade's routed top <eco2.rst>`_
 - `Release 1.5 <release_1_5.rst>`_
+- `ECO 3: port faults, the latency count and both tops laid out anew <eco3.rst>`_
+- `Release 1.6 <release_1_6.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
