@@ -1101,6 +1101,17 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all four levels, 26 own steps passed
 
+   * - ``release_1_6``
+     - b45aa04
+     - both tiles, both ECO 3 tops
+     - sign-off, release bars
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels, 26 own steps passed
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -1215,7 +1226,9 @@ settings that the run names on the command line and ECO 3's RTL patch;
 the figures of two tops are given 850 MHz first. ``tile_signoff_1_6`` to
 ``flat_timing_eco3_grade_1_6`` are steps of ``record_1_6``, ``make
 signoff`` on a clean checkout of f6d8de5, whose two tiles and two released
-tops rebuilt byte-identical to release 1.5's.
+tops rebuilt byte-identical to release 1.5's, and ``release_1_6`` is
+``RELEASE=1 make signoff`` on a clean checkout of b45aa04 beside the
+locked limits, with the same six routed DEFs.
 
 Records
 -------

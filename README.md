@@ -7,15 +7,51 @@ a cycle, and leave normalized on a matching stream, at one 2,048-element
 row every 256 cycles. It is built in ASAP7 as two hardened levels: eight
 copies of the lane tile `sfu_tile`, and the top `cashel_sfu` with six SRAM
 macros, the reduction, the Newton unit and the stream and register logic.
-It comes in two speed grades, 850 MHz (release 1.2) and 900 MHz, which
-share the outline, pins, pin order and ports at both levels.
+It comes in two speed grades, 850 MHz and 900 MHz, which share the
+outline, pins, pin order and ports at both levels.
 
-![Floorplan of the 900 MHz grade's top](runs/pictures/cashel_sfu_900mhz_floorplan.png)
+![Routed top of the 900 MHz grade, release 1.6](runs/pictures/cashel_sfu_900mhz_eco3.png)
 
-*The 900 MHz grade's routed top: the eight tiles (blue) in two rows about
-the spine, the six SRAMs (green) at the west and east ends, the placed
-cells (grey), the spare groups (red) and the pins (orange) on the west,
-east and north edges.*
+*The 900 MHz grade's routed top of release 1.6: the eight tiles (blue) in
+two rows about the spine, the six SRAMs (green) at the west and east ends,
+the placed cells (grey), the 36 spare groups (red) and the pins (orange)
+on the west, east and north edges. The 850 MHz part's top of release 1.6
+is drawn in [runs/pictures/cashel_sfu_eco3.png](runs/pictures/cashel_sfu_eco3.png).*
+
+Release 1.6 mends three faults at the ports and counts the latency as the
+requirements count it, at both speed grades. A gamma or beta row of 1 to
+256 words leaves `STATUS.length_error` clear, `in_credit`, `cfg_ack`,
+`cfg_error` and `cfg_rdata` fall as soon as their reset falls, and a gamma
+or beta row is written into its store as it arrives, or waits at the head
+of the input FIFO while an earlier layer-norm or RMS row still has to read
+that store, so that every data row leaves within 64 cycles of its last
+word in (interface, section Parts before release 1.6). The change, ECO 3,
+is a set of patches in [eco/eco3](eco/eco3) that make applies after ECO
+1's to the 850 MHz part's copy of the sources and after ECO 1's and ECO
+2's to the 900 MHz grade's, and both parts' tops are laid out anew from
+those copies for new base masks: `cashel_sfu_eco3` against release 1.2's
+tile and `cashel_sfu_900mhz_eco3` against release 1.4's grade tile, each
+in its part's outline, ports, pins and pin order. The grade still refuses
+a `MODE` write of 2. The bench run `port_faults` fails on both copies
+without ECO 3's RTL patch and passes with it, and `make eco3-faults` shows
+that in every `make signoff` and CI run. ECO 1's and ECO 2's layout
+scripts, which make the ECO levels of releases 1.2 and 1.5 on their routed
+starts, stay in the tree, and `make signoff` runs them at f978513
+([runs/eco3.rst](runs/eco3.rst), specification, section Release 1.6 and
+ECO 3).
+
+`make signoff` on a clean checkout of f6d8de5 built release 1.2's tile,
+release 1.1's top, release 1.4's grade tile and grade top, and both ECO 3
+tops, and signed off the two tiles and the two ECO 3 tops in 50 minutes:
+SIGNOFF PASS at all four levels, with `frozen` on each top's outline, pins,
+pin order and ports, and all 26 own steps passed (`record_1_6`). The two
+tiles and the two released tops rebuilt byte-identical to release 1.5's.
+Release 1.6 is signed off at b45aa04: `RELEASE=1 make signoff` on a clean
+checkout of it beside the locked limits gave SIGNOFF PASS under the release
+bars at all four levels, with `lock`, `frozen`, `levels`, `equiv` and the
+record check, all 26 own steps passed and the same six routed DEFs, in 51
+minutes (`release_1_6`). The release record is
+[runs/release_1_6.rst](runs/release_1_6.rst).
 
 Release 1.5 is release 1.4 with ECO 2 on the 900 MHz grade's top, the
 level `cashel_sfu_900mhz_eco2`. ECO 2 makes the register file refuse a
@@ -118,51 +154,46 @@ that a reset run showed.
 ## Targets and measured results
 
 Figures name the commit and the run of [runs/index.rst](runs/index.rst)
-that gave them. Release 1.2's are those of release 1.1's tile and top
-(`tile_signoff_1_1`, `top_signoff_1_1`, `flat_timing_1_1` in `make signoff`
-on a clean checkout of cd33526) and of the ECO level (`eco1_signoff_1_2`,
-`flat_timing_1_2` on 54cef31). The 900 MHz grade's are those of release
-1.4, with its spare cells: `grade_tile_signoff_1_4`,
-`grade_top_signoff_1_4` and `flat_timing_grade_1_4`, the grade's steps of
-`make signoff` on a clean checkout of 9c16931, whose release 1.2 levels
-gave release 1.2's figures again. Release 1.3's grade, without spares, is
-given beside them in [runs/release_1_4.rst](runs/release_1_4.rst). The
-ECO 2 level's are `eco2_signoff_1_5` and `flat_timing_eco2_1_5`, its steps
-of `make signoff` on a clean checkout of 2ce92ee (`record_1_5`), whose five
-other levels gave release 1.4's routed DEFs and figures again. The
-grade holds every target of release 1.2 with `clk` at 1.111 ns. The top's
-figures that rest on the SRAMs' timing or power are estimates (see below).
+that gave them. They are those of release 1.6, from `make signoff` on a
+clean checkout of f6d8de5 (`record_1_6`): the tiles' sign-off
+(`tile_signoff_1_6`, `grade_tile_signoff_1_6`), the ECO 3 tops' sign-off
+(`eco3_signoff_1_6`, `eco3_grade_signoff_1_6`), flat timing of each part
+(`flat_timing_eco3_1_6`, `flat_timing_eco3_grade_1_6`) and the own steps,
+and from the benches of the ECO 3 copies at 0299836 (`eco3_bench_1_6`).
+The tiles are release 1.2's and release 1.4's, unchanged, and their
+figures are those of release 1.5. Release 1.5's figures, and release 1.2's
+for the 850 MHz part, are in their release records. The top's figures that
+rest on the SRAMs' timing or power are estimates (see below).
 
-| Target | Specification | Release 1.2, 850 MHz | 900 MHz grade, release 1.4, and its top with ECO 2 (release 1.5) | Commit, run |
+| Target | Specification | 850 MHz part, release 1.6 | 900 MHz grade, release 1.6 | Commit, run |
 |---|---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +30.7 ps, flat +20.6 ps; ECO level +22.6 ps (through the S1 gate into `root_s1_q[42]`), flat +6.6 ps | tile +27.5 ps, top +33.1 ps, flat +20.6 ps; ECO 2 level +33.1 ps, flat +20.6 ps | cd33526, 54cef31 as above; 9c16931 `grade_tile_signoff_1_4`, `grade_top_signoff_1_4`, `flat_timing_grade_1_4`; 2ce92ee `eco2_signoff_1_5`, `flat_timing_eco2_1_5` |
-| Hold at FF | >= 0 | tile +3.9 ps, top +4.1 ps, flat +4.2 ps; ECO level +4.1 ps, flat +4.2 ps | tile +3.6 ps, top +3.0 ps, flat +4.2 ps; ECO 2 level +3.0 ps, flat +4.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +556.3 ps setup (SS), +28.2 ps hold (FF); `advance` +68.6 ps, +39.5 ps; tile pins reached by 476.8 ps (row, u_tile3) and 494.8 ps (`advance`, u_tile0) against 600 ps, no earlier than 34.9 ps against 20 ps; the ECO level's `advance` +68.3 ps | row broadcast +495.3 ps, +27.3 ps; `advance` +41.4 ps, +27.2 ps; tile pins reached by 470.9 ps (row, u_tile0) and 462.9 ps (`advance`, u_tile0) against 566 ps, no earlier than 30.5 ps against 20 ps; the ECO 2 level the same | `flat_timing_1_1`, `flat_timing_1_2`; `flat_timing_grade_1_4`; `flat_timing_eco2_1_5` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row; 256.00 mean and 256 worst over 82 back-to-back pairs with credits withheld at random, 8 seeds; RMS normalization 256.00 | 256.00 cycles a row, RMS normalization 256.00 with credits withheld; 8 seeds of the withheld-credit run; the ECO 2 level 256.00 and 256.00 with 50 refused `MODE` writes in its bench, 8 seeds of its withheld-credit run | 8908e1b `make bench-credits`, 2e54398 `make eco1-bench`; 9c16931 sign-off bench; 648b558 `make grade-bench-credits`; 2ce92ee sign-off bench, `make eco2-bench-credits` |
-| Latency | at most 64 cycles | 49 worst over all runs and seeds, 49 in RMS normalization | 49, no pipeline stage added; the ECO 2 level 49 | same runs |
-| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer | `reset_random` at seeds 1 to 8, `reset_transfers` 621 cases | `reset_transfers` 858 cases at 1.111 ns exactly, and at 1.176, 1.000 and 1.250 ns; `reset_random`; four-state reset check at 1.111 ns; the ECO 2 level the same runs on its own cases, with refused `MODE` writes at the `rst_cfg_n` release and under `rst_n` | 8908e1b; 9c16931 sign-off bench, `make grade-reset-check`; 648b558 `make bench-sweep-periods`; `make eco2-reset-check` |
-| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48) | the same at both levels; `frozen` keeps release 1.2's outline, pins, pin order and ports; the ECO 2 level keeps release 1.4's ports, pins, pin order, outline, placement, base layers and clock tree | cd33526, 54cef31; `grade_tile_signoff_1_4`, `grade_top_signoff_1_4`; `eco2_signoff_1_5` |
-| Starting utilization | tile 60%, top 54% | tile 60.0%, top 53.7% at floorplan in the held outline; top 58.1% placed, ECO level 58.2% | tile 61.5% in the held core with the planned spares (60.3% without; the floorplan stops above 65%), 63.7% placed (62.6% without); top 54.1% at floorplan, 58.9% placed (58.6% without); the ECO 2 level the same (no cell added) | `make signoff` floorplan checks |
-| Channel between tile rows | at most 12 um | 11.88 um | 11.88 um | 44acff5 `top_route_54`; the held floorplan |
-| Skew within `clk` | 100 ps across both levels | 56.3 ps flat at SS (104.9 ps with the 5% derates on both sides); tile 12.8 ps, top 54.4 ps, ECO level 54.5 ps | 74.7 ps flat at SS, 56.5 ps at FF (123.4 ps with both derates); tile 13.1 ps, top 53.7 ps; the ECO 2 level the same | flat timing and sign-off runs above |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +21.2 ps, flat +8.4 ps (into `u_reduction.root_s1_q[38]`) | tile +27.5 ps, top +35.0 ps, flat +20.6 ps | f6d8de5 `tile_signoff_1_6`, `eco3_signoff_1_6`, `flat_timing_eco3_1_6`; `grade_tile_signoff_1_6`, `eco3_grade_signoff_1_6`, `flat_timing_eco3_grade_1_6` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +3.8 ps, flat +4.1 ps | tile +3.6 ps, top +1.4 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +582.2 ps setup (SS), +22.3 ps hold (FF); `advance` +188.7 ps, +36.5 ps | row broadcast +550.9 ps, +31.0 ps; `advance` +126.8 ps, +36.7 ps | `flat_timing_eco3_1_6`, `flat_timing_eco3_grade_1_6` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row, 256 worst over the back-to-back pairs with credits available at 8 seeds of the withheld-credit run, RMS normalization 256 | the same at 1.111 ns | 0299836 `make eco3-bench-credits`, `make eco3-grade-bench-credits`; f6d8de5 sign-off benches |
+| Latency | at most 64 cycles, from the row's last element in | 49 into an empty block; 53 worst over all runs and seeds, behind gamma and beta rows (`port_faults`: 16 rows behind parameter rows, 53 worst), RMS normalization 49 | the same | same runs |
+| Resets | minimum length, alone and together, from a random start and in every cycle of a transfer; ports low while their reset is low | `reset_random`, `reset_transfers` 798 cases, four-state reset check; `port_faults` drops each reset 30 times inside an active cycle, every port output low 5 ps after the fall | `reset_transfers` 858 cases at 1.111 ns, `reset_random`, four-state reset check, the same 60 port cases, and 50 refused `MODE` writes | sign-off benches; `make eco3-reset-check`, `make eco3-grade-reset-check` in `make signoff` |
+| Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48); `frozen` keeps release 1.2's outline, pins, pin order and ports | the same; `frozen` keeps release 1.4's grade top's | sign-off runs above |
+| Starting utilization | tile 60%, top 54% | tile 60.0% set, 62.2% placed; top 54.0% set, 57.3% placed | tile 60.0% set, 63.7% placed with the spares (62.6% without); top 54.0% set, 57.8% placed with the spares (57.5% without) | `make signoff` floorplan steps |
+| Channel between tile rows | at most 12 um | 11.88 um | 11.88 um | the held floorplan |
+| Skew within `clk` | 100 ps across both levels | 71.6 ps flat at SS, 58.8 ps at FF (120.1 ps with both 5% derates); tile 12.8 ps, top 44.3 ps | 55.8 ps flat at SS, 45.7 ps at FF (105.7 ps with both derates); tile 13.1 ps, top 36.0 ps | flat timing and sign-off runs above |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | the same | sign-off runs above |
-| SLVT share | at most 28% | tile 3.7%, top 9.1%, ECO level 9.2% | tile 4.1%, top 11.5%; the ECO 2 level 11.5% | `make signoff` SLVT checks |
-| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.78% (VDD) and 0.62% (VSS), fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.78% (VDD) and 0.66% (VSS), the same feed and SRAM figures; the ECO 2 level 0.78% (VDD) and 0.66% (VSS) | sign-off runs above |
-| Power, typical corner | none | 31.9 mW on the bench workload with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.2 mW on the same workload at 1.111 ns, with the eight tiles (7.2 mW), of it 23.3 mW in the SRAMs (estimate); the spare cells leak 0.4 uW in each tile and 0.6 uW at the top; the ECO 2 level 33.2 mW | sign-off runs above, `make grade-power` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; ECO level 13 of 400 to 403 on `clk` and one of 286 on `clk_cfg`; all 142 shift clean | tile 16 of 179 to 180; top 13 of 400 to 401 and one of 286; all 142 shift clean; no spare flop in a chain; the ECO 2 level's chains are the top's, and all 142 shift clean | `make signoff` scan and spare steps |
-| Cells | tile limit 24,000, top 30,000; ECO at most 400 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 19,315 and 26,004 (1,197); ECO level 19,413 and 26,074, 70 added by the ECO | tile 12,103 synthesized, 13,528 routed with 342 spares (128 hold cells); top 20,042 and 28,313 with 513 spares (1,913); the ECO 2 level 28,313, none added, removed, moved or resized | sign-off runs, `make grade-hold-trace` |
-| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.37%), within 24.3 um; all ties, open outputs and no clock or chain; the ECO 2 level uses 3 of the top's 441 spare gates, flops and clock gates and keeps 438, every group with unused spares, within 24.29 um | `make signoff` step `grade_spares`; step `eco2_spares` |
-| Metal-only change (ECO 2) | no cell added, removed, moved or resized; at most the nets that the change connects rerouted; layers above M4 held | - | 0 cells added, removed, moved and resized; 10 nets rerouted (goal at most 10); M5 to M9, V4 to V9 and Pad unchanged by `frozen`; 30 um of new wire on M2 to M4; seven new masks (M1, V1 to V3, M2 to M4) | 2ce92ee `eco2_signoff_1_5`, mask list |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO's copy the same | tile the same; top 99.65%, 99.09%, 27 of 30, 19 of 20; the ECO 2 level 99.65%, 99.09%, 27 of 30, 19 of 20, and five hand-made mutants of the new term all killed | sign-off runs above; `make eco2-mutants` |
-| Sign-off | SIGNOFF PASS at every level | tile, top and ECO level PASS under the release bars | tile and top PASS under the release bars (with `lock`, `frozen` on outline, pins, pin order and ports, `levels`, `equiv` and `record`); the ECO 2 level PASS under the release bars, with `frozen` on placement, base layers, clock tree and the layers above M4, and the ECO goals | cd33526, 074d34d `release_1_1`; fc9caf8 `release_1_2`; a3c0b2c `release_1_4`; 0bef620 `release_1_5` |
+| SLVT share | at most 28% | tile 3.7%, top 10.0% | tile 4.1%, top 9.6% | `make signoff` SLVT steps |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.80%, fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.83% | sign-off runs above |
+| Power, typical corner | none | 31.6 mW on the bench workload, with the eight tiles (6.7 mW), of it 22.5 mW in the SRAMs (estimate) | 33.0 mW at 1.111 ns, with the eight tiles (7.2 mW), of it 23.3 mW in the SRAMs (estimate) | sign-off runs above, `make eco3-power`, `make eco3-grade-power` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 14, the longest 399 flops, 13 on `clk` and one on `clk_cfg`; all 142 shift clean | the same counts and lengths; no spare flop in a chain; all 142 shift clean | `make signoff` scan and floorplan steps |
+| Cells | tile limit 24,000, top 30,000 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 18,899 synthesized, 24,480 routed (1,309 hold cells) | tile 12,103 and 13,528 with 342 spares (128 hold cells); top 19,654 and 25,045 with 513 spares (1,108 hold cells) | sign-off runs, `make eco3-hold-trace`, `make eco3-grade-hold-trace` |
+| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, 39.7 um2 (1.76%), every cell within 12.0 um; top 36 groups, 59.6 um2 (1.47%), every cell within 21.86 um; all ties, open outputs and no clock or chain | step `eco3_grade_spares` |
+| Port faults (ECO 3) | each fault fails a test before the change and passes after it | `port_faults` without ECO 3's RTL: 7 `STATUS` errors, 60 `in_credit`, 60 `cfg_ack`, 7 rows over the latency bound; with it none | the same | step `eco3_faults`, CI |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.65%, 99.07%, 27 of 30, 19 of 20 | tile the same; top 99.65%, 99.07%, 27 of 30, 19 of 20 | sign-off runs above |
+| Sign-off | SIGNOFF PASS at every level | tile and top PASS under the release bars, with `lock`, `frozen` on the outline, pins, pin order and ports, `levels`, `equiv` and `record` | the same | f6d8de5 `record_1_6`; b45aa04 `release_1_6` |
 
-CI (`.ci/run` on a clean checkout of 523b8f1 with an empty HOME) took 35
-minutes, beside the last 29 minutes of the release run, against a bound of
-40: 26 steps passed, 0 failed, ECO 2's patch step, its bench, the mutants
-of its new term, its early sign-off and the spare check's failing cases
-for a metal change among them. With the ECO level's coverage and sign-off
-mutants in CI as well, it had taken 43 minutes on 0bef620, so those run in
-`make signoff` only.
+CI (`.ci/run` on a clean checkout of b45aa04 with an empty HOME) took 15.0
+minutes, beside the release run, against a bound of 40: 22 steps passed,
+0 failed, among them both
+ECO 3 copies afresh, their model tests and cases, the 850 MHz part's bench
+with coverage and mutants, the grade's bench, `eco3-faults`, the early
+sign-off of both ECO 3 tops' netlists and the 850 MHz part's floorplan.
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
@@ -199,7 +230,7 @@ is kept in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, case files current, bench, coverage and mutants through `signoff`, the tile through detailed placement, equivalence, early sign-off of both levels, the top's floorplan, the floorplan, scan, reset and SLVT checks, one seed of the random-start reset run, for ECO 1 the patches on a fresh copy, the copy's model tests and cases, its bench with coverage and mutants, and early sign-off of its synthesized netlist, early sign-off of the 900 MHz grade's synthesized tile and top, and for ECO 2 the patches on a fresh copy, the copy's model tests and cases, its bench, the mutants of the new term and early sign-off of its synthesized netlist; the check tests include the spare check's failing cases for a metal change and the mask list's |
+| `make ci` | The test command: model tests, case files current, the own checks' tests, the tile through detailed placement, its equivalence, early sign-off and floorplan and scan checks, both ECO 3 copies afresh with their model tests and cases, the 850 MHz part's bench with coverage and mutants and the grade's bench through `signoff`, `eco3-faults`, early sign-off of both ECO 3 tops' synthesized netlists and of the grade's tile, the 850 MHz part's floorplan, both copies' four-state reset checks, one seed of the random-start reset run and the SLVT check |
 | `make bench` | All thirteen bench runs in two states |
 | `make bench-reset-random` | The reset run from a random start state at eight seeds |
 | `make bench-credits` | The acceptance run with withheld credits at eight seeds |
@@ -207,14 +238,14 @@ is kept in `tools/`.
 | `make tile-place` | Tile synthesis through detailed placement |
 | `make tile-final` | Tile clock tree, routing, the repair after routing, GDS and views |
 | `make top-final` | Top scan, clock tree, routing, the repair after routing and GDS |
-| `make signoff` | The tile, the top, the ECO level, the 900 MHz grade's tile and top and the ECO 2 level to GDS, `signoff run --record` on each (the tiles, then the four tops side by side, `JOBS` threads each), flat timing, scan shift, reset, floorplan, SLVT, hand-off, the hold cell trace and the power split on each level, the spare check on the grade levels and the ECO 2 level, ECO 2's mutants and mask list, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording |
+| `make signoff` | Release 1.2's tile and release 1.1's top, release 1.4's grade tile and grade top (the slots that `frozen` holds) and both ECO 3 tops to GDS, `signoff run --record` on the two tiles and then the two ECO 3 tops side by side (`JOBS` threads each), and each ECO 3 level's flat timing, scan shift, reset check, floorplan, SLVT, hand-off, hold cell trace and power split, the grade's spare check and `eco3-faults`, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording. At f978513 it builds and signs off release 1.5's six levels, ECO 1's and ECO 2's among them |
 | `make hold-trace` | Every hold cell of both routed levels traced to its path, class and stage |
 | `make pictures` | Pictures of both routed levels |
 | `make top-row-trace` | The far tiles' row pin arrivals at each saved stage of the top |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
 | `make eco1-copy` | Apply the patches of `eco/eco1` to a copy of the sources in `build/cashel_sfu_eco1` and write the copy's cases |
 | `make eco1-bench` | The copy's bench runs |
-| `make eco1-final` | ECO 1 on the routed top, with its record `eco_record.txt`, and the ECO level's GDS |
+| `make eco1-final` | ECO 1 on release 1.1's routed top, with its record `eco_record.txt`, and the ECO level's GDS (release 1.2's top, run by `make signoff` at f978513) |
 | `make eco1-handoff` | Release 1.2's hand-off views: the tile's and the ECO level's |
 | `make flat-timing` | Both levels timed flat at SS and FF in both modes |
 | `make top-flow` | Top synthesis, floorplan, placement and global route trial |
@@ -227,11 +258,17 @@ is kept in `tools/`.
 | `make bench-sweep-periods` | The reset sweep at 1.111, 1.176, 1.000 and 1.250 ns |
 | `make eco2-copy`, `make eco2-bench` | Apply ECO 1's and ECO 2's patches to a copy in `build/cashel_sfu_900mhz_eco2` and write ECO 2's cases; run the copy's bench at 1.111 ns (also `-4state`, `-credits`, `-reset-random`) |
 | `make eco2-mutants` | The bench on five copies with the `MODE` refusal dropped, on another value or in one place, each of which must fail |
-| `make eco2-final` | ECO 2 on the grade's routed top: the spare rewire, the routing with every other net held, the splice, the level's views and GDS |
+| `make eco2-final` | ECO 2 on the grade's routed top: the spare rewire, the routing with every other net held, the splice, the level's views and GDS (release 1.5's top, run by `make signoff` at f978513) |
 | `make eco2-spares`, `eco2-scan`, `eco2-flat-timing`, `eco2-hold-trace`, `eco2-slvt`, `eco2-floorplan`, `eco2-power` | The own checks of the ECO 2 level, the spare check with the list of used spares among them |
 | `make eco2-handoff`, `make eco2-mask-list`, `make eco2-picture` | The ECO 2 level's views with the grade tile's in `build/handoff/cashel_sfu_900mhz_eco2`, its mask list from its sign-off run, and the picture of the register file before and after |
 | `make grade-top-legalize-trace` | The grade's top placed again with a probe around legalization |
 | `make grade-run GOALS=...` | Any goal of the flow in the grade's folders |
+| `make eco3-copy` | Apply ECO 3's patches after ECO 1's to the 850 MHz part's copy in `build/cashel_sfu_eco3`, and after ECO 1's and ECO 2's to the grade's in `build/cashel_sfu_900mhz_eco3`, and write each copy's cases |
+| `make eco3-top`, `make eco3-grade-top` | Each part's top laid out anew from its copy, synthesis to GDS, in the copy's folder |
+| `make eco3-bench`, `make eco3-grade-bench` | Every run of a copy's bench at its part's period (also `-4state`, `-credits`, `-reset-random`) |
+| `make eco3-faults` | `port_faults` on both copies with ECO 3's RTL patch taken back, which must fail with every fault |
+| `make eco3-flat-timing`, `eco3-scan`, `eco3-reset-check`, `eco3-floorplan`, `eco3-slvt`, `eco3-handoff`, `eco3-hold-trace`, `eco3-power` | The own checks and hand-off views of the 850 MHz part's level; `eco3-grade-...` the same of the grade's level, with `eco3-grade-spares` |
+| `make eco3-pictures`, `make eco3-run GOALS=...`, `make eco3-grade-run GOALS=...` | Pictures of both ECO 3 tops; any flow goal in a part's folders |
 | `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
 | `python3 tests/cases/checks/make_inputs.py` | Regenerate the small layouts of the check tests in `tests/cases/checks/` |
 
