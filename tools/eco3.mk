@@ -13,6 +13,11 @@ ECO3_GRADE_TOP_MAKE = $(GRADE_TILE_MAKE) TOP_BUILD=$(ECO3_GRADE_LAYOUT) \
   TOP_RTL="$(addprefix $(ECO3_GRADE_DIR)/,$(TOP_RTL))" TOP_TILE_RTL="$(addprefix $(ECO3_GRADE_DIR)/,$(TOP_TILE_RTL))" \
   TOP_GRADE_ENV='$(ECO3_GRADE_TOP_ENV)'
 
+# Names in messages
+# A later change that runs these rules on its own copies names its step and itself here.
+ECO3_STEP ?= $@
+ECO3_CHANGE ?= ECO 3
+
 # The checks take the routed databases as they stand
 ECO3_CHECK_MAKE = $(ECO3_TOP_MAKE) -o $(TILE_OUT)/final.odb -o $(ECO3_LAYOUT)/final.odb
 ECO3_GRADE_CHECK = $(MAKE) --no-print-directory GRADE_TOP_LAYOUT=$(ECO3_GRADE_LAYOUT) GRADE_TOP_LEVEL=$(ECO3_GRADE) \
@@ -42,11 +47,11 @@ ECO3_GRADE_BENCH = $(MAKE) --no-print-directory CLOCK_GRADE=$(GRADE) ECO1_BENCH_
 .PHONY: eco3-bench eco3-bench-4state eco3-bench-credits eco3-bench-reset-random eco3-grade-bench \
   eco3-grade-bench-4state eco3-grade-bench-credits eco3-grade-bench-reset-random
 eco3-bench eco3-bench-4state eco3-bench-credits eco3-bench-reset-random: eco3-%: $(ECO3_DIR)/copy.done
-	@echo "$@: the copy in $(ECO3_DIR) with clk at $(CLOCK_PERIOD_NS) ns"
+	@echo "$(ECO3_STEP): the copy in $(ECO3_DIR) with clk at $(CLOCK_PERIOD_NS) ns"
 	+@$(ECO3_BENCH) eco1-$*
 eco3-grade-bench eco3-grade-bench-4state eco3-grade-bench-credits eco3-grade-bench-reset-random: eco3-grade-%: \
   $(ECO3_GRADE_DIR)/copy.done
-	@echo "$@: the copy in $(ECO3_GRADE_DIR) with clk at $(GRADE_PERIOD_NS) ns"
+	@echo "$(ECO3_STEP): the copy in $(ECO3_GRADE_DIR) with clk at $(GRADE_PERIOD_NS) ns"
 	+@$(ECO3_GRADE_BENCH) eco1-$*
 
 # Checks of the 850 MHz part's level
@@ -60,7 +65,7 @@ eco3-scan:
 
 eco3-reset-check: $(ECO3_DIR)/copy.done
 	@cmp -s tb/reset_check_tb.sv $(ECO3_DIR)/tb/reset_check_tb.sv \
-	  || { echo "$@: FAIL, the copy's tb/reset_check_tb.sv differs from the one the rule reads"; exit 1; }
+	  || { echo "$(ECO3_STEP): FAIL, the copy's tb/reset_check_tb.sv differs from the one the rule reads"; exit 1; }
 	+@$(MAKE) --no-print-directory reset-check RESET_OUT=$(BUILD)/dft/$(ECO3)/reset \
 	  RESET_SOURCES="$(addprefix $(ECO3_DIR)/,$(RESET_SOURCES))"
 
@@ -107,8 +112,10 @@ $(addprefix eco3-grade-,$(ECO3_GRADE_CHECKS)): eco3-grade-%:
 # The copy keeps ECO 3's model, bench and cases and takes its RTL patch back, so the bench must fail with every
 # fault that the patch mends: STATUS reads 1 after gamma and beta rows, in_credit and cfg_ack stay high after their
 # reset falls, and rows behind gamma or beta rows miss the latency bound. ECO3_FAULTS_REVERT=0 keeps the mended RTL,
-# on which the step must fail.
+# on which the step must fail. A later change gives its own RTL patch, test, signs and folder.
 ECO3_FAULTS_REVERT ?= 1
+ECO3_FAULTS_PATCH ?= eco/eco3/rtl.patch
+ECO3_FAULTS_TEST ?= port_faults
 ECO3_FAULTS_OUT = $(BENCH_OUT)/eco3_faults
 ECO3_FAULT_SIGNS = register read of STATUS: 00000001, expected 00000000|after rst_n fell: in_credit 1|after rst_cfg_n fell: cfg_ack 1|cycles with credits free since its first word, bound 64
 
@@ -121,21 +128,21 @@ eco3-faults: $(ECO3_DIR)/copy.done $(ECO3_GRADE_DIR)/copy.done
 	  out=$(ECO3_FAULTS_OUT)/$$level; \
 	  rm -rf $$out; mkdir -p $$out; \
 	  cp -r $$copy/rtl $$out/rtl; \
-	  [[ $(ECO3_FAULTS_REVERT) == 0 ]] || patch -R -p1 --fuzz=0 --silent -d $$out -i $(abspath eco/eco3/rtl.patch) \
-	    || { echo "$@: $$level, ECO 3's RTL patch does not come off the copy"; failed=$$((failed + 1)); continue; }; \
+	  [[ $(ECO3_FAULTS_REVERT) == 0 ]] || patch -R -p1 --fuzz=0 --silent -d $$out -i $(abspath $(ECO3_FAULTS_PATCH)) \
+	    || { echo "$(ECO3_STEP): $$level, $(ECO3_CHANGE)'s RTL patch does not come off the copy"; failed=$$((failed + 1)); continue; }; \
 	  sed "s|^$$copy/rtl/|$$out/rtl/|" $(BENCH_OUT)/$$level/files.f > $$out/files.f; \
 	  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module cashel_sfu_tb \
 	    -Mdir $$out/obj -f $$out/files.f -o bench > $$out/build.log 2>&1 || { tail -5 $$out/build.log; failed=$$((failed + 1)); continue; }; \
-	  $$out/obj/bench +test=port_faults +seed=1 +period_ns=$$period +cases=$$copy/tests/cases > $$out/port_faults.log 2>&1 || true; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$out/port_faults.log | tail -1); \
+	  $$out/obj/bench +test=$(ECO3_FAULTS_TEST) +seed=1 +period_ns=$$period +cases=$$copy/tests/cases > $$out/$(ECO3_FAULTS_TEST).log 2>&1 || true; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$out/$(ECO3_FAULTS_TEST).log | tail -1); \
 	  missing=0; while IFS= read -r sign; do \
-	    count=$$(grep -cF "$$sign" $$out/port_faults.log || true); \
-	    echo "$@: $$level without ECO 3's RTL, $$count errors '$$sign'"; \
+	    count=$$(grep -cF "$$sign" $$out/$(ECO3_FAULTS_TEST).log || true); \
+	    echo "$(ECO3_STEP): $$level without $(ECO3_CHANGE)'s RTL, $$count errors '$$sign'"; \
 	    [[ $$count -gt 0 ]] || missing=$$((missing + 1)); \
 	  done <<< "$$(tr '|' '\n' <<< '$(ECO3_FAULT_SIGNS)')"; \
-	  echo "$@: $$level without ECO 3's RTL, $${verdict:-no verdict}, $$missing faults not shown"; \
+	  echo "$(ECO3_STEP): $$level without $(ECO3_CHANGE)'s RTL, $${verdict:-no verdict}, $$missing faults not shown"; \
 	  [[ "$$verdict" == "BENCH FAIL" && $$missing -eq 0 ]] || failed=$$((failed + 1)); \
-	done; echo "$@: $$failed parts did not show every fault"; test $$failed -eq 0
+	done; echo "$(ECO3_STEP): $$failed parts did not show every fault"; test $$failed -eq 0
 
 # Draw both parts' routed tops, with the grade's spare groups
 ECO3_PICTURES = $(BUILD)/pictures/eco3
