@@ -115,6 +115,16 @@ help:
 	@echo "     ...-power, ...-spares  the same for the 900 MHz grade's level"
 	@echo "make eco3-faults      show port_faults failing on both copies with ECO 3's RTL patch taken back"
 	@echo "make eco3-pictures    draw both parts' routed ECO 3 tops with the grade's spare groups"
+	@echo "make eco4-copy        apply ECO 4's patches to the copies of both parts, after ECO 3's"
+	@echo "make eco4-top, eco4-grade-top  lay out a part's top anew from its ECO 4 copy, in build/cashel_sfu_eco4 and"
+	@echo "     build/cashel_sfu_900mhz_eco4, with ECO 3's settings"
+	@echo "make eco4-run GOALS=..., eco4-grade-run GOALS=...  run any flow goal in a part's ECO 4 folders"
+	@echo "make eco4-bench, eco4-grade-bench  run every run of a part's ECO 4 bench, parameter_stream among them (also"
+	@echo "     -4state, -credits, -reset-random)"
+	@echo "make eco4-flat-timing, eco4-scan, eco4-reset-check, eco4-floorplan, eco4-slvt, eco4-handoff, eco4-hold-trace,"
+	@echo "     eco4-power, and eco4-grade-... of each and -spares  the own checks and views of both parts' ECO 4 levels"
+	@echo "make eco4-faults      show parameter_stream failing on both copies with ECO 4's RTL patch taken back"
+	@echo "make eco4-pictures    draw both parts' routed ECO 4 tops with the grade's spare groups"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
@@ -176,8 +186,10 @@ ECO3_TOP_ENV := TOP_LEGALIZE_BEFORE_REPAIR=1 TOP_ECO_REPAIR_DESIGN=1 TOP_PLACE_S
 ECO3_GRADE_TOP_ENV = $(subst TOP_SPARE_REACH=24,TOP_SPARE_REACH=22,$(GRADE_TOP_ENV)) TOP_PLACE_SKIP_ROUTABILITY=1 \
   TOP_SPARES_LATE=1
 
-# $(1): the copy's folder, $(2): the patches before ECO 3's
-define eco3_copy
+# $(1): the copy's folder, $(2): the patches before ECO 3's, $(3): ECO 3's patches and any that follow them, $(4): the
+# sources that those patches add, which join the copy's bench file list ahead of the top, since the list's paths
+# differ between the copies and no one patch can add them to both
+define eco_copy
 	@echo "$(notdir $(1)): applying the patches to a copy in $(1)"
 	@rm -f $@
 	@rm -rf $(1)/rtl $(1)/model $(1)/tb $(1)/sim $(1)/tests
@@ -185,7 +197,8 @@ define eco3_copy
 	@cp -r rtl model tb sim $(1)/
 	@find $(1)/model -name __pycache__ -prune -exec rm -rf {} +
 	@for patch in $(2); do bash scripts/apply_patch.sh $$patch $(1) || exit 1; done
-	@for patch in $(ECO3_PATCHES); do bash scripts/apply_patch.sh $$patch $(1) --offset || exit 1; done
+	@for patch in $(3); do bash scripts/apply_patch.sh $$patch $(1) --offset || exit 1; done
+	@for file in $(4); do sed -i "\|/rtl/cashel_sfu.sv$$|i $$file" $(1)/tb/cashel_sfu_tb.f || exit 1; done
 	@echo "$(notdir $(1)): writing the copy's cases"
 	@python3 $(1)/model/gen_cases.py --out $(1)/tests/cases > $(1)/gen_cases.log 2>&1 \
 	  || { tail -20 $(1)/gen_cases.log; exit 1; }
@@ -195,11 +208,36 @@ endef
 .PHONY: eco3-copy
 eco3-copy: $(ECO3_DIR)/copy.done $(ECO3_GRADE_DIR)/copy.done
 $(ECO3_DIR)/copy.done: $(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
-	$(call eco3_copy,$(ECO3_DIR),$(ECO1_PATCHES))
+	$(call eco_copy,$(ECO3_DIR),$(ECO1_PATCHES),$(ECO3_PATCHES),$(ECO3_ADDED))
 $(ECO3_GRADE_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
-	$(call eco3_copy,$(ECO3_GRADE_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES))
+	$(call eco_copy,$(ECO3_GRADE_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES),$(ECO3_PATCHES),$(ECO3_ADDED))
 
 include tools/eco3.mk
+
+# ECO 4, the parameter stream
+# ECO 4's patches follow ECO 3's in the copies of both parts, at an offset where the earlier patches differ, and each
+# copy's model writes its own cases. Both tops are laid out anew with ECO 3's settings.
+ECO4_PATCHES := eco/eco4/rtl.patch eco/eco4/model.patch eco/eco4/tb.patch
+ECO4_ADDED := rtl/top/sfu_param_copy.sv
+ECO4 := cashel_sfu_eco4
+ECO4_DIR := $(BUILD)/$(ECO4)
+ECO4_GRADE := cashel_sfu_900mhz_eco4
+ECO4_GRADE_DIR := $(BUILD)/$(ECO4_GRADE)
+
+.PHONY: eco4-copy
+eco4-copy: $(ECO4_DIR)/copy.done $(ECO4_GRADE_DIR)/copy.done
+
+# ECO 4's targets run ECO 3's in a second make that points ECO 3's folders at these copies and adds ECO 4's patches
+# to ECO 3's. That make builds the copies by ECO 3's rules, so these are left out there to avoid a second recipe.
+ifeq ($(filter $(ECO4_DIR) $(ECO4_GRADE_DIR),$(ECO3_DIR) $(ECO3_GRADE_DIR)),)
+$(ECO4_DIR)/copy.done: $(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO1_SOURCES) scripts/apply_patch.sh
+	$(call eco_copy,$(ECO4_DIR),$(ECO1_PATCHES),$(ECO3_PATCHES) $(ECO4_PATCHES),$(ECO4_ADDED))
+$(ECO4_GRADE_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO1_SOURCES) \
+  scripts/apply_patch.sh
+	$(call eco_copy,$(ECO4_GRADE_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES),$(ECO3_PATCHES) $(ECO4_PATCHES),$(ECO4_ADDED))
+endif
+
+include tools/eco4.mk
 
 # Continuous integration
 .PHONY: ci

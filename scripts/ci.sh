@@ -107,10 +107,10 @@ tile_floorplan() {
 
 # Build the 850 MHz part's floorplan and hold it to the floorplan targets
 # Its cells have no place yet, so utilization counts the synthesized cells and the chains wait for placement.
-eco3_floorplan() {
-  make eco3-run GOALS=top-floorplan || return 1
-  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$ECO3_DIR"/reports/floorplan.log || return 1
-  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$ECO3_DIR"/floorplan.def \
+eco4_floorplan() {
+  make eco4-run GOALS=top-floorplan || return 1
+  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$ECO4_DIR"/reports/floorplan.log || return 1
+  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$ECO4_DIR"/floorplan.def \
     --lef "$LEF_DIR"/asap7_tech_1x_201209.lef "$LEF_DIR"/asap7sc7p5t_28_L_1x_220121a.lef \
     "$LEF_DIR"/asap7sc7p5t_28_SL_1x_220121a.lef "$LEF_DIR"/asap7sc7p5t_28_R_1x_220121a.lef \
     "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$(make_var TILE_LEF)" \
@@ -124,12 +124,12 @@ tile_scan() {
 
 # Check the control outputs after reset in four states, and see a broken reset fail
 reset_check() {
-  make eco3-reset-check eco3-grade-reset-check && make reset-check-break
+  make eco4-reset-check eco4-grade-reset-check && make reset-check-break
 }
 
 # Reset from a random start state of the whole block, at one seed
 reset_random() {
-  make eco3-bench-reset-random RESET_RANDOM_SEEDS=1
+  make eco4-bench-reset-random RESET_RANDOM_SEEDS=1
 }
 
 # Hold the routed tile to the SLVT share
@@ -170,43 +170,50 @@ grade_tile_early() {
     --out build/signoff/ci_grade_tile_early
 }
 
-# Apply ECO 3's patches to fresh copies of both parts' sources
+# Apply the patches to fresh copies of both parts' sources, ECO 3's and then ECO 4's
 eco3_copy() {
   rm -f "$ECO3_DIR"/copy.done "$ECO3_GRADE_DIR"/copy.done
   make eco3-copy
 }
 
+eco4_copy() {
+  rm -f "$ECO4_DIR"/copy.done "$ECO4_GRADE_DIR"/copy.done
+  make eco4-copy
+}
+
 # Run the 850 MHz part's bench with coverage and mutants, and the 900 MHz grade's bench
 # The grade's copy differs by ECO 2's refusal of MODE 2 alone, whose coverage and mutants run in make signoff,
 # which keeps CI under 40 minutes.
-eco3_bench() {
-  signoff_step build/ci/eco3_bench.log signoff/cashel_sfu_eco3.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_eco3
+eco4_bench() {
+  signoff_step build/ci/eco4_bench.log signoff/cashel_sfu_eco4.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_eco4
 }
 
-eco3_grade_bench() {
-  signoff_step build/ci/eco3_grade_bench.log signoff/cashel_sfu_900mhz_eco3.toml --only lock,design,bench \
-    --out build/signoff/ci_eco3_grade
+eco4_grade_bench() {
+  signoff_step build/ci/eco4_grade_bench.log signoff/cashel_sfu_900mhz_eco4.toml --only lock,design,bench \
+    --out build/signoff/ci_eco4_grade
 }
 
 # Synthesize each part's top from its copy against its tile's views and hold the netlist to its constraints
 # The views come from the routed tiles, so these steps lay both tiles out first.
-eco3_early() {
-  make tile-views eco3-run GOALS=top-synth || return 1
-  signoff_step build/ci/eco3_early.log signoff/cashel_sfu_eco3.toml --early "$ECO3_DIR"/synth.v \
-    --out build/signoff/ci_eco3_early
+eco4_early() {
+  make tile-views eco4-run GOALS=top-synth || return 1
+  signoff_step build/ci/eco4_early.log signoff/cashel_sfu_eco4.toml --early "$ECO4_DIR"/synth.v \
+    --out build/signoff/ci_eco4_early
 }
 
-eco3_grade_early() {
-  make grade-tile eco3-grade-run GOALS=top-synth || return 1
-  signoff_step build/ci/eco3_grade_early.log signoff/cashel_sfu_900mhz_eco3.toml --early "$ECO3_GRADE_DIR"/synth.v \
-    --out build/signoff/ci_eco3_grade_early
+eco4_grade_early() {
+  make grade-tile eco4-grade-run GOALS=top-synth || return 1
+  signoff_step build/ci/eco4_grade_early.log signoff/cashel_sfu_900mhz_eco4.toml --early "$ECO4_GRADE_DIR"/synth.v \
+    --out build/signoff/ci_eco4_grade_early
 }
 
 mkdir -p build/ci
 TILE_OUT=$(make_var TILE_OUT)
 ECO3_DIR=$(make_var ECO3_DIR)
 ECO3_GRADE_DIR=$(make_var ECO3_GRADE_DIR)
+ECO4_DIR=$(make_var ECO4_DIR)
+ECO4_GRADE_DIR=$(make_var ECO4_GRADE_DIR)
 GRADE_TILE_OUT=$(make_var GRADE_TILE_OUT)
 step model model_tests
 step cases cases_current
@@ -220,16 +227,20 @@ step tile_scan tile_scan
 step eco3_copy eco3_copy
 step eco3_model copy_model "$ECO3_DIR"
 step eco3_grade_model copy_model "$ECO3_GRADE_DIR"
-step eco3_bench eco3_bench
-step eco3_grade_bench eco3_grade_bench
 step eco3_faults make eco3-faults
-step eco3_early eco3_early
-step eco3_floorplan eco3_floorplan
+step eco4_copy eco4_copy
+step eco4_model copy_model "$ECO4_DIR"
+step eco4_grade_model copy_model "$ECO4_GRADE_DIR"
+step eco4_bench eco4_bench
+step eco4_grade_bench eco4_grade_bench
+step eco4_faults make eco4-faults
+step eco4_early eco4_early
+step eco4_floorplan eco4_floorplan
 step reset_check reset_check
 step reset_random reset_random
 step slvt slvt
 step grade_tile_early grade_tile_early
-step eco3_grade_early eco3_grade_early
+step eco4_grade_early eco4_grade_early
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"

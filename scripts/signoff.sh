@@ -51,16 +51,17 @@ build_grade() {
   make grade-tile grade-top
 }
 
-# Apply ECO 3 to the copies of both parts and lay out each part's top anew
-build_eco3() {
-  make eco3-copy eco3-top
+# Apply ECO 4 to the copies of both parts and lay out each part's top anew
+build_eco4() {
+  make eco4-copy eco4-top
 }
 
 step build build_levels
 step grade_build build_grade
-step eco3_build build_eco3
-step eco3_grade_build make eco3-grade-top
-step eco3_grade_spares make eco3-grade-spares
+step eco3_copy make eco3-copy
+step eco4_build build_eco4
+step eco4_grade_build make eco4-grade-top
+step eco4_grade_spares make eco4-grade-spares
 # Sign off the tiles first, then both tops together
 # A top's levels check needs its tile's run to have ended when the top's run starts: with all of them started
 # together every top failed it, though the tiles ended first, and counted no tile power. The own steps read only the
@@ -68,28 +69,29 @@ step eco3_grade_spares make eco3-grade-spares
 for level in sfu_tile sfu_tile_900mhz; do
   signoff_start $level
 done
-step eco3_flat_timing make eco3-flat-timing
-step eco3_grade_flat_timing make eco3-grade-flat-timing
-step eco3_scan make eco3-scan
-step eco3_grade_scan make eco3-grade-scan
-step eco3_reset_check make eco3-reset-check
-step eco3_grade_reset_check make eco3-grade-reset-check
-step eco3_floorplan make eco3-floorplan
-step eco3_grade_floorplan make eco3-grade-floorplan
-step eco3_slvt make eco3-slvt
-step eco3_grade_slvt make eco3-grade-slvt
-step eco3_handoff make eco3-handoff
-step eco3_grade_handoff make eco3-grade-handoff
-step eco3_hold_trace make eco3-hold-trace
-step eco3_grade_hold_trace make eco3-grade-hold-trace
+step eco4_flat_timing make eco4-flat-timing
+step eco4_grade_flat_timing make eco4-grade-flat-timing
+step eco4_scan make eco4-scan
+step eco4_grade_scan make eco4-grade-scan
+step eco4_reset_check make eco4-reset-check
+step eco4_grade_reset_check make eco4-grade-reset-check
+step eco4_floorplan make eco4-floorplan
+step eco4_grade_floorplan make eco4-grade-floorplan
+step eco4_slvt make eco4-slvt
+step eco4_grade_slvt make eco4-grade-slvt
+step eco4_handoff make eco4-handoff
+step eco4_grade_handoff make eco4-grade-handoff
+step eco4_hold_trace make eco4-hold-trace
+step eco4_grade_hold_trace make eco4-grade-hold-trace
 step eco3_faults make eco3-faults
+step eco4_faults make eco4-faults
 step tile signoff_wait sfu_tile
 step grade_tile signoff_wait sfu_tile_900mhz
-for level in cashel_sfu_eco3 cashel_sfu_900mhz_eco3; do
+for level in cashel_sfu_eco4 cashel_sfu_900mhz_eco4; do
   signoff_start $level
 done
-step eco3 signoff_wait cashel_sfu_eco3
-step eco3_grade signoff_wait cashel_sfu_900mhz_eco3
-step eco3_power make eco3-power
-step eco3_grade_power make eco3-grade-power
+step eco4 signoff_wait cashel_sfu_eco4
+step eco4_grade signoff_wait cashel_sfu_900mhz_eco4
+step eco4_power make eco4-power
+step eco4_grade_power make eco4-grade-power
 step_summary
