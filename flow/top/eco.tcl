@@ -103,3 +103,44 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Repair hold again on the routed wires in the functional mode where a top asks for it
+# The repair above leaves scan_en free, and the scan flops' hold arcs from D then take the scan enable as unknown.
+# On ECO 4's 850 MHz top u_scalar.u_newton.exp_q[9] met hold by 13.3 ps so, and missed by 4.4 ps at FF with
+# scan_en low, as the functional mode and flat timing time it. A further pass keeps scan_en low and pads only the
+# ends under the margin on the new extraction, so it moves few wires.
+if {[info exists ::env(TOP_ECO_HOLD_PASSES)]} {
+    for {set pass 2} {$pass <= $::env(TOP_ECO_HOLD_PASSES)} {incr pass} {
+        puts "eco: hold pass $pass"
+        set pins_before [net_pins]
+        set places_before [cell_places]
+        remove_fillers
+        global_route -start_incremental
+
+        set compute [at_mean_arrival clk]
+        set_input_delay {*}$compute -min -8 $compute_inputs
+        set_output_delay {*}$compute -min -$output_margin $compute_outputs
+        unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+        repair_timing -hold -hold_margin 7 {*}$::env(HOLD_REPAIR_ARGS)
+        set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+        read_sdc $::env(SDC_FILE)
+        set_propagated_clock [all_clocks]
+
+        place_new_cells $places_before
+        clear_touched_wires $pins_before $places_before
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+        filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+        check_placement
+        global_connect
+        write_db $::env(RESULTS_DIR)/eco.odb
+        write_def $::env(RESULTS_DIR)/eco.def
+        puts "eco: saved $::env(RESULTS_DIR)/eco.odb after hold pass $pass"
+
+        read_extracted_wires $rules $::env(RESULTS_DIR)/eco.spef
+        report_clock_skew -digits 1
+        report_worst_slack -max -digits 1
+        report_worst_slack -min -digits 1
+        report_tns -digits 1
+    }
+}
