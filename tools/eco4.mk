@@ -2,13 +2,19 @@
 
 # ECO 3's rules on ECO 4's copies
 # Each ECO 4 target runs the ECO 3 target of the same name in a second make, with ECO 3's names set to ECO 4's levels,
-# copies and layouts, so both tops are laid out with exactly ECO 3's settings and the checks read ECO 4's folders.
-# There ECO 3's copy rules apply ECO 3's and then ECO 4's patches. ECO4_LAYOUT or ECO4_GRADE_LAYOUT can name another
-# folder for a trial of the same sources.
+# copies and layouts, so both tops are laid out with ECO 3's settings and ECO4_TOP_ENV, and the checks read ECO 4's
+# folders. There ECO 3's copy rules apply ECO 3's and then ECO 4's patches. ECO4_LAYOUT or ECO4_GRADE_LAYOUT can name
+# another folder for a trial of the same sources.
 ECO4_LAYOUT ?= $(ECO4_DIR)
 ECO4_GRADE_LAYOUT ?= $(ECO4_GRADE_DIR)
 ECO4_BENCH_RUNS ?= $(subst gamma_beta+port_faults,gamma_beta+port_faults+parameter_stream,$(ECO3_BENCH_RUNS))
 ECO4_GRADE_BENCH_RUNS ?= $(subst gamma_beta+port_faults,gamma_beta+port_faults+parameter_stream,$(ECO3_GRADE_BENCH_RUNS))
+
+# Layout settings beyond ECO 3's
+# Both tops repair hold a second time after the eco stage's route, with scan_en low, because on the 850 MHz part's
+# top a path in the Newton unit that the first repair, with scan_en free, read as met missed hold by 4.4 ps at FF.
+ECO4_TOP_ENV := TOP_ECO_HOLD_PASSES=2
+
 # The sources that ECO 4's RTL patch adds join the synthesis and reset check lists ahead of the top.
 ECO4_TOP_RTL = $(patsubst rtl/cashel_sfu.sv,$(ECO4_ADDED) rtl/cashel_sfu.sv,$(TOP_RTL))
 ECO4_RESET_SOURCES = $(patsubst rtl/cashel_sfu.sv,$(ECO4_ADDED) rtl/cashel_sfu.sv,$(RESET_SOURCES))
@@ -16,6 +22,7 @@ ECO4_MAKE = $(MAKE) --no-print-directory ECO3=$(ECO4) ECO3_DIR=$(ECO4_DIR) ECO3_
   ECO3_GRADE_DIR=$(ECO4_GRADE_DIR) ECO3_LAYOUT=$(ECO4_LAYOUT) ECO3_GRADE_LAYOUT=$(ECO4_GRADE_LAYOUT) \
   ECO3_PATCHES="$(ECO3_PATCHES) $(ECO4_PATCHES)" ECO3_ADDED="$(ECO4_ADDED)" ECO3_BENCH_RUNS="$(ECO4_BENCH_RUNS)" \
   ECO3_GRADE_BENCH_RUNS="$(ECO4_GRADE_BENCH_RUNS)" TOP_RTL="$(ECO4_TOP_RTL)" RESET_SOURCES="$(ECO4_RESET_SOURCES)" \
+  ECO3_TOP_ENV="$(ECO3_TOP_ENV) $(ECO4_TOP_ENV)" ECO3_GRADE_TOP_ENV="$(ECO3_GRADE_TOP_ENV) $(ECO4_TOP_ENV)" \
   ECO3_STEP=$@ ECO3_CHANGE="ECO 4"
 
 # Layouts, benches and level checks
