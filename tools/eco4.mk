@@ -15,6 +15,12 @@ ECO4_GRADE_BENCH_RUNS ?= $(subst gamma_beta+port_faults,gamma_beta+port_faults+p
 # top a path in the Newton unit that the first repair, with scan_en free, read as met missed hold by 4.4 ps at FF.
 ECO4_TOP_ENV := TOP_ECO_HOLD_PASSES=2
 
+# The grade's top keeps all its spare groups and aims them at 20 um
+# ECO 4's logic puts the grade's top over the floorplan check's 59% before any spare goes in (60.1%), so taking groups
+# out above 58.9% no longer keeps it inside. With all 36 groups aimed at 22 um, a hold cell that the eco stage added
+# on the coefficient bus stood 25.18 um from the nearest group, over 25 um.
+ECO4_GRADE_TOP_ENV := $(ECO4_TOP_ENV) TOP_SPARE_UTILIZATION=100 TOP_SPARE_REACH=20
+
 # The sources that ECO 4's RTL patch adds join the synthesis and reset check lists ahead of the top.
 ECO4_TOP_RTL = $(patsubst rtl/cashel_sfu.sv,$(ECO4_ADDED) rtl/cashel_sfu.sv,$(TOP_RTL))
 ECO4_RESET_SOURCES = $(patsubst rtl/cashel_sfu.sv,$(ECO4_ADDED) rtl/cashel_sfu.sv,$(RESET_SOURCES))
@@ -22,7 +28,7 @@ ECO4_MAKE = $(MAKE) --no-print-directory ECO3=$(ECO4) ECO3_DIR=$(ECO4_DIR) ECO3_
   ECO3_GRADE_DIR=$(ECO4_GRADE_DIR) ECO3_LAYOUT=$(ECO4_LAYOUT) ECO3_GRADE_LAYOUT=$(ECO4_GRADE_LAYOUT) \
   ECO3_PATCHES="$(ECO3_PATCHES) $(ECO4_PATCHES)" ECO3_ADDED="$(ECO4_ADDED)" ECO3_BENCH_RUNS="$(ECO4_BENCH_RUNS)" \
   ECO3_GRADE_BENCH_RUNS="$(ECO4_GRADE_BENCH_RUNS)" TOP_RTL="$(ECO4_TOP_RTL)" RESET_SOURCES="$(ECO4_RESET_SOURCES)" \
-  ECO3_TOP_ENV="$(ECO3_TOP_ENV) $(ECO4_TOP_ENV)" ECO3_GRADE_TOP_ENV="$(ECO3_GRADE_TOP_ENV) $(ECO4_TOP_ENV)" \
+  ECO3_TOP_ENV="$(ECO3_TOP_ENV) $(ECO4_TOP_ENV)" ECO3_GRADE_TOP_ENV="$(ECO3_GRADE_TOP_ENV) $(ECO4_GRADE_TOP_ENV)" \
   ECO3_STEP=$@ ECO3_CHANGE="ECO 4"
 
 # Layouts, benches and level checks
