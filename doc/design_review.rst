@@ -731,3 +731,97 @@ showed.
      - ECO 3's grade top places its groups after repair and counts the
        SRAMs' clock pins, aiming at 22 um. Trimming clears the hold first.
      - The spare check on ``cashel_sfu_900mhz_eco3``
+
+Review of ECO 4
+---------------
+
+The plan of ECO 4, which parks gamma and beta rows in the row buffers and
+copies them into their stores beside the replay, was reviewed by one
+reviewer with the requirements, the architecture plan and the plan of the
+change, with ECO 3's sources, the specification and the interface for
+facts. The reviewer worked row sequences through the plan with a
+row-level timing model (both stores and one store, one to four data rows
+between parameter rows, one-word rows, softmax rows between, withheld
+credits, a coefficient load, ``rst_n`` in mid-copy) and found sound the
+row rate of gamma, beta and data rows, the one-word row behind them, the
+store read timing, the buffer ports, parameter rows of one store back to
+back and the absence of deadlock. The plan was fixed as below, and the
+first RTL's bench run showed DR-46 as the reviewer had predicted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - A gamma or beta row behind a layer-norm or RMS row that still has
+       to read its store waits at the head of the input FIFO for that
+       row's whole replay, so gamma, beta and layer-norm rows of 2,048
+       elements run at 328.92 cycles a row, and a layer-norm row sent
+       after ``rst_n``, which reads no store, holds the stream the same
+       way.
+     - high
+     - Such a row is parked in the next row buffer and copied into its
+       store by the store's own engine beside the replay. Readers are
+       counted per store, and only rows that read the store count.
+     - ``parameter_stream`` (seven streams at 256.00 cycles a row),
+       ``make eco4-faults``
+   * - DR-45
+     - Where one store takes a parameter row between every two data rows
+       that read it (gamma and RMS rows), the store must take 256 writes
+       and 256 reads for every 512 cycles of input, with the wait before
+       each copy besides. Data rows then wait for the copies a little
+       longer each time, and the latency grows to about 266 cycles once
+       the buffers fill.
+     - high
+     - A layer-norm or RMS row waits at the head of the input FIFO while
+       a copy ahead of it could start more than 28 cycles after its first
+       word, or cannot yet tell when it starts. The bound holds, and the
+       specification gives the row rate of such streams as an exception
+       (258.42 to 260.25 cycles a row).
+     - ``parameter_stream`` (three one-store streams, held to 263 cycles
+       a row; latency at most 53)
+   * - DR-46
+     - The replay and the scalar results follow the ring of row buffers
+       from a pointer. Parked rows leave the ring out of order, so after
+       gamma, beta, layer-norm, layer-norm rows a later data row sits in
+       the ring ahead of an earlier one. The first RTL replayed them out
+       of order: every word of the two rows was wrong, and one row left
+       278 cycles after its last word.
+     - high
+     - The replay keeps the data rows' buffers in a queue in arrival
+       order, and the scalar result goes to the oldest row in it without
+       one.
+     - ``parameter_stream`` (streams with two and four data rows between
+       parameter rows)
+   * - DR-47
+     - The plan let a parameter row go straight into its store once no
+       row of that store waited in a buffer, which is true while the last
+       one is still copying. A gamma row after gamma, layer-norm, gamma
+       and softmax rows would then share the store's write port with the
+       copy for 38 cycles.
+     - medium
+     - A row goes straight in only while its store has no parked row
+       uncopied and no copied word still on its way to the store.
+     - The rule in the copy engine. No run was made to show the case.
+   * - DR-48
+     - A copy that waited 8 cycles of ``clk`` after the last reader's
+       replay ended could write word 0 before a one-word row frozen by a
+       withheld credit had read it.
+     - low
+     - The wait counts cycles with ``advance`` high, as the reads move.
+     - The rule in the copy engine. No run was made to show the case.
+   * - DR-49
+     - The eco stage repairs hold with ``scan_en`` free, as the clock
+       tree stage does. The scan flops' hold arcs from D then read the
+       enable as unknown, and on ECO 4's 850 MHz top a path in the Newton
+       unit (``u_scalar.u_newton.exp_q[9]``) met hold by 13.3 ps there
+       and missed by 4.4 ps at FF in flat timing, with ``scan_en`` low.
+     - medium
+     - ECO 4's tops repair hold a second time after the eco stage's
+       route, with ``scan_en`` low.
+     - Flat timing of ``cashel_sfu_eco4`` at FF

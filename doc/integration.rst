@@ -249,6 +249,36 @@ against release 1.4.
 The figures come from ``make grade-flat-timing`` and ``make
 eco2-flat-timing`` in ``make signoff``.
 
+Release 1.7
+-----------
+
+Release 1.7 lays out both parts' tops again, for new base masks, with
+ECO 4 in their sources: ``cashel_sfu_eco4`` at 850 MHz and
+``cashel_sfu_900mhz_eco4`` at 900 MHz, against the same tiles as release
+1.6. Each top keeps its part's outline, ports, pins, pin order and bump
+feed points, so it drops into the same slot of your floorplan. The ports
+behave as release 1.6's do except in the input credits.
+
+A gamma or beta row behind a layer-norm or RMS row no longer holds back
+the input stream while that row is replayed. Where a row for the other
+store or a softmax row comes between, as in gamma, beta and data rows
+repeated, the block returns an input credit for every word taken, and
+your upstream neighbour sees the credit loop of a data row. Where rows
+for one store alone sit between data rows that read it, such as gamma
+and RMS rows repeated, the block holds the first word of the next
+layer-norm or RMS row at the head of its input FIFO for a few cycles,
+about 9 for 2,048-element rows, and returns no credit meanwhile. Every
+data row still leaves within 64 cycles of its last word, or of the
+previous data row's last word out.
+
+``make eco4-handoff`` writes the 850 MHz part's views into
+``build/handoff/cashel_sfu_eco4/`` and ``make eco4-grade-handoff`` the
+900 MHz grade's, with the spare maps, into
+``build/handoff/cashel_sfu_900mhz_eco4/``, each beside its tile's
+unchanged views. Take the top's views of one release together and time
+your chip again with them, since each top has a netlist, placement,
+clock tree and routing of its own.
+
 Release 1.6
 -----------
 
@@ -260,7 +290,7 @@ pins, pin order and bump feed points, so it drops into the same slot of
 your floorplan, and the 900 MHz grade's top still refuses a ``MODE``
 write of 2 while the 850 MHz part accepts it. Parts on release 1.2's or
 release 1.5's base layers stay as they are (*Interface*, section Parts
-before release 1.6).
+before release 1.7).
 
 Three things at the ports differ from the parts before release 1.6:
 

@@ -243,9 +243,15 @@ whenever output credits are available. A row that enters an empty block
 takes 49 cycles. The bound does not apply to a row that waits for a
 coefficient load.
 
-A gamma or beta row can wait at the head of the input FIFO for earlier
-layer-norm and RMS rows to read its store, and holds back the input stream
-and its credits meanwhile (specification, section Pipeline and latency).
+Gamma and beta rows between data rows keep that rate when a row for the
+other store or a softmax row comes between them and the data rows before
+them that read their store, as in gamma, beta and data rows repeated.
+Where rows for one store alone sit between data rows that read it, such
+as gamma and RMS rows repeated, the store cannot take each row's writes
+and the data rows' reads at the rate of the input. The block then returns
+input credits a few cycles later for each gamma or beta row, and such a
+stream of 2,048-element rows runs at up to 260.25 cycles a row
+(specification, section Pipeline and latency).
 
 Short rows hold their row buffer and the scalar unit for longer than they
 take to arrive, so a stream of short rows runs at a lower element rate.
@@ -515,30 +521,37 @@ In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
 tile has 16 chains and the top has 14. A chain holds at most 450 flops, and
 never leaves its tile or its clock domain.
 
-Parts before release 1.6
+Parts before release 1.7
 ------------------------
 
-The parts of release 1.6 (both grades) behave as this document says. The
-parts of releases 1.1 to 1.5 differ in three places, and the bench shows
-each of them on those parts' sources (``port_faults``).
+The parts of release 1.7 (both grades) behave as this document says. The
+parts of earlier releases differ in the places below, and the bench shows
+each of them on those parts' sources (``port_faults`` for releases 1.1 to
+1.5, ``parameter_stream`` for releases 1.1 to 1.6).
 
 .. list-table::
    :header-rows: 1
 
    * - Case
+     - Release 1.7
      - Release 1.6
      - Releases 1.1 to 1.5
    * - A gamma or beta row of 1 to 256 words whose count is not ceil(N/8)
+     - leaves ``STATUS.length_error`` clear
      - leaves ``STATUS.length_error`` clear
      - sets ``STATUS.length_error``
    * - ``rst_n`` or ``rst_cfg_n`` falls while ``in_credit`` or ``cfg_ack``
        is high
      - the output falls with the reset
+     - the output falls with the reset
      - the output, with ``cfg_error`` and ``cfg_rdata``, stays until the
        next rising edge of its clock
-   * - A gamma or beta row behind a data row
-     - written as it arrives unless an earlier layer-norm or RMS row still
-       has to read its store, when it waits at the head of the input FIFO
-     - kept in a row buffer behind any data row and written in its own
-       replay slot, so a later data row can leave over 250 cycles after its
-       last word in
+   * - A gamma or beta row behind a layer-norm or RMS row that still has
+       to read its store
+     - parked in a row buffer and copied into the store beside the
+       replay, while the input stream goes on
+     - waits at the head of the input FIFO until that row has read the
+       store, about 293 cycles without an input credit, so gamma, beta
+       and layer-norm rows repeated run at 328.92 cycles a row
+     - kept in a row buffer and written in its own replay slot, so a
+       later data row can leave over 250 cycles after its last word in

@@ -461,16 +461,44 @@ in pass 2 each see their own values.
    * - beta
      - 9
 
+A layer-norm or RMS row reads the gamma store when a gamma row has
+arrived since ``rst_n``, and the beta store when a beta row has, as the
+feeder finds them at the row's first word. Softmax rows read no store.
+Every data row sees the values of the gamma and beta rows that arrived
+before it and of none after it, and no store is read and written in one
+cycle.
+
 A gamma or beta row is written into its store as it arrives when no
-earlier layer-norm or RMS row still has to read that store and no earlier
-row for that store waits to be written. Otherwise the row waits at the
-head of the input FIFO, which holds back the input stream and its credits,
-until the last earlier layer-norm or RMS row has read the store. The row
-is then written one word per cycle. Gamma and beta rows never take a row
-buffer or a replay slot, and softmax rows never read the stores. No store
-is read and written in one cycle, and every data row sees the values that
-were stored before it. The stores are read only when the tile stage needs
-the value.
+earlier data row still has to read that store and no earlier row for that
+store waits in a buffer. Otherwise the row is parked in the next row
+buffer, in the same ring as the data rows, and the input stream goes on.
+Each store has a copy engine, which copies the store's parked rows in the
+order they arrived, one word per cycle, from the row buffer into the
+store. A copy starts once all the row's words are in the buffer, every
+earlier data row that reads the store has ended its replay and 8 more
+advancing cycles have passed (BETA_OFFSET - 1, the distance from a row's
+last buffer read to its last beta read). The engine runs whatever
+``advance`` is: it reads the buffer in one cycle, registers the word in
+the next and writes it in the one after, and it reads no word in a cycle
+in which a read of its store could fall two cycles later. The buffer is
+free after the copy's last read. Parked rows take no replay slot.
+
+A data row that reads a store starts its replay only when every parked
+row of that store that arrived before it is copied, or when the last of
+them is still copying and has read every word that the data row will
+read. The replay takes data rows in the order they arrived, passing over
+the buffers of parked rows.
+
+A layer-norm or RMS row also waits at the head of the input FIFO, with
+the rows behind it, while a copy ahead of it might not keep ahead of its
+replay: while two rows for one of its stores are parked, while a parked
+row's copy waits for a data row that has not started its replay, or while
+the copy would start more than 28 cycles after the row's first word. A
+data row of W words starts its replay W + 28 cycles after its first word
+at the earliest, so a copy that starts by then has read each word before
+the row needs it. The wait keeps the bound of 64 cycles where the store
+cannot take the copy and the reads at the rate of the input, as the table
+below shows.
 
 The feeder starts at most one data row every 16 cycles and lets data rows
 end at least 16 cycles apart, the initiation interval of the scalar unit.
@@ -483,6 +511,34 @@ output credit in every cycle from the first word in of the row, or of the
 earliest of the three rows before it that are still in the block, to the
 row's first word out. A row that meets a cycle without a credit is frozen
 for as long as the credits stay away.
+
+The row rate has one exception. Where rows for one store alone sit
+between data rows that read that store, the store's single port must
+take each parameter row's 256 writes and each data row's 256 reads in
+turn, with the 8-cycle gap before each copy, which is more than the rows
+take to arrive. The block then holds back the input stream by a few
+cycles for each parameter row and keeps the bound of 64 cycles. A row for
+the other store, or a softmax row, in between gives the copy the time it
+needs. The bench's run ``parameter_stream`` measures streams of
+2,048-element rows from the first word in to the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream, repeated
+     - Cycles a row
+   * - gamma, beta, one, two or four layer-norm rows
+     - 256.00
+   * - gamma, beta, one, two or four RMS rows
+     - 256.00
+   * - a layer-norm row after ``rst_n``, then gamma, beta, layer-norm row
+     - 256.00
+   * - gamma, RMS row
+     - 260.25
+   * - beta, layer-norm row
+     - 260.25
+   * - gamma, two layer-norm rows
+     - 258.42
 
 Resets
 ------
@@ -1123,6 +1179,69 @@ register port, and not the tile's multipliers, adders and accumulate loop
 nor the top's reduction and moments unit (design review, DR-31).
 
 .. include:: spare_slack.rst
+
+Release 1.7 and ECO 4
+---------------------
+
+Release 1.7 lets gamma and beta rows follow layer-norm and RMS rows
+without stopping the input stream, at both speed grades. It is release
+1.6 with both parts' tops laid out anew from ECO 4's copies of the
+sources, for new base masks: ``cashel_sfu_eco4`` from the sources and
+ECO 1's, ECO 3's and ECO 4's patches at 850 MHz, and
+``cashel_sfu_900mhz_eco4`` from the sources and ECO 1's, ECO 2's, ECO
+3's and ECO 4's patches at 900 MHz. The tiles are those of release 1.2
+and release 1.4, and each top keeps its part's outline, ports, pins and
+pin order.
+
+The change
+~~~~~~~~~~
+
+- A gamma or beta row that cannot go straight into its store is parked
+  in the next row buffer and copied into the store by that store's copy
+  engine (``sfu_param_copy``), as section Pipeline and latency gives.
+  The store's write data comes from its own 128-bit bus, which carries
+  the feeder's word for a row written as it arrives and the engine's word
+  for a copy.
+- The stores that a data row reads, and the copies that it waits for,
+  are taken at its first word and kept in the replay's table. Readers are
+  counted per store, and a row counts only for a store that it reads.
+- The replay takes data rows from a queue in arrival order, and the
+  scalar result goes to the oldest queued row without one.
+- The feeder holds a layer-norm or RMS row at the FIFO head while a copy
+  ahead of it could fall behind its replay.
+- The top has 5,945 registers, 468 more than release 1.6's, and 21,100
+  cells after synthesis at 850 MHz, 2,201 more.
+
+The patches apply after ECO 3's, or after ECO 2's and ECO 3's, with
+exact context at whatever lines the earlier patches leave. The RTL patch
+adds one source, ``rtl/top/sfu_param_copy.sv``, which make lists in the
+copy's bench file list, its synthesis list and its reset check's list.
+The model's rules are unchanged, since it applies rows in order, and its
+patch adds the case of ``parameter_stream``.
+
+Layout
+~~~~~~
+
+Both tops are laid out from synthesis with ECO 3's settings and two
+more. After the eco stage's route, hold is repaired a second time with
+``scan_en`` low. The first repair leaves the scan enable free, and the
+scan flops' hold arcs from D then read it as unknown, so on the 850 MHz
+top a path into ``u_scalar.u_newton.exp_q[9]`` read as met there missed
+hold by 4.4 ps at FF in flat timing (design review, DR-49). The grade's
+top keeps all 36 spare groups and aims them at 20 um, because ECO 4's
+logic puts it over the floorplan check's 59% before any spare goes in,
+so taking groups out no longer keeps it inside, and with the groups aimed
+at 22 um a hold cell that the eco stage added on the coefficient bus
+stood 25.18 um from the nearest group.
+
+ECO 4's logic and the repair on its buses leave both tops over the
+floorplan check's placed utilization of 59%, while they start at 54% as
+the requirements ask. The item is open, with its figures, in the list of
+open items and in the release record.
+
+ECO 3's tops are no longer laid out by ``make signoff``. Their rules
+stay in ``tools/eco3.mk`` (``make eco3-top`` and the rest), and ``make
+signoff`` at b45aa04 builds and signs them off as release 1.6.
 
 Release 1.6 and ECO 3
 ---------------------
