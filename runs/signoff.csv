@@ -108,6 +108,63 @@ cashel_sfu_900mhz_eco3,setup_slack_ns,0.035014
 cashel_sfu_900mhz_eco3,synth_cells,19654
 cashel_sfu_900mhz_eco3,timed_endpoints,27504
 cashel_sfu_900mhz_eco3,wire_length_um,539647
+cashel_sfu_900mhz_eco4,bench_cycles,12743
+cashel_sfu_900mhz_eco4,bench_latency_cycles,49
+cashel_sfu_900mhz_eco4,bench_mode_refused,50
+cashel_sfu_900mhz_eco4,bench_mode_refused_in_rst_n,4
+cashel_sfu_900mhz_eco4,bench_mode_refused_timed,48
+cashel_sfu_900mhz_eco4,bench_parameter_rows_latency_rows,16
+cashel_sfu_900mhz_eco4,bench_parameter_rows_latency_worst,49
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_layer_norm_1,3072
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_layer_norm_2,3072
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_layer_norm_4,3072
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_layer_norm_beta_1,3123
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_layer_norm_from_reset,1792
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_layer_norm_gamma_2,3101
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_rms_1,3072
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_rms_2,3072
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_rms_4,3072
+cashel_sfu_900mhz_eco4,bench_parameter_stream_cycles_rms_gamma_1,3123
+cashel_sfu_900mhz_eco4,bench_parameter_stream_latency_worst,53
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_layer_norm_1,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_layer_norm_2,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_layer_norm_4,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_layer_norm_beta_1,260.25
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_layer_norm_from_reset,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_layer_norm_gamma_2,258.42
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_rms_1,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_rms_2,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_rms_4,256
+cashel_sfu_900mhz_eco4,bench_parameter_stream_row_cycles_rms_gamma_1,260.25
+cashel_sfu_900mhz_eco4,bench_port_rst_cfg_n_falls,30
+cashel_sfu_900mhz_eco4,bench_port_rst_cfg_n_falls_cfg_error,15
+cashel_sfu_900mhz_eco4,bench_port_rst_cfg_n_falls_cfg_rdata,15
+cashel_sfu_900mhz_eco4,bench_port_rst_n_falls,30
+cashel_sfu_900mhz_eco4,bench_port_rst_n_falls_out_valid,20
+cashel_sfu_900mhz_eco4,bench_release_accesses,1
+cashel_sfu_900mhz_eco4,bench_reset_cases,858
+cashel_sfu_900mhz_eco4,bench_rms_free_rows,5
+cashel_sfu_900mhz_eco4,bench_rms_max_latency_cycles,49
+cashel_sfu_900mhz_eco4,bench_rms_pairs,3
+cashel_sfu_900mhz_eco4,bench_rms_row_cycles,256
+cashel_sfu_900mhz_eco4,bench_rms_row_cycles_worst,256
+cashel_sfu_900mhz_eco4,bench_rms_withheld_rows,9
+cashel_sfu_900mhz_eco4,bench_row_cycles,256
+cashel_sfu_900mhz_eco4,bench_traffic_end_ns,13934.7
+cashel_sfu_900mhz_eco4,bench_traffic_start_ns,11322.8
+cashel_sfu_900mhz_eco4,cell_area_um2,4619.06
+cashel_sfu_900mhz_eco4,core_area_um2,49517.8
+cashel_sfu_900mhz_eco4,die_area_um2,51498.2
+cashel_sfu_900mhz_eco4,excepted_endpoints,1348
+cashel_sfu_900mhz_eco4,exceptions,16
+cashel_sfu_900mhz_eco4,hold_slack_ns,0.005499
+cashel_sfu_900mhz_eco4,max_delays_ns,1.111
+cashel_sfu_900mhz_eco4,period_ns,1.111
+cashel_sfu_900mhz_eco4,power_mw,33.3442
+cashel_sfu_900mhz_eco4,setup_slack_ns,0.032925
+cashel_sfu_900mhz_eco4,synth_cells,21333
+cashel_sfu_900mhz_eco4,timed_endpoints,29418
+cashel_sfu_900mhz_eco4,wire_length_um,626466
 cashel_sfu_eco1,bench_cycles,12180
 cashel_sfu_eco1,bench_latency_cycles,49
 cashel_sfu_eco1,bench_reset_cases,798
@@ -165,6 +222,59 @@ cashel_sfu_eco3,setup_slack_ns,0.021215
 cashel_sfu_eco3,synth_cells,18899
 cashel_sfu_eco3,timed_endpoints,27504
 cashel_sfu_eco3,wire_length_um,544223
+cashel_sfu_eco4,bench_cycles,12180
+cashel_sfu_eco4,bench_latency_cycles,49
+cashel_sfu_eco4,bench_parameter_rows_latency_rows,16
+cashel_sfu_eco4,bench_parameter_rows_latency_worst,49
+cashel_sfu_eco4,bench_parameter_stream_cycles_layer_norm_1,3072
+cashel_sfu_eco4,bench_parameter_stream_cycles_layer_norm_2,3072
+cashel_sfu_eco4,bench_parameter_stream_cycles_layer_norm_4,3072
+cashel_sfu_eco4,bench_parameter_stream_cycles_layer_norm_beta_1,3123
+cashel_sfu_eco4,bench_parameter_stream_cycles_layer_norm_from_reset,1792
+cashel_sfu_eco4,bench_parameter_stream_cycles_layer_norm_gamma_2,3101
+cashel_sfu_eco4,bench_parameter_stream_cycles_rms_1,3072
+cashel_sfu_eco4,bench_parameter_stream_cycles_rms_2,3072
+cashel_sfu_eco4,bench_parameter_stream_cycles_rms_4,3072
+cashel_sfu_eco4,bench_parameter_stream_cycles_rms_gamma_1,3123
+cashel_sfu_eco4,bench_parameter_stream_latency_worst,53
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_layer_norm_1,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_layer_norm_2,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_layer_norm_4,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_layer_norm_beta_1,260.25
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_layer_norm_from_reset,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_layer_norm_gamma_2,258.42
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_rms_1,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_rms_2,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_rms_4,256
+cashel_sfu_eco4,bench_parameter_stream_row_cycles_rms_gamma_1,260.25
+cashel_sfu_eco4,bench_port_rst_cfg_n_falls,30
+cashel_sfu_eco4,bench_port_rst_cfg_n_falls_cfg_error,15
+cashel_sfu_eco4,bench_port_rst_cfg_n_falls_cfg_rdata,15
+cashel_sfu_eco4,bench_port_rst_n_falls,30
+cashel_sfu_eco4,bench_port_rst_n_falls_out_valid,20
+cashel_sfu_eco4,bench_reset_cases,798
+cashel_sfu_eco4,bench_rms_free_rows,5
+cashel_sfu_eco4,bench_rms_max_latency_cycles,49
+cashel_sfu_eco4,bench_rms_pairs,3
+cashel_sfu_eco4,bench_rms_row_cycles,256
+cashel_sfu_eco4,bench_rms_row_cycles_worst,256
+cashel_sfu_eco4,bench_rms_withheld_rows,9
+cashel_sfu_eco4,bench_row_cycles,256
+cashel_sfu_eco4,bench_traffic_end_ns,14087.9
+cashel_sfu_eco4,bench_traffic_start_ns,11323.1
+cashel_sfu_eco4,cell_area_um2,4596.04
+cashel_sfu_eco4,core_area_um2,49517.8
+cashel_sfu_eco4,die_area_um2,51498.2
+cashel_sfu_eco4,excepted_endpoints,1348
+cashel_sfu_eco4,exceptions,16
+cashel_sfu_eco4,hold_slack_ns,0.001488
+cashel_sfu_eco4,max_delays_ns,1.176
+cashel_sfu_eco4,period_ns,1.176
+cashel_sfu_eco4,power_mw,32.0594
+cashel_sfu_eco4,setup_slack_ns,0.029045
+cashel_sfu_eco4,synth_cells,21100
+cashel_sfu_eco4,timed_endpoints,29418
+cashel_sfu_eco4,wire_length_um,637484
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
