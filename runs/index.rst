@@ -1112,6 +1112,171 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all four levels, 26 own steps passed
 
+   * - ``eco4_try``
+     - working tree
+     - both ECO 4 tops
+     - flow to GDS, first RTL
+     - +13.6; +19.5
+     - 
+     - +7.0; +6.4
+     - 
+     - 0
+     - RTL replaced: replay order (DR-46)
+
+   * - ``eco4_place``
+     - working tree
+     - both ECO 4 tops
+     - flow to GDS, ECO 3's settings
+     - +29.0; +28.0 (sign-off)
+     - 0
+     - +1.5; +5.1 (sign-off)
+     - 
+     - 0
+     - 850 MHz flat hold -4.4 (FF); placed 59.5% and 60.3%; spare reach 25.18 um
+
+   * - ``eco4_hold1``
+     - working tree
+     - 850 MHz ECO 4 top
+     - second hold repair, scan_en free
+     - +16.2
+     - 
+     - -4.4 (flat, FF)
+     - 
+     - 0
+     - no change
+
+   * - ``eco4_hold2``
+     - working tree
+     - 850 MHz ECO 4 top
+     - second hold repair, scan_en low
+     - +16.2
+     - 0
+     - +1.1 (flat, FF)
+     - 
+     - 0
+     - one hold buffer
+
+   * - ``eco4_spares1``
+     - working tree
+     - 900 MHz ECO 4 top
+     - 36 groups kept, aim 22 um
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - spare reach 25.18 um
+
+   * - ``eco4_spares2``
+     - working tree
+     - 900 MHz ECO 4 top
+     - aim 21 um
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - spare reach 25.15 um
+
+   * - ``eco4_spares3``
+     - working tree
+     - 900 MHz ECO 4 top
+     - aim 20 um
+     - +20.6 (flat)
+     - 0
+     - +4.2 (flat, FF)
+     - 
+     - 0
+     - spare reach 20.26 um; placed 60.4%
+
+   * - ``tile_signoff_1_7``
+     - b928136
+     - tile
+     - sign-off, whole
+     - +28.2
+     - 0
+     - +3.9 (FF)
+     - 
+     - 0
+     - 12,999, as release 1.5
+
+   * - ``grade_tile_signoff_1_7``
+     - b928136
+     - 900 MHz tile
+     - sign-off, whole
+     - +27.5
+     - 0
+     - +3.6 (FF)
+     - 
+     - 0
+     - 13,528, as release 1.5
+
+   * - ``eco4_signoff_1_7``
+     - b928136
+     - 850 MHz ECO 4 top
+     - sign-off, whole
+     - +29.0
+     - 0
+     - +1.5 (FF)
+     - 
+     - 0
+     - 28,712 cells, 4,596.0 um2
+
+   * - ``eco4_grade_signoff_1_7``
+     - b928136
+     - 900 MHz ECO 4 top
+     - sign-off, whole
+     - +32.9
+     - 0
+     - +5.5 (FF)
+     - 
+     - 0
+     - 28,441 cells with 513 spares, 4,619.1 um2
+
+   * - ``flat_timing_eco4_1_7``
+     - b928136
+     - 850 MHz ECO 4 top and tiles
+     - flat, SS and FF
+     - +16.2
+     - 0
+     - +1.1 (FF)
+     - 
+     - 
+     - spread 84.6 ps (SS), 67.1 ps (FF)
+
+   * - ``flat_timing_eco4_grade_1_7``
+     - b928136
+     - 900 MHz ECO 4 top and tiles
+     - flat, SS and FF
+     - +20.6
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 61.8 ps (SS), 47.3 ps (FF)
+
+   * - ``record_1_7``
+     - b928136
+     - both tiles, both ECO 4 tops
+     - sign-off, whole
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels, 26 own steps passed, 2 open
+
+   * - ``release_1_7``
+     - eaf2d93
+     - both tiles, both ECO 4 tops
+     - sign-off, release bars
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels, 26 own steps passed, 2 open
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -1230,6 +1395,16 @@ tops rebuilt byte-identical to release 1.5's, and ``release_1_6`` is
 ``RELEASE=1 make signoff`` on a clean checkout of b45aa04 beside the
 locked limits, with the same six routed DEFs.
 
+The ``eco4_try``, ``eco4_place``, ``eco4_hold`` and ``eco4_spares`` runs
+are layouts of the ECO 4 copies in a working build between 53f2e80 and
+b928136, with the settings that the run names; the figures of two tops
+are given 850 MHz first. ``tile_signoff_1_7`` to
+``flat_timing_eco4_grade_1_7`` are steps of ``record_1_7``, ``make
+signoff`` on a clean checkout of b928136 beside the locked limits, whose
+two tiles and two released tops rebuilt byte-identical to release 1.6's,
+and ``release_1_7`` is ``RELEASE=1 make signoff`` on a clean checkout of
+eaf2d93 beside the locked limits.
+
 Records
 -------
 
@@ -1260,6 +1435,8 @@ Records
 - `Release 1.5 <release_1_5.rst>`_
 - `ECO 3: port faults, the latency count and both tops laid out anew <eco3.rst>`_
 - `Release 1.6 <release_1_6.rst>`_
+- `ECO 4: gamma and beta rows without stopping the input stream <eco4.rst>`_
+- `Release 1.7 <release_1_7.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
