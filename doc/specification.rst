@@ -1243,6 +1243,53 @@ ECO 3's tops are no longer laid out by ``make signoff``. Their rules
 stay in ``tools/eco3.mk`` (``make eco3-top`` and the rest), and ``make
 signoff`` at b45aa04 builds and signs them off as release 1.6.
 
+Sign-off
+~~~~~~~~
+
+Each ECO 4 top is signed off with its part's top limits and its part's
+tile as macro, with the ``[frozen]`` table of ECO 3's tops. The figures
+come from ``make signoff`` on b928136 (run record *Release 1.7*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz part
+     - 900 MHz grade
+     - Bound
+   * - Setup at SS, sign-off and both levels flat
+     - +29.0 ps, +16.2 ps
+     - +32.9 ps, +20.6 ps
+     - 0 ps
+   * - Hold at FF, sign-off and both levels flat
+     - +1.5 ps, +1.1 ps
+     - +5.5 ps, +4.2 ps
+     - 0 ps
+   * - Insertion spread of ``clk``, flat, SS and FF
+     - 84.6 ps, 67.1 ps
+     - 61.8 ps, 47.3 ps
+     - 100 ps
+   * - Row rate of gamma, beta and data rows, bench
+     - 256.00 cycles
+     - 256.00 cycles
+     - 256 cycles
+   * - Latency, worst over ``parameter_stream``
+     - 53 cycles
+     - 53 cycles
+     - 64 cycles
+   * - Placed utilization of the top
+     - 59.5%
+     - 60.4% with the spares
+     - 59% (open)
+   * - Hold cells at the top
+     - 1,817
+     - 1,476
+     -
+   * - Farthest cell from a spare group
+     - no spares
+     - 20.26 um
+     - 25 um
+
 Release 1.6 and ECO 3
 ---------------------
 
