@@ -479,7 +479,10 @@ A write counts as acknowledged from the rise of ``cfg_ack``.
      - Rows in flight are lost, both credit counts return to 0, and the
        neighbours of both streams must be reset with it. Register accesses
        continue. The coefficient store, the tiles' copies and the register
-       settings are kept. A settings write while ``rst_n`` is low is
+       settings are kept. After the release, a word of the gamma or beta
+       store that no gamma or beta row has written since is undefined,
+       including a word of a row that was still being copied into its
+       store. A settings write while ``rst_n`` is low is
        acknowledged without waiting for the compute domain, and the compute
        domain takes it with the copy after the release.
    * - ``rst_cfg_n`` alone in mid-traffic
