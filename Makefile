@@ -125,6 +125,16 @@ help:
 	@echo "     eco4-power, and eco4-grade-... of each and -spares  the own checks and views of both parts' ECO 4 levels"
 	@echo "make eco4-faults      show parameter_stream failing on both copies with ECO 4's RTL patch taken back"
 	@echo "make eco4-pictures    draw both parts' routed ECO 4 tops with the grade's spare groups"
+	@echo "make eco5-copy        apply ECO 5's patches to the copies of both parts, after ECO 3's and ECO 4's"
+	@echo "make eco5-top, eco5-grade-top  lay out a part's top anew from its ECO 5 copy, in build/cashel_sfu_eco5 and"
+	@echo "     build/cashel_sfu_900mhz_eco5, with ECO 4's settings"
+	@echo "make eco5-run GOALS=..., eco5-grade-run GOALS=...  run any flow goal in a part's ECO 5 folders"
+	@echo "make eco5-bench, eco5-grade-bench  run every run of a part's ECO 5 bench, parameter_stream among them (also"
+	@echo "     -4state, -credits, -reset-random)"
+	@echo "make eco5-flat-timing, eco5-scan, eco5-reset-check, eco5-floorplan, eco5-slvt, eco5-handoff, eco5-hold-trace,"
+	@echo "     eco5-power, and eco5-grade-... of each and -spares  the own checks and views of both parts' ECO 5 levels"
+	@echo "make eco5-faults      show parameter_stream failing on both copies with ECO 5's RTL patch taken back"
+	@echo "make eco5-pictures    draw both parts' routed ECO 5 tops with the grade's spare groups"
 
 # ECO 1, RMS normalization
 # The patches apply to a copy of the release's sources, and the copy's model writes the copy's own cases.
@@ -238,6 +248,32 @@ $(ECO4_GRADE_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(E
 endif
 
 include tools/eco4.mk
+
+# ECO 5
+# ECO 5's patches follow ECO 4's in the copies of both parts, at an offset where the earlier patches differ, and each
+# copy's model writes its own cases. ECO 5 adds no source, so ECO 4's added one stays in the lists. Both tops are
+# laid out anew with ECO 4's settings.
+ECO5_PATCHES := eco/eco5/rtl.patch eco/eco5/model.patch eco/eco5/tb.patch
+ECO5 := cashel_sfu_eco5
+ECO5_DIR := $(BUILD)/$(ECO5)
+ECO5_GRADE := cashel_sfu_900mhz_eco5
+ECO5_GRADE_DIR := $(BUILD)/$(ECO5_GRADE)
+
+.PHONY: eco5-copy
+eco5-copy: $(ECO5_DIR)/copy.done $(ECO5_GRADE_DIR)/copy.done
+
+# ECO 5's targets run ECO 3's in a second make that points ECO 3's folders at these copies, so these are left out
+# there to avoid a second recipe, as ECO 4's are.
+ifeq ($(filter $(ECO5_DIR) $(ECO5_GRADE_DIR),$(ECO3_DIR) $(ECO3_GRADE_DIR)),)
+$(ECO5_DIR)/copy.done: $(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES) $(ECO1_SOURCES) \
+  scripts/apply_patch.sh
+	$(call eco_copy,$(ECO5_DIR),$(ECO1_PATCHES),$(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES),$(ECO4_ADDED))
+$(ECO5_GRADE_DIR)/copy.done: $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES) \
+  $(ECO1_SOURCES) scripts/apply_patch.sh
+	$(call eco_copy,$(ECO5_GRADE_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES),$(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES),$(ECO4_ADDED))
+endif
+
+include tools/eco5.mk
 
 # Continuous integration
 .PHONY: ci

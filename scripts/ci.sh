@@ -107,10 +107,10 @@ tile_floorplan() {
 
 # Build the 850 MHz part's floorplan and hold it to the floorplan targets
 # Its cells have no place yet, so utilization counts the synthesized cells and the chains wait for placement.
-eco4_floorplan() {
-  make eco4-run GOALS=top-floorplan || return 1
-  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$ECO4_DIR"/reports/floorplan.log || return 1
-  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$ECO4_DIR"/floorplan.def \
+eco5_floorplan() {
+  make eco5-run GOALS=top-floorplan || return 1
+  python3 scripts/check_flow_logs.py --done '^floorplan: done' "$ECO5_DIR"/reports/floorplan.log || return 1
+  python3 scripts/check_floorplan.py --level top --stage floorplan --def "$ECO5_DIR"/floorplan.def \
     --lef "$LEF_DIR"/asap7_tech_1x_201209.lef "$LEF_DIR"/asap7sc7p5t_28_L_1x_220121a.lef \
     "$LEF_DIR"/asap7sc7p5t_28_SL_1x_220121a.lef "$LEF_DIR"/asap7sc7p5t_28_R_1x_220121a.lef \
     "$LEF_DIR"/fakeram_256x128.lef "$LEF_DIR"/fakeram7_128x64.lef "$(make_var TILE_LEF)" \
@@ -124,12 +124,12 @@ tile_scan() {
 
 # Check the control outputs after reset in four states, and see a broken reset fail
 reset_check() {
-  make eco4-reset-check eco4-grade-reset-check && make reset-check-break
+  make eco5-reset-check eco5-grade-reset-check && make reset-check-break
 }
 
 # Reset from a random start state of the whole block, at one seed
 reset_random() {
-  make eco4-bench-reset-random RESET_RANDOM_SEEDS=1
+  make eco5-bench-reset-random RESET_RANDOM_SEEDS=1
 }
 
 # Hold the routed tile to the SLVT share
@@ -170,7 +170,7 @@ grade_tile_early() {
     --out build/signoff/ci_grade_tile_early
 }
 
-# Apply the patches to fresh copies of both parts' sources, ECO 3's and then ECO 4's
+# Apply the patches to fresh copies of both parts' sources, ECO 3's, then ECO 4's, then ECO 5's
 eco3_copy() {
   rm -f "$ECO3_DIR"/copy.done "$ECO3_GRADE_DIR"/copy.done
   make eco3-copy
@@ -181,31 +181,36 @@ eco4_copy() {
   make eco4-copy
 }
 
+eco5_copy() {
+  rm -f "$ECO5_DIR"/copy.done "$ECO5_GRADE_DIR"/copy.done
+  make eco5-copy
+}
+
 # Run the 850 MHz part's bench with coverage and mutants, and the 900 MHz grade's bench
 # The grade's copy differs by ECO 2's refusal of MODE 2 alone, whose coverage and mutants run in make signoff,
 # which keeps CI under 40 minutes.
-eco4_bench() {
-  signoff_step build/ci/eco4_bench.log signoff/cashel_sfu_eco4.toml --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci_eco4
+eco5_bench() {
+  signoff_step build/ci/eco5_bench.log signoff/cashel_sfu_eco5.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_eco5
 }
 
-eco4_grade_bench() {
-  signoff_step build/ci/eco4_grade_bench.log signoff/cashel_sfu_900mhz_eco4.toml --only lock,design,bench \
-    --out build/signoff/ci_eco4_grade
+eco5_grade_bench() {
+  signoff_step build/ci/eco5_grade_bench.log signoff/cashel_sfu_900mhz_eco5.toml --only lock,design,bench \
+    --out build/signoff/ci_eco5_grade
 }
 
 # Synthesize each part's top from its copy against its tile's views and hold the netlist to its constraints
 # The views come from the routed tiles, so these steps lay both tiles out first.
-eco4_early() {
-  make tile-views eco4-run GOALS=top-synth || return 1
-  signoff_step build/ci/eco4_early.log signoff/cashel_sfu_eco4.toml --early "$ECO4_DIR"/synth.v \
-    --out build/signoff/ci_eco4_early
+eco5_early() {
+  make tile-views eco5-run GOALS=top-synth || return 1
+  signoff_step build/ci/eco5_early.log signoff/cashel_sfu_eco5.toml --early "$ECO5_DIR"/synth.v \
+    --out build/signoff/ci_eco5_early
 }
 
-eco4_grade_early() {
-  make grade-tile eco4-grade-run GOALS=top-synth || return 1
-  signoff_step build/ci/eco4_grade_early.log signoff/cashel_sfu_900mhz_eco4.toml --early "$ECO4_GRADE_DIR"/synth.v \
-    --out build/signoff/ci_eco4_grade_early
+eco5_grade_early() {
+  make grade-tile eco5-grade-run GOALS=top-synth || return 1
+  signoff_step build/ci/eco5_grade_early.log signoff/cashel_sfu_900mhz_eco5.toml --early "$ECO5_GRADE_DIR"/synth.v \
+    --out build/signoff/ci_eco5_grade_early
 }
 
 mkdir -p build/ci
@@ -214,6 +219,8 @@ ECO3_DIR=$(make_var ECO3_DIR)
 ECO3_GRADE_DIR=$(make_var ECO3_GRADE_DIR)
 ECO4_DIR=$(make_var ECO4_DIR)
 ECO4_GRADE_DIR=$(make_var ECO4_GRADE_DIR)
+ECO5_DIR=$(make_var ECO5_DIR)
+ECO5_GRADE_DIR=$(make_var ECO5_GRADE_DIR)
 GRADE_TILE_OUT=$(make_var GRADE_TILE_OUT)
 step model model_tests
 step cases cases_current
@@ -231,16 +238,20 @@ step eco3_faults make eco3-faults
 step eco4_copy eco4_copy
 step eco4_model copy_model "$ECO4_DIR"
 step eco4_grade_model copy_model "$ECO4_GRADE_DIR"
-step eco4_bench eco4_bench
-step eco4_grade_bench eco4_grade_bench
 step eco4_faults make eco4-faults
-step eco4_early eco4_early
-step eco4_floorplan eco4_floorplan
+step eco5_copy eco5_copy
+step eco5_model copy_model "$ECO5_DIR"
+step eco5_grade_model copy_model "$ECO5_GRADE_DIR"
+step eco5_bench eco5_bench
+step eco5_grade_bench eco5_grade_bench
+step eco5_faults make eco5-faults
+step eco5_early eco5_early
+step eco5_floorplan eco5_floorplan
 step reset_check reset_check
 step reset_random reset_random
 step slvt slvt
 step grade_tile_early grade_tile_early
-step eco4_grade_early eco4_grade_early
+step eco5_grade_early eco5_grade_early
 
 if [[ $failed -gt 0 ]]; then
   echo "ci: failed steps: ${failures[*]}"

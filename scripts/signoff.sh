@@ -51,17 +51,18 @@ build_grade() {
   make grade-tile grade-top
 }
 
-# Apply ECO 4 to the copies of both parts and lay out each part's top anew
-build_eco4() {
-  make eco4-copy eco4-top
+# Apply ECO 5 to the copies of both parts and lay out each part's top anew
+build_eco5() {
+  make eco5-copy eco5-top
 }
 
 step build build_levels
 step grade_build build_grade
 step eco3_copy make eco3-copy
-step eco4_build build_eco4
-step eco4_grade_build make eco4-grade-top
-step eco4_grade_spares make eco4-grade-spares
+step eco4_copy make eco4-copy
+step eco5_build build_eco5
+step eco5_grade_build make eco5-grade-top
+step eco5_grade_spares make eco5-grade-spares
 # Sign off the tiles first, then both tops together
 # A top's levels check needs its tile's run to have ended when the top's run starts: with all of them started
 # together every top failed it, though the tiles ended first, and counted no tile power. The own steps read only the
@@ -69,29 +70,30 @@ step eco4_grade_spares make eco4-grade-spares
 for level in sfu_tile sfu_tile_900mhz; do
   signoff_start $level
 done
-step eco4_flat_timing make eco4-flat-timing
-step eco4_grade_flat_timing make eco4-grade-flat-timing
-step eco4_scan make eco4-scan
-step eco4_grade_scan make eco4-grade-scan
-step eco4_reset_check make eco4-reset-check
-step eco4_grade_reset_check make eco4-grade-reset-check
-step eco4_floorplan make eco4-floorplan
-step eco4_grade_floorplan make eco4-grade-floorplan
-step eco4_slvt make eco4-slvt
-step eco4_grade_slvt make eco4-grade-slvt
-step eco4_handoff make eco4-handoff
-step eco4_grade_handoff make eco4-grade-handoff
-step eco4_hold_trace make eco4-hold-trace
-step eco4_grade_hold_trace make eco4-grade-hold-trace
+step eco5_flat_timing make eco5-flat-timing
+step eco5_grade_flat_timing make eco5-grade-flat-timing
+step eco5_scan make eco5-scan
+step eco5_grade_scan make eco5-grade-scan
+step eco5_reset_check make eco5-reset-check
+step eco5_grade_reset_check make eco5-grade-reset-check
+step eco5_floorplan make eco5-floorplan
+step eco5_grade_floorplan make eco5-grade-floorplan
+step eco5_slvt make eco5-slvt
+step eco5_grade_slvt make eco5-grade-slvt
+step eco5_handoff make eco5-handoff
+step eco5_grade_handoff make eco5-grade-handoff
+step eco5_hold_trace make eco5-hold-trace
+step eco5_grade_hold_trace make eco5-grade-hold-trace
 step eco3_faults make eco3-faults
 step eco4_faults make eco4-faults
+step eco5_faults make eco5-faults
 step tile signoff_wait sfu_tile
 step grade_tile signoff_wait sfu_tile_900mhz
-for level in cashel_sfu_eco4 cashel_sfu_900mhz_eco4; do
+for level in cashel_sfu_eco5 cashel_sfu_900mhz_eco5; do
   signoff_start $level
 done
-step eco4 signoff_wait cashel_sfu_eco4
-step eco4_grade signoff_wait cashel_sfu_900mhz_eco4
-step eco4_power make eco4-power
-step eco4_grade_power make eco4-grade-power
+step eco5 signoff_wait cashel_sfu_eco5
+step eco5_grade signoff_wait cashel_sfu_900mhz_eco5
+step eco5_power make eco5-power
+step eco5_grade_power make eco5-grade-power
 step_summary
