@@ -1,7 +1,7 @@
 diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
 --- a/rtl/cashel_sfu.sv
 +++ b/rtl/cashel_sfu.sv
-@@ -81,8 +81,12 @@
+@@ -81,8 +81,14 @@
    logic                replay_empty;
    logic                gamma_direct;
    logic                beta_direct;
@@ -13,10 +13,12 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
 +  logic [1:0]          beta_merge_buffer;
 +  logic                gamma_open;
 +  logic                beta_open;
++  logic                gamma_merge_wait;
++  logic                beta_merge_wait;
    logic                collector_empty;
    logic                store_write;
    logic [6:0]          store_index;
-@@ -114,6 +118,8 @@
+@@ -114,6 +120,8 @@
    logic [2:0]          buffer_held;
    logic                park_gamma;
    logic                park_beta;
@@ -25,7 +27,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
    logic                parked;
    logic [2:0]          buffer_write;
    logic [7:0]          buffer_write_address;
-@@ -188,19 +194,24 @@
+@@ -188,19 +196,22 @@
    logic                beta_reader_add;
    logic                gamma_reader_end;
    logic                beta_reader_end;
@@ -42,14 +44,12 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
 +  logic [1:0]          gamma_decide_target;
 +  logic [2:0]          gamma_near_use;
 +  logic                gamma_forward;
-+  logic [127:0]        gamma_forward_word;
 +  logic                beta_decide_valid;
 +  logic                beta_decide_first;
 +  logic                beta_decide_use;
 +  logic [1:0]          beta_decide_target;
 +  logic [2:0]          beta_near_use;
 +  logic                beta_forward;
-+  logic [127:0]        beta_forward_word;
    logic [1:0]          gamma_parked;
 -  logic [1:0]          gamma_copied;
 -  logic                gamma_copying;
@@ -61,7 +61,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
    logic [2:0]          gamma_held;
    logic [2:0]          beta_held;
    logic [2:0]          gamma_copy_read;
-@@ -361,13 +372,19 @@
+@@ -361,13 +372,21 @@
      .buffer_busy(buffer_busy | buffer_held),
      .gamma_direct(gamma_direct),
      .beta_direct(beta_direct),
@@ -73,6 +73,8 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
 +    .beta_merge_buffer(beta_merge_buffer),
 +    .gamma_open(gamma_open),
 +    .beta_open(beta_open),
++    .gamma_merge_wait(gamma_merge_wait),
++    .beta_merge_wait(beta_merge_wait),
      .allocate(allocate),
      .allocate_buffer(allocate_buffer),
      .allocate_mode(allocate_mode),
@@ -83,7 +85,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .complete(complete),
      .parked(parked),
      .complete_buffer(complete_buffer),
-@@ -844,17 +861,8 @@
+@@ -844,17 +863,8 @@
      .beta_reader_add(beta_reader_add),
      .gamma_reader_end(gamma_reader_end),
      .beta_reader_end(beta_reader_end),
@@ -101,7 +103,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .buffer_read(buffer_read),
      .buffer_address(buffer_read_address),
      .buffer0_data(buffer0_data),
-@@ -870,6 +878,8 @@
+@@ -870,6 +880,8 @@
      .p2_buffer(p2_buffer),
      .p2_use_gamma(p2_use_gamma),
      .p2_use_beta(p2_use_beta),
@@ -110,7 +112,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .empty(replay_empty)
    );
  
-@@ -889,6 +899,8 @@
+@@ -889,6 +901,8 @@
      .p2_buffer(p2_buffer),
      .p2_use_gamma(p2_use_gamma),
      .p2_use_beta(p2_use_beta),
@@ -119,7 +121,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .tile_row_max(tile_row_max),
      .tile_row_offset(tile_row_offset),
      .tile_row_scale_y(tile_row_scale_y),
-@@ -899,8 +911,16 @@
+@@ -899,8 +913,16 @@
      .beta_read_valid(beta_read_valid),
      .beta_read_first(beta_read_first),
      .beta_read_use(beta_read_use),
@@ -138,7 +140,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
    );
  
    // Copies of parked gamma and beta rows into their stores
-@@ -910,22 +930,28 @@
+@@ -910,22 +932,29 @@
      .advance(advance),
      .scan_en(scan_en),
      .park(park_gamma),
@@ -149,7 +151,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .parked_last_index(complete_last_index),
 +    .buffer_writing(buffer_write),
 +    .buffer_write_address(buffer_write_address),
-+    .late_write(direct_gamma),
++    .direct_write(direct_gamma),
      .held(gamma_held),
      .reader_add(gamma_reader_add),
      .reader_end(gamma_reader_end),
@@ -159,6 +161,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .direct(gamma_direct),
 -    .late(gamma_late),
 +    .mergeable(gamma_mergeable),
++    .merge_wait(gamma_merge_wait),
 +    .open(gamma_open),
 +    .merge_buffer(gamma_merge_buffer),
      .parked_count(gamma_parked),
@@ -174,17 +177,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .buffer_read(gamma_copy_read),
      .buffer_address(gamma_copy_read_address),
      .buffer0_data(buffer0_data),
-@@ -934,7 +960,8 @@
-     .direct_data(buffer_write_data),
-     .store_write(gamma_copy_write),
-     .store_address(gamma_copy_address),
--    .store_data(gamma_write_word)
-+    .store_data(gamma_write_word),
-+    .forward_word(gamma_forward_word)
-   );
- 
-   sfu_param_copy u_beta_copy (
-@@ -943,22 +970,28 @@
+@@ -943,22 +972,29 @@
      .advance(advance),
      .scan_en(scan_en),
      .park(park_beta),
@@ -195,7 +188,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .parked_last_index(complete_last_index),
 +    .buffer_writing(buffer_write),
 +    .buffer_write_address(buffer_write_address),
-+    .late_write(direct_beta),
++    .direct_write(direct_beta),
      .held(beta_held),
      .reader_add(beta_reader_add),
      .reader_end(beta_reader_end),
@@ -205,6 +198,7 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .direct(beta_direct),
 -    .late(beta_late),
 +    .mergeable(beta_mergeable),
++    .merge_wait(beta_merge_wait),
 +    .open(beta_open),
 +    .merge_buffer(beta_merge_buffer),
      .parked_count(beta_parked),
@@ -220,31 +214,21 @@ diff -ruN a/rtl/cashel_sfu.sv b/rtl/cashel_sfu.sv
      .buffer_read(beta_copy_read),
      .buffer_address(beta_copy_read_address),
      .buffer0_data(buffer0_data),
-@@ -967,7 +1000,8 @@
-     .direct_data(buffer_write_data),
-     .store_write(beta_copy_write),
-     .store_address(beta_copy_address),
--    .store_data(beta_write_word)
-+    .store_data(beta_write_word),
-+    .forward_word(beta_forward_word)
-   );
- 
-   assign buffer_held = gamma_held | beta_held;
-@@ -992,6 +1026,10 @@
+@@ -992,6 +1028,10 @@
      .beta_read_valid(beta_read_valid),
      .beta_read_first(beta_read_first),
      .beta_read_use(beta_read_use),
 +    .gamma_forward(gamma_forward),
 +    .beta_forward(beta_forward),
-+    .gamma_forward_word(gamma_forward_word),
-+    .beta_forward_word(beta_forward_word),
++    .gamma_forward_word(gamma_write_word),
++    .beta_forward_word(beta_write_word),
      .direct_gamma(direct_gamma),
      .direct_beta(direct_beta),
      .direct_index(buffer_write_address),
 diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
 --- a/rtl/top/sfu_feeder.sv
 +++ b/rtl/top/sfu_feeder.sv
-@@ -26,14 +26,20 @@
+@@ -26,14 +26,22 @@
    input  logic [2:0]   buffer_busy,
    input  logic         gamma_direct,
    input  logic         beta_direct,
@@ -256,6 +240,8 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
 +  input  logic [1:0]   beta_merge_buffer,
 +  input  logic         gamma_open,
 +  input  logic         beta_open,
++  input  logic         gamma_merge_wait,
++  input  logic         beta_merge_wait,
  
    output logic         allocate,
    output logic [1:0]   allocate_buffer,
@@ -267,7 +253,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    output logic         complete,
    output logic         parked,
    output logic [1:0]   complete_buffer,
-@@ -74,6 +80,8 @@
+@@ -74,6 +82,8 @@
    logic                     row_gamma;
    logic                     row_beta;
    logic                     row_direct;
@@ -276,7 +262,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    logic                     row_mode;
    logic                     row_rms;
    logic [11:0]              row_length;
-@@ -81,7 +89,8 @@
+@@ -81,7 +91,8 @@
    logic [40:0]              row_recip_mean;
    logic [31:0]              row_epsilon;
    logic [8:0]               row_index;
@@ -286,7 +272,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    logic [INTERVAL_BITS-1:0] start_interval;
    logic [INTERVAL_BITS-1:0] interval;
  
-@@ -89,6 +98,8 @@
+@@ -89,6 +100,8 @@
    logic                     word_beta;
    logic                     word_data;
    logic                     word_direct;
@@ -295,7 +281,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    logic                     word_mode;
    logic                     word_rms;
    logic [11:0]              word_length;
-@@ -100,7 +111,6 @@
+@@ -100,7 +113,6 @@
    logic [7:0]               later_lanes;
    logic [7:0]               expected_last;
    logic [7:0]               word_lanes;
@@ -303,7 +289,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    logic                     start_blocked;
    logic                     end_blocked;
    logic                     take_first;
-@@ -133,6 +143,9 @@
+@@ -133,6 +145,9 @@
    // row of its kind waits in a buffer. Otherwise it goes into the next row buffer, to be copied into the store later.
    assign word_direct = head_first ? ((word_gamma && gamma_direct) || (word_beta && beta_direct)) : row_direct;
  
@@ -313,7 +299,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    assign word_mode = head_first ? desc_mode : row_mode;
    assign word_rms = head_first ? desc_rms : row_rms;
    assign word_length = head_first ? desc_length : row_length;
-@@ -151,18 +164,35 @@
+@@ -151,18 +166,36 @@
  
    assign word_lanes = head_first ? first_lanes : later_lanes;
  
@@ -354,11 +340,12 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
 +
 +  // Start a row only into a free buffer, while no load is pending and the last data row start is far enough back
 +  assign start_blocked = head_first && (hold_rows || (!word_direct && !word_merge && !free_found)
++                                        || (word_gamma && gamma_merge_wait) || (word_beta && beta_merge_wait)
 +                                        || (word_data && (start_interval != '0)));
  
    // Space the ends of data rows as well, because a long row followed by a short one would bring two results to the
    // scalar unit closer than its interval even with the starts spaced.
-@@ -178,10 +208,14 @@
+@@ -178,10 +211,14 @@
        row_gamma <= 1'b0;
        row_beta <= 1'b0;
        row_direct <= 1'b0;
@@ -373,7 +360,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
      end
    end
  
-@@ -210,15 +244,6 @@
+@@ -210,15 +247,6 @@
      end
    end
  
@@ -389,7 +376,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    // Count down the spacing after each data row start and end
    // Gamma and beta rows never reach the scalar unit, so they neither wait for nor restart the spacing.
    always_ff @(posedge clk) begin
-@@ -269,8 +294,8 @@
+@@ -269,8 +297,8 @@
        stage_write <= pop && word_stored && !word_direct;
        stage_end <= take_last && word_data;
        stage_park_end <= take_last && !word_data && !word_direct;
@@ -400,7 +387,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
      end
    end
  
-@@ -288,16 +313,18 @@
+@@ -288,16 +316,18 @@
      stage_last <= head_last;
      stage_mode <= word_mode;
      stage_address <= word_index[7:0];
@@ -423,7 +410,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
    assign complete = advance && stage_end;
    assign parked = advance && stage_park_end;
    assign complete_buffer = stage_buffer;
-@@ -312,7 +339,8 @@
+@@ -312,7 +342,8 @@
    assign buffer_address = stage_address;
    assign buffer_data = stage_data;
  
@@ -436,7 +423,7 @@ diff -ruN a/rtl/top/sfu_feeder.sv b/rtl/top/sfu_feeder.sv
 diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 --- a/rtl/top/sfu_param_copy.sv
 +++ b/rtl/top/sfu_param_copy.sv
-@@ -7,24 +7,30 @@
+@@ -7,24 +7,31 @@
    input  logic         scan_en,
  
    input  logic         park,
@@ -447,7 +434,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
    input  logic [7:0]   parked_last_index,
 +  input  logic [2:0]   buffer_writing,
 +  input  logic [7:0]   buffer_write_address,
-+  input  logic         late_write,
++  input  logic         direct_write,
    output logic [2:0]   held,
  
    input  logic         reader_add,
@@ -459,6 +446,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 -  output logic         late,
 -
 +  output logic         mergeable,
++  output logic         merge_wait,
 +  output logic         open,
 +  output logic [1:0]   merge_buffer,
    output logic [1:0]   parked_count,
@@ -475,22 +463,21 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
  
    output logic [2:0]   buffer_read,
    output logic [7:0]   buffer_address,
-@@ -35,48 +41,79 @@
-   input  logic [127:0] direct_data,
-   output logic         store_write,
-   output logic [7:0]   store_address,
--  output logic [127:0] store_data
-+  output logic [127:0] store_data,
-+  output logic [127:0] forward_word
+@@ -38,45 +45,76 @@
+   output logic [127:0] store_data
  );
  
-   // A data row reads the beta store BETA_OFFSET cycles after it reads its buffer, so the store stays taken that long
-   // after the last reader ends its replay.
-   localparam logic [3:0] STORE_WAIT = 4'(sfu_pkg::BETA_OFFSET - 1);
- 
+-  // A data row reads the beta store BETA_OFFSET cycles after it reads its buffer, so the store stays taken that long
+-  // after the last reader ends its replay.
+-  localparam logic [3:0] STORE_WAIT = 4'(sfu_pkg::BETA_OFFSET - 1);
+-
 -  // A data row's replay starts 28 cycles after its first word at the earliest, with its words back to back
 -  localparam logic [9:0] START_MARGIN = 10'd28;
--
++  // A data row reads the beta store BETA_OFFSET cycles after it reads its buffer, and a forwarded beta word takes the
++  // bus to the store one cycle later, so the store and its bus stay taken that long after the last reader ends its
++  // replay.
++  localparam logic [3:0] STORE_WAIT = 4'(sfu_pkg::BETA_OFFSET);
+ 
    logic [2:0]   full;
    logic [1:0]   entry_sequence [3];
 -  logic [1:0]   entry_readers [3];
@@ -576,7 +563,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
    logic [1:0]   fetch_buffer;
    logic [7:0]   fetch_address;
    logic         fetch_clk;
-@@ -85,6 +122,7 @@
+@@ -85,6 +123,7 @@
    logic         word_clk;
  
    // Keep each parked row's place in the copy order, the readers ahead of it and its last word
@@ -584,7 +571,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
    for (genvar buffer = 0; buffer < 3; buffer++) begin : g_entry
      always_ff @(posedge clk) begin
        if (!rst_n) begin
-@@ -93,6 +131,8 @@
+@@ -93,6 +132,8 @@
        end else if (park && (park_buffer == 2'(buffer))) begin
          held[buffer] <= 1'b1;
          full[buffer] <= 1'b0;
@@ -593,7 +580,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
        end else begin
          if (finish && (copy_buffer == 2'(buffer))) begin
            held[buffer] <= 1'b0;
-@@ -107,6 +147,15 @@
+@@ -107,6 +148,15 @@
      logic [1:0] readers_ahead;
      logic [7:0] last_index;
  
@@ -609,7 +596,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
      sfu_clock_gate u_park_gate (
        .clk(clk),
        .enable(park && (park_buffer == 2'(buffer))),
-@@ -116,40 +165,58 @@
+@@ -116,40 +166,58 @@
  
      always_ff @(posedge park_clk[buffer]) begin
        sequence_number <= parked_count;
@@ -674,7 +661,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
        if (reader_end) begin
          store_wait <= STORE_WAIT;
        end else if (advance && (store_wait != 4'd0)) begin
-@@ -158,86 +225,111 @@
+@@ -158,86 +226,117 @@
      end
    end
  
@@ -752,6 +739,12 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 +  // further buffer is taken.
 +  assign mergeable = (parked_count != copied_count) && (!reader_since_park || ((outstanding == 2'd0)
 +                                                                               && (store_wait == 4'd0)));
++
++  // Hold a parameter row at the FIFO head while it can join the newest parked row as soon as the last reader's reads
++  // are done. Parked in a buffer of its own, it would let three parked rows hold every buffer while the copy of the
++  // oldest, up to 256 words, keeps the next data row out.
++  assign merge_wait = (parked_count != copied_count) && reader_since_park && (outstanding == 2'd0)
++                      && (store_wait != 4'd0);
 +
 +  // Copy the oldest parked row from its last word down, once every row ahead of it has read the store and the row is
 +  // complete. Words low to top - 1 are still to be written. A data row that needs them before the copy is done reads its
@@ -835,7 +828,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -249,53 +341,116 @@
+@@ -249,53 +348,117 @@
      end
    end
  
@@ -852,7 +845,7 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 +    end else if (launch) begin
 +      copy_buffer <= oldest_buffer;
 +      top <= oldest_full ? ({1'b0, oldest_last} + 9'd1) : arrived_now;
-+    end else if (copying && copy_writing && !late_write && (written > top)) begin
++    end else if (copying && copy_writing && !direct_write && (written > top)) begin
 +      top <= written;
 +    end else if (issue) begin
 +      top <= top - 9'd1;
@@ -886,9 +879,9 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 -      copy_index <= copy_index + 8'd1;
 +    if (advance && decide_valid) begin
 +      count <= index + 8'd1;
-     end
-   end
- 
++    end
++  end
++
 +  assign index = decide_first ? 8'd0 : count;
 +  assign ahead = decide_target - copied_count;
 +  assign from_second = (ahead == 2'd2) && (index <= second_last);
@@ -919,9 +912,9 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 +      index2 <= index;
 +      buffer1 <= buffer2;
 +      index1 <= index2;
-+    end
-+  end
-+
+     end
+   end
+ 
 +  // Read a forwarded word one stage ahead of the store read. Its write two cycles later is dropped when the word
 +  // behind it reads the store, and the copy then writes it later.
 +  assign forward_issue = advance && forward1;
@@ -943,7 +936,8 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
 +  assign buffer_address = read_address;
  
    // Capture the word in the cycle after the read and write it in the next
-+  // A forwarded word stays in the register through the cycle after its store slot, where the read capture takes it.
++  // A forwarded word stays in the register through the cycle after its store slot, where the read capture takes it
++  // from the bus to the store.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        fetch <= 1'b0;
@@ -974,15 +968,16 @@ diff -ruN a/rtl/top/sfu_param_copy.sv b/rtl/top/sfu_param_copy.sv
    end
  
    always_comb begin
-@@ -318,6 +473,8 @@
+@@ -318,7 +481,7 @@
      store_address <= fetch_address;
    end
  
-+  assign forward_word = word;
-+
-   // Share the bus to the store with the rows written straight in, which never overlap a copy
-   assign store_data = store_write ? word : direct_data;
+-  // Share the bus to the store with the rows written straight in, which never overlap a copy
+-  assign store_data = store_write ? word : direct_data;
++  // Share the bus to the store with the rows written straight in, which never overlap a copy or a forwarded word
++  assign store_data = direct_write ? direct_data : word;
  
+ endmodule
 diff -ruN a/rtl/top/sfu_param_store.sv b/rtl/top/sfu_param_store.sv
 --- a/rtl/top/sfu_param_store.sv
 +++ b/rtl/top/sfu_param_store.sv
