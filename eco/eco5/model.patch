@@ -36,7 +36,7 @@
          case.drain()
          case.settings(mode=mode, length=2048)
          for _ in range(repeats):
-@@ -997,6 +1017,43 @@
+@@ -997,6 +1017,58 @@
                  case.row(case.gauss(2048, 0.5), row_type)
              for _ in range(data_rows):
                  data_row(case)
@@ -55,6 +55,21 @@
 +            data_row(case, 8)
 +            parameter_row(case, second_type, second_words)
 +            data_row(case, 8)
++            data_row(case, 8)
++
++    # Send two one-word parameter rows for the store of a full one that is still being copied, each behind a one-word
++    # data row that reads the store. Once that row has ended, the next one-word parameter row joins the newest parked
++    # row instead of taking the last buffer, which would keep the next data row out for the whole copy.
++    for mode in (sfu.MODE_LAYER_NORM, sfu.MODE_RMS_NORM):
++        for row_type in (sfu.TYPE_GAMMA, sfu.TYPE_BETA):
++            case.drain()
++            case.settings(mode=mode, length=2048)
++            data_row(case)
++            case.settings(length=8)
++            parameter_row(case, row_type, 256)
++            for _ in range(2):
++                data_row(case, 8)
++                parameter_row(case, row_type, 1)
 +            data_row(case, 8)
 +
 +    # Mix data rows of 1 to 8 words with gamma and beta rows of 1 to 256 words. A LENGTH write is acknowledged only
