@@ -99,15 +99,21 @@ set strip_rows [expr {max($strip_rows, 0)}]
 
 # Hold the released outline
 # Release 1.0.1 took strips of 29 rows and 5,039 sites from its netlist, as here and below. Later netlists keep that
-# outline, so that the die and the bump feed points stay as released, unless one needs over 1% more area, which
-# stops the flow.
+# outline, so that the die and the bump feed points stay as released, unless one needs more area than the margin
+# allows, which stops the flow. The margin is 1% unless TOP_OUTLINE_MARGIN gives another percentage.
 set released_strip_rows 29
 set released_sites 5039
 set released_area [expr {$released_sites * $site_width * ($stack_rows + 2 * $released_strip_rows) * $row_height}]
-if {$core_area > 1.01 * $released_area} {
-    error [format "floorplan: the netlist needs a core of %.0f um2, over 1%% more than the released %.0f um2" \
-        $core_area $released_area]
+set outline_margin 1.0
+if {[info exists ::env(TOP_OUTLINE_MARGIN)]} {
+    set outline_margin $::env(TOP_OUTLINE_MARGIN)
 }
+if {$core_area > (1.0 + $outline_margin / 100.0) * $released_area} {
+    error [format "floorplan: the netlist needs a core of %.0f um2, over %.1f%% more than the released %.0f um2" \
+        $core_area $outline_margin $released_area]
+}
+puts [format "floorplan: the netlist needs a core of %.0f um2, %.2f%% of the released %.0f um2" \
+    $core_area [expr {100.0 * $core_area / $released_area}] $released_area]
 puts [format "floorplan: strips of %d rows by the netlist, %d held as released" $strip_rows $released_strip_rows]
 set strip_rows $released_strip_rows
 set core_height [expr {($stack_rows + 2 * $strip_rows) * $row_height}]
