@@ -12,8 +12,22 @@ ECO5_MAKE = $(MAKE) --no-print-directory ECO3=$(ECO5) ECO3_DIR=$(ECO5_DIR) ECO3_
   ECO3_GRADE_DIR=$(ECO5_GRADE_DIR) ECO3_LAYOUT=$(ECO5_LAYOUT) ECO3_GRADE_LAYOUT=$(ECO5_GRADE_LAYOUT) \
   ECO3_PATCHES="$(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES)" ECO3_ADDED="$(ECO4_ADDED)" \
   ECO3_BENCH_RUNS="$(ECO4_BENCH_RUNS)" ECO3_GRADE_BENCH_RUNS="$(ECO4_GRADE_BENCH_RUNS)" TOP_RTL="$(ECO4_TOP_RTL)" \
-  RESET_SOURCES="$(ECO4_RESET_SOURCES)" ECO3_TOP_ENV="$(ECO3_TOP_ENV) $(ECO4_TOP_ENV)" \
-  ECO3_GRADE_TOP_ENV="$(ECO3_GRADE_TOP_ENV) $(ECO4_GRADE_TOP_ENV)" ECO3_STEP=$@ ECO3_CHANGE="ECO 5"
+  RESET_SOURCES="$(ECO4_RESET_SOURCES)" \
+  ECO3_TOP_ENV="$(filter-out $(ECO5_TOP_DROP),$(ECO3_TOP_ENV) $(ECO4_TOP_ENV)) $(ECO5_TOP_ENV)" \
+  ECO3_GRADE_TOP_ENV="$(filter-out $(ECO5_TOP_DROP),$(ECO3_GRADE_TOP_ENV) $(ECO4_GRADE_TOP_ENV)) $(ECO5_TOP_ENV)" \
+  ECO3_STEP=$@ ECO3_CHANGE="ECO 5"
+
+# Layout settings beyond ECO 4's
+# ECO 5's forwarding logic, the forward paths into the store read captures and the copy state add about 125 um2 to the
+# top's cells, so the netlist needs a core 1.3% (850 MHz) and 1.5% (900 MHz) over the released one at 54%. The outline
+# is held, which starts the tops at 54.7% and 54.8%, and the floorplan's stop moves from 1% to 1.5% for these tops.
+ECO5_TOP_ENV := TOP_OUTLINE_MARGIN=1.5
+
+# The placer makes room for wires again on ECO 5's tops. Without it the 850 MHz top's global route left 1,558
+# congested gcell edges in the spine and 2,747 over the tiles, against 598 and 725 on ECO 4's, and its detailed route
+# did not close. With it the figures are 947 and 1,698, and the worst setup estimate at global route is -42.3 ps
+# instead of -67.3 ps.
+ECO5_TOP_DROP ?= TOP_PLACE_SKIP_ROUTABILITY=1
 
 # Layouts, benches and level checks
 ECO5_STEPS = $(ECO4_STEPS)
