@@ -143,18 +143,50 @@ foreach inst [$block getInsts] {
         dict set leaves [$net getName] [$driver getInst]
     }
 }
-foreach sram $srams {
-    set pin_box [[$sram findITerm clk] getBBox]
+# Where the level asks for it, an SRAM whose nearest ungated leaf buffer stands over 60 um away hangs instead on the
+# input net of the nearest clock gate on an ungated net, through one more buffer. On ECO 5's tops the nearest leaf
+# stood 119 um from the beta store and 91 um from the gamma store, all the registers near them being behind clock
+# gates, and the beta store's clock pin was the latest sink of the flat timing at 430.2 ps, against ECO 4's latest
+# of 377.4 ps. Taken from a gate's input with no more, the store stood earliest of all, since a gate and its leaf
+# buffer come between that net and the gate's registers; the extra buffer stands for them.
+set gates [dict create]
+if {[info exists ::env(TOP_SRAM_CLOCK_GATES)]} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && $net ne $clock_net && [ungated $net]} {
+            dict set gates [$inst getName] $inst
+        }
+    }
+}
+
+# Find the nearest of a set of cells to a box, by Manhattan distance
+proc nearest_cell {cells box} {
     set best ""
-    dict for {name driver} $leaves {
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+    set best_distance 0
+    dict for {name cell} $cells {
+        lassign [$cell getLocation] x y
+        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
         if {$best eq "" || $distance < $best_distance} {
             set best $name
             set best_distance $distance
         }
     }
+    return [list $best $best_distance]
+}
+
+foreach sram $srams {
+    set pin_box [[$sram findITerm clk] getBBox]
+    lassign [nearest_cell $leaves $pin_box] best best_distance
     set parent [[[dict get $leaves $best] findITerm A] getNet]
+    if {[dict size $gates] && $best_distance > 60.0 * $dbu} {
+        lassign [nearest_cell $gates $pin_box] best best_distance
+        set parent [clock_buffer clock_[string map {. _} [$sram getName]]_delay BUFx4_ASAP7_75t_L \
+            [[[dict get $gates $best] findITerm CLK] getNet] \
+            [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+    }
     set name clock_[string map {. _} [$sram getName]]
     set net [clock_buffer $name BUFx12_ASAP7_75t_L $parent \
         [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]

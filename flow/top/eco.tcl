@@ -24,6 +24,16 @@ set places_before [cell_places]
 remove_fillers
 global_route -start_incremental
 
+# Repair setup on the extracted wires where the level asks for it
+# On ECO 5's 850 MHz top the routes through the crowded spine came out longer than the estimates that placement and
+# the clock tree repaired against, and the reduction's path from upper_max_q into root_s1_q missed setup by 61.2 ps
+# at SS here and in flat timing. The repair reroutes a few thousand nets, so the later passes repair setup again on
+# their new extraction before they repair hold.
+if {[info exists ::env(TOP_ECO_SETUP_REPAIR)]} {
+    repair_timing -setup -setup_margin 5
+    report_worst_slack -max -digits 1
+}
+
 # Give spare setup slack back as LVT cells
 # Cells whose paths keep 20 ps of setup slack at SS after the swap take their LVT twins, which leak a fraction of
 # what SLVT cells do.
@@ -117,6 +127,9 @@ if {[info exists ::env(TOP_ECO_HOLD_PASSES)]} {
         remove_fillers
         global_route -start_incremental
 
+        if {[info exists ::env(TOP_ECO_SETUP_REPAIR)]} {
+            repair_timing -setup -setup_margin 5
+        }
         set compute [at_mean_arrival clk]
         set_input_delay {*}$compute -min -8 $compute_inputs
         set_output_delay {*}$compute -min -$output_margin $compute_outputs

@@ -74,6 +74,48 @@ buffer_ports -inputs -outputs
 # unit 15 to 75 ps short after repair, while the tops route without violation without it.
 set start [clock seconds]
 set placement_options {}
+
+# Start the registers from the places of an earlier layout where the level names one
+# ECO 5's tops, placed from nothing, came out arranged otherwise than ECO 4's: the scalar unit went north and the
+# register file into the west gap, and the reduction's paths missed setup by 23 to 58 ps at sign-off, where ECO 4's
+# top kept 29 ps. Each register and clock gate that keeps its name and kind of cell from that layout, which repair may
+# have resized, starts where it stood, and the placer goes on from there, putting the other cells among them.
+if {[info exists ::env(TOP_PLACE_SEED)]} {
+    set seed_places [dict create]
+    set seed_file [open $::env(TOP_PLACE_SEED)]
+    set in_components 0
+    while {[gets $seed_file line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set in_components 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$in_components
+                  && [regexp {^\s*- (\S+) (\S+) \+ PLACED \( (-?\d+) (-?\d+) \)} $line -> name master x y]} {
+            dict set seed_places $name [list $master $x $y]
+        }
+    }
+    close $seed_file
+    set seeded 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$inst isFixed]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[dict exists $seed_places $name]
+            && [string range [lindex [dict get $seed_places $name] 0] 0 3] eq [string range [$master getName] 0 3]} {
+            lassign [dict get $seed_places $name] seed_master x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr seeded
+        }
+    }
+    if {$seeded < 1000} {
+        error "place: only $seeded registers found in $::env(TOP_PLACE_SEED)"
+    }
+    puts "place: $seeded registers start from $::env(TOP_PLACE_SEED)"
+    lappend placement_options -incremental
+}
 if {[info exists ::env(TOP_PLACE_SKIP_ROUTABILITY)]} {
     lappend placement_options -skip_routability
 }
