@@ -13,21 +13,32 @@ ECO5_MAKE = $(MAKE) --no-print-directory ECO3=$(ECO5) ECO3_DIR=$(ECO5_DIR) ECO3_
   ECO3_PATCHES="$(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES)" ECO3_ADDED="$(ECO4_ADDED)" \
   ECO3_BENCH_RUNS="$(ECO4_BENCH_RUNS)" ECO3_GRADE_BENCH_RUNS="$(ECO4_GRADE_BENCH_RUNS)" TOP_RTL="$(ECO4_TOP_RTL)" \
   RESET_SOURCES="$(ECO4_RESET_SOURCES)" \
-  ECO3_TOP_ENV="$(filter-out $(ECO5_TOP_DROP),$(ECO3_TOP_ENV) $(ECO4_TOP_ENV)) $(ECO5_TOP_ENV)" \
-  ECO3_GRADE_TOP_ENV="$(filter-out $(ECO5_TOP_DROP),$(ECO3_GRADE_TOP_ENV) $(ECO4_GRADE_TOP_ENV)) $(ECO5_TOP_ENV)" \
+  ECO3_TOP_ENV="$(ECO3_TOP_ENV) $(ECO4_TOP_ENV) $(ECO5_TOP_ENV) TOP_PLACE_SEED=$(ECO4_LAYOUT)/place.def" \
+  ECO3_GRADE_TOP_ENV="$(ECO3_GRADE_TOP_ENV) $(ECO4_GRADE_TOP_ENV) $(ECO5_TOP_ENV) \
+    TOP_PLACE_SEED=$(ECO4_GRADE_LAYOUT)/place.def" \
   ECO3_STEP=$@ ECO3_CHANGE="ECO 5"
 
 # Layout settings beyond ECO 4's
 # ECO 5's forwarding logic, the forward paths into the store read captures and the copy state add about 125 um2 to the
 # top's cells, so the netlist needs a core 1.3% (850 MHz) and 1.5% (900 MHz) over the released one at 54%. The outline
-# is held, which starts the tops at 54.7% and 54.8%, and the floorplan's stop moves from 1% to 1.5% for these tops.
-ECO5_TOP_ENV := TOP_OUTLINE_MARGIN=1.5
+# is held, which starts the tops at 54.7% and 54.8%, and the floorplan's stop moves from 1% to 2% for these tops.
+ECO5_TOP_ENV := TOP_OUTLINE_MARGIN=2
 
-# The placer makes room for wires again on ECO 5's tops. Without it the 850 MHz top's global route left 1,558
-# congested gcell edges in the spine and 2,747 over the tiles, against 598 and 725 on ECO 4's, and its detailed route
-# did not close. With it the figures are 947 and 1,698, and the worst setup estimate at global route is -42.3 ps
-# instead of -67.3 ps.
-ECO5_TOP_DROP ?= TOP_PLACE_SKIP_ROUTABILITY=1
+# Each SRAM whose nearest ungated leaf stands over 60 um away hangs on the input net of a clock gate near it, through
+# one more buffer (flow/top/cts.tcl), because on these tops no ungated leaf stood near the stores.
+ECO5_TOP_ENV += TOP_SRAM_CLOCK_GATES=1
+
+# Each top's registers start from the places of its part's ECO 4 top (flow/top/place.tcl), which make signoff lays
+# out first. Placed from nothing, both tops came out arranged otherwise than ECO 4's, with the scalar unit in the
+# north and the register file in the west gap, and the reduction missed setup by 23 ps (850 MHz) and 58 ps (900 MHz)
+# at sign-off. The placer still makes no room for wires of its own accord: with it the 850 MHz top routed, but missed
+# setup by 44.7 ps and the port registers' skew by 12 ps at sign-off.
+
+# The eco stage repairs setup on the extracted routes before it gives slack back as LVT cells, and again in each
+# later pass before hold, three passes in all (flow/top/eco.tcl). Its first repair reroutes a few thousand nets, and
+# on the seeded 850 MHz top the slack went from -21.9 ps to -29.6 ps after that reroute and to -2.7 ps after the
+# second pass.
+ECO5_TOP_ENV += TOP_ECO_SETUP_REPAIR=1 TOP_ECO_HOLD_PASSES=3
 
 # Layouts, benches and level checks
 ECO5_STEPS = $(ECO4_STEPS)
