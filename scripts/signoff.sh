@@ -51,6 +51,11 @@ build_grade() {
   make grade-tile grade-top
 }
 
+# Lay out both parts' ECO 4 tops, whose register places the ECO 5 tops start from
+build_eco4() {
+  make eco4-copy eco4-top
+}
+
 # Apply ECO 5 to the copies of both parts and lay out each part's top anew
 build_eco5() {
   make eco5-copy eco5-top
@@ -58,18 +63,19 @@ build_eco5() {
 
 step build build_levels
 step grade_build build_grade
-step eco3_copy make eco3-copy
-step eco4_copy make eco4-copy
-step eco5_build build_eco5
-step eco5_grade_build make eco5-grade-top
-step eco5_grade_spares make eco5-grade-spares
-# Sign off the tiles first, then both tops together
+# Sign off the tiles first, beside the tops' layouts, then both tops together
 # A top's levels check needs its tile's run to have ended when the top's run starts: with all of them started
 # together every top failed it, though the tiles ended first, and counted no tile power. The own steps read only the
-# layouts and run beside the tiles, and the power split waits for the tops.
+# layouts, and the power split waits for the tops.
 for level in sfu_tile sfu_tile_900mhz; do
   signoff_start $level
 done
+step eco3_copy make eco3-copy
+step eco4_build build_eco4
+step eco4_grade_build make eco4-grade-top
+step eco5_build build_eco5
+step eco5_grade_build make eco5-grade-top
+step eco5_grade_spares make eco5-grade-spares
 step eco5_flat_timing make eco5-flat-timing
 step eco5_grade_flat_timing make eco5-grade-flat-timing
 step eco5_scan make eco5-scan
