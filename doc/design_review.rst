@@ -825,3 +825,63 @@ first RTL's bench run showed DR-46 as the reviewer had predicted.
      - ECO 4's tops repair hold a second time after the eco stage's
        route, with ``scan_en`` low.
      - Flat timing of ``cashel_sfu_eco4`` at FF
+
+Review of ECO 5
+---------------
+
+The plan of ECO 5, in which a data row takes from the parked rows' buffers
+the gamma and beta words that their copies have not yet written, the
+copy runs from a row's last word down, a parked row whose store frees
+while it arrives goes on straight into the store, a parameter row joins
+the newest parked row of its store, and every row takes the first free
+buffer, was reviewed by one reviewer with the requirements, the
+specification and the interface, with ECO 5's RTL for facts. The reviewer
+ran the bench on the RTL with checks of their own bound in (no store read
+and write in one cycle, one access per buffer port, every forwarded or
+copied read from a buffer that its engine holds) over 160 random mixed
+streams with withheld credits and ``rst_n`` in mid-copy, 100 random
+streams of full rows, and 3,000 short sequences and gap sweeps aimed at
+merges and early copies. No check fired, every output word was right, the
+full-row streams ran at 256.00 cycles a row with a latency of at most 53,
+and the four-state reset check passed. ECO 5 also replaces the fix of
+DR-45: the one-store streams run at 256.00 cycles a row and no row waits
+at the FIFO head for a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-50
+     - A 256-word gamma row is parked and copied, and one-word data rows
+       and one-word gamma rows alternate behind it. A gamma row waiting
+       for a buffer gets the one that the data row ahead of it frees, in
+       the cycle in which that row's store reads are still on their way,
+       so it parks instead of joining the newest parked row. Three parked
+       rows then hold every buffer, and the next data row waits for the
+       256-word copy: 104 to 269 cycles after the previous row's last
+       word out.
+     - high
+     - A parameter row waits at the FIFO head while it can join the
+       newest parked row of its store as soon as the last reader's reads
+       are done, at most 9 cycles.
+     - ``parameter_stream`` (two one-word parameter rows behind a full
+       one, each store, layer norm and RMS)
+   * - DR-51
+     - Full data rows with a short gamma or beta row between them (full
+       gamma, beta and data rows, then data, two-word gamma, data, data
+       rows repeated). The short row parks, since the data row before it
+       still reads the store, and holds a buffer until that row's replay
+       has ended, while the block holds one row replaying and one
+       arriving. The data row after next then waits about 27 cycles for
+       a buffer and starts 283 cycles after the row before it.
+     - medium
+     - None. Three buffers and single-port stores cannot keep the short
+       row anywhere else, and the stream is not one of 2,048-element
+       rows, which keep one row every 256 cycles. The specification
+       states the case.
+     - The reviewer's stream, not in the bench

@@ -249,6 +249,32 @@ against release 1.4.
 The figures come from ``make grade-flat-timing`` and ``make
 eco2-flat-timing`` in ``make signoff``.
 
+Release 1.8
+-----------
+
+Release 1.8 lays out both parts' tops again, for new base masks, with
+ECO 5 in their sources: ``cashel_sfu_eco5`` at 850 MHz and
+``cashel_sfu_900mhz_eco5`` at 900 MHz, against the same tiles as release
+1.7. Each top keeps its part's outline, ports, pins, pin order and bump
+feed points, so it drops into the same slot of your floorplan. The ports
+behave as release 1.7's do except in the input credits and the latency.
+
+A gamma or beta row no longer holds back the input stream in any order
+of rows. The block returns an input credit for every word taken, in
+gamma, beta and data rows repeated and in rows for one store alone
+between the data rows, such as gamma and RMS rows repeated, and your
+upstream neighbour sees the credit loop of a data row. Every data row
+leaves within 64 cycles of its last word, or of the previous data row's
+last word out, short rows behind gamma or beta rows among them
+(*Interface*, section Parts before release 1.8).
+
+``make eco5-handoff`` writes the 850 MHz part's views into
+``build/handoff/cashel_sfu_eco5/`` and ``make eco5-grade-handoff`` the
+900 MHz grade's, with the spare maps, into
+``build/handoff/cashel_sfu_900mhz_eco5/``, each beside its tile's
+unchanged views. Take the top's views of one release together and time
+your chip again with them.
+
 Release 1.7
 -----------
 

@@ -243,15 +243,13 @@ whenever output credits are available. A row that enters an empty block
 takes 49 cycles. The bound does not apply to a row that waits for a
 coefficient load.
 
-Gamma and beta rows between data rows keep that rate when a row for the
-other store or a softmax row comes between them and the data rows before
-them that read their store, as in gamma, beta and data rows repeated.
-Where rows for one store alone sit between data rows that read it, such
-as gamma and RMS rows repeated, the store cannot take each row's writes
-and the data rows' reads at the rate of the input. The block then returns
-input credits a few cycles later for each gamma or beta row, and such a
-stream of 2,048-element rows runs at up to 260.25 cycles a row
-(specification, section Pipeline and latency).
+Gamma and beta rows of 2,048 elements between such data rows keep that
+rate, whatever their order and whichever stores they go to, as in gamma,
+beta and data rows repeated or gamma and RMS rows repeated, and every
+data row keeps the bound of 64 cycles, short rows behind gamma or beta
+rows among them. A shorter gamma or beta row between full data rows can
+start the data row after next up to about 27 cycles late, while the row
+before it still reads the store.
 
 Short rows hold their row buffer and the scalar unit for longer than they
 take to arrive, so a stream of short rows runs at a lower element rate.
@@ -524,19 +522,19 @@ In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
 tile has 16 chains and the top has 14. A chain holds at most 450 flops, and
 never leaves its tile or its clock domain.
 
-Parts before release 1.7
+Parts before release 1.8
 ------------------------
 
-The parts of release 1.7 (both grades) behave as this document says. The
+The parts of release 1.8 (both grades) behave as this document says. The
 parts of earlier releases differ in the places below, and the bench shows
 each of them on those parts' sources (``port_faults`` for releases 1.1 to
-1.5, ``parameter_stream`` for releases 1.1 to 1.6).
+1.5, ``parameter_stream`` for releases 1.1 to 1.7).
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Release 1.7
+     - Releases 1.7 and 1.8
      - Release 1.6
      - Releases 1.1 to 1.5
    * - A gamma or beta row of 1 to 256 words whose count is not ceil(N/8)
@@ -558,3 +556,12 @@ each of them on those parts' sources (``port_faults`` for releases 1.1 to
        and layer-norm rows repeated run at 328.92 cycles a row
      - kept in a row buffer and written in its own replay slot, so a
        later data row can leave over 250 cycles after its last word in
+
+In release 1.7 a data row also waits for the copy of every gamma or beta
+row ahead of it, and a layer-norm or RMS row waits at the head of the
+input FIFO while such a copy could fall behind it. Short data rows around
+a parked 256-word row then leave up to 262 cycles after the previous data
+row's last word out, and streams of 2,048-element rows with rows for one
+store alone between the data rows, such as gamma and RMS rows repeated,
+run at 257.20 to 260.25 cycles a row. Release 1.8 keeps the bound of 64
+cycles and one row every 256 cycles in these streams.

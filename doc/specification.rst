@@ -468,37 +468,62 @@ Every data row sees the values of the gamma and beta rows that arrived
 before it and of none after it, and no store is read and written in one
 cycle.
 
-A gamma or beta row is written into its store as it arrives when no
-earlier data row still has to read that store and no earlier row for that
-store waits in a buffer. Otherwise the row is parked in the next row
-buffer, in the same ring as the data rows, and the input stream goes on.
-Each store has a copy engine, which copies the store's parked rows in the
-order they arrived, one word per cycle, from the row buffer into the
-store. A copy starts once all the row's words are in the buffer, every
-earlier data row that reads the store has ended its replay and 8 more
-advancing cycles have passed (BETA_OFFSET - 1, the distance from a row's
-last buffer read to its last beta read). The engine runs whatever
-``advance`` is: it reads the buffer in one cycle, registers the word in
-the next and writes it in the one after, and it reads no word in a cycle
-in which a read of its store could fall two cycles later. The buffer is
-free after the copy's last read. Parked rows take no replay slot.
+A gamma or beta row is written into its store as it arrives when every
+earlier data row that reads that store has ended its replay 9 or more
+advancing cycles before, and no earlier row for that store waits in a
+buffer. Otherwise the row is parked in a row buffer and
+the input stream goes on. The feeder gives every row, data or parked, the
+first free buffer, since parked rows free their buffers out of arrival
+order. A row joins the newest parked row of its store instead, written
+into that row's buffer, when no data row that reads the store arrived
+between them, or every such row has ended its replay and 9 more advancing
+cycles have passed. The buffer then holds the store's words as both rows
+leave them, and no further buffer is taken.
 
-A data row that reads a store starts its replay only when every parked
-row of that store that arrived before it is copied, or when the last of
-them is still copying and has read every word that the data row will
-read. The replay takes data rows in the order they arrived, passing over
-the buffers of parked rows.
+Each store has a copy engine (``sfu_param_copy``), which copies the
+store's parked rows into the store in the order they arrived. A copy
+starts once every earlier data row that reads the store has ended its
+replay and 9 more advancing cycles have passed (BETA_OFFSET, the distance
+from a row's last buffer read to the cycle after its last beta read, in
+which a forwarded word still takes the bus to the store). When that
+happens while the row still arrives, its later words go into the store as
+they arrive, like those of a row written straight in, and only the words
+already in the buffer are left to copy. The engine copies the words that
+are left from the highest down, one word per cycle whatever ``advance``
+is: it reads the buffer in one cycle, registers the word in the next and
+writes it in the one after. It issues no read in a cycle in which a read
+of its store could fall two cycles later, or in which a forwarded word,
+below, holds its registers. The buffer is free once every word is in the
+store and no forwarded read of it is still to come. Parked rows take no
+replay slot.
 
-A layer-norm or RMS row also waits at the head of the input FIFO, with
-the rows behind it, while a copy ahead of it might not keep ahead of its
-replay: while two rows for one of its stores are parked, while a parked
-row's copy waits for a data row that has not started its replay, or while
-the copy would start more than 28 cycles after the row's first word. A
-data row of W words starts its replay W + 28 cycles after its first word
-at the earliest, so a copy that starts by then has read each word before
-the row needs it. The wait keeps the bound of 64 cycles where the store
-cannot take the copy and the reads at the rate of the input, as the table
-below shows.
+A data row never waits for a copy. Three stages ahead of the store read,
+the engine decides where each word of the row comes from:
+
+- from the buffer of the newer of two parked rows of the store that
+  arrived before the data row, if that row has the word;
+- from the buffer of the oldest such row, if its copy has not yet written
+  the word, or the word is the one just above those left to copy;
+- otherwise from the store.
+
+A word from a buffer is read one stage ahead of the store read, through
+the engine's registers, and the store read is left out. The store's read
+capture takes the word from the bus to the store, which carries the
+engine's register whenever no row is written straight in. When the word is
+one that the copy still has to write, the engine writes it into the store
+in that free cycle, unless the next word reads the store. Since the copy
+leaves the lowest words for last, the words that a data row takes from a
+buffer are its first ones, and the buffer is free soon after the row's
+replay starts. At most two rows of one store wait ahead of a data row in
+its replay, since the data row holds the third buffer.
+
+A parameter row that could join the newest parked row of its store once
+the last data row that reads the store has finished its reads waits at the
+head of the input FIFO for those 9 cycles instead of taking a buffer, so
+that parked rows never hold every buffer while a copy runs.
+
+The replay takes data rows in the order they arrived, passing over the
+buffers of parked rows.
 
 The feeder starts at most one data row every 16 cycles and lets data rows
 end at least 16 cycles apart, the initiation interval of the scalar unit.
@@ -512,15 +537,14 @@ earliest of the three rows before it that are still in the block, to the
 row's first word out. A row that meets a cycle without a credit is frozen
 for as long as the credits stay away.
 
-The row rate has one exception. Where rows for one store alone sit
-between data rows that read that store, the store's single port must
-take each parameter row's 256 writes and each data row's 256 reads in
-turn, with the 8-cycle gap before each copy, which is more than the rows
-take to arrive. The block then holds back the input stream by a few
-cycles for each parameter row and keeps the bound of 64 cycles. A row for
-the other store, or a softmax row, in between gives the copy the time it
-needs. The bench's run ``parameter_stream`` measures streams of
-2,048-element rows from the first word in to the last.
+The bench's run ``parameter_stream`` measures streams of 2,048-element
+rows from the first word in to the last, and holds every data row to the
+bound of 64 cycles, short rows around parked rows among them. A short
+gamma or beta row between full data rows is the one case that slows the
+data rows: it parks while the data row before it reads the store, and
+holds the buffer that the data row after next needs for about 27 cycles,
+so that this row starts 283 cycles after the one before it instead of 256
+(design review, DR-51).
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +557,12 @@ needs. The bench's run ``parameter_stream`` measures streams of
      - 256.00
    * - a layer-norm row after ``rst_n``, then gamma, beta, layer-norm row
      - 256.00
-   * - gamma, RMS row
-     - 260.25
+   * - gamma, one or four RMS rows
+     - 256.00
    * - beta, layer-norm row
-     - 260.25
+     - 256.00
    * - gamma, two layer-norm rows
-     - 258.42
+     - 256.00
 
 Resets
 ------
