@@ -165,6 +165,65 @@ cashel_sfu_900mhz_eco4,setup_slack_ns,0.032925
 cashel_sfu_900mhz_eco4,synth_cells,21333
 cashel_sfu_900mhz_eco4,timed_endpoints,29418
 cashel_sfu_900mhz_eco4,wire_length_um,626466
+cashel_sfu_900mhz_eco5,bench_cycles,12743
+cashel_sfu_900mhz_eco5,bench_latency_cycles,49
+cashel_sfu_900mhz_eco5,bench_mode_refused,50
+cashel_sfu_900mhz_eco5,bench_mode_refused_in_rst_n,4
+cashel_sfu_900mhz_eco5,bench_mode_refused_timed,48
+cashel_sfu_900mhz_eco5,bench_parameter_rows_latency_rows,16
+cashel_sfu_900mhz_eco5,bench_parameter_rows_latency_worst,49
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_layer_norm_1,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_layer_norm_2,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_layer_norm_4,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_layer_norm_beta_1,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_layer_norm_from_reset,1792
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_layer_norm_gamma_2,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_rms_1,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_rms_2,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_rms_4,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_rms_gamma_1,3072
+cashel_sfu_900mhz_eco5,bench_parameter_stream_cycles_rms_gamma_4,3840
+cashel_sfu_900mhz_eco5,bench_parameter_stream_latency_worst,53
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_layer_norm_1,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_layer_norm_2,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_layer_norm_4,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_layer_norm_beta_1,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_layer_norm_from_reset,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_layer_norm_gamma_2,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_rms_1,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_rms_2,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_rms_4,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_rms_gamma_1,256
+cashel_sfu_900mhz_eco5,bench_parameter_stream_row_cycles_rms_gamma_4,256
+cashel_sfu_900mhz_eco5,bench_port_rst_cfg_n_falls,30
+cashel_sfu_900mhz_eco5,bench_port_rst_cfg_n_falls_cfg_error,15
+cashel_sfu_900mhz_eco5,bench_port_rst_cfg_n_falls_cfg_rdata,15
+cashel_sfu_900mhz_eco5,bench_port_rst_n_falls,30
+cashel_sfu_900mhz_eco5,bench_port_rst_n_falls_out_valid,20
+cashel_sfu_900mhz_eco5,bench_release_accesses,1
+cashel_sfu_900mhz_eco5,bench_reset_cases,858
+cashel_sfu_900mhz_eco5,bench_rms_free_rows,5
+cashel_sfu_900mhz_eco5,bench_rms_max_latency_cycles,49
+cashel_sfu_900mhz_eco5,bench_rms_pairs,3
+cashel_sfu_900mhz_eco5,bench_rms_row_cycles,256
+cashel_sfu_900mhz_eco5,bench_rms_row_cycles_worst,256
+cashel_sfu_900mhz_eco5,bench_rms_withheld_rows,9
+cashel_sfu_900mhz_eco5,bench_row_cycles,256
+cashel_sfu_900mhz_eco5,bench_traffic_end_ns,13934.7
+cashel_sfu_900mhz_eco5,bench_traffic_start_ns,11322.8
+cashel_sfu_900mhz_eco5,cell_area_um2,4951.88
+cashel_sfu_900mhz_eco5,core_area_um2,49517.8
+cashel_sfu_900mhz_eco5,die_area_um2,51498.2
+cashel_sfu_900mhz_eco5,excepted_endpoints,1348
+cashel_sfu_900mhz_eco5,exceptions,16
+cashel_sfu_900mhz_eco5,hold_slack_ns,0.001206
+cashel_sfu_900mhz_eco5,max_delays_ns,1.111
+cashel_sfu_900mhz_eco5,period_ns,1.111
+cashel_sfu_900mhz_eco5,power_mw,33.4568
+cashel_sfu_900mhz_eco5,setup_slack_ns,0.022484
+cashel_sfu_900mhz_eco5,synth_cells,22693
+cashel_sfu_900mhz_eco5,timed_endpoints,29882
+cashel_sfu_900mhz_eco5,wire_length_um,676686
 cashel_sfu_eco1,bench_cycles,12180
 cashel_sfu_eco1,bench_latency_cycles,49
 cashel_sfu_eco1,bench_reset_cases,798
@@ -275,6 +334,61 @@ cashel_sfu_eco4,setup_slack_ns,0.029045
 cashel_sfu_eco4,synth_cells,21100
 cashel_sfu_eco4,timed_endpoints,29418
 cashel_sfu_eco4,wire_length_um,637484
+cashel_sfu_eco5,bench_cycles,12180
+cashel_sfu_eco5,bench_latency_cycles,49
+cashel_sfu_eco5,bench_parameter_rows_latency_rows,16
+cashel_sfu_eco5,bench_parameter_rows_latency_worst,49
+cashel_sfu_eco5,bench_parameter_stream_cycles_layer_norm_1,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_layer_norm_2,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_layer_norm_4,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_layer_norm_beta_1,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_layer_norm_from_reset,1792
+cashel_sfu_eco5,bench_parameter_stream_cycles_layer_norm_gamma_2,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_rms_1,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_rms_2,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_rms_4,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_rms_gamma_1,3072
+cashel_sfu_eco5,bench_parameter_stream_cycles_rms_gamma_4,3840
+cashel_sfu_eco5,bench_parameter_stream_latency_worst,53
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_layer_norm_1,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_layer_norm_2,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_layer_norm_4,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_layer_norm_beta_1,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_layer_norm_from_reset,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_layer_norm_gamma_2,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_rms_1,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_rms_2,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_rms_4,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_rms_gamma_1,256
+cashel_sfu_eco5,bench_parameter_stream_row_cycles_rms_gamma_4,256
+cashel_sfu_eco5,bench_port_rst_cfg_n_falls,30
+cashel_sfu_eco5,bench_port_rst_cfg_n_falls_cfg_error,15
+cashel_sfu_eco5,bench_port_rst_cfg_n_falls_cfg_rdata,15
+cashel_sfu_eco5,bench_port_rst_n_falls,30
+cashel_sfu_eco5,bench_port_rst_n_falls_out_valid,20
+cashel_sfu_eco5,bench_reset_cases,798
+cashel_sfu_eco5,bench_rms_free_rows,5
+cashel_sfu_eco5,bench_rms_max_latency_cycles,49
+cashel_sfu_eco5,bench_rms_pairs,3
+cashel_sfu_eco5,bench_rms_row_cycles,256
+cashel_sfu_eco5,bench_rms_row_cycles_worst,256
+cashel_sfu_eco5,bench_rms_withheld_rows,9
+cashel_sfu_eco5,bench_row_cycles,256
+cashel_sfu_eco5,bench_traffic_end_ns,14087.9
+cashel_sfu_eco5,bench_traffic_start_ns,11323.1
+cashel_sfu_eco5,cell_area_um2,4806.97
+cashel_sfu_eco5,core_area_um2,49517.8
+cashel_sfu_eco5,die_area_um2,51498.2
+cashel_sfu_eco5,excepted_endpoints,1348
+cashel_sfu_eco5,exceptions,16
+cashel_sfu_eco5,hold_slack_ns,0.006193
+cashel_sfu_eco5,max_delays_ns,1.176
+cashel_sfu_eco5,period_ns,1.176
+cashel_sfu_eco5,power_mw,32.0693
+cashel_sfu_eco5,setup_slack_ns,0.020093
+cashel_sfu_eco5,synth_cells,22195
+cashel_sfu_eco5,timed_endpoints,29882
+cashel_sfu_eco5,wire_length_um,680377
 sfu_tile,bench_cycles,12180
 sfu_tile,bench_latency_cycles,49
 sfu_tile,bench_row_cycles,256
