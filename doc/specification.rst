@@ -1204,6 +1204,104 @@ nor the top's reduction and moments unit (design review, DR-31).
 
 .. include:: spare_slack.rst
 
+Release 1.8 and ECO 5
+---------------------
+
+Release 1.8 keeps one row every 256 cycles and the bound of 64 cycles in
+every order of gamma, beta and data rows, at both speed grades. It is
+release 1.7 with both parts' tops laid out anew from ECO 5's copies of the
+sources: ``cashel_sfu_eco5`` from the sources and ECO 1's, ECO 3's, ECO
+4's and ECO 5's patches at 850 MHz, and ``cashel_sfu_900mhz_eco5`` with
+ECO 2's as well at 900 MHz. The tiles are those of release 1.2 and
+release 1.4, and each top keeps its part's outline, ports, pins and pin
+order.
+
+The change
+~~~~~~~~~~
+
+- A data row reads from the parked rows' buffers the gamma and beta words
+  that their copies have not yet written, and no row waits for a copy or
+  at the FIFO head for one, as section Pipeline and latency gives. The
+  store's read capture takes a forwarded word from the bus to the store.
+- The copy engine copies a row from its last word down, and a row whose
+  store frees while it still arrives goes on straight into the store.
+- The feeder gives every row the first free buffer, and a gamma or beta
+  row joins the newest parked row of its store when no data row that
+  reads the store is still between them.
+- The top has 6,062 registers, 117 more than release 1.7's, and 22,195
+  cells after synthesis at 850 MHz, 1,095 more.
+
+The patches apply after ECO 4's with exact context at whatever lines the
+earlier patches leave, and add no source. The model's rules are
+unchanged, and its patch adds the cases of ``parameter_stream``.
+
+Layout
+~~~~~~
+
+Both tops are laid out from synthesis with ECO 4's settings and four
+more. The netlists need a core 1.3% and 1.5% over the held outline at
+54%, so the tops start at 54.7% and 54.8% and the floorplan's stop allows
+2%. Each top's registers start from the places of its part's ECO 4 top,
+which ``make signoff`` lays out first: placed from nothing, the tops came
+out arranged otherwise, with the scalar unit in the north, and the
+reduction missed setup by 23 ps and 58 ps at sign-off. An SRAM whose
+nearest ungated clock leaf stands over 60 um away hangs on the input of a
+nearby clock gate through one more buffer, since every register near the
+stores is behind a gate. The eco stage repairs setup on the extracted
+routes in each of its three passes. The trials are in the run record
+*ECO 5*.
+
+The tops place at 60.6% and 61.4% with the spares, over the floorplan
+check's 59%. The item is open, with its figures, in the list of open
+items.
+
+Sign-off
+~~~~~~~~
+
+Each ECO 5 top is signed off with its part's top limits and its part's
+tile as macro, with the ``[frozen]`` table of ECO 4's tops. The figures
+come from ``make signoff`` on add471e (run record *Release 1.8*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz part
+     - 900 MHz grade
+     - Bound
+   * - Setup at SS, sign-off and both levels flat
+     - +20.1 ps, +8.2 ps
+     - +22.5 ps, +7.9 ps
+     - 0 ps
+   * - Hold at FF, sign-off and both levels flat
+     - +6.2 ps, +4.2 ps
+     - +1.2 ps, +4.2 ps
+     - 0 ps
+   * - Insertion spread of ``clk``, flat, SS and FF
+     - 65.6 ps, 58.7 ps
+     - 76.2 ps, 60.1 ps
+     - 100 ps
+   * - Row rate of every stream of full rows, bench
+     - 256.00 cycles
+     - 256.00 cycles
+     - 256 cycles
+   * - Latency, worst over ``parameter_stream``
+     - 53 cycles
+     - 53 cycles
+     - 64 cycles
+   * - Placed utilization of the top
+     - 60.6%
+     - 61.4% with the spares
+     - 59% (open)
+   * - Hold cells at the top
+     - 1,840
+     - 1,343
+     -
+   * - Farthest cell from a spare group
+     - no spares
+     - 21.45 um
+     - 25 um
+
 Release 1.7 and ECO 4
 ---------------------
 
