@@ -1277,6 +1277,182 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all four levels, 26 own steps passed, 2 open
 
+   * - ``eco5_place``
+     - working tree
+     - both ECO 5 tops
+     - routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 850 MHz 3,388 congested gcells; 900 MHz 13 shorts left
+
+   * - ``eco5_bus``
+     - working tree
+     - both ECO 5 tops
+     - routed
+     - 
+     - 
+     - 
+     - 
+     - 1,661 (850 MHz), 0
+     - forwarded words on the store's bus
+
+   * - ``eco5_fence``
+     - working tree
+     - both ECO 5 tops
+     - global route
+     - 
+     - 
+     - 
+     - 50,314, 60,849
+     - 
+     - word registers fenced in the west gap
+
+   * - ``eco5_try_r``
+     - working tree
+     - 850 MHz ECO 5 top
+     - routed, sign-off
+     - -44.7
+     - 
+     - 
+     - 
+     - 0
+     - routability-driven placement; flat -50.0; port skew 70.9 ps
+
+   * - ``eco5_try_b``
+     - working tree
+     - 850 MHz ECO 5 top
+     - global route
+     - -266.0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - copy datapath boxed beside rowbuf2
+
+   * - ``eco5_try_s2``
+     - working tree
+     - 850 MHz ECO 5 top
+     - routed, flat
+     - -9.0
+     - -13.6
+     - 
+     - 
+     - 0
+     - clock spread 139.4 ps
+
+   * - ``eco5_gates``
+     - working tree
+     - both ECO 5 tops
+     - routed, sign-off
+     - -23.5, -57.6
+     - 
+     - 
+     - 
+     - 0
+     - flat -61.2 before the eco setup repair, spread 95.2 ps
+
+   * - ``eco5_try_seed``
+     - working tree
+     - 850 MHz ECO 5 top
+     - routed, flat
+     - -2.7
+     - -3.3
+     - 
+     - 
+     - 0
+     - registers seeded from ECO 4's top; spread 105.2 ps
+
+   * - ``eco5_final``
+     - working tree
+     - both ECO 5 tops
+     - routed, flat
+     - +8.2, +7.9
+     - 0
+     - +4.2, +4.2
+     - 
+     - 0
+     - spread 65.6 and 76.2 ps
+
+   * - ``tile_signoff_1_8``
+     - add471e
+     - 850 MHz tile
+     - sign-off, whole
+     - +28.2
+     - 0
+     - +3.9 (FF)
+     - 
+     - 0
+     - 12,999, as release 1.7
+
+   * - ``grade_tile_signoff_1_8``
+     - add471e
+     - 900 MHz tile
+     - sign-off, whole
+     - +27.5
+     - 0
+     - +3.6 (FF)
+     - 
+     - 0
+     - 13,528, as release 1.7
+
+   * - ``eco5_signoff_1_8``
+     - add471e
+     - 850 MHz ECO 5 top
+     - sign-off, whole
+     - +20.1
+     - 0
+     - +6.2 (FF)
+     - 
+     - 0
+     - 30,637 cells, 4,807.0 um2
+
+   * - ``eco5_grade_signoff_1_8``
+     - add471e
+     - 900 MHz ECO 5 top
+     - sign-off, whole
+     - +22.5
+     - 0
+     - +1.2 (FF)
+     - 
+     - 0
+     - 31,846 cells with 513 spares, 4,951.9 um2
+
+   * - ``flat_timing_eco5_1_8``
+     - add471e
+     - 850 MHz ECO 5 top and tiles
+     - flat, SS and FF
+     - +8.2
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 65.6 ps (SS), 58.7 ps (FF)
+
+   * - ``flat_timing_eco5_grade_1_8``
+     - add471e
+     - 900 MHz ECO 5 top and tiles
+     - flat, SS and FF
+     - +7.9
+     - 0
+     - +4.2 (FF)
+     - 
+     - 
+     - spread 76.2 ps (SS), 60.1 ps (FF)
+
+   * - ``record_1_8``
+     - add471e
+     - both tiles, both ECO 5 tops
+     - sign-off, whole
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels, 29 own steps passed, 2 open
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -1405,6 +1581,15 @@ two tiles and two released tops rebuilt byte-identical to release 1.6's,
 and ``release_1_7`` is ``RELEASE=1 make signoff`` on a clean checkout of
 eaf2d93 beside the locked limits.
 
+The ``eco5_`` runs are layouts of the ECO 5 copies in a working build
+between b930837 and add471e, with the settings that the run names; the
+figures of two tops are given 850 MHz first, and the run record *ECO 5*
+gives each one's cause and change. ``tile_signoff_1_8`` to
+``flat_timing_eco5_grade_1_8`` are steps of ``record_1_8``, ``make
+signoff`` on a clean checkout of add471e beside the locked limits, whose
+two tiles, two released tops and two ECO 4 tops rebuilt byte-identical
+to release 1.7's.
+
 Records
 -------
 
@@ -1437,6 +1622,8 @@ Records
 - `Release 1.6 <release_1_6.rst>`_
 - `ECO 4: gamma and beta rows without stopping the input stream <eco4.rst>`_
 - `Release 1.7 <release_1_7.rst>`_
+- `ECO 5: forwarded gamma and beta words and buffers in any order <eco5.rst>`_
+- `Release 1.8 <release_1_8.rst>`_
 - `Mutant survivors <mutants.rst>`_
 - `Acceptance: flat timing of the row broadcast and the stall enable <acceptance_flat_timing.rst>`_
 - `Acceptance: sustained workload with withheld credits <acceptance_credits.rst>`_
