@@ -212,5 +212,5 @@ Open
   in the held outline. The item stays open in ``tb/pending``.
 - **Short parameter rows between full data rows** (DR-51): the data row
   after next starts about 27 cycles late.
-- **Not run.** The eight-seed withheld-credit acceptance runs; the
-  release run (``RELEASE=1 make signoff``) of release 1.8.
+- **The 900 MHz top's hold** is +1.2 ps at sign-off, the thinnest margin
+  of the release (+4.2 ps in flat timing).
