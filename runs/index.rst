@@ -1453,6 +1453,17 @@ that decided something have a record of their own below the table.
      - 0
      - SIGNOFF PASS at all four levels, 29 own steps passed, 2 open
 
+   * - ``release_1_8``
+     - 9d67247
+     - both tiles, both ECO 5 tops
+     - sign-off, release bars
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - SIGNOFF PASS at all four levels, 29 own steps passed, 2 open
+
 ``tile_place``, ``tile_route``, ``top_place`` and ``top_groute`` come from
 one run of ``make tile-place tile-final tile-views top-flow`` on a clean
 checkout. ``tile_signoff`` is ``signoff run signoff/sfu_tile.toml`` on the
@@ -1588,7 +1599,8 @@ gives each one's cause and change. ``tile_signoff_1_8`` to
 ``flat_timing_eco5_grade_1_8`` are steps of ``record_1_8``, ``make
 signoff`` on a clean checkout of add471e beside the locked limits, whose
 two tiles, two released tops and two ECO 4 tops rebuilt byte-identical
-to release 1.7's.
+to release 1.7's, and ``release_1_8`` is ``RELEASE=1 make signoff`` on a
+clean checkout of 9d67247 beside the locked limits.
 
 Records
 -------

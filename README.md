@@ -10,13 +10,63 @@ macros, the reduction, the Newton unit and the stream and register logic.
 It comes in two speed grades, 850 MHz and 900 MHz, which share the
 outline, pins, pin order and ports at both levels.
 
-![Routed top of the 900 MHz grade, release 1.7](runs/pictures/cashel_sfu_900mhz_eco4.png)
+![Routed top of the 900 MHz grade, release 1.8](runs/pictures/cashel_sfu_900mhz_eco5.png)
 
-*The 900 MHz grade's routed top of release 1.7: the eight tiles (blue) in
+*The 900 MHz grade's routed top of release 1.8: the eight tiles (blue) in
 two rows about the spine, the six SRAMs (green) at the west and east ends,
 the placed cells (grey), the 36 spare groups (red) and the pins (orange)
-on the west, east and north edges. The 850 MHz part's top of release 1.7
-is drawn in [runs/pictures/cashel_sfu_eco4.png](runs/pictures/cashel_sfu_eco4.png).*
+on the west, east and north edges. The 850 MHz part's top of release 1.8
+is drawn in [runs/pictures/cashel_sfu_eco5.png](runs/pictures/cashel_sfu_eco5.png).*
+
+Release 1.8 keeps one 2,048-element row every 256 cycles and every data
+row within 64 cycles in every order of gamma, beta and data rows, at both
+speed grades. In release 1.7 a data row waited for the copy of every
+gamma or beta row parked ahead of it, and a layer-norm or RMS row waited
+at the head of the input FIFO while such a copy could fall behind, so
+short data rows around a parked 256-word row left up to 262 cycles after
+the previous row's last word out, and streams with rows for one store
+alone between the data rows, such as gamma and RMS rows repeated, ran at
+257.20 to 260.25 cycles a row. In release 1.8 a data row reads the words
+that a copy has not yet written from the parked row's buffer, the copy
+leaves a row's first words for last, a row whose store frees while it
+arrives goes on straight into the store, parameter rows for one store
+join in one buffer, and every row takes the first free buffer: every
+stream of full rows runs at 256.00 cycles a row and every data row leaves
+within 53 cycles in the bench. One case still slows data rows: a gamma or
+beta row shorter than 2,048 elements between full data rows starts the
+data row after next about 27 cycles late (specification, section Pipeline
+and latency). The change, ECO 5, is a set of patches in
+[eco/eco5](eco/eco5) that make applies after ECO 4's to both parts'
+copies, and both tops are laid out anew from those copies for new base
+masks: `cashel_sfu_eco5` against release 1.2's tile and
+`cashel_sfu_900mhz_eco5` against release 1.4's grade tile, each in its
+part's outline, ports, pins and pin order, with their registers started
+from the ECO 4 tops' places. The bench run `parameter_stream` fails on
+both copies without ECO 5's RTL and passes with it, and `make
+eco5-faults` shows that in every `make signoff` and CI run. The tops
+place at 60.6% and 61.4%, over the floorplan check's 59%, an item that
+stays open ([runs/eco5.rst](runs/eco5.rst), specification, section
+Release 1.8 and ECO 5). ECO 4's tops, release 1.7, are built by `make
+signoff` as the ECO 5 tops' starting places and signed off by `make
+signoff` at eaf2d93.
+
+`make signoff` on a clean checkout of add471e beside the locked limits
+built release 1.2's tile, release 1.1's top, release 1.4's grade tile and
+grade top, both ECO 4 tops and both ECO 5 tops, and signed off the two
+tiles and the two ECO 5 tops in 70 minutes: SIGNOFF PASS at all four
+levels, with `lock` and `frozen` on each top's outline, pins, pin order
+and ports; 29 own steps passed and 2 are open, the floorplan steps of the
+two ECO 5 tops, on their placed utilization (`record_1_8`). The two
+tiles, the two released tops and the two ECO 4 tops rebuilt
+byte-identical to release 1.7's. Release 1.8 therefore passes the
+sign-off command at every level, but it is not signed off while the
+placed utilization of its two tops stays open. The release run under the
+release bars, `RELEASE=1 make signoff` on a clean checkout of 9d67247
+beside the locked limits, gave SIGNOFF PASS at all four levels, with
+`lock`, `frozen`, `levels`, `equiv` and the record check, the same eight
+routed DEFs and the same 29 own steps passed and 2 open, in 58 minutes
+(`release_1_8`). The release record
+is [runs/release_1_8.rst](runs/release_1_8.rst).
 
 Release 1.7 lets gamma and beta rows follow layer-norm and RMS rows
 without stopping the input stream, at both speed grades. Release 1.6 held
@@ -29,8 +79,8 @@ those streams at 256.00 cycles a row, with every data row within 53
 cycles of its last word. Where rows for one store alone sit between the
 data rows that read it, such as gamma and RMS rows repeated, the store's
 single port cannot take the writes and the reads at the rate of the
-input, and such streams run at 258.42 to 260.25 cycles a row, an
-exception that the specification states (section Pipeline and latency).
+input, and such streams ran at 258.42 to 260.25 cycles a row, which
+release 1.8 mends.
 The change, ECO 4, is a set of patches in [eco/eco4](eco/eco4) that make
 applies after ECO 3's to both parts' copies, and both tops are laid out
 anew from those copies for new base masks: `cashel_sfu_eco4` against
@@ -68,7 +118,7 @@ requirements count it, at both speed grades. A gamma or beta row of 1 to
 or beta row is written into its store as it arrives, or waits at the head
 of the input FIFO while an earlier layer-norm or RMS row still has to read
 that store, so that every data row leaves within 64 cycles of its last
-word in (interface, section Parts before release 1.7). The change, ECO 3,
+word in (interface, section Parts before release 1.8). The change, ECO 3,
 is a set of patches in [eco/eco3](eco/eco3) that make applies after ECO
 1's to the 850 MHz part's copy of the sources and after ECO 1's and ECO
 2's to the 900 MHz grade's, and both parts' tops are laid out anew from
@@ -197,46 +247,47 @@ that a reset run showed.
 ## Targets and measured results
 
 Figures name the commit and the run of [runs/index.rst](runs/index.rst)
-that gave them. They are those of release 1.7, from `make signoff` on a
-clean checkout of b928136 (`record_1_7`): the tiles' sign-off
-(`tile_signoff_1_7`, `grade_tile_signoff_1_7`), the ECO 4 tops' sign-off
-(`eco4_signoff_1_7`, `eco4_grade_signoff_1_7`), flat timing of each part
-(`flat_timing_eco4_1_7`, `flat_timing_eco4_grade_1_7`) and the own steps.
-The tiles are release 1.2's and release 1.4's, unchanged. Release 1.6's
+that gave them. They are those of release 1.8, from `make signoff` on a
+clean checkout of add471e (`record_1_8`): the tiles' sign-off
+(`tile_signoff_1_8`, `grade_tile_signoff_1_8`), the ECO 5 tops' sign-off
+(`eco5_signoff_1_8`, `eco5_grade_signoff_1_8`), flat timing of each part
+(`flat_timing_eco5_1_8`, `flat_timing_eco5_grade_1_8`) and the own steps.
+The tiles are release 1.2's and release 1.4's, unchanged. Release 1.7's
 figures, and those of earlier releases, are in their release records.
 The top's figures that rest on the SRAMs' timing or power are estimates
 (see below).
 
-| Target | Specification | 850 MHz part, release 1.7 | 900 MHz grade, release 1.7 | Commit, run |
+| Target | Specification | 850 MHz part, release 1.8 | 900 MHz grade, release 1.8 | Commit, run |
 |---|---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +29.0 ps, flat +16.2 ps | tile +27.5 ps, top +32.9 ps, flat +20.6 ps | b928136 `tile_signoff_1_7`, `eco4_signoff_1_7`, `flat_timing_eco4_1_7`; `grade_tile_signoff_1_7`, `eco4_grade_signoff_1_7`, `flat_timing_eco4_grade_1_7` |
-| Hold at FF | >= 0 | tile +3.9 ps, top +1.5 ps, flat +1.1 ps | tile +3.6 ps, top +5.5 ps, flat +4.2 ps | same runs |
-| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +589.2 ps setup (SS), +22.2 ps hold (FF); `advance` +160.4 ps, +19.8 ps | row broadcast +533.6 ps, +28.8 ps; `advance` +238.3 ps, +37.4 ps | `flat_timing_eco4_1_7`, `flat_timing_eco4_grade_1_7` |
-| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row in `workload`; `parameter_stream` 256.00 for gamma, beta and one, two or four layer-norm or RMS rows, and for a layer-norm row after `rst_n`; 258.42 to 260.25 where rows for one store alone sit between the data rows (the specification's exception) | the same at 1.111 ns | b928136 sign-off benches |
-| Latency | at most 64 cycles, from the row's last element in | 49 into an empty block; 53 worst over `parameter_stream`; 49 behind gamma and beta rows in `port_faults`, RMS normalization 49 | the same | same runs |
+| Compute clock, setup at SS with 5% OCV | 1.176 ns (850 MHz), 1.111 ns (900 MHz), WNS >= 0 | tile +28.2 ps, top +20.1 ps, flat +8.2 ps | tile +27.5 ps, top +22.5 ps, flat +7.9 ps | add471e `tile_signoff_1_8`, `eco5_signoff_1_8`, `flat_timing_eco5_1_8`; `grade_tile_signoff_1_8`, `eco5_grade_signoff_1_8`, `flat_timing_eco5_grade_1_8` |
+| Hold at FF | >= 0 | tile +3.9 ps, top +6.2 ps, flat +4.2 ps | tile +3.6 ps, top +1.2 ps, flat +4.2 ps | same runs |
+| Scale and stall paths, flat | met at both corners, within the tile's input budgets | row broadcast +550.2 ps setup (SS), +19.5 ps hold (FF); `advance` +55.6 ps, +36.8 ps | row broadcast +508.0 ps, +17.6 ps; `advance` +83.4 ps, +32.8 ps | `flat_timing_eco5_1_8`, `flat_timing_eco5_grade_1_8` |
+| Throughput | one 2,048-element row every 256 cycles | 256.00 cycles a row in `workload`; `parameter_stream` 256.00 for every stream of full gamma, beta and data rows, one-store streams among them; a short gamma or beta row between full data rows starts the data row after next about 27 cycles late (specification, DR-51) | the same at 1.111 ns | add471e sign-off benches |
+| Latency | at most 64 cycles, from the row's last element in | 49 into an empty block; 53 worst over `parameter_stream`, short rows around parked gamma and beta rows and random short-row streams among them; 49 behind gamma and beta rows in `port_faults`, RMS normalization 49 | the same | same runs |
 | Resets | minimum length, alone and together, from a random start and in every cycle of a transfer; ports low while their reset is low | `reset_random`, `reset_transfers` 798 cases, four-state reset check; `port_faults` drops each reset 30 times inside an active cycle, every port output low 5 ps after the fall | `reset_transfers` 858 cases at 1.111 ns, `reset_random`, four-state reset check, the same 60 port cases, and 50 refused `MODE` writes | sign-off benches; `make eco4-reset-check`, `make eco4-grade-reset-check` in `make signoff` |
 | Outline | near 3:2, long side west to east; die goals tile 3,770 um2, top 51,600 um2 | tile 48.708 x 77.220 um (3,761 um2); top 276.426 x 186.300 um (51,498 um2, 1.48); `frozen` keeps release 1.2's outline, pins, pin order and ports | the same; `frozen` keeps release 1.4's grade top's | sign-off runs above |
-| Starting utilization | tile 60%, top 54% | tile 60.0% set, 62.2% placed; top 54.0% set, 59.5% placed, over the floorplan check's 59% (open) | tile 60.0% set, 63.7% placed with the spares (62.6% without); top 54.0% set, 60.4% placed with the spares (60.1% without), open | `make signoff` floorplan steps |
+| Starting utilization | tile 60%, top 54% | tile 60.0% set, 62.2% placed; top 54.0% set, 54.7% needed by the netlist in the held outline, 60.6% placed, over the floorplan check's 59% (open) | tile 60.0% set, 63.7% placed with the spares (62.6% without); top 54.0% set, 54.8% needed, 61.4% placed with the spares (61.1% without), open | `make signoff` floorplan steps |
 | Channel between tile rows | at most 12 um | 11.88 um | 11.88 um | the held floorplan |
-| Skew within `clk` | 100 ps across both levels | 84.6 ps flat at SS, 67.1 ps at FF (131.6 ps with both 5% derates); tile 12.8 ps, top 55.6 ps | 61.8 ps flat at SS, 47.3 ps at FF (110.6 ps with both derates); tile 13.1 ps, top 32.2 ps | flat timing and sign-off runs above |
+| Skew within `clk` | 100 ps across both levels | 65.6 ps flat at SS, 58.7 ps at FF (112.0 ps with both 5% derates) | 76.2 ps flat at SS, 60.1 ps at FF (124.6 ps with both derates) | flat timing runs above |
 | Layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7 | the same | sign-off runs above |
-| SLVT share | at most 28% | tile 3.7%, top 11.0% | tile 4.1%, top 10.2% | `make signoff` SLVT steps |
-| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.72%, fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.82% | sign-off runs above |
-| Power, typical corner | none | 32.1 mW on the bench workload, with the eight tiles (6.7 mW) (estimate) | 33.3 mW at 1.111 ns, with the eight tiles (7.2 mW) (estimate) | sign-off runs above, `make eco4-power`, `make eco4-grade-power` |
-| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 14, the longest 435 flops; all 142 shift clean | the same counts; no spare flop in a chain; all 142 shift clean | `make signoff` scan and floorplan steps |
-| Cells | tile limit 24,000, top 30,000 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 21,100 synthesized, 28,712 routed (1,817 hold cells) | tile 12,103 and 13,528 with 342 spares (128 hold cells); top 21,333 and 28,441 with 513 spares (1,476 hold cells) | sign-off runs, `make eco4-hold-trace`, `make eco4-grade-hold-trace` |
-| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, every cell within 12.0 um; top 36 groups, 59.6 um2, every cell within 20.26 um; all ties, open outputs and no clock or chain | step `eco4_grade_spares` |
-| Parameter stream (ECO 4) | the fault fails a test before the change and passes after it | `parameter_stream` without ECO 4's RTL: 10 throughput errors (328.92 cycles a row for gamma, beta, layer-norm); with it none | the same | step `eco4_faults`, CI |
+| SLVT share | at most 28% | tile 3.7%, top 11.2% | tile 4.1%, top 13.7% | `make signoff` SLVT steps |
+| Static IR drop | 3% per rail (tile 0.5%, top 2.5%), SRAMs at 4 mW and 1.5 mW | tile 0.07%; top 0.75%, fed at the bumps, each 256x128 SRAM at 4.0 mW | tile 0.06%; top 0.82% | sign-off runs above |
+| Power, typical corner | none | 32.1 mW on the bench workload, with the eight tiles (6.7 mW) (estimate) | 33.5 mW at 1.111 ns, with the eight tiles (7.2 mW) (estimate) | sign-off runs above, `make eco5-power`, `make eco5-grade-power` |
+| Scan chains | at most 450 flops, inside one tile or domain | tile 16 chains of 179 to 180; top 14, the longest 444 flops; all 142 shift clean | the same counts; no spare flop in a chain; all 142 shift clean | `make signoff` scan and floorplan steps |
+| Cells | tile limit 24,000, top 30,000 | tile 11,960 synthesized, 12,999 routed (101 hold cells); top 22,195 synthesized, 30,637 placed (1,840 hold cells) | tile 12,103 and 13,528 with 342 spares (128 hold cells); top 22,693 and 31,846 with 513 spares (1,342 hold cells) | sign-off runs, `make eco5-hold-trace`, `make eco5-grade-hold-trace` |
+| Spare cells | a group within 15 um of every cell in the tile and 25 um at the top, 1% to 2% of the cell area | none | tile 24 groups, every cell within 12.0 um; top 36 groups, 59.6 um2, every cell within 21.45 um; all ties, open outputs and no clock or chain | step `eco5_grade_spares` |
+| Parameter stream (ECO 4, ECO 5) | the fault fails a test before the change and passes after it | `parameter_stream` without ECO 5's RTL: 15 latency errors (up to 262 cycles) and 4 row-rate errors (257.20 to 260.25 cycles a row); with it none; without ECO 4's RTL: 10 throughput errors | the same, 14 latency errors | steps `eco5_faults`, `eco4_faults`, CI |
 | Port faults (ECO 3) | each fault fails a test before the change and passes after it | `port_faults` without ECO 3's RTL: 7 `STATUS` errors, 60 `in_credit`, 60 `cfg_ack`, 7 rows over the latency bound; with it none | the same | step `eco3_faults`, CI |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.68%, 99.13%, 28 of 30, 19 of 20 | tile the same; top 99.68%, 99.13%, 28 of 30, 19 of 20 | sign-off runs above |
-| Sign-off | SIGNOFF PASS at every level | tile and top PASS under the release bars, with `lock`, `frozen` on the outline, pins, pin order and ports, `levels`, `equiv` and `record`; own floorplan step open (utilization) | the same | b928136 `record_1_7`; eaf2d93 `release_1_7` |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | tile 100%, 99.1%, 29 of 30, 20 of 20; top 99.70%, 99.22%, 28 of 30, 19 of 20 | tile the same; top 99.70%, 99.22%, 28 of 30, 19 of 20 | sign-off runs above |
+| Sign-off | SIGNOFF PASS at every level | tile and top PASS under the release bars, with `lock`, `frozen` on the outline, pins, pin order and ports, `levels`, `equiv` and `record`; own floorplan step open (utilization) | the same | add471e `record_1_8`; 9d67247 `release_1_8` |
 
-CI (`.ci/run` on a clean checkout of eaf2d93 with an empty HOME) took 16.0
-minutes, beside the release run, against a bound of 40: 26 steps passed, 0
-failed, among them both ECO 3 and both ECO 4 copies afresh with their
-model tests and cases, `eco3-faults` and `eco4-faults`, the 850 MHz ECO 4
-bench with coverage and mutants, the grade's ECO 4 bench, the early
-sign-off of both ECO 4 tops' netlists and the 850 MHz ECO 4 floorplan.
+CI (`.ci/run` on a clean checkout of 8a7b5e3 with an empty HOME) took
+20.3 minutes, beside the record run, against a bound of 40: 30 steps
+passed, 0 failed, among them the ECO 3, ECO 4 and ECO 5 copies afresh
+with their model tests and cases, `eco3-faults`, `eco4-faults` and
+`eco5-faults`, the 850 MHz ECO 5 bench with coverage and mutants, the
+grade's ECO 5 bench, the early sign-off of both ECO 5 tops' netlists and
+the 850 MHz ECO 5 floorplan.
 
 The tile is well under its first planned size because the arithmetic that
 the specification fixes is narrow (the widest multiplier is 24 by 25
@@ -281,7 +332,7 @@ is kept in `tools/`.
 | `make tile-place` | Tile synthesis through detailed placement |
 | `make tile-final` | Tile clock tree, routing, the repair after routing, GDS and views |
 | `make top-final` | Top scan, clock tree, routing, the repair after routing and GDS |
-| `make signoff` | Release 1.2's tile and release 1.1's top, release 1.4's grade tile and grade top (the slots that `frozen` holds), both ECO 3 copies and both ECO 4 tops to GDS, `signoff run --record` on the two tiles and then the two ECO 4 tops side by side (`JOBS` threads each), and each ECO 4 level's flat timing, scan shift, reset check, floorplan, SLVT, hand-off, hold cell trace and power split, the grade's spare check, `eco3-faults` and `eco4-faults`, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording. At b45aa04 it builds and signs off release 1.6's levels, ECO 3's tops among them, and at f978513 release 1.5's six levels |
+| `make signoff` | Release 1.2's tile and release 1.1's top, release 1.4's grade tile and grade top (the slots that `frozen` holds), both ECO 3 copies, both ECO 4 tops (the ECO 5 tops' starting places) and both ECO 5 tops to GDS, `signoff run --record` on the two tiles beside the layouts and then the two ECO 5 tops side by side (`JOBS` threads each), and each ECO 5 level's flat timing, scan shift, reset check, floorplan, SLVT, hand-off, hold cell trace and power split, the grade's spare check, `eco3-faults`, `eco4-faults` and `eco5-faults`, each step counted as passed, open or failed; `RELEASE=1` applies the release bars instead of recording. At eaf2d93 it builds and signs off release 1.7's levels, ECO 4's tops among them, at b45aa04 release 1.6's, and at f978513 release 1.5's six levels |
 | `make hold-trace` | Every hold cell of both routed levels traced to its path, class and stage |
 | `make pictures` | Pictures of both routed levels |
 | `make top-row-trace` | The far tiles' row pin arrivals at each saved stage of the top |
@@ -318,6 +369,12 @@ is kept in `tools/`.
 | `make eco4-faults` | `parameter_stream` on both copies with ECO 4's RTL patch taken back, which must fail with its throughput errors |
 | `make eco4-flat-timing`, `eco4-scan`, `eco4-reset-check`, `eco4-floorplan`, `eco4-slvt`, `eco4-handoff`, `eco4-hold-trace`, `eco4-power` | The own checks and hand-off views of the 850 MHz part's ECO 4 level; `eco4-grade-...` the same of the grade's, with `eco4-grade-spares` |
 | `make eco4-pictures`, `make eco4-run GOALS=...`, `make eco4-grade-run GOALS=...` | Pictures of both ECO 4 tops; any flow goal in a part's ECO 4 folders |
+| `make eco5-copy` | Apply ECO 5's patches after ECO 4's to both parts' copies, in `build/cashel_sfu_eco5` and `build/cashel_sfu_900mhz_eco5`, and write each copy's cases |
+| `make eco5-top`, `make eco5-grade-top` | Each part's ECO 5 top laid out anew from its copy, synthesis to GDS, its registers started from its part's ECO 4 top |
+| `make eco5-bench`, `make eco5-grade-bench` | Every run of an ECO 5 copy's bench at its part's period (also `-4state`, `-credits`, `-reset-random`) |
+| `make eco5-faults` | `parameter_stream` on both copies with ECO 5's RTL patch taken back, which must fail with both its latency and its row-rate errors |
+| `make eco5-flat-timing`, `eco5-scan`, `eco5-reset-check`, `eco5-floorplan`, `eco5-slvt`, `eco5-handoff`, `eco5-hold-trace`, `eco5-power` | The own checks and hand-off views of the 850 MHz part's ECO 5 level; `eco5-grade-...` the same of the grade's, with `eco5-grade-spares` |
+| `make eco5-pictures`, `make eco5-run GOALS=...`, `make eco5-grade-run GOALS=...` | Pictures of both ECO 5 tops; any flow goal in a part's ECO 5 folders |
 | `python3 model/gen_cases.py` | Regenerate the bench cases in `tests/cases/` |
 | `python3 tests/cases/checks/make_inputs.py` | Regenerate the small layouts of the check tests in `tests/cases/checks/` |
 
